@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. Each worked concrete cases through it and reported the faults it could show.
+A second review of the plan added cases S1 to S5. The table keeps each finding, the change it made and the
+bench run, model or run record that covers it. Bench runs are named by their ``+test`` argument.
+
+=====  ========  ================================================  ================================================  ==========================================
+id     severity  failing case                                      fix                                               covered by
+=====  ========  ================================================  ================================================  ==========================================
+R1     serious   Frames split over both channels and released in   A frame travels whole on one channel, is          reorder message model; ``reorder``
+                 segments mix two flows' keys and counters in the  released whole and one at a time; a header is     (two flows interleaved over both
+                 one AES unit; releasing split frames whole        accepted only when the whole frame fits.          channels)
+                 deadlocks on a full buffer.
+R2     serious   The next frame's nonce and key were read only     Next frame picked while the current one streams;  ``workload`` (cycles_per_block);
+                 after the previous frame, giving 11.05 to 11.24   header and nonce in a next-frame register, key    ``reorder`` (back-to-back short frames)
+                 cycles per block.                                 in a next-key register.
+R3     serious   An arrival on the other channel while its         Each channel's queue fields belong to that        reorder pipeline model; ``reorder``
+                 context was busy left that channel's head unset,  channel; an arrival sets its own head when its    (alternating channels inside the release
+                 losing every later frame of the flow there.       queue is empty, even while busy.                  window)
+R4     serious   After idle or reset the first frame to arrive     Per-flow expected-sequence table; an unseeded     ``unseeded``; reorder message model
+                 seeded the flow, and an earlier frame on the      flow settles and starts from the lowest held.
+                 slower channel was dropped as late.
+R5     serious   Latency counted 21 to 23 cycles.                  Key parity in the header, key fetch from the      ``latency`` (latency_cycles)
+                                                                   header decode, whole-block XOR, CRC beside the
+                                                                   FIFO write.
+R6     serious   With every context in use a new flow's frame      Such a frame is dropped and counted; ingress is   ``contexts``; reorder message model
+                 held ingress off and no context was ever freed.   never held off for want of a context.
+R7     serious   Egress backpressure filled the buffers and a      Ages pause while a channel is held off by a full  ``backpressure`` (LOST stays 0); reorder
+                 frame stuck upstream was counted lost.            buffer and the release path has a frame to send.  message model
+R8     serious   A duplicate, or a flush beside an arrival, left   Heads behind expected are discarded and counted;  ``late``; reorder pipeline model
+                 a head behind expected that never matched, and    arrivals recheck the window.
+                 the channel stopped.
+R9     serious   A lost last segment left egress inside a packet   Removed with R1; length disagreements give the    ``loss`` (lost frame, no traffic after it,
+                 for ever.                                         frame-error status.                               then a management read); ``errors``
+R10    moderate  A key write between the two halves of a fetch    Both halves written in two consecutive cycles in  ``management`` (write to the key in use at
+                 gave a frame a mixed key.                         which no fetch starts.                            each fetch offset)
+R11    serious   An 80 um pin channel was all halo; read data      Channel of about 130 um with rows for the         trial placement record; floorplan check;
+                 nets reached 794 um against the pin's 64 fF.      capture registers, within 300 um of their pins.   sign-off electrical
+R12    moderate  Balanced SRAM clocks needed about 1,500 hold      SRAM clock pins taken about 0.5 ns early.         clock tree run record; skew script
+                 buffers at the macro inputs.
+R13    moderate  The gap between the SRAM pairs could not hold     Only the realigner's second bank select stays in  trial placement record; floorplan check
+                 the context table and release pipeline.           the gap.
+R14    serious   Freezing ages whenever ingress was held off       Ages pause only while the release path also has   ``loss`` (buffers full behind a lost
+                 deadlocked with both buffers full behind a lost   a frame to send.                                  frame); reorder message model
+                 frame.
+S1     serious   A reset of one domain cleared the other side of   The other domain's reset is synchronized, also    ``reset_egr``; ``reset_core``
+                 the FIFO asynchronously, so flops of the running  in its assertion, and clears that side
+                 domain saw "full" change inside their setup       synchronously; the remote pointer passes one
+                 window.                                           more register, so isolation comes first.
+S2     serious   Traffic on one channel kept every age paused      A context pauses only for a held-off channel      ``loss`` (congested egress with a lost
+                 while a lost frame's channel was full, so that    that holds none of its frames and so can still    frame on the other channel); reorder
+                 channel stopped for as long as egress was slow.   carry the missing one.                            message model
+S3     serious   A management frame waiting for egress held a      A waiting management frame pauses the ages of     ``management`` (egress held, management
+                 good frame back past the timeout, and it was      flows whose missing frame its channel can still   frame waiting in front of a good frame)
+                 counted lost and then dropped as late.            carry.
+S4     serious   A context could be freed, or taken twice, between One arrival a cycle, with lookup, allocation,     reorder pipeline model; ``contexts``
+                 an arrival's lookup and its table write.          release write-back and free computed from the
+                                                                   same state in one cycle.
+S5     serious   The latency budget left out the nonce, which      The nonce goes from ingress straight to the AES   ``latency`` (latency_cycles)
+                 came through the buffer at about edge 10; the     unit with the early key fetch; block 0 starts
+                 real figure was about 24 cycles.                  ahead and is discarded if another frame is
+                                                                   picked.
+=====  ========  ================================================  ================================================  ==========================================
+
+Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan
+chains cost more than a designed skew, and split frames with a completeness bitmap (R1), because that still
+deadlocks on a finite buffer.
