@@ -1,0 +1,144 @@
+# GENERAL
+set design rxe
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+source $build/tech/kit.tcl
+
+set sdc(func) $::env(SDC_FUNC)
+set sdc(shift) $::env(SDC_SHIFT)
+
+# TIMING CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, with both
+# corners loaded in every session.
+set corners {slow fast}
+
+# Wire R and C before extraction, in kohm/um and pF/um. First values from the
+# technology LEF: sheet resistance over minimum width, and area and edge
+# capacitance plus plate coupling to one neighbour at minimum spacing. The fit
+# against extraction on routed nets replaces them.
+set layer_rc {
+    Metal1 8.44e-4 1.22e-4
+    Metal2 5.15e-4 1.48e-4
+    Metal3 5.15e-4 1.63e-4
+    Metal4 5.15e-4 1.47e-4
+    Metal5 5.15e-4 1.60e-4
+}
+set via_resistance {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2 TopVia1 4.0e-3}
+set signal_wire_layers {Metal2 Metal3}
+set clock_wire_layers {Metal3 Metal4}
+
+# Timing repair keeps out the delay cells and the weakest drive of every cell
+# family that has a stronger one. A *_1 cell is fine where synthesis leaves it
+# on a short net, but as a repair choice it tips over on the first long wire
+# at the slow corner.
+set dont_use_repair $build/tech/dont_use_repair.txt
+
+# FLOORPLAN
+set utilization 0.52
+set aspect 1.5
+set core_margin 11.34   ;# die edge to core, rounded up to sites and rows
+
+# Core width and height in um; empty until the outline is frozen at RTL freeze,
+# and the floorplan then computes it from the netlist.
+set core_size {}
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    set core_size $::env(CORE_SIZE)
+}
+
+# Scan twin of each flop that synthesis may use
+set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Area that the scan swap adds is computed from the flops. Placement adds
+# port buffers, a tie cell for every constant pin and repair buffers: 11% on
+# the first placement of the full top. The measured placed area replaces this
+# share when the core is frozen.
+set repair_growth 0.11
+
+set halo_pin_edge 40.0
+set halo_plain_edge 20.0
+set channel_rows 50.0
+set channel_density 60
+
+set pin_layer(south) Metal4
+set pin_layer(west) Metal3
+
+# POWER GRID
+set rail_width 0.44
+set strap_top(width) 3.0
+set strap_top(pitch) 75.6
+set strap_sram(width) 1.6
+set strap_sram(pitch) 30.24
+set strap_sram_short(pitch) 12.6
+
+# PLACEMENT
+set place_density 0.62
+set scan_chains 8
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
+# Setup slack in ns that repair aims for at each stage. First values; each is
+# set from its stage's correlation with the routed slack.
+set setup_margin(place) 0.0
+set setup_margin(cts) 0.15
+set setup_margin(route) 0.05
+
+# Hold repair keeps 0.1 ns in hand, which the SRAM inputs needed on this kit.
+set hold_margin 0.10
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# STAGE SET-UP
+proc read_libraries {} {
+    global corners libs
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_constraints {mode} {
+    global sdc
+    read_sdc $sdc($mode)
+}
+
+proc set_wire_parasitics {} {
+    global layer_rc via_resistance signal_wire_layers clock_wire_layers
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} $via_resistance {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    set_wire_rc -signal -layers $signal_wire_layers
+    set_wire_rc -clock -layers $clock_wire_layers
+}
+
+proc read_list {path} {
+    set channel [open $path]
+    set words [split [string trim [read $channel]]]
+    close $channel
+    return $words
+}
+
+proc open_stage {stage} {
+    global build
+    read_db $build/$stage/rxe.odb
+    read_libraries
+    set_wire_parasitics
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage/rxe.odb
+    write_def $build/$stage/rxe.def
+    write_verilog $build/$stage/rxe.v
+}
