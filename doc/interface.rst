@@ -207,8 +207,9 @@ register's value after the command (register read and write) or 0 (key write). T
 frame-error status when the opcode is not 1 to 3, the length does not suit the opcode, the register
 address is not in the map, or key slot bits 7:5 are not 0; such a command changes nothing. A write to a
 read-only register changes nothing and is not an error. A key write is answered after both halves of
-the key are stored. A frame whose key fetch began before the write completes uses the old key, every
-later fetch the new one.
+the key are stored. Every data frame whose header is accepted after that uses the new key. A frame whose
+header was accepted before the write completed may use either key, because its key may be fetched at its
+header and again at its release, but never a mix of the two.
 
 Management frames from the two channels are executed one at a time, in order of arrival. When both
 channels present a management header in the same cycle, channel 0 goes first. While a management frame
@@ -274,9 +275,10 @@ requests                                          outcome
 headers on both channels in one cycle             both are accepted; their order within a flow follows
                                                   their sequence numbers, across flows it is free
 two frames of one flow, either channel            delivered in sequence order
-key write and a frame's key fetch                 a fetch started before the write completes uses the old
-                                                  key; both halves are written in consecutive cycles in
-                                                  which no fetch starts, so no frame gets a mixed key
+key write and a frame's key fetch                 frames whose header is accepted after the write completes
+                                                  use the new key, earlier ones either key; both halves are
+                                                  written in consecutive cycles in which no fetch starts, so
+                                                  no frame gets a mixed key
 register write and read of one register           executed in order of arrival of their frames
 management headers on both channels in one cycle  channel 0 first
 response and data packet at a packet boundary     response first
