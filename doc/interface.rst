@@ -256,13 +256,17 @@ clock by a two-stage synchronizer. With ``test_mode`` high the synchronizers are
 - Core reset alone. The egress domain keeps running. Buffers, contexts, flow table, registers, counters
   and the egress FIFO are emptied. The egress domain sees the reset through a two-stage synchronizer. If
   the egress port is inside a packet, it ends that packet with one beat that has ``egr_end``,
-  ``egr_bytes`` = 8, data 0 and the aborted status, and then sends nothing until the core side
-  writes again. The keys are kept (they are in memory), but the block needs ``TIMEOUT`` and ``SETTLE``
+  ``egr_start`` = 0, ``egr_bytes`` = 8, data 0 and the aborted status, and then sends nothing until
+  the core side writes again. Beats that the egress side took from the FIFO before it saw the reset,
+  at most three ``clk_egr`` cycles' worth, still leave ahead of the aborted beat. The keys are kept (they are in memory), but the block needs ``TIMEOUT`` and ``SETTLE``
   written again if they are not to be the reset values.
 - Egress reset alone. The core domain keeps running. The egress FIFO is emptied. The core side sees the
   reset through a two-stage synchronizer, drops the rest of the packet that it was writing, including
-  its end, and resumes with the next packet or response. Packets that reach the FIFO's core side while
-  the egress domain is in reset are dropped whole.
+  its end, and resumes with the next packet or response. Packets and responses that reach the FIFO's
+  core side while the egress domain is in reset are dropped whole. Dropped packets are not counted in
+  ``PACKETS`` or ``FCS_ERRS``; a dropped response still counts in ``MGMT``.
+- While the core side recovers from its own reset (two to six cycles of handshake with the egress
+  side), it holds the packet and response streams back rather than dropping them.
 - The first transfer after a reset ends is accepted normally: a header on the first cycle with ``ready``
   high, or a beat taken on the first cycle with ``egr_valid`` high.
 
