@@ -251,7 +251,7 @@ Resets
 clock by a two-stage synchronizer. With ``test_mode`` high the synchronizers are bypassed.
 
 - No port accepts a transfer while the logic behind it is in reset. ``ing0_ready`` and ``ing1_ready``
-  are low from the assertion of ``rst_core_n`` until two ``clk_core`` edges after its release. ``egr_valid``
+  are low from the assertion of ``rst_core_n`` until the third ``clk_core`` edge after its release. ``egr_valid``
   is low from the assertion of ``rst_egr_n`` until its synchronized release.
 - Core reset alone. The egress domain keeps running. Buffers, contexts, flow table, registers, counters
   and the egress FIFO are emptied. The egress domain sees the reset through a two-stage synchronizer. If

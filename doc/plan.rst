@@ -5,14 +5,15 @@ RXE is the bonded-receive privacy and deaggregation engine of the coax bridge ch
 the two bonded PHY channels, puts each flow back in sequence order, decrypts the frames with AES-128 in
 counter mode, splits each frame into its Ethernet packets, checks each packet's FCS and hands the packets
 to the bridge switch on a 64-bit bus in its own clock domain. What is seen at the ports and registers is
-specified in the interface specification; this plan gives the design behind it.
+specified in the interface specification. This plan specifies the design behind the ports, with its
+floorplan and clocking.
 
-The block is one flat level, ``rxe``, on IHP SG13G2. Core clock ``clk_core`` runs at 120 MHz (8.333 ns)
-and egress clock ``clk_egr`` at 125 MHz (8.0 ns), asynchronous to each other. Scan shift runs both at
-25 MHz.
+The block is one flat level, ``rxe``, on IHP SG13G2, with seven SRAM macros. The core clock ``clk_core``
+runs at 120 MHz (8.333 ns) and the egress clock ``clk_egr`` at 125 MHz (8.0 ns), asynchronous to each
+other. Scan shift runs both at 25 MHz.
 
-Units
------
+Units and data flow
+-------------------
 
 ===============  ===============================  ===========================================================
 instance         module                           job
@@ -29,9 +30,19 @@ u_aes            rxe_aes_ctr, rxe_aes_round       key fetch, counter blocks, one
 u_deagg          rxe_deagg                        aggregation header, packet split and lane alignment
 u_crc            rxe_crc32                        FCS check, 8 bytes a cycle
 u_cfg            rxe_config                       management commands, registers, counters, responses
-u_egr            rxe_egress                       packet and response merge, asynchronous FIFO, egress port
+u_egr            rxe_egress, rxe_egress_fifo      packet and response merge, asynchronous FIFO, egress port
 u_buf0_a ...     rxe_sram_512x64 and others       SRAM wrappers, clock gate, synchronizers
 ===============  ===============================  ===========================================================
+
+Data frames move in one direction. Each ingress unit writes its channel's frames into that channel's two
+buffer banks and reports each data frame to the reorder unit. The reorder unit releases whole frames to the
+realigner, one at a time and in sequence order within each flow. The realigner reads a released frame from
+the banks and hands its header and nonce to the AES unit as a frame descriptor, and its payload as 64-bit
+beats. The AES unit XORs the payload with the keystream, the deaggregator cuts the plain stream into
+packets, and the egress unit writes the packets into its asynchronous FIFO. The CRC unit checks each packet
+beside the FIFO write. Management frames leave the ingress units as a word stream to the configuration
+unit. Its responses join the egress stream between packets, and its key writes go to the AES unit, which
+owns the key store.
 
 Buffers. Each channel has two 512 x 64 banks (``u_bufC_a`` even, ``u_bufC_b`` odd 64-bit words), 1,024
 64-bit words in all. A buffer address is a 10-bit 64-bit word address whose bit 0 selects the bank.
@@ -41,7 +52,7 @@ Pointers that cross units count 64-bit words modulo 2,048 (11 bits), so that a f
 one differ.
 
 Descriptor rings. Each channel's ring (``u_ring0``, ``u_ring1``, 256 x 32) has one entry per frame,
-allocated in arrival order: the ring index is the channel's count of accepted data frames modulo 256.
+allocated in arrival order. The ring index is the channel's count of accepted data frames modulo 256.
 
 ==========  =============  =================================================
 bits        field          written
@@ -61,15 +72,18 @@ or half 1 (bytes 8 to 15) of the key.
 Unit interfaces
 ---------------
 
-Streams use valid and ready; a beat moves on a rising edge with both high, and valid, once raised, holds
+Streams use valid and ready. A beat moves on a rising edge with both high, and valid, once raised, holds
 with its data until accepted. Pulses are one cycle long. All signals are in the ``clk_core`` domain except
-the egress port.
+the egress port. Edges are counted from the edge at which a frame's header is taken from the ingress pins
+(edge 1, into the port register).
 
 Buffer read (``u_realign`` to ``u_ingC``). The reader drives ``readC_request`` and ``readC_address[9:0]``
 from registers. ``readC_grant`` answers in the same cycle and is low when the ingress writes the same bank
-in that cycle (the writer wins and the reader tries again). A read granted in cycle ``t`` is registered into
-the bank's command at edge ``t+1``, sampled by the SRAM at edge ``t+2`` and captured by the reader's
-register at the macro at edge ``t+3``.
+in that cycle, and the reader then tries again. A read granted in cycle ``t`` is registered into the bank's
+command at edge ``t+1``, sampled by the SRAM at edge ``t+2`` and captured by the reader's register at the
+macro at edge ``t+3``. When the reader asks for the bank being written while it trails the writer by 6
+words or fewer, the writer postpones that one write by a cycle. A reader that trails by an even number of
+words would otherwise meet the writer at every write and never catch up.
 
 Write progress (``u_ingC`` to ``u_realign``). ``writeC_pointer[10:0]`` counts the 64-bit words whose write
 command has been registered. A buffer word below it may be read from the next cycle on, so the reader can
@@ -77,16 +91,25 @@ trail the writer inside a frame (cut-through).
 
 Frame status (``u_realign`` to ``u_ingC``). ``statusC_index[7:0]`` selects a ring index and
 ``statusC_error`` returns whether that frame was padded or cut at ingress. It is final once the frame's
-last buffer word is written, and cleared when the index is allocated again.
+last buffer word is written, and cleared when the index is allocated again. The realigner samples it with
+the grant of each payload read.
 
-Arrival (``u_ingC`` to ``u_reorder``). ``arrivalC_valid`` pulses when a data header is accepted, with
-``flow`` (``link * 4 + priority``), ``sequence``, ``index`` (ring index) and ``address`` (buffer start). The
-reorder unit accepts every arrival; headers on one channel are at least 6 cycles apart.
+Arrival (``u_ingC`` to ``u_reorder``). ``arrivalC_valid`` pulses at the edge that registers the write of
+the frame's first buffer word, with ``flow`` (``link * 4 + priority``), ``sequence``, ``index`` (ring index)
+and ``address`` (buffer start). With no wait for space and no postponed write this is edge 3. A
+released frame therefore always has a written word at its start, and a write pointer equal to the
+frame's start means a full buffer and not an empty frame. This lets two frames of 1,024 words fill the buffer together. Each frame takes at
+least 3 buffer words, written at most one a cycle, and the pulses of one channel are at least 3 cycles
+apart. The reorder unit accepts every arrival.
 
 Space (``u_reorder`` to ``u_ingC``). ``ringC_used[8:0]`` counts allocated ring entries not yet reclaimed and
-``reclaimC_pointer[10:0]`` is the buffer start of the oldest of them. Ingress accepts a header of length
-``L`` only when ``ringC_used`` (plus an arrival not yet counted) is below 256 and ``ceil(L/2)`` words are
-free: 1,024 when the ring is empty, else ``1024 - (writeC_pointer - reclaimC_pointer) mod 2048``.
+``reclaimC_pointer[10:0]`` is the buffer start of the oldest of them, with the same wrap bit as
+``writeC_pointer``. The reorder unit counts an arrival in ``ringC_used`` within 4 cycles of its pulse, and
+ingress allows for one not yet counted. Ingress counts free space from the buffer start of the next
+frame. With no entry allocated and no arrival pending, 1,024 words are free. Otherwise
+``1024 - (next start - oldest start) mod 2048`` words are free, where the oldest start is
+``reclaimC_pointer``, or the last frame's start while ``ringC_used`` does not show that frame yet. A
+header of length ``L`` fits when ``L`` is at most twice the free words and a ring entry is free.
 
 Hold-off (``u_ingC`` to ``u_reorder``). ``holdC_space`` is high while a data header waits for space.
 ``holdC_management`` is high while a management frame waits for the configuration unit. They pause the
@@ -96,26 +119,31 @@ Release (``u_reorder`` to ``u_realign``). A stream of whole frames to send, one 
 ``release_channel``, ``release_index``, ``release_address``, ``release_sequence``, ``release_flow``. Late
 frames are discarded inside the reorder unit and never released.
 
-Left (``u_realign`` to ``u_reorder``). ``left_valid`` pulses with ``left_channel`` and ``left_index`` when the
-last buffer word of a released frame has been read, so its space can be reclaimed.
+Left (``u_realign`` to ``u_reorder``). ``left_valid`` pulses with ``left_channel`` and ``left_index`` one
+cycle after the frame's last read has left the realigner's request register. Its space can then be
+reclaimed.
 
 Next frame (``u_realign`` to ``u_aes``). A stream of frame descriptors, ``frame_link``, ``frame_parity``,
 ``frame_nonce[63:0]``, ``frame_channel``, ``frame_sequence`` and ``frame_length`` (``L``), read from the
-frame's first two buffer words. It is offered as soon as the frame is picked, while the previous frame's
-payload still streams.
+frame's first two buffer words. It is offered as soon as they are back, while the previous frame's payload
+still streams.
 
 Payload (``u_realign`` to ``u_aes``). The frame's words 3 to ``L-1`` as 64-bit beats, payload byte 0 in
 bits 7:0 of the first beat. ``payload_last`` marks the frame's last beat, ``payload_half`` that only its low
-32 bits are payload, and ``payload_error`` on that beat the frame status from ingress. Frames follow the
-order of their descriptors.
+32 bits are payload (the high bits are 0), and ``payload_error`` on that beat the frame status from
+ingress. A frame carries exactly ``ceil((L-3)/2)`` beats, and the AES unit computes ``L div 4`` blocks
+for it, which equals ``ceil((L-3)/4)``. Frames follow the order of their descriptors.
 
-Early path (``u_ingC`` to ``u_aes``). ``earlyC_header_valid`` pulses at a data header with ``link``,
-``parity`` and ``sequence``; ``earlyC_nonce_valid`` pulses when word 2 is accepted, with ``nonce``. The AES
-unit may fetch that key and compute block 0 ahead of the release. When the next frame descriptor names
-the same channel and sequence, the work is kept; otherwise it is discarded.
+Early path (``u_ingC`` to ``u_aes``). ``earlyC_header_valid`` pulses from the port register in the cycle
+after the header transfer, with ``link``, ``parity`` and ``sequence``, for each data header of length 6
+to 1,024, including one that then waits for space. ``earlyC_nonce_valid`` pulses when word 2 is in the port
+register, with ``nonce``. Both come from the port register so that the AES unit can register the key
+address at edge 2. The AES unit may fetch that key and compute block 0 before the release, and keeps that
+work when the next frame descriptor names the same frame (see the AES unit).
 
 Plain (``u_aes`` to ``u_deagg``). The decrypted payload in the same beats as the payload stream, with
-``plain_last``, ``plain_half`` and ``plain_error``.
+``plain_last``, ``plain_half`` and ``plain_error``. The high 32 bits of a half beat carry keystream and are
+ignored.
 
 Packet (``u_deagg`` to ``u_egr``). Packet beats with ``packet_start``, ``packet_end``, ``packet_bytes``
 (1 to 8 on the end beat, 8 elsewhere) and ``packet_error`` (frame error, on the end beat). Lanes past
@@ -123,18 +151,527 @@ Packet (``u_deagg`` to ``u_egr``). Packet beats with ``packet_start``, ``packet_
 
 CRC (``u_egr`` and ``u_crc``). Each beat written into the FIFO is shown on ``crc_beat_*``.
 ``crc_result_valid`` pulses one cycle after an end beat, with ``crc_result_error``. The FIFO's write side
-sets ``fcs_error`` in that end beat's entry before passing the entry to the read side.
+writes ``fcs_error`` into that end beat's entry at the edge that publishes the write pointer, one cycle
+after the entry and before the read side can see the entry. Responses never get ``fcs_error``.
 
-Management (``u_ingC`` to ``u_cfg``). The words of one management frame, header included, with
-``management_start`` and ``management_end``. The configuration unit takes one frame at a time and holds
-``managementC_ready`` low while busy.
+Management (``u_ingC`` to ``u_cfg``). The words of one management frame, header included, as received,
+with ``management_start`` and ``management_end``. Ingress holds each word back until the next one shows
+whether it ends the frame, because a start word can close the held frame. A frame that reaches its header
+length without an end word gets one more word, 0, with ``management_end``, and ingress discards the rest up
+to the next end word. The configuration unit takes one frame at a time, holds ``managementC_ready`` low
+while busy, and treats a frame whose word count differs from its header length as malformed.
 
 Response (``u_cfg`` to ``u_egr``). One beat, ``response_data[63:0]`` and ``response_error``.
 
 Key update (``u_cfg`` to ``u_aes``). ``key_update_valid`` holds ``key_update_slot[4:0]`` and
-``key_update_key[127:0]`` until ``key_update_done`` pulses after both halves are written.
+``key_update_key[127:0]`` until ``key_update_done`` pulses, after both halves are written. Done comes 3
+cycles after valid is first seen with the key port free, and valid falls at the edge that samples done.
 
 Configuration (``u_cfg`` to ``u_reorder``). ``timeout_cycles[23:0]``, ``settle_cycles[23:0]``, and a
 ``flow_reset_valid`` pulse with ``flow_reset_flow``.
 
-Counters. Units pulse ``count_*`` for each event; ``count_lost_valid`` carries ``count_lost_amount``.
+Counters. Units pulse ``count_*`` for each event, and ``count_lost_valid`` carries ``count_lost_amount``.
+``FRAME_ERRS`` has three sources, and each frame counts in one of them:
+
+- Each ingress unit counts the data frames that it discards itself for a bad length.
+- The deaggregator counts each frame that leaves with the frame-error status, and each frame that it
+  discards for an invalid aggregation header.
+- The configuration unit counts a malformed management frame once, at its response.
+
+Clocks, resets and modes
+------------------------
+
+========  ========  ========================================================================
+clock     period    registers
+========  ========  ========================================================================
+clk_core  8.333 ns  everything except the egress side of the FIFO and the egress port,
+                    and every SRAM
+clk_egr   8.0 ns    FIFO read side (read pointer, synchronizers, handshake flags), egress port
+========  ========  ========================================================================
+
+Resets. ``rst_core_n`` and ``rst_egr_n`` each drive one reset synchronizer (``rxe_reset_sync``, instances
+``u_core_reset`` and ``u_egr_reset``), and nothing else. The synchronizer asserts its output at once and
+releases it on the second edge of its own clock. With ``test_mode`` high its output follows the pin, so the
+tester drives the reset straight from the pin. What a reset of one domain alone does at the ports is
+specified in the interface specification, section Resets.
+
+FIFO reset handshake. Neither side of the egress FIFO is cleared by the other domain's reset. Each side
+has a down flag and an isolated flag, and each flag reaches the other side through a two-stage
+``rxe_sync``:
+
+- After its own reset a side holds its down flag high until it sees the other side isolated.
+- A running side that sees the other side down isolates itself and clears its pointer. It runs again
+  once the other side is no longer down.
+- The remote pointer passes one register more than the down flag after its synchronizer, so a side is
+  isolated before the pointer it sees can change.
+- The handshake needs no minimum reset width.
+- After its own reset the core side holds ``packet_ready`` and ``response_ready`` low for the 2 to 6 cycles
+  of the handshake rather than dropping.
+- While the core side sees the egress side down, it takes and drops packet beats up to the end of the
+  packet, and responses.
+- The FIFO entries and FCS flags have no reset. Beats that the egress side reads in the 2 to 3 egress
+  cycles before it sees a core reset still leave intact, and the aborted end beat (``egr_start`` = 0)
+  follows them if a packet is open.
+
+Modes. The block is signed off in two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(both 1, both clock ports driven from one tester clock at 40 ns). Their constraints, the crossing
+exceptions and their reasons are in the timing constraints. The constraints find objects by name, and the
+RTL keeps these names:
+
+- Each ``rxe_sync`` instance has ``sync`` in its name, and its first register is ``stage1``.
+- The FIFO storage is ``u_egr.u_fifo.g_entry*.stored`` and ``u_egr.u_fifo.entry_fcs_error``.
+- The scan lockup latch has ``lockup`` in its name.
+
+Clock trees. ``clk_core`` and ``clk_egr`` enter on the west edge. Each gets its own tree, built on Metal3 to
+Metal5 for the registers alone. Leaf clusters take at most 8 sinks, since the Liberty fanout limit of 8
+holds on clock nets too, with buffers about 400 um apart and a skew target of 0.15 ns. On a trial tree this gave
+the core clock 13 levels and 1.6 ns of insertion delay, where 200 um spacing gave 22 levels and 2.8 ns.
+A clock or gated branch that the tree builder leaves unbuffered gets one ``sg13g2_buf_4``, and each
+register is then clocked through a tree buffer.
+
+SRAM clocks. The SRAM clock pins are left out while the trees are built. Each is then connected to the
+ungated core tree net whose arrival, plus an ``sg13g2_buf_4`` beside the SRAM, comes nearest 0.5 ns ahead
+of the registers' mean arrival, with a small weight on distance. Where the first choice misses by more than
+0.05 ns, the tap is chosen again with the delay that the first one gave. The 0.5 ns lead is a designed
+skew. It gives the read paths 0.5 ns and saves most of the hold buffers at the SRAM inputs, as the timing
+constraints derive in section SRAM read path.
+
+Memories
+--------
+
+=====================  ===============================  ========  =================  ==================
+instances              macro                            words     size (um)          clock to read data
+                                                        x bits                       (slow corner)
+=====================  ===============================  ========  =================  ==================
+u_bufC_a, u_bufC_b     RM_IHPSG13_1P_512x64_c2_bm_bist  512 x 64  784.48 x 191.34    6.42 to 6.73 ns
+u_ring0, u_ring1       RM_IHPSG13_1P_256x32_c2_bm_bist  256 x 32  416.64 x 118.78    5.13 to 5.44 ns
+u_keys                 RM_IHPSG13_1P_64x64_c2_bm_bist   64 x 64   784.48 x 64.36     5.15 to 5.46 ns
+=====================  ===============================  ========  =================  ==================
+
+The seven macros take 749,876 um2. The access ranges over the read data load and the clock slew, and the
+timing constraints derive the room left to capture it.
+
+- Each read data pin goes straight into a capture register at the macro's pin edge, with no logic in
+  between, within 300 um of the pin, because ``A_DOUT`` may drive at most 64 fF. The realigner has one
+  gated capture register per bank, and the AES unit's next-key register is the key store's capture
+  register pair. Bank select and everything else happen in the cycles after.
+- Each macro input comes from a register: the ingress units' bank command and write data registers, the
+  AES unit's key port registers, and the reorder unit's ring port registers.
+- The wrappers tie the BIST pins to 0 and ``A_DLY`` to 1. The 512 x 64 wrapper expands a 2-bit mask into
+  the two 32-bit halves of ``A_BM``, the 256 x 32 wrapper passes a full bit mask for the link write, and the
+  64 x 64 wrapper writes every bit.
+- A channel's writer and the realigner may want the same bank in one cycle. The writer wins, with the
+  postponed write of the buffer read interface. The reader needs one 64-bit word per 5.5 cycles on
+  average, and the conflicts do not limit throughput.
+- The SRAMs are not scanned.
+
+AES unit
+--------
+
+The AES unit (``u_aes``) runs one AES-128 round (FIPS-197, section 5.1) and one key-expansion step
+(section 5.2) a cycle. A block takes 11 cycles, the load and 10 rounds. It is loaded only when one of the
+two keystream buffer entries is free, and that entry stays reserved until the block leaves round 10.
+Counter blocks follow the interface specification, section Decryption.
+
+- The next-frame slot holds either an accepted frame descriptor or, while the unit is idle, an early
+  header. An early start happens only when the slot holds no descriptor and the current frame has no
+  blocks left to load. A newer early header replaces an early start that has no descriptor yet. Only
+  block 0 is computed early, because the length is unknown until the descriptor comes.
+- When both channels pulse an early header in one cycle, channel 0 is taken.
+- The descriptor confirms the early work when channel, sequence, link, parity and nonce all match, since
+  two flows can share a channel and a sequence number. When link and parity match but block 0 has not
+  started or the nonce differs, the fetched key is kept and block 0 is computed again. Otherwise the key
+  is fetched again.
+- The key store has one port. A key write goes ahead of a fetch that has not started and waits for one
+  fetch at most. No fetch starts between its two cycles. Frames whose header is accepted after the write
+  completes use the new key, earlier ones either key, and no frame gets a mix of the two.
+- The next-key register is the key store's capture register pair itself, gated per half. The wide data
+  registers have no reset.
+- A frame of length ``L`` gets ``L div 4`` blocks. The even beat of a block waits in a hold register, and
+  the block is XORed whole when its odd beat is offered, or alone when the even beat is the frame's last.
+  The next block is XORed only after the previous block's two beats have left the plain register, which
+  allows 2 beats per 3 cycles, far above the need.
+
+The unit bench measures 11.000 cycles per block. From an early header the first plain beat leaves at edge
+17. The unit synthesizes to about 11,500 cells, of which the S-boxes take about 8,100. The round's timing
+budget is in the timing constraints, section AES round.
+
+Ingress and realigner
+---------------------
+
+Ingress (``u_ing0``, ``u_ing1``). Every input goes into the port register, and ``ing*_ready`` comes from a
+flop in front of a 2-entry skid buffer.
+
+- Ready falls in the cycle after an early end word, or a start word that closes a frame, is transferred,
+  and stays low until the padding is written. One more word may transfer in that cycle.
+- Words outside a frame are dropped, and a start word ends a discard.
+- A data header is accepted when its frame fits (unit interfaces, Space). The arrival pulse and the early
+  pulses follow the unit interfaces.
+- The writer packs two words into each buffer word and registers at most one write command a cycle. The
+  write data sit in a gated register that holds them until the SRAM samples the command.
+
+Realigner (``u_realign``). A read granted in cycle ``t`` moves through these steps:
+
+========  ================================================================
+edge      step
+========  ================================================================
+``t+1``   bank command register
+``t+2``   SRAM sample
+``t+3``   capture register at the macro
+``t+4``   bank select next to each channel's banks
+``t+5``   channel select and 32-bit shift, into the 4-beat payload buffer
+========  ================================================================
+
+- Channel select and shift are one step. The shift is only wiring and a carried half word, and a step of
+  its own would cost an edge of latency.
+- For a released frame the realigner reads buffer words 0 and 1 (header and nonce), and also words 2 and 3
+  before the header is back, each with room for two beats. The next frame's header reads wait until the AES
+  unit has taken the previous descriptor.
+- The frame status is sampled with each payload read's grant.
+- ``left_valid`` follows the unit interfaces.
+
+Payload beat 1 is realigned at edge 15 when the release follows the arrival pulse within 2 cycles. The read
+side delivers 0.59 to 0.64 beats a cycle. Each ingress unit synthesizes to about 3,500 cells, and so does
+the realigner.
+
+Deaggregator, CRC, egress and configuration
+-------------------------------------------
+
+Deaggregator (``u_deagg``). It reads the aggregation header from the first plain beat and moves each packet
+to lane 0, with one cycle of latency.
+
+- Lengths past the packet count ``N`` are ignored.
+- A header beat that is also the frame's last beat delivers nothing and is counted.
+- The end beat of a packet cut by the frame's end has 4 or 8 bytes.
+
+CRC (``u_crc``). A 64-bit parallel update of the CRC-32 (IEEE 802.3, clause 3.2.9). The end beat is updated
+over all 8 lanes with zeros past its last byte, and the register is compared with the good-FCS residue
+moved by those zero bytes, selected by the byte count. The result comes one cycle after the end beat.
+
+Egress (``u_egr``). The core side merges packets and responses at packet boundaries and writes a beat into
+the FIFO at the edge that takes it. The FIFO has 8 entries of 72 bits (data, start, end, byte count, frame
+error, response) and an FCS flag per entry.
+
+- A beat crosses in 40 to 48 ns from its write edge to its transfer on the egress port.
+- The FIFO moves 0.8 to 0.9 beats a core cycle, because a pointer round trip takes about 10 cycles against
+  8 entries. The stream needs about 0.2.
+- ``egr_ready`` drives only the load enable of about 80 output and read-pointer flops, through one gate.
+- The aborted end beat has ``egr_start`` = 0.
+
+Configuration (``u_cfg``). One management frame at a time, both channels served in order of arrival.
+
+- A malformed frame counts once in ``FRAME_ERRS``, at its response, and its response has bits 63:32 = 0.
+  A frame whose received word count differs from its header length is malformed, as is one cut by a new
+  start word.
+- The next header is accepted only after the previous response is taken.
+- A counter read samples the counter in the cycle after the frame's last word.
+- The response comes 2 edges after the last word.
+
+The units synthesize to about 1,060 cells (deaggregator), 760 (CRC), 1,700 (egress) and 1,830
+(configuration).
+
+Reorder
+-------
+
+The reorder unit (``u_reorder``) restores each flow's order by the rules of the interface specification,
+section Reorder. Its structure:
+
+- Flow table. 64 entries, one per flow (``link * 4 + priority``), each with the expected sequence number
+  (12 bits) and a seeded flag. The expected number lives here and not in a context, so a context can be
+  freed as soon as it is empty.
+- Contexts. ``NUM_CONTEXTS`` entries in flops, each with its flow tag, its age, and for each channel the
+  head and tail ring index and the cached sequence number of the head. A context is allocated to a frame
+  whose flow has none and freed when both its queues are empty. When none is free the frame is dropped and
+  counted, and ingress is never held off for it.
+- Table update. The unit takes one arrival a cycle. Lookup, allocation, release write-back and free are
+  computed from the same state and written in one cycle. An arrival writes its own channel's tail, and
+  also its head and cached head sequence number when that queue is empty, even while the context is busy.
+- Release pipeline. The sequence compares (two per context) and a round-robin pick of a context whose
+  head on either channel has the expected number are registered before the ring read. A context being released is busy
+  until its next head, read from the ring, is written back, and is not picked again meanwhile. The
+  write-back writes only the released channel's head. An arrival that links behind the descriptor whose
+  next pointer is being read has its index forwarded to the release pipeline. These are the only stalls
+  and bypasses.
+- Late frames. A queue head behind the expected number is discarded to reclaim and counted.
+- Timeout. A context's age counts the cycles that its flow waits for the expected number. A timeout flush
+  never starts on a context that has an arrival in the lookup stage, and an arrival checks the sequence
+  window again when it writes the table.
+- Pause. The age does not advance in a cycle in which an ingress channel that holds none of the flow's
+  frames is held off, by a waiting management frame or by a full buffer or ring while another frame waits
+  for release (``holdC_space``, ``holdC_management``).
+- Reclaim. Each channel's ring entries and buffer space are reclaimed in arrival order as frames leave
+  (``left_valid``) or are discarded. ``ringC_used`` counts an arrival within 4 cycles of its pulse, and
+  ``reclaimC_pointer`` carries the same wrap bit as ``writeC_pointer``.
+- Latency. On a seeded flow with nothing else waiting, the release follows the arrival pulse within 2
+  cycles, which the latency budget assumes.
+
+The rules are model-checked at the level of the messages and of the table pipeline before the RTL is
+written.
+
+Throughput, latency and sizing
+------------------------------
+
+Throughput. One 128-bit block per 11 cycles at 120 MHz gives 1.396 Gbps against the 1.0 Gbps bonded net
+rate, which needs one block per 15.4 cycles. Ingress can deliver 3.84 Gbps per channel in bursts. The
+AES unit is therefore the bottleneck, and the buffers absorb the bursts. The other stages keep well ahead
+of it:
+
+==========================  ==========================  ===============================
+stage                       delivers                    needed at 11 cycles per block
+==========================  ==========================  ===============================
+AES unit                    11.000 cycles per block     at most 11.0 cycles per block
+buffer reads (realigner)    0.59 to 0.64 beats a cycle  0.18 (one buffer word per 5.5)
+XOR and plain register      2 beats per 3 cycles        0.18
+egress FIFO                 0.8 to 0.9 beats a cycle    about 0.2
+==========================  ==========================  ===============================
+
+Latency. From the header on the ingress pins to the first decrypted packet beat written into the egress
+FIFO, uncontended and on a seeded flow, the RTL gives these edges. The key and nonce come by the early
+path, and the buffer is not on this chain.
+
+====  =====================================================================================
+edge  event
+====  =====================================================================================
+1     header in the port register, early header pulse
+2     key address register (half 0)
+3     key store samples half 0, arrival pulse, nonce word 2 in the port register
+4     half 0 captured, half 1 sampled, nonce in the AES unit's next-nonce register
+5     half 1 captured
+6     AES load (counter block XOR key)
+7-16  rounds 1 to 10, round 10 into the keystream buffer at edge 16
+15    payload beat 1 realigned (the realigner's path, one edge ahead of need)
+17    block 0 XORed, plain beat 0 (the aggregation header) in the plain register
+18    aggregation header taken by the deaggregator, plain beat 1 (the first packet beat) in the
+      plain register
+19    first packet beat in the deaggregator's output register
+20    first packet beat written into the FIFO
+====  =====================================================================================
+
+That is 20 of the 20 cycles allowed. The first budget counted 19, with the aggregation header and the first
+packet beat leaving the XOR together. The plain stream is 64 bits wide, so the block's two beats leave on
+consecutive edges. The CRC runs beside the FIFO write and its flag is written into the end beat's entry one
+cycle later. The bench's uncontended latency run (``FIGURE latency_cycles``) measures the figure.
+
+Sizing.
+
+- Buffers. 1,024 64-bit words per channel hold two frames of the longest length, 1,024 words (512 buffer
+  words each). Because the arrival pulses at the first buffer write, the two can be in the buffer together.
+- Rings. 256 entries per channel, an 8-bit index. 256 frames of 7 or 8 words (4 buffer words) fill the
+  buffer exactly. Longer frames fill the buffer first, and shorter ones fill the ring first, after which
+  ingress waits for ring space.
+- Key store. 64 entries, 16 links by 2 parities by 2 halves.
+- The keystream buffer holds 2 blocks, the payload buffer 4 beats and the egress FIFO 8 entries, which
+  give the rates above.
+- Contexts. ``NUM_CONTEXTS`` is 16 by default and may be 8 to 24. It is the main area lever, and we set it
+  from the first full synthesis count to come nearest the planned 32,000 cells. The count of the first full
+  synthesis is not in yet, and ``NUM_CONTEXTS`` stays at 16 until it is.
+
+==========================  ======================
+unit                        cells, synthesized
+                            alone (about)
+==========================  ======================
+AES unit                    11,500
+ingress, each of two        3,500
+realigner                   3,500
+configuration               1,830
+egress                      1,700
+deaggregator                1,060
+CRC                         760
+reorder                     not yet synthesized
+==========================  ======================
+
+Without the reorder unit the units come to about 27,350 cells.
+
+Floorplan and power
+-------------------
+
+Core size. The core is a rectangle of aspect 1.5:1 with its long edge south, at 52 % utilization:
+
+    core area = (standard-cell area of the placed scan netlist + 749,876 um2 of SRAM) / 0.52
+
+The width is rounded to the 0.48 um site and the height to the 3.78 um row, and the die edge lies 11.34 um
+outside the core, rounded up to sites and rows. Until the outline is frozen, the floorplan estimates the
+standard-cell area from the synthesized netlist, with every flop counted at the area of its scan version
+and 11 % added for placement growth (port buffers, tie cells and repair buffers, measured on a trial run).
+We fix the outline at RTL freeze, from the measured placed area, by setting ``core_size`` in the flow
+settings (or ``CORE_SIZE`` on make). The first trial placement had a core of 2,006.88 x 1,338.12 um at
+51.7 % utilization.
+
+Macros. Each SRAM is found by its wrapper's instance name and turned so that its pin edge faces the logic,
+not rotated by 90 degrees, because the Metal4 supply pins must be crossed by horizontal Metal5 straps.
+
+=========  =========================================================  ===========  ===========
+macro      place                                                      orientation  pins face
+=========  =========================================================  ===========  ===========
+u_buf0_a   flush with the north and west core edges                   N            south
+u_buf0_b   below u_buf0_a, across the pin channel                     FS           north
+u_buf1_a   flush with the north and east core edges                   FN           south
+u_buf1_b   below u_buf1_a, across the pin channel                     S            north
+u_keys     flush east, under u_buf1_b with 40 um between them         N            south
+u_ring0    south-west corner                                          FS           north
+u_ring1    south-east corner                                          FS           north
+=========  =========================================================  ===========  ===========
+
+- Pin channels. Between the macros of each pair is a channel of 130 um that opens to the centre: a 40 um
+  halo in front of each pin edge and 50 um of rows for the capture registers, write-data drivers, tie
+  cells and hold buffers. A pair is 512.68 um tall. During global placement the channel rows carry a
+  density limit of 60 %, so that other logic does not fill them. The limit is removed before legalization,
+  which would treat a density-limited blockage as full.
+- Halos. 40 um in front of pin edges and 20 um on the other edges, as hard blockages.
+- Gap. Between the pairs lies the core width less 2 x 784.48 um, 437.92 um at the first trial placement.
+  It is meant for the realigner's channel select and payload buffer only, with the context table and the
+  release pipeline below the pairs. The floorplan stops when the gap falls below 140 um (two 20 um halos
+  and 100 um of rows), and the gap is checked again at freeze.
+- The logic is not fenced. The reorder unit is expected below the pairs between the channel mouths, the
+  AES unit in the centre under the key store's pins, and the deaggregator, CRC, configuration and egress in
+  the centre and south, with the egress FIFO next to the egress pins.
+
+Pins. They are spread evenly over a span of each edge, each on a track of its layer. The floorplan writes
+their positions to ``build/floorplan/pins.txt``.
+
+=====  =======  ==================================================  ============================================
+edge   layer    span                                                order
+=====  =======  ==================================================  ============================================
+south  Metal4   between the two rings, 20 um clear of each          west to east ``ing0_*``, ``egr_*``,
+                                                                    ``ing1_*``
+west   Metal3   from 40 um above ``u_ring0`` to 20 um below         south to north ``scan_in``, ``scan_en``,
+                ``u_buf0_b``                                        ``test_mode``, ``rst_core_n``, ``clk_core``,
+                                                                    ``clk_egr``, ``rst_egr_n``, ``scan_out``
+=====  =======  ==================================================  ============================================
+
+Within an ingress group the order is ``valid``, ``ready``, ``start``, ``end`` and ``data``. The egress
+group has the same order with ``egr_bytes`` and ``egr_status`` between ``egr_end`` and ``egr_data``. Buses
+go lowest bit first on both edges. The south edge has 148 pins and the west edge 22.
+
+Power grid. The reviewed plan put Metal5 straps over every SRAM and across the core. As built, Metal5 straps run
+only over the SRAMs. Across the core rows they would run parallel to the Metal1 rails, join none of them
+and block the rails' via stacks to TopMetal1, which the grid generator then cannot repair.
+
+==========  =================================  ===========  ============================================
+layer       use                                width        pitch
+==========  =================================  ===========  ============================================
+Metal1      rails along the rows               0.44 um      row height
+Metal5      horizontal straps over the SRAMs   1.6 um       30.24 um, 12.6 um over the 64 x 64
+TopMetal1   vertical straps, the supply pins   3.0 um       75.6 um
+TopMetal2   not used, the chip's               
+==========  =================================  ===========  ============================================
+
+- The TopMetal1 straps connect down to the Metal1 rails and to the Metal5 straps, and Metal5 connects to the
+  SRAMs' upright Metal4 supply pins.
+- The SRAM strap pitch puts a VDD strap over both the VDD stretch (up to 39 um from the pin edge) and the
+  VDDARRAY stretch (from 45 um) of the pins. The 64 x 64 has only 19 um of VDDARRAY and takes the finer
+  pitch.
+- The static IR drop limit is 3 % per rail, fed at the crossings of the TopMetal1 straps with the chip's
+  TopMetal2 grid. The integration notes give the split between the levels.
+
+Routing. Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5. Over the SRAMs only Metal5 is
+free, shared with the straps there. TopMetal1 carries the supply pins and no signal, and TopMetal2 is the
+chip's.
+
+Scan and clock gating
+---------------------
+
+Full scan in 8 chains. The scan stage swaps every flop for its scan version after the floorplan. The
+chains are stitched after a first global placement, by location, in a serpentine through bands of 10 rows
+(west to east in even bands, east to west in odd ones).
+
+- Chains 0 to 6 hold core flops only. Chain 7 takes the ``clk_egr`` flops, then the lockup latch
+  ``scan_lockup`` (``sg13g2_dllrq_1``, enabled while ``clk_egr`` is low, reset tied high), then core flops
+  from the southern rows, nearest the egress flops.
+- ``scan_in[7]`` is therefore on ``clk_egr``, and the other scan inputs and every scan output on
+  ``clk_core``.
+- Lengths stay within 10 % of each other, and the stage stops otherwise. The first trial run gave 8
+  chains of 678 to 679 cells.
+- No chain ends on a synchronizer's first stage. First stages are found by tracing D inputs back to a flop
+  of the other clock or to a constant that an asynchronous reset clears. Where a chain would end on one,
+  the nearest flop before it that is not a first stage moves to the end.
+- The chain order is written to ``build/place/scan_chains.txt``.
+- The placement stage times scan and functional paths together. It lifts the constant settings on
+  ``scan_en`` and ``test_mode``, so that ``scan_en`` gets a buffer tree and shift paths are repaired, and it
+  reads the constraints again after stitching, since they name the lockup latch. Sign-off holds both
+  signals by mode.
+
+Clock gating. The wide registers are clocked through ``rxe_clock_gate`` (``sg13g2_slgcp_1``) with
+``scan_en`` as the test enable, and the gated clocks run during shift.
+
+============  ==========================================================================================
+unit          gated registers
+============  ==========================================================================================
+AES unit      next nonce, the two next-key halves, first key and nonce of a frame, round state and round
+              key, both keystream entries, hold register, plain register
+realigner     four capture registers, two bank select registers, four payload buffer entries
+ingress       pending low word, write data register
+egress FIFO   eight entries
+reorder unit  context entries
+============  ==========================================================================================
+
+Technology set-up and margins
+-----------------------------
+
+The technology set-up is generated from the installed kit at build time and only removes cells or tightens
+rules. Synthesis and timing repair both leave out the kit's own excluded cells, the delay cells
+(``sg13g2_dlygate*``), fill and decap cells, the antenna cell and the tri-state cells. Timing repair also
+leaves out the ``_1`` size of each cell family that has a larger size, because a ``_1`` cell chosen by
+repair tips over on the first long wire at the slow corner. Synthesis may still use ``_1`` cells. Scan
+flops, latches and clock gates are barred in synthesis only, since the scan stage and the wrappers place
+them. The routing tracks are generated on a 0.48 um by 0.42 um grid on Metal1 to Metal5, the pin grid of
+the cells.
+
+Margins. Repair aims for these slacks at each stage. The values are first settings. Each is set from its
+stage's correlation with the routed slack, which must predict the routed WNS within 0.3 ns over the 200
+worst endpoints.
+
+============  ================  ===============
+stage         setup margin      hold margin
+============  ================  ===============
+placement     0.0 ns
+clock tree    0.15 ns           0.10 ns
+routing       0.05 ns           0.10 ns
+============  ================  ===============
+
+Wire RC before extraction. The values below are worked out from the technology LEF, as sheet resistance
+over minimum width, and area and edge capacitance plus coupling to one neighbour at minimum spacing. They
+are refitted to extraction on the routed nets, where they must come within 5 % per layer. Signal wires are
+estimated on Metal2 and Metal3, clock wires on Metal3 and Metal4.
+
+========  ===============  ==============
+layer     R (kohm/um)      C (pF/um)
+========  ===============  ==============
+Metal1    8.44e-4          1.22e-4
+Metal2    5.15e-4          1.48e-4
+Metal3    5.15e-4          1.63e-4
+Metal4    5.15e-4          1.47e-4
+Metal5    5.15e-4          1.60e-4
+========  ===============  ==============
+
+Each via of Via1 to Via4 counts 2.0e-2 kohm, and TopVia1 4.0e-3 kohm.
+
+Plan deviations
+---------------
+
+The design as built differs from the reviewed plan in these points.
+
+===============================================  ===============================================  ====================================================
+planned                                          as built                                         reason
+===============================================  ===============================================  ====================================================
+every input goes straight into one flop          ``egr_ready`` drives the load enable of the      a full-rate valid/ready output cannot take ready
+                                                 egress output register and read pointer          into one flop without a skid stage, and the 3.7 ns
+                                                 through one gate                                 input budget leaves 4.3 ns for the gate and enable
+Metal5 straps over the SRAMs and across the      Metal5 straps over the SRAMs only, TopMetal1     straps parallel to the rails block the rails' via
+core                                             straps reach the rails directly                  stacks, which the grid generator cannot repair
+bank select in two steps, then realignment       channel select and 32-bit shift in one step      saves an edge of latency
+arrival pulse at header accept                   arrival pulse at the first buffer write          a full buffer cannot look like an empty frame, and
+                                                 (edge 3)                                         two 1,024-word frames fit together
+writer always wins a bank                        one write postponed when the reader trails       a reader trailing by an even number of words could
+                                                 within 6 words on the same bank                  not catch up
+soft blockages keep the pin channels for the     60 % density limit on the channel rows during    the legalizer treats a density-limited blockage as
+capture logic                                    global placement only                            full
+early work kept on channel and sequence          also link, parity and nonce compared, key        two flows can share a channel and a sequence number
+                                                 kept when link and parity match
+frames whose key fetch began before a key        frames accepted before the write completes may   the key is fetched at the header and again at the
+write use the old key                            use either key, never a mix                      release
+each FIFO side reset by the other domain's       down and isolated flags through two-stage        no running domain is cleared asynchronously and no
+reset through a reset synchronizer               synchronizers                                    minimum reset width is needed
+first packet beat into the FIFO at edge 19       edge 20                                          the 64-bit plain stream carries a block's two beats
+                                                                                                  on consecutive edges
+===============================================  ===============================================  ====================================================

@@ -158,7 +158,7 @@ module rxe_egress (
 
   // EGRESS PORT
 
-  // A core reset while the port is port_open a packet closes the packet with an aborted end beat.
+  // A core reset while the port is inside a packet closes the packet with an aborted end beat.
   logic load;
   logic port_open;       // last beat loaded left a packet open
   logic abort_pending;
@@ -174,7 +174,7 @@ module rxe_egress (
       egr_end       <= 1'b0;
       egr_bytes     <= 4'd0;
       egr_status    <= 4'd0;
-      port_open        <= 1'b0;
+      port_open     <= 1'b0;
       abort_pending <= 1'b0;
     end else begin
       if (read_lost && port_open) begin
@@ -188,7 +188,7 @@ module rxe_egress (
           egr_end       <= 1'b1;
           egr_bytes     <= 4'd8;
           egr_status    <= STATUS_ABORTED;
-          port_open        <= 1'b0;
+          port_open     <= 1'b0;
           abort_pending <= 1'b0;
         end else if (read_valid) begin
           egr_valid  <= 1'b1;
@@ -197,7 +197,7 @@ module rxe_egress (
           egr_end    <= read_end;
           egr_bytes  <= read_bytes;
           egr_status <= read_status;
-          port_open     <= !read_end;
+          port_open  <= !read_end;
         end else begin
           egr_valid <= 1'b0;
         end

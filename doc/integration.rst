@@ -1,0 +1,156 @@
+RXE integration notes
+=====================
+
+RXE is a hard block of the coax bridge chip, one flat level named ``rxe`` on IHP SG13G2. It sits beside the
+chip's data spine. Both ingress streams and the egress bus leave its south edge, and its clocks, resets and
+scan ports leave its west edge. What the ports do is specified in the interface specification, and the
+design, floorplan and clocking are in the design plan. These notes give what the chip needs to place,
+connect, power and test the block.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of aspect 1.5:1 with its long edge south, sized at 52 % utilization by the
+formula in the design plan, section Floorplan and power. It is fixed at RTL freeze. The first trial
+placement had a core of 2,006.88 x 1,338.12 um, and the die edge lies 11.34 um outside the core, rounded
+up to the 0.48 um site and the 3.78 um row. The frozen outline replaces these figures.
+
+The pin order is the rule below. The pins are spread evenly over their span of the edge, each on a track of
+its layer, and their coordinates follow from the frozen outline.
+
+=====  =======  ==================================================  ==================================================
+edge   layer    span                                                order
+=====  =======  ==================================================  ==================================================
+south  Metal4   between the two descriptor rings in the south       west to east: the ``ing0_*`` group, the ``egr_*``
+                corners, 20 um clear of each                        group, the ``ing1_*`` group
+west   Metal3   from 40 um above the south-west ring to 20 um       south to north: ``scan_in[0]`` to ``scan_in[7]``,
+                below the lower SRAM of the north-west pair         ``scan_en``, ``test_mode``, ``rst_core_n``,
+                                                                    ``clk_core``, ``clk_egr``, ``rst_egr_n``,
+                                                                    ``scan_out[0]`` to ``scan_out[7]``
+=====  =======  ==================================================  ==================================================
+
+- An ingress group runs ``valid``, ``ready``, ``start``, ``end``, then ``data[0]`` to ``data[31]``.
+- The egress group runs ``egr_valid``, ``egr_ready``, ``egr_start``, ``egr_end``, then ``egr_bytes``,
+  ``egr_status`` and ``egr_data``, each lowest bit first.
+- The south edge has 148 pins and the west edge 22.
+
+The floorplan stage (``make floorplan``) writes the pin list to ``build/floorplan/pins.txt``, one line a pin
+with its name, edge, layer and centre in um. That list, taken from the frozen layout, is the spine pin order
+that we hand over. The exact coordinates come from the layout and are not repeated here.
+
+Ports and clocks
+----------------
+
+The ports are listed with their clocks in the interface specification, section Ports. The ingress and
+egress signals are registered at the block boundary, except that ``egr_ready`` reaches the load enable of
+the egress output register through one gate.
+
+=======================  ========  ===============================================
+ports                    clock     driven or taken by
+=======================  ========  ===============================================
+``ing0_*``, ``ing1_*``   clk_core  PHY decoder, across the data spine
+``egr_*``                clk_egr   bridge switch, across the data spine
+``scan_in[6:0]``         clk_core  tester, in shift
+``scan_in[7]``           clk_egr   tester, in shift
+``scan_out[7:0]``        clk_core  tester, in shift
+``rst_core_n``           none      chip reset of the core domain
+``rst_egr_n``            none      chip reset of the egress domain
+``test_mode``            none      static in each mode
+``scan_en``              none      static in each mode
+=======================  ========  ===============================================
+
+- ``clk_core`` runs at 120 MHz and ``clk_egr`` at 125 MHz. The block assumes no relation between them, and
+  its only crossing is the egress FIFO.
+- ``clk_core`` is the clock of the ingress neighbours and ``clk_egr`` that of the switch. Where the chip
+  divides a clock for a neighbour, the block's pin gets that divided clock or its phase.
+- The port budgets are in the timing constraints, section Port budgets. A neighbour may take up to 3.7 ns
+  after the clock edge to bring an input to the pin, and must capture an output in 3.6 ns from the pin.
+  Both count from the mean clock arrival at the block's registers.
+- The chip must therefore balance its neighbours' clocks against the block's insertion delay, which the
+  block's Liberty models carry. A trial clock tree had 1.6 ns of core insertion delay. The routed block
+  gives the final figure.
+- In shift both clock pins carry one tester clock at 25 MHz.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_egr_n`` are active low. Each may be asserted and released at any time, alone or with the
+other, and without regard to either clock. Inside the block each goes only to a two-stage reset synchronizer that
+asserts at once and releases on its own clock. The path from the pin to the synchronizer is bounded at
+4.0 ns in func.
+
+The FIFO between the domains needs no minimum reset width of its own. What each reset does at the ports,
+and when the ports accept transfers again, is specified in the interface specification, section Resets.
+
+With ``test_mode`` high the synchronizers are bypassed and the tester drives both resets straight from the
+pins. They are then timed as shift inputs.
+
+Supplies and IR drop
+--------------------
+
+VDD and VSS are the block's TopMetal1 straps. They run vertically over the whole block, 3.0 um wide, one VDD
+and one VSS strap in each 75.6 um, and they are the block's supply pins. The chip's TopMetal2 grid, which is
+horizontal in this kit, must cross them. The vias at those crossings are the block's feed points, and the
+block's IR-drop figure is computed with the supply held at them. The pitch of the chip's TopMetal2 grid, and
+with it the number of feed points, will be stated here once that grid is final.
+
+The static IR drop limit is 3 % per rail, and the drops of the levels add. The block takes the whole 3 %
+per rail, measured from its own feed points to its cells. The chip must budget its own drop, from its
+supply to those feed points, on top of that.
+
+Keep-outs
+---------
+
+- The chip must not route over the block on Metal1 to Metal5. The block uses all five, and over its SRAMs
+  Metal5 is shared with its supply straps.
+- The chip must not use TopMetal1 over the block for signals. It carries the block's supply straps.
+- TopMetal2 over the block belongs to the chip.
+
+Test
+----
+
+The block is signed off in two modes:
+
+=====  =============  ===========  ==============================================================
+mode   ``test_mode``  ``scan_en``  clocks
+=====  =============  ===========  ==============================================================
+func   0              0            ``clk_core`` 120 MHz, ``clk_egr`` 125 MHz, asynchronous
+shift  1              1            both pins from one tester clock at 25 MHz
+=====  =============  ===========  ==============================================================
+
+``test_mode`` and ``scan_en`` are static within a mode. In shift every port has 10 ns of the 40 ns period
+each way.
+
+- Scan runs in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core flops. Chain 7
+  begins with the ``clk_egr`` flops and passes a lockup latch into core flops, which is why ``scan_in[7]``
+  is on ``clk_egr``.
+- Chain lengths lie within 10 % of each other. The first trial run gave 678 to 679 cells a chain.
+- The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
+- The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.
+- The SRAMs are not scanned, and their BIST ports are tied off inside the block.
+
+Hand-off views
+--------------
+
+The views below are handed to chip integration. Today the Makefile builds the layout up to placement
+(``make place``). Its ``gds`` target is still a placeholder that stops with a message, and it has no target
+yet for the abstract, the timing models, the routed netlist or the parasitics. This table is completed with
+each target as the flow reaches it.
+
+=======================================  ==========================================  ==============================
+view                                     source                                      make target
+=======================================  ==========================================  ==============================
+GDS                                      routed and filled block                     ``gds``, not in the flow yet
+LEF abstract                             routed block                                none yet
+Liberty, slow and fast corners           routed block, extracted                     none yet
+netlist                                  routed block                                none yet
+SPEF                                     extraction of the routed block              none yet
+SDC, func and shift                      ``constraints/rxe_func.sdc``,               in the repository
+                                         ``constraints/rxe_shift.sdc``
+pin list                                 ``build/floorplan/pins.txt``                ``floorplan``
+scan chain order                         ``build/place/scan_chains.txt``             ``place``
+=======================================  ==========================================  ==============================
+
+Both SDC files state their port delays from the registers' mean clock arrival through a Tcl procedure
+(``at_mean_arrival``) that the installed sign-off command provides. A chip-level timer needs that
+procedure, or the port delays restated against its own clocks.
