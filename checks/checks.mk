@@ -1,0 +1,52 @@
+# LAYOUT CHECKS
+# Each check reads a stage's DEF, prints a table and a last line
+# "CHECK NAME PASS" or "CHECK NAME FAIL: reason", and keeps its report and
+# log in $(BUILD)/checks.
+CHECKER = openroad -no_splash -exit
+ROUTED_STAGE ?= route
+
+.PHONY: checks check-floorplan check-floorplan-final check-rc-correlation check-wns-prediction \
+	check-clock-tree check-clock-tree-routed
+
+checks: check-floorplan check-clock-tree check-rc-correlation check-wns-prediction check-clock-tree-routed \
+	check-floorplan-final
+
+# $(call check,SCRIPT,NAME,STAGE): a check that ends without its verdict
+# line fails with the end of its log.
+define check
+@mkdir -p $(BUILD)/checks
+@rm -f $(BUILD)/checks/$(2).rpt
+@CHECK_STAGE=$(3) $(CHECKER) -log $(BUILD)/checks/$(2).log $(1) > /dev/null; status=$$?; \
+if grep -q '^CHECK $(2) ' $(BUILD)/checks/$(2).rpt 2> /dev/null; then \
+	cat $(BUILD)/checks/$(2).rpt; \
+else \
+	tail -n 20 $(BUILD)/checks/$(2).log; \
+	echo "CHECK $(2) FAIL: the check stopped, see $(BUILD)/checks/$(2).log"; \
+	status=1; \
+fi; \
+exit $$status
+endef
+
+# Floorplan, pins, keep-outs and scan chains of the placed and final layouts
+check-floorplan: $(BUILD)/place/rxe.odb
+	$(call check,checks/floorplan.tcl,floorplan_place,place)
+
+# The final DEF comes with the filled GDS.
+check-floorplan-final: $(BUILD)/final/rxe.gds
+	$(call check,checks/floorplan.tcl,floorplan_final,final)
+
+# Wire R and C before extraction against extraction, on the routed layout
+check-rc-correlation: $(BUILD)/$(ROUTED_STAGE)/rxe.odb
+	$(call check,checks/rc_correlation.tcl,rc_correlation,$(ROUTED_STAGE))
+
+# Slack predicted at place, cts and global route against the routed slack
+check-wns-prediction: $(BUILD)/place/rxe.odb $(BUILD)/cts/rxe.odb $(BUILD)/$(ROUTED_STAGE)/rxe.odb
+	$(call check,checks/wns_prediction.tcl,wns_prediction,$(ROUTED_STAGE))
+
+# Skew, insertion delay and SRAM clock lead, estimated after the tree and
+# extracted once routed
+check-clock-tree: $(BUILD)/cts/rxe.odb
+	$(call check,checks/clock_tree.tcl,clock_tree_cts,cts)
+
+check-clock-tree-routed: $(BUILD)/$(ROUTED_STAGE)/rxe.odb
+	$(call check,checks/clock_tree.tcl,clock_tree_$(ROUTED_STAGE),$(ROUTED_STAGE))
