@@ -176,7 +176,7 @@ sequence number. Frames of different flows may leave in any order relative to ea
   of the flow's frames is held off either by a waiting management frame, or by a full buffer or
   descriptor ring while another frame is waiting to be delivered. A channel that holds a later frame of
   the flow cannot carry the missing one, so it never pauses the count.
-- Capacity. The block holds frames of up to ``NUM_CONTEXTS`` flows at once (16 in this build). A frame of
+- Capacity. The block holds frames of up to ``NUM_CONTEXTS`` flows at once (8 in this build). A frame of
   a further flow is discarded and counted in ``DROPPED``; the channel is never held off for it.
 - Space. A channel accepts a frame's header only when its buffer has room for the whole frame and its
   descriptor ring has a free entry. The buffer holds 2,048 words per channel, the ring 256 frames. Space

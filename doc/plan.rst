@@ -462,9 +462,12 @@ Sizing.
 - Key store. 64 entries, 16 links by 2 parities by 2 halves.
 - The keystream buffer holds 2 blocks, the payload buffer 4 beats and the egress FIFO 8 entries, which
   give the rates above.
-- Contexts. ``NUM_CONTEXTS`` is 16 by default and may be 8 to 24. It is the main area lever, and we set it
-  from the first full synthesis count to come nearest the planned 32,000 cells. The count of the first full
-  synthesis is not in yet, and ``NUM_CONTEXTS`` stays at 16 until it is.
+- Contexts. ``NUM_CONTEXTS`` may be 8 to 24. It is the main area lever, and we set it from the first full
+  synthesis count to come nearest the planned 32,000 cells. The first full synthesis (slow corner, 8.0 ns
+  target) gave 52,357 cells with 8,681 registers at 16 contexts and 45,160 cells with 7,830 registers at 8,
+  so the block is built with 8. Even at 8 the count is about 40 % above the estimate; the reorder unit's
+  flow table, contexts and done bitmaps hold about 3,000 registers and the AES unit's twenty S-boxes about
+  8,000 cells.
 
 ==========================  ======================
 unit                        cells, synthesized

@@ -1,6 +1,6 @@
 // Bonded-receive privacy and deaggregation engine of the coax bridge.
 module rxe #(
-  parameter int NUM_CONTEXTS = 16
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_egr,
