@@ -81,14 +81,15 @@ word       contents
 =========  ===============================================================
 
 A data frame's length ``L`` must lie between 6 and 1,024 words. A data frame with a length outside
-that range is discarded at ingress and counted in ``FRAME_ERRORS``; nothing of it leaves on egress.
+that range is discarded at ingress and counted in ``FRAME_ERRS``; nothing of it leaves on egress.
 
 Frame length and end word. The block holds a frame to the length in its header. If ``end`` comes
 on an earlier word, the frame is completed with zero words and carries the frame-error status. If
 word ``L-1`` comes without ``end``, the frame ends there with the frame-error status, and the words up
 to and including the next ``end`` are discarded. A ``start`` word always begins a new frame; a frame
 that was still open is closed as if its ``end`` had come early. While an early frame is padded, the
-channel's ``ready`` is low.
+channel's ``ready`` is low. Words outside a frame (``valid`` without a preceding ``start``) are accepted
+and dropped.
 
 Payload. Decrypted, the payload begins with an 8-byte aggregation header. Read as a little-endian
 64-bit value ``A`` (payload bytes 0 to 7), it holds:
@@ -109,16 +110,17 @@ up to a multiple of 4 bytes. Each packet's last 4 bytes are its Ethernet FCS. Th
 the frame when ``2 + sum(ceil(len_i / 4)) = L - 3`` words.
 
 - A header with ``N`` of 0 or above 5, or a listed length of 0, is invalid. The frame is discarded and
-  counted in ``FRAME_ERRORS``.
+  counted in ``FRAME_ERRS``.
 - If the listed packets are shorter than the payload, they are delivered, the words after them are
   discarded, and the last packet carries the frame-error status.
 - If the listed packets are longer than the payload, the packets are delivered up to the end of the
   payload. The packet that the frame's end cuts ends there and carries the frame-error status; the
-  packets after it are not delivered.
+  packets after it are not delivered. A listed packet that would start exactly at the end of the payload
+  is not delivered, and the frame-error status goes on the last packet delivered.
 - A frame that was completed or cut because of its end word carries the frame-error status on its last
   delivered packet.
 
-Every frame with the frame-error status, or discarded as above, adds one to ``FRAME_ERRORS``.
+Every frame with the frame-error status, or discarded as above, adds one to ``FRAME_ERRS``.
 
 Decryption
 ----------
@@ -163,7 +165,8 @@ sequence number. Frames of different flows may leave in any order relative to ea
 
 - Seeding. After reset, and after a flow reset by ``FLOW_RESET``, a flow is unseeded. Its first frames are
   held for ``SETTLE`` core cycles after the first of them arrives. The flow then takes the lowest
-  sequence number it holds as its expected number and is seeded.
+  sequence number it holds as its expected number and is seeded. Of two held numbers, the lower is the
+  one behind the other in the modulo-4096 sense above.
 - Release. A seeded flow's frame whose sequence number equals the expected number is delivered, and the
   expected number becomes the next one.
 - Late and duplicate frames. A frame that is behind its seeded flow's expected number on arrival, or that
@@ -203,9 +206,12 @@ bits     field       meaning
   address bits 4:1 for the link and bit 0 for the parity; bits 7:5 must be 0.
 
 Each management frame gets one response beat: bits 31:0 repeat the command word; bits 63:32 hold the
-register's value after the command (register read and write) or 0 (key write). The response has the
+register's value after the command (register read and write) or 0 (key write or a malformed command).
+The response has the
 frame-error status when the opcode is not 1 to 3, the length does not suit the opcode, the register
-address is not in the map, or key slot bits 7:5 are not 0; such a command changes nothing. A write to a
+address is not in the map, or key slot bits 7:5 are not 0; such a command changes nothing and counts in
+``FRAME_ERRS``. A management frame whose received word count differs from its header length is malformed
+too. A write to a
 read-only register changes nothing and is not an error. A key write is answered after both halves of
 the key are stored. Every data frame whose header is accepted after that uses the new key. A frame whose
 header was accepted before the write completed may use either key, because its key may be fetched at its
@@ -230,7 +236,8 @@ address  name         access  reset       meaning
 0x02     SETTLE       RW      0x00000400  bits 23:0, settle time of an unseeded flow in core cycles
 0x03     FLOW_RESET   WO      0           a write makes flow bits 5:0 unseeded and discards its
                                           expected number; reads 0
-0x10     FRAMES0      RO      0           data frames accepted on channel 0
+0x10     FRAMES0      RO      0           data frames accepted on channel 0 (not those discarded
+                                          for their length)
 0x11     FRAMES1      RO      0           data frames accepted on channel 1
 0x12     DROPPED      RO      0           frames discarded because no context was free
 0x13     LOST         RO      0           sequence numbers skipped at timeouts
@@ -238,7 +245,7 @@ address  name         access  reset       meaning
 0x15     FRAME_ERRS   RO      0           frames with the frame-error status or discarded as malformed
 0x16     FCS_ERRS     RO      0           packets with fcs_error
 0x17     PACKETS      RO      0           data packets written toward egress
-0x18     MGMT         RO      0           management frames answered
+0x18     MGMT         RO      0           management frames answered before the current one
 =======  ===========  ======  ==========  =======================================================
 
 A ``FLOW_RESET`` of a flow that holds frames takes effect for frames that arrive afterwards; the frames

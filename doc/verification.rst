@@ -1,0 +1,216 @@
+RXE verification
+================
+
+The block is verified at its ports by one self-checking testbench, ``tb/rxe_tb.sv`` (top module
+``rxe_tb``, instance ``dut`` of ``rxe`` with its default parameters), against a reference model,
+``model/rxe_model_pkg.sv``. Both are written from the interface specification alone. The bench sees only
+the ports: it neither reads nor forces anything inside the design, and it writes no files.
+
+Reference model
+---------------
+
+The model is a SystemVerilog package that the bench and every simulator can compile. It contains:
+
+- AES-128 encryption as FIPS-197 defines it (S-box of section 5.1.1, key expansion of section 5.2,
+  byte order of section 3.4), the counter blocks of the interface specification and the counter-mode
+  keystream.
+- The Ethernet CRC-32 of IEEE 802.3, clause 3.2.9, and the FCS check of the interface specification.
+- A frame builder that takes packets, link, priority, key parity, sequence number, nonce and key and
+  gives the encrypted ingress words, and builders for register writes, register reads and key writes.
+- The ingress rules (frames held to their header length, padded with zero words or cut) and the
+  egress outcome of a data frame: decryption with a given key, the aggregation header rules, the FCS
+  status of every packet, the frame-error status and the counts for ``FRAME_ERRS`` and ``FCS_ERRS``.
+- The expected egress beats of a packet, and sequence arithmetic modulo 4,096.
+
+At time 0 of every run the model checks itself against known answers, and a failure fails the run:
+
+================================================  ===============================================
+source                                            check
+================================================  ===============================================
+FIPS-197, Appendix C.1                            key 000102...0f, plaintext 001122...ff gives
+                                                  69c4e0d86a7b0430d8cdb78070b4c55a
+FIPS-197, Appendix B                              key 2b7e1516..., input 3243f6a8... gives
+                                                  3925841d02dc09fbdc118597196a0b32
+NIST SP 800-38A, Appendix F.5.1 (first block)     counter block f0f1...feff, read as nonce bytes
+                                                  f0 to f7 and block index f8f9fafbfcfdfeff, gives
+                                                  ec8cdf7398607cb0f2d21675ea9ea1e4
+CRC-32 check value                                the ASCII digits 1 to 9 give cbf43926
+================================================  ===============================================
+
+Every frame the bench builds also goes back through the model's egress outcome, which must return the
+packets that were built.
+
+Testbench
+---------
+
+Clocks and sampling. ``clk_core`` takes its period from the ``+period_ns`` plusarg (8.333 ns by default)
+and ``clk_egr`` runs at 8.0 ns with its first rising edge at 3.1 ns, so the two drift through every phase.
+The bench samples the outputs 20 ps before each rising edge of their clock and changes its inputs 1 ns
+after it, so no result depends on the order of events within a time step.
+
+Stimulus. One driver a channel sends frames in the order the test queues them, with random idle cycles
+between words, and drives random data, ``start`` and ``end`` while ``valid`` is low. A frame may wait for
+another frame's header to be accepted first, which the tests use to send each flow in sequence order
+across both channels. ``egr_ready`` follows a random policy of runs of high and low cycles, or is held
+low. The random source is a 32-bit xorshift seeded by ``+seed`` (1 by default), so a seed gives the same
+traffic in every simulator.
+
+Checks on every run:
+
+- Every packet is compared byte for byte, with its length, ``egr_bytes`` and status, against the model.
+  Beats before the end beat carry ``egr_bytes`` 8 and status 0, lanes past ``egr_bytes`` are 0, and
+  ``egr_start`` and ``egr_end`` frame every packet.
+- Each flow's frames leave in sequence order, with nothing missing that the specification says must
+  arrive. Packets of different flows may interleave in any order.
+- A response is one beat with ``egr_bytes`` 8 and the response status. It carries the command word, the
+  register value where the specification fixes it, and the frame-error status where the command is
+  malformed.
+- ``ing0_ready`` and ``ing1_ready`` are low from the assertion of ``rst_core_n`` until the third
+  ``clk_core`` edge after its release, and ``egr_valid`` is low from the assertion of ``rst_egr_n`` until
+  the second ``clk_egr`` edge after its release.
+- Counters are read through management frames when the block is quiet and compared with the counts
+  that the test and the model expect.
+- At the end of the run nothing is still expected, no response is unclaimed and the egress port is
+  between packets. A watchdog ends the run with a failure at 4 ms of simulated time.
+
+Where the specification leaves a choice, the bench accepts each allowed outcome and then checks what
+follows from the one it saw:
+
+- A frame whose header was accepted before a key write completed may be decrypted with either key, but
+  never a mix. The bench computes both outcomes, and each frame must match one of them whole.
+- A frame that arrives at about the moment of its flow's timeout is either delivered (with ``LOST`` and
+  ``LATE`` unchanged) or late (both up by one), and the counters must agree with what was seen.
+- Of two new flows arriving in one cycle with one context free, exactly one is kept and ``DROPPED``
+  rises by one.
+- After an egress reset, each flow may lose the packets up to its first packet delivered after the
+  reset, and none after it.
+- After a core reset, at most three beats that the egress side already held may still leave, and a packet
+  left open ends with one aborted beat whose prefix must be the start of an expected packet.
+
+Runs
+----
+
+The sign-off runs are listed in ``design.json`` as plusargs. Each ends with ``BENCH PASS`` or
+``BENCH FAIL``, and all twelve take about 2.5 s together at RTL.
+
+================  ==========================================================================  ==================
+run               what it covers                                                              review rows, cases
+================  ==========================================================================  ==================
+workload          150 frames of six flows on both channels, each flow in sequence order       R2
+                  across the channels, ingress nearly saturated, light egress stalls.
+                  Figure ``cycles_per_block``, frame and packet counters.
+latency           eight frames on seeded flows with an idle block, both channels.             R5, case 5
+                  Figure ``latency_cycles``.
+reorder           channel 1 running 150 cycles ahead of channel 0; alternating channels       R1, R2, R3
+                  with the second header 0 to 23 cycles after the first; two flows
+                  interleaved over both channels; 40 back-to-back frames of 7 and 8 words;
+                  a flow through the 4095 to 0 wrap.
+loss              a lost frame with no traffic after it, a register read behind it (answered  R9, R14, case 2
+                  at once, LOST 0) and the timeout within TIMEOUT to TIMEOUT + 150 cycles;
+                  a gap of four numbers; both buffers full of frames behind a lost one;
+                  channel 0's ring full behind a loss while a congested egress holds
+                  channel 1 off (the run checks that both channels were held off).
+late              a duplicate after delivery; duplicates held on both channels behind a      R8
+                  loss; a frame after its number was skipped; the missing frame arriving
+                  at 13 offsets around the timeout.
+contexts          one flow more than NUM_CONTEXTS (dropped, channel not held off); a flow's   R6, case 4
+                  frame leaving its context while the next arrives on the other channel, at
+                  40 offsets; two new flows in one cycle with one context free.
+unseeded          second frame first after reset and after FLOW_RESET, a lone frame, the      R4
+                  settle time as a lower bound, a flow reset to a number behind its old one.
+management        register reads and writes, read-only and write-only registers, bits 31:24  R10, case 3
+                  of TIMEOUT and SETTLE, malformed commands (address, opcode, length, key
+                  slot) that change nothing, headers on both channels in one cycle, a write
+                  and a read racing across channels, MGMT counting, a response bypassing a
+                  backlog, key writes at 19 offsets against frames of that key, and a
+                  second management frame waiting behind a response that cannot leave.
+backpressure      slow, bursty egress under traffic on both channels; egress held low for     R7
+                  four timeouts while a flow's next frame is stuck behind a full channel 0.
+errors            FCS errors, packets of 1 to 5 bytes, frames of 6 and 1,024 words, lengths   R9
+                  5 and 1,100, end early (also inside the aggregation header), end late, a
+                  start closing an open frame, aggregation headers listing less and more
+                  than the payload, counts 0, 6 and 15, a listed length of 0.
+reset_core        core reset in mid-traffic; a management frame and a data header waiting     case 1
+                  on the pins as the reset ends; reset values of TIMEOUT and SETTLE; counters
+                  cleared and keys kept; core reset with the egress port inside a packet.
+reset_egr         egress reset with the FIFO full and the core side stalled on it, asserted   case 1
+                  50 ps before a core edge; egress reset in mid-traffic; the first beat
+                  after each reset taken at once; counters kept.
+================  ==========================================================================  ==================
+
+Review rows R11, R12 and R13 (pin channel, SRAM input hold, the gap between the SRAM pairs) are
+physical and are covered by layout runs, not by the bench.
+
+The run ``+test=xcheck`` is not a sign-off run. It releases both resets and checks for 40 core cycles that
+no control output (``ing0_ready``, ``ing1_ready``, ``egr_valid``, ``egr_start``, ``egr_end``,
+``egr_bytes``, ``egr_status``, ``scan_out``) is unknown. ``tools/fourstate.sh`` runs it in the four-state
+simulator and fails unless the run ends with ``BENCH PASS``. It was seen to fail on a copy of the RTL
+whose core reset synchronizer had its input tied high.
+
+Figures
+-------
+
+``FIGURE cycles_per_block`` (workload run) is the number of core cycles per 128-bit keystream block in
+the steady state. We take the egress edge that carries the first beat of each frame, in delivery order,
+skip the first 20 frames and the last 10, and divide the core cycles between the first and the last of
+the remaining boundaries by the blocks of the frames between them, ``ceil(4 (L - 3) / 16)`` for a frame of
+``L`` words. Because both ends of the window are frame boundaries, a pipeline of exactly 11 cycles a
+block measures 11.00. The egress clock adds at most one egress period at each end, which is below
+0.01 cycles a block over the window.
+
+``FIGURE latency_cycles`` (latency run) is the number of core edges from the header beat on the pins to
+the first decrypted packet beat written into the egress FIFO, counted with the header's edge as 1, the
+largest of eight uncontended frames on seeded flows. The bench sees only the ports, so it measures up to
+the first ``egr_valid`` of the packet and subtracts the FIFO crossing that the plan states:
+
+- the write pointer is published one core cycle after the beat's FIFO write (with the CRC status),
+- it is captured by a two-stage synchronizer and one more register on ``clk_egr``,
+- and the beat then leaves the egress output register, so ``egr_valid`` rises on the fourth egress edge
+  after the publishing core edge.
+
+The bench takes the egress edge on which ``egr_valid`` rose, goes back three egress periods to the
+synchronizer's first stage, finds the last core edge before it (the publishing edge) and subtracts one
+core cycle. The result is exact when the RTL matches that structure, and it is an estimate from the
+ports: a crossing that differs by a register moves the figure by one.
+
+Results
+-------
+
+RTL of the first complete landing, seeds 1 to 5:
+
+================  ======  ========================================
+run               status  figure
+================  ======  ========================================
+workload          pass    ``cycles_per_block`` 11.00
+latency           pass    ``latency_cycles`` 20 (estimate)
+reorder           pass
+loss              pass
+late              pass
+contexts          pass
+unseeded          pass
+management        pass
+backpressure      pass
+errors            pass
+reset_core        pass
+reset_egr         pass
+xcheck            pass    four-state, not a sign-off run
+================  ======  ========================================
+
+Not checked
+-----------
+
+- Counter wrap at 65,536, which needs 65,536 events.
+- The moment of a timeout, except its lower bound and, with no other traffic, its upper bound. The pause
+  rules are checked through their outcome, no loss.
+- ``test_mode`` high, scan shift and ``scan_out`` beyond being known after reset.
+- Whether a frame discarded at ingress for its length counts in ``FRAMES0`` or ``FRAMES1``, whether a
+  malformed management command counts in ``FRAME_ERRS``, the absolute value of ``MGMT`` (only its step
+  of one), and bits 63:32 of an error response. The specification does not fix them.
+- ``PACKETS`` and ``FCS_ERRS`` around an egress reset, and a management response in the FIFO at an
+  egress reset.
+- A listed packet that starts exactly at the end of the payload, and which held number is the lowest when
+  an unseeded flow holds numbers on both sides of the 4095 to 0 wrap.
+- A ``FLOW_RESET`` racing an arriving frame of its flow (only a frame sent after the response), and a
+  counter read in the cycle in which it counts.
+- Words with ``valid`` high outside a frame (without a ``start`` before them).
+- Netlists, which the sign-off runs with the same bench.

@@ -1,0 +1,2687 @@
+`timescale 1ns/1ps
+
+module rxe_tb;
+
+  import rxe_model_pkg::*;
+
+  // SETTINGS
+
+  localparam real EGRESS_PERIOD_NS = 8.0;
+  localparam real EGRESS_PHASE_NS  = 3.1;     // first egress edge; the core clock rises first at half a period
+  localparam real SAMPLE_AHEAD_NS  = 0.02;    // outputs are sampled this far ahead of each rising edge
+  localparam real DRIVE_DELAY_NS   = 1.0;     // inputs change this far after each rising edge
+  localparam int  FIFO_DEPTH       = 8;
+  localparam int  NUM_CONTEXTS     = 8;       // this build's value in the interface specification
+  localparam int  BUFFER_WORDS     = 2048;
+  localparam int  RING_ENTRIES     = 256;
+  localparam int  MAX_ERRORS       = 10;
+  localparam int  OLD_BEATS        = 3;       // beats taken from the FIFO before the egress side sees a core reset
+  localparam int  RESPONSE_LIMIT   = 20000;   // core cycles a response may take under traffic
+
+  // crossing allowance of the latency estimate, in stages after the FIFO write
+  localparam int  PUBLISH_CORE_CYCLES    = 1;
+  localparam int  CROSSING_EGRESS_STAGES = 4;
+
+  string test_name;
+  int unsigned seed;
+  real core_period_ns;
+  random_source rng;
+
+  // CLOCKS AND RESETS
+
+  logic clk_core = 1'b0;
+  logic clk_egr = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_egr_n = 1'b1;
+  longint core_cycle;
+  longint egress_cycle;
+  realtime core_edge_time;
+  realtime egress_edge_time;
+  realtime core_edge_history [1024];
+  int core_edges_since_release;
+  int egress_edges_since_release;
+  int core_reset_epoch;
+  int egress_reset_epoch;
+  longint beats_taken;
+  longint beats_at_core_reset;
+  bit reset_checks;
+
+  // PORTS
+
+  logic [1:0]  ing_valid;
+  logic [1:0]  ing_start;
+  logic [1:0]  ing_end;
+  logic [1:0]  ing_ready;
+  logic [31:0] ing_data [2];
+  logic        egr_valid;
+  logic        egr_ready;
+  logic [63:0] egr_data;
+  logic        egr_start;
+  logic        egr_end;
+  logic [3:0]  egr_bytes;
+  logic [3:0]  egr_status;
+  logic [7:0]  scan_out;
+
+  rxe dut (
+    .clk_core   (clk_core),
+    .clk_egr    (clk_egr),
+    .rst_core_n (rst_core_n),
+    .rst_egr_n  (rst_egr_n),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'd0),
+    .scan_out   (scan_out),
+    .ing0_valid (ing_valid[0]),
+    .ing0_ready (ing_ready[0]),
+    .ing0_data  (ing_data[0]),
+    .ing0_start (ing_start[0]),
+    .ing0_end   (ing_end[0]),
+    .ing1_valid (ing_valid[1]),
+    .ing1_ready (ing_ready[1]),
+    .ing1_data  (ing_data[1]),
+    .ing1_start (ing_start[1]),
+    .ing1_end   (ing_end[1]),
+    .egr_valid  (egr_valid),
+    .egr_ready  (egr_ready),
+    .egr_data   (egr_data),
+    .egr_start  (egr_start),
+    .egr_end    (egr_end),
+    .egr_bytes  (egr_bytes),
+    .egr_status (egr_status)
+  );
+
+  // REPORTING
+
+  // The simulator inlines every call of a module-level task or function, so the bench keeps its
+  // larger routines as class methods kept out of line, which keeps the build small.
+  class bench_log;
+    static int    error_count = 0;
+    static bit    finished = 1'b0;
+    static string test_name = "";
+
+    static function void finish();
+      /*verilator no_inline_task*/
+      if (finished)
+        return;
+      finished = 1'b1;
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    static function void fail(string text);
+      /*verilator no_inline_task*/
+      error_count++;
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+      if (error_count >= MAX_ERRORS) begin
+        $display("test %s stopped after %0d errors", test_name, error_count);
+        finish();
+      end
+    endfunction
+  endclass
+
+  function automatic void fail(string text);
+    bench_log::fail($sformatf("core cycle %0d: %s", core_cycle, text));
+  endfunction
+
+  // EXPECTED FRAMES
+
+  class received_packet;
+    bytes_t     data;
+    logic [3:0] status;
+    int         beats;
+    realtime    first_time;         // egress edge that took the first beat
+    realtime    first_valid_time;   // egress edge after which the first beat's valid was high
+    int         core_epoch;
+    int         egress_epoch;
+  endclass
+
+  class expected_frame;
+    string         name;
+    int            flow;
+    int            link;
+    int            priority_level;
+    int            parity;
+    int            sequence_number;
+    int            length;
+    logic [63:0]   nonce;
+    logic [127:0]  key;
+    words_t        words;
+    bit            start_flags[$];
+    bit            end_flags[$];
+    frame_outcome  alternatives[$];
+    bit            viable[$];
+    int            consumed;
+    bit            done;
+    int            resolved;          // alternative taken, -1 when dropped at an egress reset
+    bit            sent;
+    int            channel;
+    realtime       header_time;
+    longint        header_cycle;
+    realtime       first_beat_time;
+    realtime       first_valid_time;
+    expected_frame after;             // header waits until this frame's header was accepted
+
+    function new();
+      consumed = 0;
+      done = 1'b0;
+      resolved = -1;
+      sent = 1'b0;
+      channel = -1;
+      after = null;
+    endfunction
+
+    function int packets();
+      /*verilator no_inline_task*/
+      return (resolved >= 0) ? alternatives[resolved].packets.size() : 0;
+    endfunction
+  endclass
+
+  class flow_queue;
+    expected_frame frames[$];
+  endclass
+
+  // FRAME BUILDER
+
+  class frame_factory;
+    random_source rng;
+    logic [127:0] key_table [32];
+    int           next_sequence [64];
+
+    function new(random_source source);
+      rng = source;
+      foreach (key_table[s])
+        key_table[s] = '0;
+      foreach (next_sequence[f])
+        next_sequence[f] = 0;
+    endfunction
+
+    function bytes_t random_packet(int length);
+      /*verilator no_inline_task*/
+      if (length <= 4)
+        return rng.bytes(length);
+      return append_fcs(rng.bytes(length - 4));
+    endfunction
+
+    function void set_flags(expected_frame frame);
+      /*verilator no_inline_task*/
+      frame.start_flags.delete();
+      frame.end_flags.delete();
+      foreach (frame.words[w]) begin
+        frame.start_flags.push_back(w == 0);
+        frame.end_flags.push_back(w == frame.words.size() - 1);
+      end
+    endfunction
+
+    // outcome of the frame's wire words decrypted with key
+    function void add_outcome(expected_frame frame, logic [127:0] key);
+      /*verilator no_inline_task*/
+      stored_frame stored;
+      stored = ingress_store(frame.words, frame.end_flags[frame.end_flags.size() - 1]);
+      frame.alternatives.push_back(data_frame_outcome(stored, key));
+      frame.viable.push_back(1'b1);
+    endfunction
+
+    function void recompute(expected_frame frame);
+      /*verilator no_inline_task*/
+      frame.alternatives.delete();
+      frame.viable.delete();
+      add_outcome(frame, frame.key);
+    endfunction
+
+    // the frame may also leave with nothing at all
+    function void add_empty_outcome(expected_frame frame);
+      /*verilator no_inline_task*/
+      frame_outcome nothing;
+      nothing = new();
+      nothing.frame_errors = 0;
+      nothing.fcs_errors = 0;
+      frame.alternatives.push_back(nothing);
+      frame.viable.push_back(1'b1);
+    endfunction
+
+    // length_field below 0 gives the true length
+    function expected_frame frame_with_plain(int link, int priority_level, int sequence_number,
+                                             int parity, bytes_t plain, int length_field);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      frame = new();
+      frame.link = link;
+      frame.priority_level = priority_level;
+      frame.flow = flow_of(link, priority_level);
+      frame.parity = parity;
+      frame.sequence_number = sequence_number;
+      frame.length = (length_field < 0) ? 3 + plain.size() / 4 : length_field;
+      frame.nonce = rng.wide64();
+      frame.key = key_table[key_slot(link, parity)];
+      frame.words = data_frame_words(data_header(link, priority_level, parity, sequence_number, frame.length),
+                                     frame.nonce, frame.key, plain);
+      frame.name = $sformatf("flow %0d seq %0d", frame.flow, sequence_number);
+      set_flags(frame);
+      add_outcome(frame, frame.key);
+      return frame;
+    endfunction
+
+    function expected_frame packets_frame(int link, int priority_level, int sequence_number,
+                                          int lengths[$], int parity);
+      /*verilator no_inline_task*/
+      int listed [5];
+      bytes_t plain;
+      bytes_t packet;
+      bytes_t packets[$];
+      expected_frame frame;
+      frame_outcome outcome;
+
+      listed = '{default: 0};
+      foreach (lengths[i])
+        listed[i] = lengths[i];
+      plain = append_word_bytes(plain, aggregation_header(lengths.size(), listed), 8);
+      foreach (lengths[i]) begin
+        packet = random_packet(lengths[i]);
+        packets.push_back(packet);
+        plain = append_packet(plain, packet);
+      end
+      frame = frame_with_plain(link, priority_level, sequence_number, parity, plain, -1);
+
+      // the model must give back what was built
+      outcome = frame.alternatives[0];
+      if (outcome.packets.size() != packets.size() || outcome.frame_errors != 0) begin
+        bench_log::fail($sformatf("model gives %0d packets for %0d built", outcome.packets.size(), packets.size()));
+      end else begin
+        foreach (packets[i])
+          if (!bytes_equal(outcome.packets[i].data, packets[i]))
+            bench_log::fail("model changes a packet");
+      end
+      return frame;
+    endfunction
+
+    function expected_frame data_frame(int link, int priority_level, int sequence_number,
+                                       int packet_count, int min_length, int max_length);
+      /*verilator no_inline_task*/
+      int lengths[$];
+      for (int i = 0; i < packet_count; i++)
+        lengths.push_back(rng.range(min_length, max_length));
+      return packets_frame(link, priority_level, sequence_number, lengths, 0);
+    endfunction
+
+    // packets that fill a frame of exactly length words
+    function expected_frame filled_frame(int link, int priority_level, int sequence_number,
+                                         int length, int packet_count);
+      /*verilator no_inline_task*/
+      int lengths[$];
+      int words_left;
+      int share;
+      words_left = length - 5;
+      for (int i = 0; i < packet_count; i++) begin
+        share = (i == packet_count - 1) ? words_left : words_left / (packet_count - i);
+        words_left -= share;
+        lengths.push_back(4 * share - rng.range(0, 3));
+      end
+      return packets_frame(link, priority_level, sequence_number, lengths, 0);
+    endfunction
+
+    // the flow's next sequence number
+    function expected_frame next_frame(int link, int priority_level, int packet_count,
+                                       int min_length, int max_length);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      int flow;
+      flow = flow_of(link, priority_level);
+      frame = data_frame(link, priority_level, next_sequence[flow], packet_count, min_length, max_length);
+      next_sequence[flow] = sequence_add(next_sequence[flow], 1);
+      return frame;
+    endfunction
+
+    function expected_frame next_filled(int link, int priority_level, int length, int packet_count);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      int flow;
+      flow = flow_of(link, priority_level);
+      frame = filled_frame(link, priority_level, next_sequence[flow], length, packet_count);
+      next_sequence[flow] = sequence_add(next_sequence[flow], 1);
+      return frame;
+    endfunction
+
+    function expected_frame next_plain(int link, int priority_level, bytes_t plain);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      int flow;
+      flow = flow_of(link, priority_level);
+      frame = frame_with_plain(link, priority_level, next_sequence[flow], 0, plain, -1);
+      next_sequence[flow] = sequence_add(next_sequence[flow], 1);
+      return frame;
+    endfunction
+  endclass
+
+  // SCOREBOARD
+
+  class scoreboard;
+    flow_queue     flows [64];
+    bit            drop_allowed [64];
+    expected_frame delivered_order[$];
+    model_packet   flushed_packets[$];
+    int            resolved_frame_errors;
+    int            resolved_fcs_errors;
+    int            resolved_packets;
+    int            dropped_packets;
+    int            aborted_packets;
+    int            delivered_packets;
+    int            delivered_fcs_errors;
+
+    function new();
+      foreach (flows[f]) begin
+        flows[f] = new();
+        drop_allowed[f] = 1'b0;
+      end
+      resolved_frame_errors = 0;
+      resolved_fcs_errors = 0;
+      resolved_packets = 0;
+      dropped_packets = 0;
+      aborted_packets = 0;
+      delivered_packets = 0;
+      delivered_fcs_errors = 0;
+    endfunction
+
+    function void expect_frame(expected_frame frame);
+      /*verilator no_inline_task*/
+      flows[frame.flow].frames.push_back(frame);
+    endfunction
+
+    function bit packet_matches(model_packet expected, received_packet got);
+      /*verilator no_inline_task*/
+      if (expected.status !== got.status)
+        return 1'b0;
+      return bytes_equal(expected.data, got.data);
+    endfunction
+
+    function bit prefix_matches(model_packet expected, received_packet got);
+      /*verilator no_inline_task*/
+      if (got.data.size() > expected.data.size())
+        return 1'b0;
+      foreach (got.data[n])
+        if (expected.data[n] !== got.data[n])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit may_be_empty(expected_frame frame);
+      /*verilator no_inline_task*/
+      if (frame.consumed != 0)
+        return 1'b0;
+      foreach (frame.alternatives[a])
+        if (frame.viable[a] && frame.alternatives[a].packets.size() == 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void resolve(expected_frame frame, int alternative);
+      /*verilator no_inline_task*/
+      frame.done = 1'b1;
+      frame.resolved = alternative;
+      if (alternative >= 0) begin
+        resolved_frame_errors += frame.alternatives[alternative].frame_errors;
+        resolved_fcs_errors += frame.alternatives[alternative].fcs_errors;
+        resolved_packets += frame.alternatives[alternative].packets.size();
+      end
+    endfunction
+
+    function void resolve_empty(expected_frame frame);
+      /*verilator no_inline_task*/
+      foreach (frame.alternatives[a])
+        if (frame.viable[a] && frame.alternatives[a].packets.size() == 0) begin
+          resolve(frame, a);
+          return;
+        end
+      resolve(frame, -1);
+    endfunction
+
+    function int alternative_at(expected_frame frame, received_packet got, int position);
+      /*verilator no_inline_task*/
+      foreach (frame.alternatives[a])
+        if (frame.viable[a] && frame.alternatives[a].packets.size() > position
+            && packet_matches(frame.alternatives[a].packets[position], got))
+          return a;
+      return -1;
+    endfunction
+
+    // the packet is the frame's packet at position
+    function void take(expected_frame frame, received_packet got, int position);
+      /*verilator no_inline_task*/
+      bit complete;
+      int first;
+      foreach (frame.alternatives[a])
+        if (!(frame.alternatives[a].packets.size() > position
+              && packet_matches(frame.alternatives[a].packets[position], got)))
+          frame.viable[a] = 1'b0;
+      if (frame.consumed == 0) begin
+        frame.first_beat_time = got.first_time;
+        frame.first_valid_time = got.first_valid_time;
+        delivered_order.push_back(frame);
+      end
+      frame.consumed = position + 1;
+      delivered_packets++;
+      if (got.status[0])
+        delivered_fcs_errors++;
+      complete = 1'b1;
+      first = -1;
+      foreach (frame.alternatives[a])
+        if (frame.viable[a]) begin
+          if (first < 0)
+            first = a;
+          if (frame.alternatives[a].packets.size() > frame.consumed)
+            complete = 1'b0;
+        end
+      if (complete) begin
+        resolve(frame, first);
+        void'(flows[frame.flow].frames.pop_front());
+      end
+    endfunction
+
+    function bit try_flow(int flow, received_packet got);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame skipped;
+      int position;
+      for (int i = 0; i < flows[flow].frames.size(); i++) begin
+        frame = flows[flow].frames[i];
+        position = -1;
+        if (alternative_at(frame, got, frame.consumed) >= 0) begin
+          position = frame.consumed;
+        end else if (drop_allowed[flow] && frame.alternatives.size() == 1) begin
+          for (int p = frame.consumed + 1; p < frame.alternatives[0].packets.size(); p++)
+            if (packet_matches(frame.alternatives[0].packets[p], got)) begin
+              position = p;
+              break;
+            end
+        end
+        if (position >= 0) begin
+          for (int j = 0; j < i; j++) begin
+            skipped = flows[flow].frames.pop_front();
+            if (may_be_empty(skipped)) begin
+              resolve_empty(skipped);
+            end else begin
+              dropped_packets += skipped.alternatives[0].packets.size() - skipped.consumed;
+              resolve(skipped, -1);
+            end
+          end
+          dropped_packets += position - frame.consumed;
+          drop_allowed[flow] = 1'b0;
+          take(frame, got, position);
+          return 1'b1;
+        end
+        if (!may_be_empty(frame) && !drop_allowed[flow])
+          return 1'b0;
+      end
+      return 1'b0;
+    endfunction
+
+    function string packet_text(received_packet got);
+      /*verilator no_inline_task*/
+      string text;
+      text = $sformatf("%0d bytes, status %04b, first bytes", got.data.size(), got.status);
+      for (int n = 0; n < 12 && n < got.data.size(); n++)
+        text = {text, $sformatf(" %02h", got.data[n])};
+      return text;
+    endfunction
+
+    function void dump_pending();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      int shown;
+      shown = 0;
+      for (int f = 0; f < 64; f++)
+        foreach (flows[f].frames[i]) begin
+          frame = flows[f].frames[i];
+          if (shown < 12)
+            $display("  pending %s: sent %0b on channel %0d at %0.3f ns, %0d packets taken, %0d alternatives, first expects %0d packets",
+                     frame.name, frame.sent, frame.channel, frame.header_time, frame.consumed,
+                     frame.alternatives.size(), frame.alternatives[0].packets.size());
+          shown++;
+        end
+      if (shown > 12)
+        $display("  and %0d more pending frames", shown - 12);
+    endfunction
+
+    function void data(received_packet got);
+      /*verilator no_inline_task*/
+      for (int f = 0; f < 64; f++)
+        if (try_flow(f, got))
+          return;
+
+      // whole packets that the egress side took from the FIFO before it saw a core reset
+      if (beats_taken - beats_at_core_reset <= OLD_BEATS)
+        foreach (flushed_packets[i])
+          if (packet_matches(flushed_packets[i], got))
+            return;
+      bench_log::fail({"unexpected packet on egress: ", packet_text(got), where(got)});
+      dump_pending();
+    endfunction
+
+    // where an unexpected packet belongs, if anywhere
+    function string where(received_packet got);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      for (int f = 0; f < 64; f++)
+        foreach (flows[f].frames[i]) begin
+          frame = flows[f].frames[i];
+          foreach (frame.alternatives[a])
+            foreach (frame.alternatives[a].packets[p])
+              if (packet_matches(frame.alternatives[a].packets[p], got))
+                return $sformatf(", packet %0d of %s, %0d frames behind the head of its flow", p, frame.name, i);
+              else if (bytes_equal(frame.alternatives[a].packets[p].data, got.data))
+                return $sformatf(", packet %0d of %s with status %04b expected", p, frame.name,
+                                 frame.alternatives[a].packets[p].status);
+        end
+      return "";
+    endfunction
+
+    // the beats before an abort beat are the start of a packet that was expected
+    function void abort(received_packet got);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      foreach (flushed_packets[i])
+        if (prefix_matches(flushed_packets[i], got)) begin
+          aborted_packets++;
+          return;
+        end
+      for (int f = 0; f < 64; f++)
+        if (flows[f].frames.size() > 0) begin
+          frame = flows[f].frames[0];
+          foreach (frame.alternatives[a])
+            if (frame.viable[a] && frame.alternatives[a].packets.size() > frame.consumed
+                && prefix_matches(frame.alternatives[a].packets[frame.consumed], got)) begin
+              aborted_packets++;
+              resolve(frame, -1);
+              void'(flows[f].frames.pop_front());
+              return;
+            end
+        end
+      bench_log::fail({"aborted packet does not begin an expected packet: ", packet_text(got)});
+    endfunction
+
+    // a core reset empties the block; keep the packets it may have cut for the abort check
+    function void flush();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      flushed_packets.delete();
+      for (int f = 0; f < 64; f++) begin
+        foreach (flows[f].frames[i]) begin
+          frame = flows[f].frames[i];
+          foreach (frame.alternatives[a])
+            if (frame.viable[a] && frame.alternatives[a].packets.size() > frame.consumed)
+              flushed_packets.push_back(frame.alternatives[a].packets[frame.consumed]);
+        end
+        flows[f].frames.delete();
+      end
+    endfunction
+
+    function void allow_drops();
+      /*verilator no_inline_task*/
+      foreach (drop_allowed[f])
+        drop_allowed[f] = 1'b1;
+    endfunction
+
+    function int pending_frames();
+      /*verilator no_inline_task*/
+      int count;
+      count = 0;
+      for (int f = 0; f < 64; f++)
+        count += flows[f].frames.size();
+      return count;
+    endfunction
+
+    function bit only_optional_pending();
+      /*verilator no_inline_task*/
+      for (int f = 0; f < 64; f++)
+        foreach (flows[f].frames[i])
+          if (!may_be_empty(flows[f].frames[i]))
+            return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // frames that may leave with nothing and have not left
+    function void settle_optional();
+      /*verilator no_inline_task*/
+      for (int f = 0; f < 64; f++)
+        while (flows[f].frames.size() > 0) begin
+          if (!may_be_empty(flows[f].frames[0])) begin
+            bench_log::fail({"frame still expected after the quiet spell: ", flows[f].frames[0].name});
+            break;
+          end
+          resolve_empty(flows[f].frames.pop_front());
+        end
+    endfunction
+
+    // a frame that may leave with nothing and has not left by now
+    function void settle_frame(expected_frame frame);
+      /*verilator no_inline_task*/
+      foreach (flows[frame.flow].frames[i])
+        if (flows[frame.flow].frames[i] == frame) begin
+          if (!may_be_empty(frame))
+            bench_log::fail({"frame still expected: ", frame.name});
+          resolve_empty(frame);
+          flows[frame.flow].frames.delete(i);
+          return;
+        end
+    endfunction
+
+    // a frame held back by the test goes to the head of its flow
+    function void expect_first(expected_frame frame);
+      /*verilator no_inline_task*/
+      flows[frame.flow].frames.push_front(frame);
+    endfunction
+  endclass
+
+  function automatic bit bytes_equal(bytes_t first, bytes_t second);
+    if (first.size() != second.size())
+      return 1'b0;
+    foreach (first[n])
+      if (first[n] !== second[n])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  frame_factory   factory;
+  scoreboard      board;
+  received_packet responses[$];
+
+  // EGRESS MONITOR
+
+  logic [1:0]  ready_sample;
+  logic        valid_sample;
+  logic        previous_valid_sample;
+  logic [63:0] data_sample;
+  logic        start_sample;
+  logic        end_sample;
+  logic [3:0]  bytes_sample;
+  logic [3:0]  status_sample;
+  realtime     valid_rise_time;
+
+  bit             in_packet;
+  received_packet current_packet;
+  realtime        last_beat_time;
+  int             data_beats_taken;
+
+  // egress ready policy
+  bit egress_hold;
+  int egress_low_percent;
+  int egress_run_max;
+  int egress_run_left;
+  bit egress_value;
+  int egress_stop_after;      // hold ready low once the current packet has this many beats, 0 off
+
+  function automatic void take_beat();
+    logic [3:0] count;
+    beats_taken++;
+    last_beat_time = $realtime;
+    if (!in_packet) begin
+      if (!start_sample) begin
+        fail($sformatf("beat without egr_start outside a packet (data %016h)", data_sample));
+        return;
+      end
+      in_packet = 1'b1;
+      current_packet = new();
+      current_packet.beats = 0;
+      current_packet.first_time = egress_edge_time;
+      current_packet.first_valid_time = valid_rise_time;
+      current_packet.core_epoch = core_reset_epoch;
+      current_packet.egress_epoch = egress_reset_epoch;
+    end else if (start_sample) begin
+      fail("egr_start inside a packet");
+    end
+    current_packet.beats++;
+
+    if (!end_sample) begin
+      data_beats_taken++;
+      if (bytes_sample != 4'd8 || status_sample != 4'd0)
+        fail($sformatf("beat before the end has egr_bytes %0d and egr_status %04b", bytes_sample, status_sample));
+      for (int lane = 0; lane < 8; lane++)
+        current_packet.data.push_back(data_sample[8*lane +: 8]);
+      return;
+    end
+
+    // end beat
+    in_packet = 1'b0;
+    current_packet.status = status_sample;
+    if (status_sample == STATUS_ABORTED) begin
+      if (current_packet.core_epoch == core_reset_epoch && rst_core_n)
+        fail("aborted status without a core reset");
+      else if (beats_taken - 1 - beats_at_core_reset > OLD_BEATS)
+        fail($sformatf("%0d beats of the cut packet left after the core reset", beats_taken - 1 - beats_at_core_reset));
+      if (start_sample || bytes_sample != 4'd8 || data_sample != 64'd0)
+        fail($sformatf("abort beat has egr_start %0b, egr_bytes %0d, data %016h", start_sample, bytes_sample, data_sample));
+      board.abort(current_packet);
+      return;
+    end
+    if (bytes_sample < 4'd1 || bytes_sample > 4'd8) begin
+      fail($sformatf("end beat has egr_bytes %0d", bytes_sample));
+      return;
+    end
+    count = bytes_sample;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane < count)
+        current_packet.data.push_back(data_sample[8*lane +: 8]);
+      else if (data_sample[8*lane +: 8] != 8'd0)
+        fail($sformatf("lane %0d past egr_bytes %0d is not 0 (data %016h)", lane, count, data_sample));
+    end
+    if (status_sample[3]) begin
+      if (current_packet.beats != 1 || bytes_sample != 4'd8 || status_sample[2] || status_sample[0])
+        fail($sformatf("response with %0d beats, egr_bytes %0d, status %04b", current_packet.beats, bytes_sample, status_sample));
+      responses.push_back(current_packet);
+      return;
+    end
+    data_beats_taken++;
+    if (status_sample[2])
+      fail($sformatf("data packet with status %04b", status_sample));
+    board.data(current_packet);
+  endfunction
+
+  function automatic void update_egress_ready();
+    if (egress_stop_after > 0 && in_packet && current_packet.beats >= egress_stop_after) begin
+      egress_hold = 1'b1;
+      egress_stop_after = 0;
+    end
+    if (egress_run_left > 0) begin
+      egress_run_left--;
+    end else begin
+      egress_value = !rng.chance(egress_low_percent);
+      egress_run_left = rng.range(0, egress_run_max - 1);
+    end
+    egr_ready = !egress_hold && egress_value;
+  endfunction
+
+  function automatic void set_egress(int low_percent, int run_max);
+    egress_low_percent = low_percent;
+    egress_run_max = run_max;
+    egress_run_left = 0;
+  endfunction
+
+  function automatic void sample_egress();
+    previous_valid_sample = valid_sample;
+    valid_sample = egr_valid;
+    data_sample = egr_data;
+    start_sample = egr_start;
+    end_sample = egr_end;
+    bytes_sample = egr_bytes;
+    status_sample = egr_status;
+    if (valid_sample && !previous_valid_sample)
+      valid_rise_time = egress_edge_time;
+    if (reset_checks && (!rst_egr_n || egress_edges_since_release < 2) && egr_valid)
+      fail("egr_valid high while the egress domain is in reset");
+  endfunction
+
+  function automatic void sample_core();
+    ready_sample = ing_ready;
+    if (reset_checks && (!rst_core_n || core_edges_since_release < 3) && ing_ready != 2'b00)
+      fail($sformatf("ingress ready %02b while the core domain is in reset", ing_ready));
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.333;
+    core_cycle = 0;
+    forever begin
+      #(core_period_ns / 2.0 - SAMPLE_AHEAD_NS);
+      sample_core();
+      #(SAMPLE_AHEAD_NS);
+      clk_core = 1'b1;
+      core_cycle++;
+      core_edge_time = $realtime;
+      core_edge_history[core_cycle % 1024] = $realtime;
+      if (rst_core_n && core_edges_since_release < 1000)
+        core_edges_since_release++;
+      #(core_period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    egress_cycle = 0;
+    #(EGRESS_PHASE_NS - SAMPLE_AHEAD_NS);
+    forever begin
+      sample_egress();
+      #(SAMPLE_AHEAD_NS);
+      clk_egr = 1'b1;
+      egress_cycle++;
+      egress_edge_time = $realtime;
+      if (rst_egr_n && egress_edges_since_release < 1000)
+        egress_edges_since_release++;
+      if (valid_sample && egr_ready && rst_egr_n)
+        take_beat();
+      #(DRIVE_DELAY_NS);
+      update_egress_ready();
+      #(EGRESS_PERIOD_NS / 2.0 - DRIVE_DELAY_NS);
+      clk_egr = 1'b0;
+      #(EGRESS_PERIOD_NS / 2.0 - SAMPLE_AHEAD_NS);
+    end
+  end
+
+  // INGRESS DRIVERS
+
+  class wire_request;
+    words_t        words;
+    bit            start_flags[$];
+    bit            end_flags[$];
+    int            gap;
+    expected_frame frame;
+    int            epoch;
+    int            channel;
+    bit            done;
+  endclass
+
+  wire_request requests [2][$];
+  bit          driver_active [2];
+  longint      held_cycles [2];       // cycles a word waited for ready
+  int          gap_percent;
+  int          gap_max;
+
+  function automatic void idle_inputs(int channel);
+    word_t junk;
+    junk = rng.next();
+    ing_valid[channel] = 1'b0;
+    ing_data[channel] = junk;
+    ing_start[channel] = junk[3];
+    ing_end[channel] = junk[7];
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // one process a channel drives the queued requests in order; a core reset drops them
+  task automatic drive_channel(int channel);
+    wire_request request;
+    bit accepted;
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_DELAY_NS);
+      while (requests[channel].size() > 0) begin
+        request = requests[channel].pop_front();
+        driver_active[channel] = 1'b1;
+        if (request.frame != null && request.frame.after != null)
+          while (!request.frame.after.sent && request.epoch == core_reset_epoch) begin
+            @(posedge clk_core);
+            #(DRIVE_DELAY_NS);
+          end
+        foreach (request.words[w]) begin
+          if (request.epoch != core_reset_epoch)
+            break;
+          if (w > 0 && request.gap > 0 && rng.chance(request.gap))
+            repeat (rng.range(1, gap_max)) begin
+              @(posedge clk_core);
+              #(DRIVE_DELAY_NS);
+            end
+          ing_valid[channel] = 1'b1;
+          ing_data[channel] = request.words[w];
+          ing_start[channel] = request.start_flags[w];
+          ing_end[channel] = request.end_flags[w];
+          accepted = 1'b0;
+          while (!accepted && request.epoch == core_reset_epoch) begin
+            @(posedge clk_core);
+            accepted = ready_sample[channel] && request.epoch == core_reset_epoch;
+            if (!accepted)
+              held_cycles[channel]++;
+          end
+          #(DRIVE_DELAY_NS);
+          idle_inputs(channel);
+          if (accepted && w == 0 && request.frame != null) begin
+            request.frame.sent = 1'b1;
+            request.frame.channel = channel;
+            request.frame.header_time = core_edge_time;
+            request.frame.header_cycle = core_cycle;
+          end
+        end
+        request.done = 1'b1;
+        driver_active[channel] = 1'b0;
+      end
+    end
+  endtask
+
+  initial drive_channel(0);
+  initial drive_channel(1);
+
+  // TEST ROUTINES
+
+  class bench;
+
+    static function wire_request queue_wire(int channel, words_t words, bit start_flags[$], bit end_flags[$],
+                                               int gap, expected_frame frame);
+      /*verilator no_inline_task*/
+      wire_request request;
+      request = new();
+      request.words = words;
+      request.start_flags = start_flags;
+      request.end_flags = end_flags;
+      request.gap = gap;
+      request.frame = frame;
+      request.epoch = core_reset_epoch;
+      request.channel = channel;
+      request.done = 1'b0;
+      requests[channel].push_back(request);
+      return request;
+    endfunction
+
+    static function wire_request queue_frame(int channel, expected_frame frame);
+      /*verilator no_inline_task*/
+      return queue_wire(channel, frame.words, frame.start_flags, frame.end_flags, gap_percent, frame);
+    endfunction
+
+    static function wire_request queue_words(int channel, words_t words);
+      /*verilator no_inline_task*/
+      bit start_flags[$];
+      bit end_flags[$];
+      foreach (words[w]) begin
+        start_flags.push_back(w == 0);
+        end_flags.push_back(w == words.size() - 1);
+      end
+      return queue_wire(channel, words, start_flags, end_flags, gap_percent, null);
+    endfunction
+
+    static task wait_request(wire_request request);
+      /*verilator no_inline_task*/
+      longint deadline;
+      deadline = core_cycle + 400000;
+      while (!request.done) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("channel %0d does not take a frame", request.channel));
+          return;
+        end
+      end
+    endtask
+
+    static task send_wire(int channel, words_t words, bit start_flags[$], bit end_flags[$], int gap,
+                             expected_frame frame);
+      /*verilator no_inline_task*/
+      wait_request(queue_wire(channel, words, start_flags, end_flags, gap, frame));
+    endtask
+
+    static task send_frame(int channel, expected_frame frame);
+      /*verilator no_inline_task*/
+      wait_request(queue_frame(channel, frame));
+    endtask
+
+    static task send_words(int channel, words_t words);
+      /*verilator no_inline_task*/
+      wait_request(queue_words(channel, words));
+    endtask
+
+    static task send_list(int channel, expected_frame frames[$]);
+      /*verilator no_inline_task*/
+      wire_request request;
+      request = null;
+      foreach (frames[i])
+        request = queue_frame(channel, frames[i]);
+      if (request != null)
+        wait_request(request);
+    endtask
+
+    static function bit channels_busy();
+      /*verilator no_inline_task*/
+      return requests[0].size() > 0 || requests[1].size() > 0 || driver_active[0] || driver_active[1];
+    endfunction
+
+    // WAITING
+
+    static task wait_until_sent(expected_frame frame, int limit);
+      /*verilator no_inline_task*/
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (!frame.sent) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail({"header not accepted: ", frame.name});
+          return;
+        end
+      end
+    endtask
+
+    static task wait_channels_idle(int limit);
+      /*verilator no_inline_task*/
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (channels_busy()) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail("ingress drivers still busy");
+          return;
+        end
+      end
+    endtask
+
+    static task wait_done(expected_frame frame, int limit);
+      /*verilator no_inline_task*/
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (!frame.done) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail({"frame not delivered: ", frame.name});
+          board.dump_pending();
+          return;
+        end
+      end
+    endtask
+
+    // every expected frame delivered; frames that may leave with nothing are settled after a quiet spell
+    static task wait_quiet(int limit);
+      /*verilator no_inline_task*/
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (!board.only_optional_pending() || in_packet || channels_busy()) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("%0d frames still expected", board.pending_frames()));
+          board.dump_pending();
+          return;
+        end
+      end
+      if (board.pending_frames() > 0) begin
+        while ($realtime - last_beat_time < 300.0 * core_period_ns || in_packet) begin
+          @(posedge clk_core);
+          if (core_cycle > deadline) begin
+            fail("egress does not go quiet");
+            return;
+          end
+        end
+        board.settle_optional();
+      end
+    endtask
+
+    // MANAGEMENT
+
+    static task next_response(output received_packet response, input int limit);
+      /*verilator no_inline_task*/
+      longint deadline;
+      deadline = core_cycle + limit;
+      response = null;
+      while (responses.size() == 0) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail("management response missing");
+          return;
+        end
+      end
+      response = responses.pop_front();
+    endtask
+
+    // command word, value when defined (check_value) and frame-error status
+    static function void check_response(received_packet response, word_t command, bit check_value,
+                                           logic [31:0] value, bit error, string what);
+      /*verilator no_inline_task*/
+      logic [63:0] data;
+      if (response == null)
+        return;
+      for (int n = 0; n < 8; n++)
+        data[8*n +: 8] = response.data[n];
+      if (data[31:0] !== command)
+        fail($sformatf("%s: response carries command %08h, expected %08h", what, data[31:0], command));
+      if (check_value && data[63:32] !== value)
+        fail($sformatf("%s: response value %08h, expected %08h", what, data[63:32], value));
+      if (response.status !== (STATUS_RESPONSE | (error ? STATUS_FRAME_ERROR : 4'b0000)))
+        fail($sformatf("%s: response status %04b, expected error %0b", what, response.status, error));
+    endfunction
+
+    static function logic [31:0] response_value(received_packet response);
+      /*verilator no_inline_task*/
+      logic [31:0] value;
+      value = '0;
+      if (response != null)
+        for (int n = 0; n < 4; n++)
+          value[8*n +: 8] = response.data[4 + n];
+      return value;
+    endfunction
+
+    static task register_read(int channel, int address, output logic [31:0] value);
+      /*verilator no_inline_task*/
+      words_t words;
+      received_packet response;
+      words = register_read_frame(address);
+      send_words(channel, words);
+      next_response(response, RESPONSE_LIMIT);
+      check_response(response, words[1], 1'b0, 32'd0, 1'b0, $sformatf("read of register %02h", address));
+      value = response_value(response);
+    endtask
+
+    static task register_write(int channel, int address, logic [31:0] value, logic [31:0] after);
+      /*verilator no_inline_task*/
+      words_t words;
+      received_packet response;
+      words = register_write_frame(address, value);
+      send_words(channel, words);
+      next_response(response, RESPONSE_LIMIT);
+      check_response(response, words[1], 1'b1, after, 1'b0, $sformatf("write of register %02h", address));
+    endtask
+
+    static task expect_register(int address, logic [31:0] expected, string name);
+      /*verilator no_inline_task*/
+      logic [31:0] value;
+      register_read(0, address, value);
+      if (value !== expected)
+        fail($sformatf("%s reads %0d (%08h), expected %0d", name, value, value, expected));
+    endtask
+
+    static task key_write(int channel, int link, int parity, logic [127:0] key);
+      /*verilator no_inline_task*/
+      words_t words;
+      received_packet response;
+      words = key_write_frame(key_slot(link, parity), key);
+      send_words(channel, words);
+      next_response(response, RESPONSE_LIMIT);
+      check_response(response, words[1], 1'b1, 32'd0, 1'b0, "key write");
+      factory.key_table[key_slot(link, parity)] = key;
+    endtask
+
+    static task load_keys(int first_link, int last_link, int parity);
+      /*verilator no_inline_task*/
+      for (int link = first_link; link <= last_link; link++)
+        key_write(link % 2, link, parity, rng.wide128());
+    endtask
+
+    static task configure(int timeout_cycles, int settle_cycles);
+      /*verilator no_inline_task*/
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      register_write(1, REG_SETTLE, settle_cycles, settle_cycles);
+    endtask
+
+    static task expect_counters(int lost, int late, int dropped);
+      /*verilator no_inline_task*/
+      expect_register(REG_LOST, lost, "LOST");
+      expect_register(REG_LATE, late, "LATE");
+      expect_register(REG_DROPPED, dropped, "DROPPED");
+    endtask
+
+    // RESETS
+
+    static task reset_both();
+      /*verilator no_inline_task*/
+      reset_checks = 1'b0;
+      rst_core_n = 1'b0;
+      rst_egr_n = 1'b0;
+      core_reset_epoch++;
+      egress_reset_epoch++;
+      core_cycles(2);
+      reset_checks = 1'b1;
+      core_cycles(4);
+      #(2.3);
+      rst_core_n = 1'b1;
+      core_edges_since_release = 0;
+      #(1.9);
+      rst_egr_n = 1'b1;
+      egress_edges_since_release = 0;
+      core_cycles(8);
+    endtask
+
+    // asserted just after a core edge, so that no transfer edge sees half of it
+    static task core_reset_pulse(int cycles);
+      /*verilator no_inline_task*/
+      @(posedge clk_core);
+      #(1.3);
+      rst_core_n = 1'b0;
+      core_reset_epoch++;
+      beats_at_core_reset = beats_taken;
+      #(0.1);
+      if (ing_ready != 2'b00)
+        fail("ingress ready does not fall at core reset assertion");
+      core_cycles(cycles);
+      #(2.7);
+      rst_core_n = 1'b1;
+      core_edges_since_release = 0;
+    endtask
+
+    static task egress_reset_pulse(realtime at, int cycles);
+      /*verilator no_inline_task*/
+      #(at - $realtime);
+      rst_egr_n = 1'b0;
+      egress_reset_epoch++;
+      if (in_packet)
+        board.dropped_packets++;
+      in_packet = 1'b0;
+      board.allow_drops();
+      #(0.1);
+      if (egr_valid)
+        fail("egr_valid does not fall at egress reset assertion");
+      repeat (cycles) @(posedge clk_egr);
+      #(3.3);
+      rst_egr_n = 1'b1;
+      egress_edges_since_release = 0;
+    endtask
+
+    // RUN START
+
+    static task start_run(int timeout_cycles, int settle_cycles);
+      /*verilator no_inline_task*/
+      board = new();
+      factory = new(rng);
+      idle_inputs(0);
+      idle_inputs(1);
+      egress_hold = 1'b0;
+      egress_stop_after = 0;
+      set_egress(0, 1);
+      gap_percent = 0;
+      gap_max = 3;
+      reset_both();
+      configure(timeout_cycles, settle_cycles);
+    endtask
+
+    static task finish_checks();
+      /*verilator no_inline_task*/
+      wait_quiet(200000);
+      wait_channels_idle(1000);
+      if (responses.size() != 0)
+        fail($sformatf("%0d unclaimed management responses", responses.size()));
+      if (in_packet)
+        fail("egress ends inside a packet");
+    endtask
+
+    // FLOW HELPERS
+
+    // a seeded flow: one frame delivered after the settle time
+    static task seed_flow(int link, int priority_level, int sequence_number, int channel);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      factory.next_sequence[flow_of(link, priority_level)] = sequence_number;
+      frame = factory.next_frame(link, priority_level, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(channel, frame);
+      wait_done(frame, 20000);
+    endtask
+
+    // WORKLOAD
+
+    static task run_workload();
+      /*verilator no_inline_task*/
+      expected_frame lists [2][$];
+      expected_frame last_of_flow [64];
+      expected_frame frame;
+      int links [6];
+      int priorities [6];
+      int pick;
+      int channel;
+      int first;
+      int last;
+      int blocks;
+      int frames_on [2];
+      int packets;
+      real cycles;
+
+      links = '{1, 2, 3, 5, 8, 13};
+      priorities = '{0, 1, 3, 0, 2, 1};
+      start_run(4000, 64);
+      load_keys(1, 13, 0);
+      set_egress(3, 2);
+      gap_percent = 1;
+      gap_max = 2;
+      frames_on = '{0, 0};
+      packets = 0;
+      foreach (last_of_flow[f])
+        last_of_flow[f] = null;
+
+      for (int n = 0; n < 150; n++) begin
+        pick = rng.range(0, 5);
+        frame = factory.next_frame(links[pick], priorities[pick], rng.range(1, 3), 40, 100);
+        frame.after = last_of_flow[frame.flow];
+        last_of_flow[frame.flow] = frame;
+        channel = rng.range(0, 1);
+        lists[channel].push_back(frame);
+        frames_on[channel]++;
+        packets += frame.alternatives[0].packets.size();
+        board.expect_frame(frame);
+      end
+      fork
+        send_list(0, lists[0]);
+        send_list(1, lists[1]);
+      join
+      wait_quiet(100000);
+
+      // steady state between matching frame boundaries
+      first = 20;
+      last = board.delivered_order.size() - 10;
+      blocks = 0;
+      for (int k = first; k < last; k++)
+        blocks += blocks_per_frame(board.delivered_order[k].length);
+      cycles = (board.delivered_order[last].first_beat_time - board.delivered_order[first].first_beat_time) / core_period_ns;
+      $display("workload: %0d frames, window of %0d frames, %0d blocks in %0.1f core cycles",
+               board.delivered_order.size(), last - first, blocks, cycles);
+      $display("FIGURE cycles_per_block %0.2f", cycles / blocks);
+
+      expect_register(REG_FRAMES0, frames_on[0], "FRAMES0");
+      expect_register(REG_FRAMES1, frames_on[1], "FRAMES1");
+      expect_register(REG_PACKETS, packets, "PACKETS");
+      expect_register(REG_FCS_ERRS, 0, "FCS_ERRS");
+      expect_register(REG_FRAME_ERRS, 0, "FRAME_ERRS");
+      expect_counters(0, 0, 0);
+    endtask
+
+    // LATENCY
+
+    // FIFO write edge from the first valid edge, through the stated crossing, counted from the header edge
+    static function int latency_estimate(expected_frame frame);
+      /*verilator no_inline_task*/
+      realtime first_stage;
+      longint publish;
+      first_stage = frame.first_valid_time - (CROSSING_EGRESS_STAGES - 1) * EGRESS_PERIOD_NS;
+      publish = core_cycle;
+      while (publish > core_cycle - 1000 && core_edge_history[publish % 1024] >= first_stage - 0.001)
+        publish--;
+      return int'(publish - frame.header_cycle) + 1 - PUBLISH_CORE_CYCLES;
+    endfunction
+
+    static task run_latency();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      int worst;
+      int latency;
+      int links [4];
+      start_run(4000, 32);
+      load_keys(4, 7, 0);
+      set_egress(0, 1);
+      gap_percent = 0;
+      links = '{4, 5, 6, 7};
+      worst = 0;
+      foreach (links[i])
+        seed_flow(links[i], 1, 100, i % 2);
+      wait_quiet(20000);
+
+      for (int round = 0; round < 8; round++) begin
+        core_cycles(200);
+        frame = factory.next_frame(links[round % 4], 1, 1, 40 + 8 * round, 64 + 8 * round);
+        board.expect_frame(frame);
+        send_frame(round % 2, frame);
+        wait_done(frame, 5000);
+        latency = latency_estimate(frame);
+        $display("latency: channel %0d, header at %0.3f ns, first valid at %0.3f ns, FIFO write at core edge %0d",
+                 round % 2, frame.header_time, frame.first_valid_time, latency);
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("FIGURE latency_cycles %0d", worst);
+    endtask
+
+    // REORDER
+
+    static task run_reorder();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame list0[$];
+      expected_frame list1[$];
+      expected_frame previous;
+      expected_frame pair [2];
+
+      start_run(3000, 48);
+      load_keys(2, 6, 0);
+      set_egress(10, 3);
+      gap_percent = 3;
+
+      // cross-channel skew: odd frames on channel 1 run ahead of even frames on channel 0
+      seed_flow(2, 0, 40, 0);
+      for (int n = 0; n < 12; n++) begin
+        frame = factory.next_frame(2, 0, 1, 30, 60);
+        board.expect_frame(frame);
+        if (n % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(1, list1);
+        begin
+          core_cycles(150);
+          send_list(0, list0);
+        end
+      join
+      wait_quiet(20000);
+
+      // alternating channels, the second header inside the release window of the first
+      seed_flow(3, 1, 700, 1);
+      gap_percent = 0;
+      for (int offset = 0; offset < 24; offset++) begin
+        pair[0] = factory.next_frame(3, 1, 1, 8, 16);
+        pair[1] = factory.next_frame(3, 1, 1, 8, 16);
+        board.expect_frame(pair[0]);
+        board.expect_frame(pair[1]);
+        fork
+          send_frame(offset % 2, pair[0]);
+          begin
+            core_cycles(offset);
+            send_frame(1 - offset % 2, pair[1]);
+          end
+        join
+      end
+      wait_quiet(20000);
+
+      // two flows interleaved over both channels
+      gap_percent = 2;
+      seed_flow(4, 2, 1000, 0);
+      seed_flow(5, 3, 3000, 1);
+      list0.delete();
+      list1.delete();
+      previous = null;
+      for (int n = 0; n < 16; n++) begin
+        frame = factory.next_frame((n % 2 == 0) ? 4 : 5, (n % 2 == 0) ? 2 : 3, 1, 20, 50);
+        frame.after = previous;
+        previous = frame;
+        board.expect_frame(frame);
+        if ((n / 2) % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+      join
+      wait_quiet(20000);
+
+      // back-to-back short frames on both channels
+      gap_percent = 0;
+      list0.delete();
+      list1.delete();
+      for (int n = 0; n < 40; n++) begin
+        frame = factory.next_frame((n % 4 < 2) ? 4 : 5, (n % 4 < 2) ? 2 : 3, 1, 5, 8);
+        board.expect_frame(frame);
+        if (n % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+      join
+      wait_quiet(20000);
+
+      // sequence wrap, with channel 0 behind
+      seed_flow(6, 0, 4088, 0);
+      list0.delete();
+      list1.delete();
+      for (int n = 0; n < 12; n++) begin
+        frame = factory.next_frame(6, 0, 1, 20, 40);
+        board.expect_frame(frame);
+        if (n % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(1, list1);
+        begin
+          core_cycles(60);
+          send_list(0, list0);
+        end
+      join
+      wait_quiet(20000);
+
+      expect_counters(0, 0, 0);
+      expect_register(REG_FRAME_ERRS, 0, "FRAME_ERRS");
+    endtask
+
+    // LOSS AND TIMEOUT
+
+    static task run_loss();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame held;
+      expected_frame list0[$];
+      expected_frame list1[$];
+      logic [31:0] value;
+      longint asked;
+      int timeout_cycles;
+      realtime waited;
+      longint held_before [2];
+
+      timeout_cycles = 600;
+      start_run(timeout_cycles, 32);
+      load_keys(8, 11, 0);
+      set_egress(5, 2);
+      gap_percent = 2;
+
+      // lost frame with no traffic after it, then a management read
+      seed_flow(8, 0, 0, 0);
+      for (int n = 0; n < 2; n++) begin
+        frame = factory.next_frame(8, 0, 1, 20, 40);
+        board.expect_frame(frame);
+        send_frame(n, frame);
+      end
+      factory.next_sequence[flow_of(8, 0)] = 4;
+      held = factory.next_frame(8, 0, 2, 20, 40);
+      board.expect_frame(held);
+      send_frame(1, held);
+      asked = core_cycle;
+      register_read(0, REG_LOST, value);
+      if (core_cycle - asked > timeout_cycles / 2)
+        fail($sformatf("read behind a waiting flow took %0d cycles", core_cycle - asked));
+      if (value !== 32'd0)
+        fail($sformatf("LOST reads %0d before the timeout", value));
+      wait_done(held, 10 * timeout_cycles);
+      waited = (held.first_beat_time - held.header_time) / core_period_ns;
+      if (waited < timeout_cycles || waited > timeout_cycles + 150)
+        fail($sformatf("frame behind a loss left %0.1f cycles after its header, TIMEOUT is %0d", waited, timeout_cycles));
+      expect_register(REG_LOST, 1, "LOST");
+
+      // a gap of four numbers counts four
+      factory.next_sequence[flow_of(8, 0)] = sequence_add(factory.next_sequence[flow_of(8, 0)], 4);
+      held = factory.next_frame(8, 0, 1, 20, 40);
+      board.expect_frame(held);
+      send_frame(0, held);
+      wait_done(held, 10 * timeout_cycles);
+      expect_register(REG_LOST, 5, "LOST");
+
+      // both buffers full of frames behind a lost one
+      seed_flow(9, 0, 10, 1);
+      factory.next_sequence[flow_of(9, 0)] = 12;
+      list0.delete();
+      list1.delete();
+      for (int n = 0; n < 18; n++) begin
+        frame = factory.filled_frame(9, 0, factory.next_sequence[flow_of(9, 0)], 256, 3);
+        factory.next_sequence[flow_of(9, 0)] = sequence_add(factory.next_sequence[flow_of(9, 0)], 1);
+        board.expect_frame(frame);
+        if (n % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+      join
+      wait_quiet(60000);
+      expect_register(REG_LOST, 6, "LOST");
+
+      // channel 0 ring full behind a loss while a congested egress backs up channel 1; the
+      // timeout is longer than the ring takes to fill
+      timeout_cycles = 3000;
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      seed_flow(10, 0, 9, 0);
+      seed_flow(11, 0, 500, 1);
+      factory.next_sequence[flow_of(10, 0)] = 11;
+      list0.delete();
+      list1.delete();
+      for (int n = 0; n < RING_ENTRIES + 1; n++) begin
+        frame = factory.next_frame(10, 0, 1, 5, 8);
+        board.expect_frame(frame);
+        list0.push_back(frame);
+      end
+      for (int n = 0; n < 48; n++) begin
+        frame = factory.next_frame(11, 0, 2, 100, 120);
+        board.expect_frame(frame);
+        list1.push_back(frame);
+      end
+      set_egress(85, 40);
+      gap_percent = 0;
+      held_before[0] = held_cycles[0];
+      held_before[1] = held_cycles[1];
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+      join
+      set_egress(5, 2);
+      $display("loss: channel 0 held off %0d cycles behind the loss, channel 1 %0d cycles by the congested egress",
+               held_cycles[0] - held_before[0], held_cycles[1] - held_before[1]);
+      if (held_cycles[0] - held_before[0] < 100 || held_cycles[1] - held_before[1] < 100)
+        fail("the channels were not held off as the case needs");
+      wait_quiet(200000);
+      waited = (list0[0].first_beat_time - list0[0].header_time) / core_period_ns;
+      if (waited < timeout_cycles)
+        fail($sformatf("frame behind the loss left %0.1f cycles after its header, TIMEOUT is %0d", waited, timeout_cycles));
+      expect_counters(7, 0, 0);
+    endtask
+
+    // LATE AND DUPLICATE FRAMES
+
+    static task run_late();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame copy;
+      expected_frame missing;
+      expected_frame ahead;
+      expected_frame probe;
+      int lost;
+      int late;
+      logic [31:0] value;
+      int timeout_cycles;
+      int timed_out;
+
+      timeout_cycles = 400;
+      start_run(timeout_cycles, 32);
+      load_keys(12, 13, 0);
+      set_egress(5, 2);
+      gap_percent = 2;
+      lost = 0;
+      late = 0;
+      timed_out = 0;
+
+      // duplicate of a delivered frame
+      seed_flow(12, 0, 0, 0);
+      frame = factory.next_frame(12, 0, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      wait_done(frame, 5000);
+      send_wire(1, frame.words, frame.start_flags, frame.end_flags, 0, null);
+      late++;
+      frame = factory.next_frame(12, 0, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      wait_quiet(5000);
+      expect_counters(lost, late, 0);
+
+      // duplicates held on both channels behind a loss; the timeout releases one
+      factory.next_sequence[flow_of(12, 0)] = sequence_add(factory.next_sequence[flow_of(12, 0)], 1);
+      frame = factory.next_frame(12, 0, 1, 20, 40);
+      board.expect_frame(frame);
+      fork
+        send_frame(0, frame);
+        send_wire(1, frame.words, frame.start_flags, frame.end_flags, 0, null);
+      join
+      lost++;
+      late++;
+      wait_quiet(10 * timeout_cycles);
+      expect_counters(lost, late, 0);
+
+      // a frame that arrives after its number was skipped
+      missing = factory.next_frame(12, 0, 1, 20, 40);
+      ahead = factory.next_frame(12, 0, 1, 20, 40);
+      board.expect_frame(ahead);
+      send_frame(0, ahead);
+      lost++;
+      wait_done(ahead, 10 * timeout_cycles);
+      send_frame(1, missing);
+      late++;
+      frame = factory.next_frame(12, 0, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      wait_quiet(5000);
+      expect_counters(lost, late, 0);
+
+      // the missing frame arrives around the moment of the timeout
+      timeout_cycles = 200;
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      seed_flow(13, 0, 2040, 1);
+      for (int offset = -12; offset <= 12; offset += 2) begin
+        missing = factory.next_frame(13, 0, 1, 8, 16);
+        ahead = factory.next_frame(13, 0, 1, 8, 16);
+        factory.add_empty_outcome(missing);
+        board.expect_frame(missing);
+        board.expect_frame(ahead);
+        send_frame(0, ahead);
+        core_cycles(int'(ahead.header_cycle + timeout_cycles + offset - core_cycle));
+        send_frame(1, missing);
+        probe = factory.next_frame(13, 0, 1, 8, 16);
+        board.expect_frame(probe);
+        send_frame(0, probe);
+        wait_quiet(5000);
+        if (missing.resolved < 0) begin
+          fail("missing frame has no outcome");
+        end else if (missing.packets() == 0) begin
+          lost++;
+          late++;
+          timed_out++;
+        end
+        register_read(0, REG_LOST, value);
+        if (value !== lost)
+          fail($sformatf("offset %0d: LOST reads %0d, expected %0d", offset, value, lost));
+        register_read(0, REG_LATE, value);
+        if (value !== late)
+          fail($sformatf("offset %0d: LATE reads %0d, expected %0d", offset, value, late));
+      end
+      $display("late: the missing frame came after the timeout at %0d of 13 offsets", timed_out);
+      expect_counters(lost, late, 0);
+    endtask
+
+    // CONTEXTS
+
+    // each flow holds its second frame on channel link mod 2; the missing first one must come on the other
+    static task hold_flows(int first_link, int last_link, int priority_level, ref expected_frame missing[$]);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      for (int link = first_link; link <= last_link; link++) begin
+        frame = factory.next_frame(link, priority_level, 1, 8, 16);
+        missing.push_back(frame);
+        frame = factory.next_frame(link, priority_level, 1, 8, 16);
+        board.expect_frame(frame);
+        send_frame(link % 2, frame);
+      end
+    endtask
+
+    static task release_flows(expected_frame missing[$]);
+      /*verilator no_inline_task*/
+      foreach (missing[i]) begin
+        board.expect_first(missing[i]);
+        send_frame(1 - missing[i].link % 2, missing[i]);
+      end
+    endtask
+
+    static task run_contexts();
+      /*verilator no_inline_task*/
+      expected_frame missing[$];
+      expected_frame frame;
+      expected_frame extra;
+      expected_frame pair [2];
+      int dropped;
+      longint deadline;
+
+      start_run(20000, 32);
+      load_keys(0, 12, 0);
+      set_egress(5, 2);
+      gap_percent = 0;
+      dropped = 0;
+
+      // one flow more than there are contexts
+      for (int link = 0; link < NUM_CONTEXTS; link++) begin
+        factory.next_sequence[flow_of(link, 2)] = 100 + link;
+        frame = factory.next_frame(link, 2, 1, 8, 16);
+        board.expect_frame(frame);
+        send_frame(link % 2, frame);
+      end
+      wait_quiet(20000);
+      missing.delete();
+      hold_flows(0, NUM_CONTEXTS - 1, 2, missing);
+      wait_channels_idle(2000);
+      core_cycles(50);
+      factory.next_sequence[flow_of(3, 3)] = 7;
+      extra = factory.next_frame(3, 3, 1, 8, 16);
+      send_frame(0, extra);
+      dropped++;
+      frame = missing[0];
+      missing.delete(0);
+      board.expect_first(frame);
+      send_frame(1, frame);
+      wait_done(frame, 3000);
+      expect_register(REG_DROPPED, dropped, "DROPPED");
+      release_flows(missing);
+      wait_quiet(20000);
+      factory.next_sequence[flow_of(3, 3)] = 7;
+      extra = factory.next_frame(3, 3, 1, 8, 16);
+      board.expect_frame(extra);
+      send_frame(1, extra);
+      wait_quiet(20000);
+
+      // a flow's frame leaves its context while the next one arrives on the other channel
+      seed_flow(6, 1, 300, 0);
+      for (int offset = 0; offset < 40; offset++) begin
+        pair[0] = factory.next_frame(6, 1, 1, 8, 12);
+        pair[1] = factory.next_frame(6, 1, 1, 8, 12);
+        board.expect_frame(pair[0]);
+        board.expect_frame(pair[1]);
+        fork
+          send_frame(offset % 2, pair[0]);
+          begin
+            core_cycles(offset / 2);
+            send_frame(1 - offset % 2, pair[1]);
+          end
+        join
+        wait_quiet(5000);
+      end
+
+      // two new flows in one cycle when one context is free
+      factory.next_sequence[flow_of(12, 1)] = 50;
+      factory.next_sequence[flow_of(12, 2)] = 60;
+      pair[0] = factory.next_frame(12, 1, 1, 8, 16);
+      pair[1] = factory.next_frame(12, 2, 1, 8, 16);
+      board.expect_frame(pair[0]);
+      board.expect_frame(pair[1]);
+      send_frame(0, pair[0]);
+      send_frame(1, pair[1]);
+      for (int link = 0; link < NUM_CONTEXTS - 1; link++) begin
+        factory.next_sequence[flow_of(link, 0)] = 200 + link;
+        frame = factory.next_frame(link, 0, 1, 8, 16);
+        board.expect_frame(frame);
+        send_frame(link % 2, frame);
+      end
+      wait_quiet(20000);
+      missing.delete();
+      hold_flows(0, NUM_CONTEXTS - 2, 0, missing);
+      wait_channels_idle(2000);
+      core_cycles(50);
+      expect_register(REG_DROPPED, dropped, "DROPPED with one context left");
+      pair[0] = factory.next_frame(12, 1, 1, 8, 16);
+      pair[1] = factory.next_frame(12, 2, 1, 8, 16);
+      factory.add_empty_outcome(pair[0]);
+      factory.add_empty_outcome(pair[1]);
+      board.expect_frame(pair[0]);
+      board.expect_frame(pair[1]);
+      fork
+        send_frame(0, pair[0]);
+        send_frame(1, pair[1]);
+      join
+      if (pair[0].header_cycle != pair[1].header_cycle)
+        fail("the two new flows' headers were not taken in one cycle");
+      deadline = core_cycle + 3000;
+      while (!pair[0].done && !pair[1].done && core_cycle < deadline)
+        @(posedge clk_core);
+      core_cycles(1000);
+      board.settle_frame(pair[0]);
+      board.settle_frame(pair[1]);
+      dropped++;
+      if (pair[0].packets() + pair[1].packets() != 1)
+        fail("with one context free, not exactly one of two new flows was kept");
+      expect_register(REG_DROPPED, dropped, "DROPPED");
+      for (int k = 0; k < 2; k++)
+        if (pair[k].packets() == 0) begin
+          frame = factory.data_frame(12, 1 + k, pair[k].sequence_number, 1, 8, 16);
+          board.expect_frame(frame);
+          send_frame(k, frame);
+          wait_done(frame, 3000);
+        end
+      release_flows(missing);
+      wait_quiet(20000);
+      expect_counters(0, 0, dropped);
+    endtask
+
+    // UNSEEDED FLOWS
+
+    static task run_unseeded();
+      /*verilator no_inline_task*/
+      expected_frame first;
+      expected_frame second;
+      expected_frame frame;
+      int settle_cycles;
+      realtime waited;
+
+      settle_cycles = 300;
+      start_run(3000, settle_cycles);
+      load_keys(9, 11, 0);
+      set_egress(5, 2);
+      gap_percent = 2;
+
+      // second frame first, the first one later on the other channel
+      factory.next_sequence[flow_of(9, 1)] = 200;
+      first = factory.next_frame(9, 1, 1, 20, 40);
+      second = factory.next_frame(9, 1, 1, 20, 40);
+      board.expect_frame(first);
+      board.expect_frame(second);
+      send_frame(1, second);
+      core_cycles(100);
+      send_frame(0, first);
+      wait_quiet(10000);
+      waited = (first.first_beat_time - second.header_time) / core_period_ns;
+      if (waited < settle_cycles)
+        fail($sformatf("unseeded flow delivered %0.1f cycles after its first arrival, SETTLE is %0d", waited, settle_cycles));
+
+      // a lone frame waits for the settle time only
+      factory.next_sequence[flow_of(10, 3)] = 3000;
+      frame = factory.next_frame(10, 3, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      wait_quiet(10000);
+      waited = (frame.first_beat_time - frame.header_time) / core_period_ns;
+      if (waited < settle_cycles || waited > settle_cycles + 150)
+        fail($sformatf("lone unseeded frame delivered after %0.1f cycles, SETTLE is %0d", waited, settle_cycles));
+
+      // seeded flow, then a flow reset and a restart far away, again second frame first
+      frame = factory.next_frame(9, 1, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      wait_quiet(5000);
+      register_write(1, REG_FLOW_RESET, flow_of(9, 1), 0);
+      factory.next_sequence[flow_of(9, 1)] = 1000;
+      first = factory.next_frame(9, 1, 1, 20, 40);
+      second = factory.next_frame(9, 1, 1, 20, 40);
+      board.expect_frame(first);
+      board.expect_frame(second);
+      send_frame(0, second);
+      core_cycles(80);
+      send_frame(1, first);
+      wait_quiet(10000);
+
+      // reset of a flow with a number behind its old one
+      register_write(0, REG_FLOW_RESET, flow_of(10, 3), 0);
+      factory.next_sequence[flow_of(10, 3)] = 10;
+      frame = factory.next_frame(10, 3, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      wait_quiet(10000);
+      expect_counters(0, 0, 0);
+    endtask
+
+    // MANAGEMENT
+
+    static task expect_error_response(int channel, words_t words, string what);
+      /*verilator no_inline_task*/
+      received_packet response;
+      send_words(channel, words);
+      next_response(response, RESPONSE_LIMIT);
+      check_response(response, words[1], 1'b0, 32'd0, 1'b1, what);
+    endtask
+
+    static task run_management();
+      /*verilator no_inline_task*/
+      logic [31:0] value;
+      logic [31:0] first_count;
+      words_t words;
+      words_t other;
+      received_packet response;
+      received_packet answer [2];
+      expected_frame frame;
+      expected_frame racing;
+      expected_frame list[$];
+      logic [127:0] old_key;
+      logic [127:0] new_key;
+      int beats_before;
+      int timeout_cycles;
+      int new_key_count;
+
+      start_run(3000, 32);
+      load_keys(7, 9, 0);
+      set_egress(10, 3);
+      gap_percent = 3;
+
+      // identification and read-write registers
+      expect_register(REG_ID, ID_VALUE, "ID");
+      register_read(1, REG_ID, value);
+      if (value !== ID_VALUE)
+        fail("ID on channel 1");
+      register_write(0, REG_TIMEOUT, 32'hffff_ffff, 32'h00ff_ffff);
+      expect_register(REG_TIMEOUT, 32'h00ff_ffff, "TIMEOUT");
+      register_write(1, REG_SETTLE, 32'hab00_0020, 32'h0000_0020);
+      expect_register(REG_SETTLE, 32'h20, "SETTLE");
+      register_write(0, REG_TIMEOUT, 3000, 3000);
+      register_write(0, REG_FLOW_RESET, 5, 0);
+      expect_register(REG_FLOW_RESET, 0, "FLOW_RESET");
+      register_write(1, REG_ID, 32'h1234_5678, ID_VALUE);
+      register_write(0, REG_LOST, 32'h0000_0077, 0);
+      expect_register(REG_LOST, 0, "LOST after a write");
+
+      // malformed commands change nothing
+      expect_error_response(0, register_read_frame(8'h04), "read of unmapped 04");
+      expect_error_response(1, register_read_frame(8'h0f), "read of unmapped 0f");
+      expect_error_response(0, register_read_frame(8'h19), "read of unmapped 19");
+      expect_error_response(1, register_write_frame(8'hff, 32'h1), "write of unmapped ff");
+      for (int opcode = 0; opcode < 16; opcode += 4) begin
+        words = register_read_frame(REG_ID);
+        words[1] = management_command(opcode, REG_ID);
+        expect_error_response(opcode % 2, words, $sformatf("opcode %0d", opcode));
+      end
+      words = register_write_frame(REG_TIMEOUT, 32'd77);
+      words.push_back(32'd0);
+      words[0] = management_header(4);
+      expect_error_response(0, words, "write of length 4");
+      words = register_write_frame(REG_TIMEOUT, 32'd77);
+      void'(words.pop_back());
+      words[0] = management_header(2);
+      expect_error_response(1, words, "write of length 2");
+      expect_register(REG_TIMEOUT, 3000, "TIMEOUT after malformed writes");
+      words = register_read_frame(REG_ID);
+      words.push_back(32'd0);
+      words.push_back(32'd0);
+      words[0] = management_header(5);
+      expect_error_response(0, words, "read of length 5");
+      old_key = factory.key_table[key_slot(7, 0)];
+      new_key = rng.wide128();
+      words = key_write_frame(key_slot(7, 0), new_key);
+      void'(words.pop_back());
+      words[0] = management_header(5);
+      expect_error_response(1, words, "key write of length 5");
+      words = key_write_frame(key_slot(7, 0) | 8'h20, new_key);
+      expect_error_response(0, words, "key write to slot bits 7:5");
+      frame = factory.next_frame(7, 0, 2, 20, 40);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      wait_quiet(5000);
+
+      // headers on both channels in one cycle: channel 0 first
+      words = register_write_frame(REG_TIMEOUT, 32'h111);
+      other = register_write_frame(REG_TIMEOUT, 32'h222);
+      fork
+        send_words(0, words);
+        send_words(1, other);
+      join
+      next_response(answer[0], RESPONSE_LIMIT);
+      next_response(answer[1], RESPONSE_LIMIT);
+      check_response(answer[0], words[1], 1'b1, 32'h111, 1'b0, "channel 0 write of a pair");
+      check_response(answer[1], other[1], 1'b1, 32'h222, 1'b0, "channel 1 write of a pair");
+      expect_register(REG_TIMEOUT, 32'h222, "TIMEOUT after the pair");
+
+      // write then read of one register, in order of arrival across channels
+      words = register_write_frame(REG_SETTLE, 32'h44);
+      other = register_read_frame(REG_SETTLE);
+      fork
+        send_words(1, words);
+        begin
+          core_cycles(2);
+          send_words(0, other);
+        end
+      join
+      next_response(answer[0], RESPONSE_LIMIT);
+      next_response(answer[1], RESPONSE_LIMIT);
+      check_response(answer[0], words[1], 1'b1, 32'h44, 1'b0, "write before a read");
+      check_response(answer[1], other[1], 1'b1, 32'h44, 1'b0, "read after a write");
+      register_write(0, REG_TIMEOUT, 3000, 3000);
+      register_write(0, REG_SETTLE, 32, 32);
+
+      // the management counter moves by one for each frame answered
+      register_read(0, REG_MGMT, first_count);
+      register_read(1, REG_MGMT, value);
+      if (value !== first_count + 1)
+        fail($sformatf("MGMT reads %0d after %0d", value, first_count));
+
+      // a response waits only for the packet in progress
+      set_egress(0, 1);
+      egress_hold = 1'b1;
+      list.delete();
+      for (int n = 0; n < 6; n++) begin
+        frame = factory.next_frame(8, 0, 3, 40, 64);
+        board.expect_frame(frame);
+        list.push_back(frame);
+      end
+      send_list(0, list);
+      core_cycles(300);
+      words = register_read_frame(REG_ID);
+      send_words(1, words);
+      core_cycles(100);
+      beats_before = data_beats_taken;
+      egress_hold = 1'b0;
+      next_response(response, RESPONSE_LIMIT);
+      check_response(response, words[1], 1'b1, ID_VALUE, 1'b0, "read behind a backlog");
+      if (data_beats_taken - beats_before > FIFO_DEPTH + 8 + 4)
+        fail($sformatf("response came after %0d data beats of a backlog", data_beats_taken - beats_before));
+      wait_quiet(20000);
+
+      // key write against frames of that key, at every offset of the fetch
+      set_egress(10, 3);
+      gap_percent = 0;
+      new_key_count = 0;
+      for (int offset = -2; offset <= 16; offset++) begin
+        old_key = factory.key_table[key_slot(7, 0)];
+        new_key = rng.wide128();
+        racing = factory.next_frame(7, 0, 2, 16, 40);
+        factory.add_outcome(racing, new_key);
+        board.expect_frame(racing);
+        words = key_write_frame(key_slot(7, 0), new_key);
+        fork
+          send_words(1, words);
+          begin
+            core_cycles(2 + offset);
+            send_frame(0, racing);
+          end
+        join
+        next_response(response, RESPONSE_LIMIT);
+        check_response(response, words[1], 1'b1, 32'd0, 1'b0, "key write during traffic");
+        factory.key_table[key_slot(7, 0)] = new_key;
+        frame = factory.next_frame(7, 0, 1, 16, 40);
+        board.expect_frame(frame);
+        send_frame(0, frame);
+        wait_quiet(5000);
+        if (racing.resolved == 1)
+          new_key_count++;
+      end
+      $display("management: %0d of 19 frames racing a key write used the new key", new_key_count);
+      expect_register(REG_FCS_ERRS, board.resolved_fcs_errors, "FCS_ERRS");
+
+      // a second management frame waits behind a response that cannot leave, with a flow's frame behind it
+      timeout_cycles = 300;
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      seed_flow(9, 0, 9, 0);
+      egress_hold = 1'b1;
+      frame = factory.next_frame(8, 0, 1, 400, 400);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      core_cycles(200);
+      list.delete();
+      list.push_back(factory.next_frame(9, 0, 1, 20, 40));
+      list.push_back(factory.next_frame(9, 0, 1, 20, 40));
+      board.expect_frame(list[0]);
+      board.expect_frame(list[1]);
+      words = register_read_frame(REG_ID);
+      other = register_read_frame(REG_TIMEOUT);
+      fork
+        begin
+          send_words(0, words);
+          send_words(0, other);
+          send_frame(0, list[0]);
+        end
+        begin
+          core_cycles(120);
+          if (ready_sample[0])
+            fail("channel 0 ready while a management frame waits");
+          send_frame(1, list[1]);
+          core_cycles(5 * timeout_cycles);
+          egress_hold = 1'b0;
+        end
+      join
+      next_response(answer[0], RESPONSE_LIMIT);
+      next_response(answer[1], RESPONSE_LIMIT);
+      check_response(answer[0], words[1], 1'b1, ID_VALUE, 1'b0, "first waiting read");
+      check_response(answer[1], other[1], 1'b1, timeout_cycles, 1'b0, "second waiting read");
+      wait_quiet(20000);
+      expect_counters(0, 0, 0);
+    endtask
+
+    // EGRESS BACKPRESSURE
+
+    static task run_backpressure();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame list0[$];
+      expected_frame list1[$];
+      expected_frame last_of_flow [64];
+      expected_frame stuck;
+      expected_frame later;
+      int channel;
+      int timeout_cycles;
+
+      timeout_cycles = 300;
+      start_run(timeout_cycles, 32);
+      load_keys(1, 4, 0);
+      gap_percent = 2;
+      foreach (last_of_flow[f])
+        last_of_flow[f] = null;
+
+      // slow and bursty egress under traffic on both channels
+      set_egress(60, 30);
+      for (int n = 0; n < 60; n++) begin
+        frame = factory.next_frame(rng.range(1, 3), 0, rng.range(1, 3), 30, 90);
+        frame.after = last_of_flow[frame.flow];
+        last_of_flow[frame.flow] = frame;
+        board.expect_frame(frame);
+        channel = rng.range(0, 1);
+        if (channel == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+      join
+      wait_quiet(100000);
+      expect_counters(0, 0, 0);
+
+      // egress held low for several timeouts; a flow's next frame is stuck behind a full channel 0
+      seed_flow(4, 0, 20, 1);
+      set_egress(0, 1);
+      egress_hold = 1'b1;
+      list0.delete();
+      for (int n = 0; n < BUFFER_WORDS / 128; n++) begin
+        frame = factory.filled_frame(1, 1, 100 + n, 128, 2);
+        board.expect_frame(frame);
+        list0.push_back(frame);
+      end
+      stuck = factory.next_frame(4, 0, 1, 20, 40);
+      later = factory.next_frame(4, 0, 1, 20, 40);
+      board.expect_frame(stuck);
+      board.expect_frame(later);
+      fork
+        begin
+          send_list(0, list0);
+          send_frame(0, stuck);
+        end
+        begin
+          wait_until_sent(list0[list0.size() - 1], 20000);
+          core_cycles(50);
+          send_frame(1, later);
+          core_cycles(50);
+          if (stuck.sent)
+            fail("channel 0 took a header with its buffer full");
+          core_cycles(4 * timeout_cycles);
+          egress_hold = 1'b0;
+          set_egress(30, 8);
+        end
+      join
+      wait_quiet(60000);
+      expect_counters(0, 0, 0);
+    endtask
+
+    // ERRORS
+
+    static task run_errors();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame next;
+      int lengths[$];
+      int listed [5];
+      bytes_t plain;
+      bytes_t packet;
+      int frame_errors;
+      int link;
+      int corrupt;
+      word_t header;
+
+      start_run(1500, 32);
+      load_keys(4, 5, 0);
+      set_egress(10, 3);
+      gap_percent = 3;
+      frame_errors = 0;
+      link = 4;
+      seed_flow(link, 2, 77, 0);
+
+      // FCS error in the middle packet
+      frame = factory.next_frame(link, 2, 3, 30, 50);
+      plain = counter_mode(frame.key, frame.nonce, words_to_bytes(frame.words, 3));
+      corrupt = 8 + 4 * ((frame.alternatives[0].packets[0].data.size() + 3) / 4) + 5;
+      plain[corrupt] = plain[corrupt] ^ 8'h01;
+      frame.words = data_frame_words(frame.words[0], frame.nonce, frame.key, plain);
+      factory.recompute(frame);
+      if (frame.alternatives[0].fcs_errors != 1)
+        fail("model misses the corrupted packet");
+      board.expect_frame(frame);
+      send_frame(0, frame);
+
+      // packets of 1 to 5 bytes
+      lengths = '{1, 2, 3, 4, 5};
+      frame = factory.packets_frame(link, 2, factory.next_sequence[flow_of(link, 2)], lengths, 0);
+      factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+
+      // shortest and longest frames
+      frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], 6, 1);
+      factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], MAX_FRAME_WORDS, 5);
+      factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+
+      // lengths out of range are discarded at ingress and take no sequence number
+      frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], 6, 1);
+      header = frame.words[0];
+      header[10:0] = 11'd5;
+      frame.words[0] = header;
+      void'(frame.words.pop_back());
+      factory.set_flags(frame);
+      factory.recompute(frame);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      frame_errors++;
+      frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], 20, 2);
+      header = frame.words[0];
+      header[10:0] = 11'd1100;
+      frame.words[0] = header;
+      factory.recompute(frame);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      frame_errors++;
+
+      // end early, padded with zero words
+      frame = factory.next_frame(link, 2, 3, 20, 30);
+      frame.words = frame.words[0:12];
+      factory.set_flags(frame);
+      factory.recompute(frame);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      frame_errors++;
+
+      // end inside the aggregation header
+      frame = factory.next_frame(link, 2, 2, 20, 30);
+      frame.words = frame.words[0:3];
+      factory.set_flags(frame);
+      factory.recompute(frame);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      frame_errors++;
+
+      // end late, the words after the frame's length discarded
+      frame = factory.next_frame(link, 2, 2, 20, 30);
+      for (int n = 0; n < 4; n++)
+        frame.words.push_back(rng.next());
+      factory.set_flags(frame);
+      factory.recompute(frame);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      frame_errors++;
+
+      // a start word closes the open frame
+      frame = factory.next_frame(link, 2, 2, 30, 40);
+      frame.words = frame.words[0:10];
+      factory.set_flags(frame);
+      frame.end_flags[10] = 1'b0;
+      factory.recompute(frame);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      frame_errors++;
+      frame = factory.next_frame(link, 2, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+
+      // aggregation header listing less than the payload
+      listed = '{40, 0, 0, 0, 0};
+      plain.delete();
+      plain = append_word_bytes(plain, aggregation_header(1, listed), 8);
+      plain = append_packet(plain, factory.random_packet(40));
+      plain = append_packet(plain, factory.random_packet(20));
+      frame = factory.frame_with_plain(link, 2, factory.next_sequence[flow_of(link, 2)], 0, plain, -1);
+      factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      frame_errors++;
+
+      // aggregation header listing more than the payload
+      listed = '{40, 60, 30, 0, 0};
+      plain.delete();
+      plain = append_word_bytes(plain, aggregation_header(3, listed), 8);
+      plain = append_packet(plain, factory.random_packet(40));
+      plain = append_packet(plain, factory.random_packet(36));
+      frame = factory.frame_with_plain(link, 2, factory.next_sequence[flow_of(link, 2)], 0, plain, -1);
+      factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      frame_errors++;
+
+      // invalid counts and a listed length of 0
+      for (int variant = 0; variant < 4; variant++) begin
+        listed = '{24, (variant == 3) ? 0 : 24, 0, 0, 0};
+        plain.delete();
+        plain = append_word_bytes(plain, aggregation_header((variant == 0) ? 0 : (variant == 1) ? 6 : (variant == 2) ? 15 : 2, listed), 8);
+        plain = append_packet(plain, factory.random_packet(24));
+        plain = append_packet(plain, factory.random_packet(24));
+        frame = factory.frame_with_plain(link, 2, factory.next_sequence[flow_of(link, 2)], 0, plain, -1);
+        factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
+        board.expect_frame(frame);
+        send_frame(variant % 2, frame);
+        frame_errors++;
+      end
+
+      // the flow goes on after every error
+      next = factory.next_frame(link, 2, 2, 20, 40);
+      board.expect_frame(next);
+      send_frame(0, next);
+      wait_quiet(60000);
+      if (board.resolved_frame_errors != frame_errors)
+        fail($sformatf("model counts %0d frame errors, the run made %0d", board.resolved_frame_errors, frame_errors));
+      expect_register(REG_FRAME_ERRS, frame_errors, "FRAME_ERRS");
+      expect_register(REG_FCS_ERRS, board.resolved_fcs_errors, "FCS_ERRS");
+      expect_register(REG_PACKETS, board.resolved_packets, "PACKETS");
+      expect_counters(0, 0, 0);
+    endtask
+
+    // CORE RESET
+
+    static task run_reset_core();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame list0[$];
+      expected_frame list1[$];
+      expected_frame long_frame;
+      words_t words;
+      received_packet response;
+      int packets;
+      int aborted;
+
+      start_run(2000, 32);
+      load_keys(2, 3, 0);
+      set_egress(20, 4);
+      gap_percent = 3;
+
+      // reset in mid-traffic
+      for (int n = 0; n < 30; n++) begin
+        frame = factory.next_frame(2 + n % 2, 0, rng.range(1, 3), 30, 80);
+        board.expect_frame(frame);
+        if (n % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+        begin
+          core_cycles(rng.range(900, 1300));
+          core_reset_pulse(rng.range(5, 9));
+          board.flush();
+          responses.delete();
+
+          // transfers waiting on the pins for the first cycle after the reset ends
+          factory.next_sequence[flow_of(2, 0)] = 900;
+          frame = factory.next_frame(2, 0, 1, 20, 40);
+          board.expect_frame(frame);
+          words = register_read_frame(REG_TIMEOUT);
+          fork
+            send_words(0, words);
+            send_frame(1, frame);
+          join
+        end
+      join
+      next_response(response, RESPONSE_LIMIT);
+      check_response(response, words[1], 1'b1, TIMEOUT_RESET, 1'b0, "first read after a core reset");
+      expect_register(REG_SETTLE, SETTLE_RESET, "SETTLE after a core reset");
+      wait_done(frame, 10000);
+      configure(2000, 32);
+      expect_register(REG_FRAMES1, 1, "FRAMES1 after a core reset");
+      expect_register(REG_FRAMES0, 0, "FRAMES0 after a core reset");
+
+      // the keys survive: new traffic after the reset
+      list0.delete();
+      list1.delete();
+      packets = 1;
+      for (int n = 0; n < 8; n++) begin
+        frame = factory.next_frame(2 + n % 2, 0, 2, 30, 60);
+        packets += 2;
+        board.expect_frame(frame);
+        if (n % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+      join
+      wait_quiet(20000);
+      expect_register(REG_PACKETS, packets, "PACKETS after a core reset");
+
+      // core reset while the egress port is inside a packet
+      aborted = board.aborted_packets;
+      set_egress(0, 1);
+      long_frame = factory.next_frame(3, 0, 1, 600, 600);
+      board.expect_frame(long_frame);
+      egress_stop_after = 3;
+      send_frame(0, long_frame);
+      core_cycles(200);
+      if (!in_packet)
+        fail("egress is not inside the long packet");
+      core_reset_pulse(5);
+      core_cycles(2);
+      board.flush();
+          responses.delete();
+      core_cycles(20);
+      egress_hold = 1'b0;
+      core_cycles(200);
+      if (in_packet)
+        fail("the cut packet was not closed");
+      if (board.aborted_packets != aborted + 1)
+        fail($sformatf("%0d aborted packets, expected 1", board.aborted_packets - aborted));
+
+      // and the block works again
+      configure(2000, 32);
+      factory.next_sequence[flow_of(3, 0)] = 5;
+      frame = factory.next_frame(3, 0, 2, 30, 60);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      wait_quiet(10000);
+      expect_counters(0, 0, 0);
+    endtask
+
+    // EGRESS RESET
+
+    static task run_reset_egr();
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      expected_frame list0[$];
+      expected_frame list1[$];
+      expected_frame last_of_flow [64];
+      longint frames_before;
+      logic [31:0] value;
+      int channel;
+      int frames_sent [2];
+
+      start_run(4000, 32);
+      load_keys(5, 7, 0);
+      set_egress(10, 3);
+      gap_percent = 2;
+      frames_sent = '{0, 0};
+      foreach (last_of_flow[f])
+        last_of_flow[f] = null;
+
+      // FIFO full and the core side stalled on it, reset just before a core edge
+      seed_flow(5, 0, 10, 0);
+      frames_sent[0]++;
+      egress_hold = 1'b1;
+      list0.delete();
+      for (int n = 0; n < 4; n++) begin
+        frame = factory.next_frame(5, 0, 1, 200, 300);
+        board.expect_frame(frame);
+        list0.push_back(frame);
+        frames_sent[0]++;
+      end
+      send_list(0, list0);
+      core_cycles(300);
+      if (!valid_sample)
+        fail("no beat waits at the egress port before the egress reset");
+      egress_reset_pulse(core_edge_time + core_period_ns - 0.05, 4);
+      egress_hold = 1'b0;
+      set_egress(0, 1);
+      wait_quiet(20000);
+      $display("egress reset with the FIFO full: %0d packets dropped", board.dropped_packets);
+
+      // reset in mid-traffic
+      set_egress(20, 4);
+      list0.delete();
+      list1.delete();
+      for (int n = 0; n < 40; n++) begin
+        frame = factory.next_frame(5 + n % 3, 1, rng.range(1, 3), 30, 90);
+        frame.after = last_of_flow[frame.flow];
+        last_of_flow[frame.flow] = frame;
+        board.expect_frame(frame);
+        channel = rng.range(0, 1);
+        frames_sent[channel]++;
+        if (channel == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+        begin
+          core_cycles(rng.range(800, 1500));
+          egress_reset_pulse($realtime + rng.range(0, 7000) / 1000.0, rng.range(2, 6));
+          set_egress(0, 1);
+        end
+      join
+      wait_quiet(40000);
+      $display("egress resets: %0d packets dropped in all", board.dropped_packets);
+
+      // the core side kept counting
+      expect_register(REG_FRAMES0, frames_sent[0], "FRAMES0");
+      expect_register(REG_FRAMES1, frames_sent[1], "FRAMES1");
+      expect_counters(0, 0, 0);
+    endtask
+
+    // FOUR-STATE RESET CHECK
+
+    static task run_xcheck();
+      /*verilator no_inline_task*/
+      board = new();
+      factory = new(rng);
+      idle_inputs(0);
+      idle_inputs(1);
+      set_egress(0, 1);
+      egress_hold = 1'b1;
+      reset_both();
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        @(posedge clk_core);
+        #(DRIVE_DELAY_NS);
+        if ($isunknown(ing_ready) || $isunknown(egr_valid) || $isunknown(egr_start) || $isunknown(egr_end)
+            || $isunknown(egr_bytes) || $isunknown(egr_status) || $isunknown(scan_out))
+          fail($sformatf("control output unknown after reset: ing_ready %b egr_valid %b egr_start %b egr_end %b egr_bytes %b egr_status %b scan_out %b",
+                         ing_ready, egr_valid, egr_start, egr_end, egr_bytes, egr_status, scan_out));
+        if (cycle == 20)
+          egress_hold = 1'b0;
+      end
+    endtask
+
+  endclass
+
+  // MAIN
+
+  initial begin
+    int failures;
+    real limit_ns;
+
+    reset_checks = 1'b0;
+    ing_valid = 2'b00;
+    ing_start = 2'b00;
+    ing_end = 2'b00;
+    ing_data[0] = '0;
+    ing_data[1] = '0;
+    egr_ready = 1'b0;
+    egress_hold = 1'b0;
+    egress_stop_after = 0;
+    egress_low_percent = 0;
+    egress_run_max = 1;
+    egress_run_left = 0;
+    egress_value = 1'b1;
+    valid_sample = 1'b0;
+    previous_valid_sample = 1'b0;
+    ready_sample = 2'b00;
+    valid_rise_time = 0;
+    in_packet = 1'b0;
+    last_beat_time = 0;
+    beats_taken = 0;
+    beats_at_core_reset = -1000;
+    data_beats_taken = 0;
+    driver_active[0] = 1'b0;
+    driver_active[1] = 1'b0;
+    held_cycles[0] = 0;
+    held_cycles[1] = 0;
+    core_reset_epoch = 0;
+    egress_reset_epoch = 0;
+    core_edges_since_release = 0;
+    egress_edges_since_release = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.333;
+    rng = new(seed * 32'h9e37_79b9 + 1);
+    bench_log::test_name = test_name;
+    board = new();
+    factory = new(rng);
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+
+    failures = model_self_check();
+    if (failures != 0)
+      fail($sformatf("reference model fails %0d of its known-answer checks", failures));
+
+    // the block is driven out of reset only after rst_core_n has a falling edge
+    #(0.5);
+
+    limit_ns = 4.0e6;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit_ns));
+        board.dump_pending();
+        bench_log::finish();
+      end
+    join_none
+
+    case (test_name)
+      "workload":     bench::run_workload();
+      "latency":      bench::run_latency();
+      "reorder":      bench::run_reorder();
+      "loss":         bench::run_loss();
+      "late":         bench::run_late();
+      "contexts":     bench::run_contexts();
+      "unseeded":     bench::run_unseeded();
+      "management":   bench::run_management();
+      "backpressure": bench::run_backpressure();
+      "errors":       bench::run_errors();
+      "reset_core":   bench::run_reset_core();
+      "reset_egr":    bench::run_reset_egr();
+      "xcheck":       bench::run_xcheck();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    if (test_name != "xcheck")
+      bench::finish_checks();
+    $display("test %s: %0d frames delivered, %0d errors", test_name, board.delivered_order.size(), bench_log::error_count);
+    bench_log::finish();
+  end
+
+endmodule
