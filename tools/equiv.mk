@@ -1,0 +1,12 @@
+# EQUIVALENCE
+# eqcheck proves the placed netlist equal to the RTL in functional mode, in
+# $(BUILD)/equiv. It took half a minute on the first full placement.
+EQUIV_WALL_S ?= 1200
+export EQUIV_WALL_S
+
+.PHONY: equiv
+
+equiv: $(BUILD)/equiv/proved.txt
+
+$(BUILD)/equiv/proved.txt: $(BUILD)/place/rxe.odb $(BUILD)/synth/rxe.v $(RTL_FILES) design.json tools/equiv.tcl tools/equiv.mk
+	tclsh tools/equiv.tcl
