@@ -2,6 +2,7 @@
 SYNTHESIS = gatesyn
 LAYOUT = laypnr -no_splash -exit -threads $(THREADS)
 VIEWER = openroad -no_splash -exit
+KLAYOUT = klayout -b
 
 # INVOCATION
 # $(call synthesize): the netlist of $(BUILD)/synth from tools/synth.tcl
@@ -13,6 +14,12 @@ endef
 # $(call layout,STAGE,SCRIPT,LOG): one layout script, logged as LOG in the stage's folder
 define layout
 $(LAYOUT) -log $(BUILD)/$(1)/$(3) $(2) > /dev/null || { tail -n 30 $(BUILD)/$(1)/$(3); exit 1; }
+endef
+
+# $(call klayout,STAGE,SCRIPT,LOG,VARIABLES): a KLayout script in batch mode,
+# given NAME=VALUE variables and logged as LOG in the stage's folder
+define klayout
+$(KLAYOUT) -r $(2) $(foreach variable,$(4),-rd $(variable)) > $(BUILD)/$(1)/$(3) 2>&1 || { tail -n 30 $(BUILD)/$(1)/$(3); exit 1; }
 endef
 
 # $(call picture,DEF,PNG): a picture of a layout
