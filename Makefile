@@ -5,25 +5,50 @@ CORE_SIZE ?=
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC ?= constraints/rxe_func.sdc
 SDC_SHIFT ?= constraints/rxe_shift.sdc
+PICTURE_WIDTH ?= 480
 
 export BUILD_DIR := $(abspath $(BUILD))
 export THREADS SYNTH_EFFORT CORE_SIZE RTL_FILES SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
 
-.PHONY: synth floorplan scan pdn place pictures cts route eco fill gds signoff clean FORCE
+CORNERS = slow fast
+FINAL_FILES = $(addprefix $(BUILD)/final/rxe.,odb def v)
+VIEW_FILES = $(addprefix $(BUILD)/views/,rxe.gds rxe.lef rxe.v rxe_func.sdc rxe_shift.sdc) \
+	$(foreach corner,$(CORNERS),$(BUILD)/views/rxe_$(corner).lib $(BUILD)/views/rxe_$(corner).spef)
+
+.PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views picture signoff own-checks fourstate clean FORCE
 .DELETE_ON_ERROR:
+
+all: views
 
 synth: $(BUILD)/synth/rxe.v
 floorplan: $(BUILD)/floorplan/rxe.odb
 scan: $(BUILD)/scan/rxe.odb
 pdn: $(BUILD)/pdn/rxe.odb
 place: $(BUILD)/place/rxe.odb
+cts: $(BUILD)/cts/rxe.odb
+route: $(BUILD)/route/rxe.odb
+eco: $(BUILD)/eco/rxe.odb
+gds: $(BUILD)/gds/rxe.gds
+fill: $(BUILD)/final/rxe.gds
+views: $(VIEW_FILES)
 pictures: $(BUILD)/floorplan/rxe.png $(BUILD)/place/rxe.png
+picture: $(BUILD)/final/rxe.png
 
-cts route eco fill gds signoff:
-	@echo "$@: this stage is not in the flow yet"
-	@exit 1
+# SIGN-OFF
+# The sign-off command, then the project's own checks; every one runs, and the
+# target fails if any of them failed.
+signoff: all picture
+	@status=0; \
+	signoff run signoff/rxe.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: checks check-floorplan-final scan-shift equiv fourstate
+
+fourstate:
+	tools/fourstate.sh
 
 # INPUT STAMPS
 # A stage runs again when the content of its inputs or settings changes. The
@@ -36,7 +61,7 @@ $(BUILD)/$(1)/inputs.md5: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-TECH_FILES = $(addprefix $(BUILD)/tech/,kit.tcl tracks.tcl dont_use_synthesis.txt dont_use_repair.txt)
+TECH_FILES = $(addprefix $(BUILD)/tech/,kit.tcl layout.json tracks.tcl dont_use_synthesis.txt dont_use_repair.txt)
 LAYOUT_COMMON = flow/settings.tcl $(BUILD)/tech/kit.tcl
 
 $(eval $(call stamp,tech,flow/tech.py,$(PDK_ROOT)))
@@ -45,6 +70,12 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_COMMON) $(BUILD)/tech/
 $(eval $(call stamp,scan,flow/scan.tcl $(LAYOUT_COMMON) $(BUILD)/floorplan/rxe.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(LAYOUT_COMMON) $(BUILD)/scan/rxe.odb))
 $(eval $(call stamp,place,flow/place.tcl flow/check.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/pdn/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
+$(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/place/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
+$(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/cts/rxe.odb))
+$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/route/rxe.odb))
+$(eval $(call stamp,gds,flow/stream.py $(BUILD)/tech/layout.json $(BUILD)/eco/rxe.odb))
+$(eval $(call stamp,final,flow/fill.py flow/grid_check.py $(BUILD)/tech/layout.json $(BUILD)/gds/rxe.gds $(BUILD)/eco/rxe.odb))
+$(eval $(call stamp,views,flow/views.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/rxe.gds))
 
 # TECHNOLOGY
 $(TECH_FILES) &: $(BUILD)/tech/inputs.md5
@@ -71,9 +102,58 @@ $(BUILD)/place/rxe.odb: $(BUILD)/place/inputs.md5
 	CHECK_STAGE=place CHECK_MODE=shift $(call layout,place,flow/check.tcl,check_shift.log)
 	@cat $(BUILD)/place/summary.txt $(BUILD)/place/check_func.rpt $(BUILD)/place/check_shift.rpt
 
+# CLOCK TREE, ROUTING AND ECO
+$(BUILD)/cts/rxe.odb: $(BUILD)/cts/inputs.md5
+	$(call layout,cts,flow/cts.tcl,cts.log)
+	@cat $(BUILD)/cts/summary.txt $(BUILD)/cts/sram_clocks.txt
+
+$(BUILD)/route/rxe.odb: $(BUILD)/route/inputs.md5
+	$(call layout,route,flow/route.tcl,route.log)
+	@cat $(BUILD)/route/summary.txt
+
+# The ECO stage passes the routed files on unchanged when nothing is to mend.
+$(BUILD)/eco/rxe.odb: $(BUILD)/eco/inputs.md5
+	$(call layout,eco,flow/eco.tcl,eco.log)
+	@cat $(BUILD)/eco/summary.txt
+
+# GDS, FILL AND THE FINAL DATABASE
+$(BUILD)/gds/rxe.gds: $(BUILD)/gds/inputs.md5
+	$(call klayout,gds,flow/stream.py,stream.log,build=$(BUILD_DIR) stage=eco output=$(abspath $@))
+
+# The fill lands on the manufacturing grid, which the check confirms before
+# the GDS is taken as final.
+$(BUILD)/final/rxe.gds: $(BUILD)/final/inputs.md5
+	$(call klayout,final,flow/fill.py,fill.log,build=$(BUILD_DIR) input=$(abspath $(BUILD)/gds/rxe.gds) output=$(abspath $(BUILD)/final/filled.gds))
+	$(call klayout,final,flow/grid_check.py,grid.log,build=$(BUILD_DIR) input=$(abspath $(BUILD)/final/filled.gds))
+	@cat $(BUILD)/final/fill.log $(BUILD)/final/grid.log | grep -E '^(fill|grid):'
+	for file in $(notdir $(FINAL_FILES)); do cp $(BUILD)/eco/$$file $(BUILD)/final/$$file; done
+	mv $(BUILD)/final/filled.gds $@
+
+# VIEWS
+$(BUILD)/views/rxe_%.lib $(BUILD)/views/rxe_%.spef &: $(BUILD)/views/inputs.md5
+	VIEW_CORNER=$* $(call layout,views,flow/views.tcl,views_$*.log)
+
+$(BUILD)/views/rxe.lef $(BUILD)/views/rxe.v: $(BUILD)/views/rxe_$(firstword $(CORNERS)).lib
+
+$(BUILD)/views/rxe.gds: $(BUILD)/final/rxe.gds $(BUILD)/views/inputs.md5
+	cp $< $@
+
+$(BUILD)/views/rxe_func.sdc: $(SDC_FUNC) $(BUILD)/views/inputs.md5
+	cp $< $@
+
+$(BUILD)/views/rxe_shift.sdc: $(SDC_SHIFT) $(BUILD)/views/inputs.md5
+	cp $< $@
+
 # PICTURES
 $(BUILD)/%/rxe.png: $(BUILD)/%/rxe.odb
 	$(call picture,$(BUILD)/$*/rxe.def,$@)
 
+# A small picture of the routed block for the README
+$(BUILD)/final/rxe.png: $(BUILD)/final/rxe.gds
+	PICTURE_WIDTH=$(PICTURE_WIDTH) $(call picture,$(BUILD)/final/rxe.def,$@)
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place)
+	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place cts route eco gds final views)
+
+include checks/checks.mk
+include tools/equiv.mk tools/scan_shift.mk model/model.mk ci.mk

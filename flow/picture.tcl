@@ -5,4 +5,8 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+} else {
+    save_image -resolution 1.0 $::env(PICTURE_PNG)
+}

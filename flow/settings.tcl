@@ -15,7 +15,9 @@ set corners {slow fast}
 # Wire R and C before extraction, in kohm/um and pF/um. First values from the
 # technology LEF: sheet resistance over minimum width, and area and edge
 # capacitance plus plate coupling to one neighbour at minimum spacing. The fit
-# against extraction on routed nets replaces them.
+# against extraction on routed nets replaces them: each layer is refit from
+# the route stage's extraction of the first routed database, averaged over
+# its nets, and again whenever the layer adjustments change.
 set layer_rc {
     Metal1 8.44e-4 1.22e-4
     Metal2 5.15e-4 1.48e-4
@@ -90,9 +92,49 @@ set setup_margin(route) 0.05
 # Hold repair keeps 0.1 ns in hand, which the SRAM inputs needed on this kit.
 set hold_margin 0.10
 
+# CLOCK TREE
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
+# take at most 8 sinks. Buffers 400 um apart gave the core tree 11 to 13
+# levels and 1.6 to 2.0 ns of latency; at 200 um it took 22 levels and 2.8 ns.
+set cts_cluster_size 8
+set cts_buffer_distance 400.0
+set cts_max_skew 0.15
+set clock_tap_cell sg13g2_buf_4
+
+# Designed skew of the SRAM clock pins ahead of the registers' mean arrival,
+# with the delay expected of the buffer beside each SRAM, the weight of the
+# tap's distance in choosing it (ns per um), the tolerance on the lead and the
+# most rounds of choosing again.
+set sram_clock_lead 0.5
+set sram_tap_delay 0.15
+set sram_tap_cost_per_um 0.0002
+set sram_lead_tolerance 0.05
+set sram_tap_rounds 4
+
 # ROUTING
+# Signals stay on Metal2 to Metal5. TopMetal1 holds the supply pins and
+# TopMetal2 is the chip's.
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
+set top_signal_layer Metal5
+
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. Crowding Metal2 slows the detailed router most on this kit.
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Global-route overflow, in tracks over the adjusted capacity, above which
+# the stage stops before detailed routing. The adjustments above hold back
+# most of Metal2, so single gcell edges end a track or two over: beside the
+# inner flank of the lower SRAMs, where the channel buses turn south, and in
+# the strip between the west die edge and the west SRAMs. Layouts with up to
+# 52 such tracks routed without a violation in detailed routing.
+set route_overflow_limit 200
+
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Plain filler only: decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # STAGE SET-UP
 proc read_libraries {} {
@@ -134,6 +176,35 @@ proc open_stage {stage} {
     read_db $build/$stage/rxe.odb
     read_libraries
     set_wire_parasitics
+}
+
+# Slack at each corner and cell area, for the run table; a step within the
+# stage gets a file of its own.
+proc stage_summary {stage {step ""}} {
+    global build corners
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        incr cells
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set name [expr {$step eq "" ? "summary.txt" : "summary_$step.txt"}]
+    set summary [open $build/$stage/$name w]
+    puts $summary "cells $cells"
+    puts $summary "cell_area_um2 [format %.0f $cell_area]"
+    foreach corner $corners {
+        puts $summary "setup_wns_${corner}_ns [format %.3f [worst_slack -max -scene $corner]]"
+        puts $summary "setup_tns_${corner}_ns [format %.3f [total_negative_slack -max -scene $corner]]"
+        puts $summary "hold_wns_${corner}_ns [format %.3f [worst_slack -min -scene $corner]]"
+        puts $summary "hold_tns_${corner}_ns [format %.3f [total_negative_slack -min -scene $corner]]"
+    }
+    close $summary
 }
 
 proc save_stage {stage} {

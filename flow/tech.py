@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import sys
@@ -32,6 +33,11 @@ def read(path):
     if not path.is_file():
         fail(f"missing kit file {path}")
     return path.read_text()
+
+
+def need(path):
+    if not path.is_file():
+        fail(f"missing kit file {path}")
 
 
 def lef_layers(text):
@@ -100,6 +106,7 @@ def main():
         files[f"lib_{role}"] = CELLS / "lib" / f"sg13g2_stdcell_{cell_corner}.lib"
         for macro in MACROS:
             files[f"lib_{role}_{macro}"] = SRAMS / "lib" / f"{macro}_{sram_corner}.lib"
+    files["rcx_rules"] = KIT / "libs.tech" / "librelane" / "openrcx" / "IHP_rcx_patterns.rules"
     for path in files.values():
         read(path)
 
@@ -111,7 +118,27 @@ def main():
     for role in CORNERS:
         libs = [files[f"lib_{role}"]] + [files[f"lib_{role}_{m}"] for m in MACROS]
         kit.append(f"set libs({role}) [list " + " ".join(str(path) for path in libs) + "]")
+    kit.append(f"set rcx_rules {files['rcx_rules']}")
     (out / "kit.tcl").write_text("\n".join(kit) + "\n")
+
+    # LAYOUT FILES FOR THE GDS MERGE AND FILL
+    klayout = KIT / "libs.tech" / "klayout" / "tech"
+    layout = {
+        "grid": grid,
+        "tech_lef": str(tech_lef),
+        "cell_lef": str(cell_lef),
+        "macro_lefs": [str(files[f"lef_{m}"]) for m in MACROS],
+        "cell_gds": str(CELLS / "gds" / "sg13g2_stdcell.gds"),
+        "macro_gds": [str(SRAMS / "gds" / f"{m}.gds") for m in MACROS],
+        "layer_map": str(klayout / "sg13g2.map"),
+        "fill_metal": str(klayout / "macros" / "sg13g2_filler_Metal.lym"),
+        "fill_top_metal": str(klayout / "macros" / "sg13g2_filler_TopMetal.lym"),
+    }
+    for key in ("cell_gds", "layer_map", "fill_metal", "fill_top_metal"):
+        need(Path(layout[key]))
+    for path in layout["macro_gds"]:
+        need(Path(path))
+    (out / "layout.json").write_text(json.dumps(layout, indent=2) + "\n")
 
     # CELLS KEPT OUT OF SYNTHESIS AND REPAIR
     slow_cells = liberty_cells(read(files["lib_slow"]))

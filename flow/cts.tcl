@@ -1,0 +1,263 @@
+source flow/settings.tcl
+
+open_stage place
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+set_dont_use [read_list $dont_use_repair]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+read_constraints func
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave the clock net while the trees are built, so that
+# the trees balance the registers alone and no macro tree is built for them.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm A_CLK]
+        if {[[$pin getNet] getName] ne "clk_core"} {
+            error "[$inst getName]/A_CLK is on [[$pin getNet] getName], not on clk_core"
+        }
+        $pin disconnect
+        lappend srams $inst
+    }
+}
+
+# CLOCK TREES
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+    -distance_between_buffers $cts_buffer_distance \
+    -max_skew $cts_max_skew
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# SMALL CLOCK NETS
+# The tree builder may leave a clock or a gated branch of ten registers or
+# fewer without a buffer. Each such net gets one, so that every register is
+# clocked through a tree.
+proc tree_cell {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc tree_inverter {inst} {
+    return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+# Nets of a clock network from a net down, each with its polarity. Clock
+# gates are passed only when asked.
+proc clock_nets {net inverted gates} {
+    set found [list [list $net $inverted]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[tree_cell $inst]} {
+            set flip 0
+        } elseif {[tree_inverter $inst]} {
+            set flip 1
+        } elseif {$gates && [string match *gcp_* [[$inst getMaster] getName]]} {
+            set flip 0
+        } else {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[clock_nets [$output getNet] [expr {$inverted ^ $flip}] $gates]
+            }
+        }
+    }
+    return $found
+}
+
+set unbuffered 0
+foreach clock {clk_core clk_egr} {
+    foreach entry [clock_nets [[$block findBTerm $clock] getNet] 0 1] {
+        set net [lindex $entry 0]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ([tree_cell [$driver getInst]] || [tree_inverter [$driver getInst]])} {
+            continue
+        }
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![tree_cell $inst] && ![tree_inverter $inst]} {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            insert_buffer -buffer_cell $clock_tap_cell -net [$net getName] \
+                -buffer_name [$net getName]_root -net_name [$net getName]_root
+            incr unbuffered
+        }
+    }
+}
+puts "cts: $unbuffered clock nets drove registers without a buffer"
+
+# SRAM CLOCK TAPS
+# Each SRAM clock pin is taken from the core tree ahead of the registers'
+# mean arrival by the designed skew sram_clock_lead: the read data gain that
+# time, and the SRAM inputs need far fewer hold buffers. The tap is the
+# nearest ungated tree net whose arrival, plus a buffer beside the SRAM, is
+# closest to that time.
+proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc register_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        if {![get_property [get_property $pin instance] is_macro]} {
+            lappend arrivals [late_arrival $pin]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set tap_target [expr {[register_mean] - $sram_clock_lead}]
+
+set taps {}
+foreach entry [clock_nets [[$block findBTerm clk_core] getNet] 0 0] {
+    lassign $entry net inverted
+    set driver [$net getFirstOutput]
+    if {$inverted || $driver eq "NULL"} {
+        continue
+    }
+    set arrival [late_arrival [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]]
+    lassign [[$driver getInst] getLocation] x y
+    lappend taps [list $net $arrival [microns $x] [microns $y]]
+}
+
+# The nearest tap, by distance and by the error in time that it gives with
+# the expected delay from the tap to the SRAM pin
+proc choose_tap {x y delay} {
+    global taps tap_target sram_tap_cost_per_um
+    set best {}
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        set cost [expr {abs($arrival + $delay - $tap_target) + $distance * $sram_tap_cost_per_um}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $tap
+        }
+    }
+    return $best
+}
+
+foreach inst $srams {
+    set pin [$inst findITerm A_CLK]
+    lassign [$pin getAvgXY] found x y
+    set tap [choose_tap [microns $x] [microns $y] $sram_tap_delay]
+    $pin connect [lindex $tap 0]
+    set name [string map {.u_macro {}} [$inst getName]]_clock
+    insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [$inst getName]/A_CLK] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+    set chosen($inst) $tap
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Further choices with the delay that the last tap gave, where it missed the
+# lead by more than the tolerance. Each SRAM keeps the best tap seen.
+proc tap_input {inst} {
+    return [[[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst] findITerm A]
+}
+
+proc move_tap {inst tap} {
+    set input [tap_input $inst]
+    $input disconnect
+    $input connect [lindex $tap 0]
+}
+
+foreach inst $srams {
+    set best($inst) [list 1e9 $chosen($inst)]
+}
+for {set round 0} {$round < $sram_tap_rounds} {incr round} {
+    set moved 0
+    foreach inst $srams {
+        set arrival [late_arrival [get_pins [$inst getName]/A_CLK]]
+        set miss [expr {abs($arrival - $tap_target)}]
+        if {$miss < [lindex $best($inst) 0]} {
+            set best($inst) [list $miss $chosen($inst)]
+        }
+        if {$miss <= $sram_lead_tolerance} {
+            continue
+        }
+        lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+        set delay [expr {$arrival - [lindex $chosen($inst) 1]}]
+        set chosen($inst) [choose_tap [microns $x] [microns $y] $delay]
+        move_tap $inst $chosen($inst)
+        incr moved
+    }
+    estimate_parasitics -placement
+    if {!$moved} {
+        break
+    }
+}
+foreach inst $srams {
+    set arrival [late_arrival [get_pins [$inst getName]/A_CLK]]
+    if {abs($arrival - $tap_target) > [lindex $best($inst) 0]} {
+        move_tap $inst [lindex $best($inst) 1]
+    }
+}
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The constraints are read again with the tree built, so that the port
+# budgets count from the registers' mean clock arrival.
+read_constraints func
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin(cts)
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# CHECKS
+# Every clock net and every net of the scan enable tree keeps within the
+# fanout limit, the scan enable included since no case analysis holds it
+# here.
+check_placement -verbose
+
+set trees [concat [clock_nets [[$block findBTerm clk_core] getNet] 0 1] \
+    [clock_nets [[$block findBTerm clk_egr] getNet] 0 1] \
+    [clock_nets [[$block findBTerm scan_en] getNet] 0 0]]
+foreach entry $trees {
+    set net [lindex $entry 0]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > $cts_cluster_size} {
+        error "[$net getName] drives $loads pins, over the fanout limit of $cts_cluster_size"
+    }
+}
+set scan_enable_nets [llength [clock_nets [[$block findBTerm scan_en] getNet] 0 0]]
+puts "cts: the scan enable tree has $scan_enable_nets nets"
+
+# RESULTS
+estimate_parasitics -placement
+report_cts
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+stage_summary cts
+
+set register_mean [register_mean]
+set report [open $build/cts/sram_clocks.txt w]
+puts $report "register_mean_ns [format %.3f $register_mean]"
+foreach inst $srams {
+    set arrival [late_arrival [get_pins [$inst getName]/A_CLK]]
+    puts $report "[$inst getName] arrival_ns [format %.3f $arrival] lead_ns [format %.3f [expr {$register_mean - $arrival}]]"
+}
+close $report
+
+save_stage cts
