@@ -8,6 +8,7 @@
     "rtl/rxe_sync.sv",
     "rtl/rxe_reset_sync.sv",
     "rtl/rxe_ingress.sv",
+    "rtl/rxe_reorder_ring.sv",
     "rtl/rxe_reorder.sv",
     "rtl/rxe_realign.sv",
     "rtl/rxe_aes_sbox.sv",
