@@ -5,7 +5,7 @@
 # steps that passed and failed.
 CI_THREADS = 8
 # Mutants join the function checks from the first landing whose bench passes.
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
 CI_STEPS = function place equiv early check-floorplan scan-shift
 CI_LOG = $(BUILD)/ci/steps.txt
 
