@@ -377,8 +377,10 @@ The reorder unit (``u_reorder``) restores each flow's order by the rules of the 
 section Reorder. Its structure:
 
 - Flow table. 64 entries, one per flow (``link * 4 + priority``), each with the expected sequence number
-  (12 bits) and a seeded flag. The expected number lives here and not in a context, so a context can be
-  freed as soon as it is empty.
+  (12 bits) and a seeded flag. A context takes a copy of its flow's entry when it is allocated and writes
+  it back when it is freed, so a context can be freed as soon as it is empty and the release compares
+  read no 64-entry table. A lookup of a flow whose context is being freed in the same cycle reads the
+  value being written back.
 - Contexts. ``NUM_CONTEXTS`` entries in flops, each with its flow tag, its age, and for each channel the
   head and tail ring index and the cached sequence number of the head. A context is allocated to a frame
   whose flow has none and freed when both its queues are empty. When none is free the frame is dropped and
@@ -402,11 +404,27 @@ section Reorder. Its structure:
 - Reclaim. Each channel's ring entries and buffer space are reclaimed in arrival order as frames leave
   (``left_valid``) or are discarded. ``ringC_used`` counts an arrival within 4 cycles of its pulse, and
   ``reclaimC_pointer`` carries the same wrap bit as ``writeC_pointer``.
+- Merge order. When both channels pulse an arrival in one cycle, one waits a cycle in its holding
+  register, alternately, and a held arrival goes first. At most one context is freed a cycle, and only in
+  a cycle with no arrival in the lookup. A timeout or settle flush is chosen in one cycle and applied in
+  the next, both without an arrival in the lookup, one flush at a time, so arrivals can delay a flush by a
+  cycle or two. The age stops at its limit and restarts at a release or a flush, not at a late discard.
+- Flow reset. A ``FLOW_RESET`` detaches the flow's context, whose frames finish under the old expected
+  number; later arrivals of the flow get a new, unseeded context. An arrival in the same cycle as the
+  reset is handled after it.
+- Counting. A frame dropped for want of a context leaves a gap that a later timeout counts in ``LOST``,
+  so such a frame counts in both ``DROPPED`` and ``LOST``.
+- Ring port. Priority goes to the arrival's entry write, then the pending link write (bits 30:10 by
+  mask), then the head read, then the reclaim read. The reclaim pointer is exact when an arrival refills
+  an empty ring and may otherwise lag the oldest entry by a few cycles, which only shows less free space.
 - Latency. On a seeded flow with nothing else waiting, the release follows the arrival pulse within 2
   cycles, which the latency budget assumes.
+- Size. The unit synthesized alone gave about 15,900 cells at 8 contexts and 23,200 at 16. Each context
+  costs about 840 cells. Of the fixed part, each ring port's 256-entry done bitmap with its decoders is
+  about 2,900 cells and the flow table about 2,000.
 
-The rules are model-checked at the level of the messages and of the table pipeline before the RTL is
-written.
+The rules are model-checked at the level of the messages, in the protocol model, and of the table
+pipeline, in the pipeline model (``make model``).
 
 Throughput, latency and sizing
 ------------------------------
@@ -480,10 +498,11 @@ configuration               1,830
 egress                      1,700
 deaggregator                1,060
 CRC                         760
-reorder                     not yet synthesized
+reorder (8 contexts)        15,900
 ==========================  ======================
 
-Without the reorder unit the units come to about 27,350 cells.
+Without the reorder unit the units come to about 27,350 cells. The whole block synthesized at 45,463 cells
+with 7,830 registers, and placed at 53,782 cells with scan, repair buffers and tie cells.
 
 Floorplan and power
 -------------------

@@ -96,6 +96,16 @@ proc serpentine {entries} {
 
 set core_order [serpentine $flops(clk_core)]
 set egress_order [serpentine $flops(clk_egr)]
+
+# The lockup latch reads the last egress flop directly, so that flop may not
+# be a synchronizer's first stage either.
+if {[first_stage [lindex $egress_order end]]} {
+    set position [expr {[llength $egress_order] - 2}]
+    while {[first_stage [lindex $egress_order $position]]} {
+        incr position -1
+    }
+    set egress_order [concat [lreplace $egress_order $position $position] [list [lindex $egress_order $position]]]
+}
 set total [expr {[llength $core_order] + [llength $egress_order] + 1}]
 set length [expr {int(ceil(double($total) / $scan_chains))}]
 
