@@ -181,8 +181,9 @@ sequence number. Frames of different flows may leave in any order relative to ea
   the flow cannot carry the missing one, so it never pauses the count.
 - Capacity. The block holds frames of up to ``NUM_CONTEXTS`` flows at once (8 in this build). A frame of
   a further flow is discarded and counted in ``DROPPED``; the channel is never held off for it.
-- Space. A channel accepts a frame's header only when its buffer has room for the whole frame and its
-  descriptor ring has a free entry. The buffer holds 2,048 words per channel, the ring 256 frames. Space
+- Space. A channel lets a frame into its buffer only when the buffer has room for the whole frame and its
+  descriptor ring has a free entry. The header and up to two more words may still be taken at the pins
+  into the port register and skid buffer; ``ready`` then stays low until the space is there. The buffer holds 2,048 words per channel, the ring 256 frames. Space
   returns in arrival order as frames leave, so a frame that waits for an earlier sequence number also
   holds back the space of frames that arrived after it on its channel, until it leaves or times out.
 

@@ -86,12 +86,15 @@ follows from the one it saw:
   reset, and none after it.
 - After a core reset, at most three beats that the egress side already held may still leave, and a packet
   left open ends with one aborted beat whose prefix must be the start of an expected packet.
+- A data header that does not fit in the buffer may still pass the pins, with the words that fill the
+  port, and wait there with ``ready`` low. The bench checks that the rest of the frame is held off until
+  the space returns, not that the header word stays on the pins.
 
 Runs
 ----
 
 The sign-off runs are listed in ``design.json`` as plusargs. Each ends with ``BENCH PASS`` or
-``BENCH FAIL``, and all twelve take about 2.5 s together at RTL.
+``BENCH FAIL``, and all twelve take about 3 s together at RTL (2.7 s in the last sign-off run).
 
 ================  ==========================================================================  ==================
 run               what it covers                                                              review rows, cases
@@ -99,43 +102,60 @@ run               what it covers                                                
 workload          150 frames of six flows on both channels, each flow in sequence order       R2
                   across the channels, ingress nearly saturated, light egress stalls.
                   Figure ``cycles_per_block``, frame and packet counters.
-latency           eight frames on seeded flows with an idle block, both channels.             R5, case 5
-                  Figure ``latency_cycles``.
+latency           16 frames on seeded flows with an idle block, alternating channels, so      R5, case 5
+                  that the early key and nonce path runs on both. Figure
+                  ``latency_cycles``, and the run fails above the limit of 20 core cycles.
 reorder           channel 1 running 150 cycles ahead of channel 0; alternating channels       R1, R2, R3
                   with the second header 0 to 23 cycles after the first; two flows
                   interleaved over both channels; 40 back-to-back frames of 7 and 8 words;
-                  a flow through the 4095 to 0 wrap.
+                  a flow through the 4095 to 0 wrap; headers on both channels in one cycle
+                  for one flow without a context, one flow with a frame held, a flow that
+                  hits its context beside one that misses, two that hit and two that miss,
+                  each with 0 to 6 other contexts taken by waiting flows.
 loss              a lost frame with no traffic after it, a register read behind it (answered  R9, R14, case 2
                   at once, LOST 0) and the timeout within TIMEOUT to TIMEOUT + 150 cycles;
                   a gap of four numbers; both buffers full of frames behind a lost one;
                   channel 0's ring full behind a loss while a congested egress holds
                   channel 1 off (the run checks that both channels were held off).
-late              a duplicate after delivery; duplicates held on both channels behind a      R8
+late              a duplicate after delivery; duplicates held on both channels behind a       R8
                   loss; a frame after its number was skipped; the missing frame arriving
                   at 13 offsets around the timeout.
 contexts          one flow more than NUM_CONTEXTS (dropped, channel not held off); a flow's   R6, case 4
                   frame leaving its context while the next arrives on the other channel, at
                   40 offsets; two new flows in one cycle with one context free.
 unseeded          second frame first after reset and after FLOW_RESET, a lone frame, the      R4
-                  settle time as a lower bound, a flow reset to a number behind its old one.
-management        register reads and writes, read-only and write-only registers, bits 31:24  R10, case 3
+                  settle time as a lower bound, a flow reset to a number behind its old one,
+                  second frame first with numbers behind 0 on a fresh flow and behind the
+                  old expected number after FLOW_RESET.
+management        register reads and writes, read-only and write-only registers, bits 31:24   R10, case 3
                   of TIMEOUT and SETTLE, malformed commands (address, opcode, length, key
-                  slot) that change nothing, headers on both channels in one cycle, a write
+                  slot) that change nothing, answer 0 in bits 63:32 and count in
+                  FRAME_ERRS, headers on both channels in one cycle, a write
                   and a read racing across channels, MGMT counting, a response bypassing a
                   backlog, key writes at 19 offsets against frames of that key, and a
                   second management frame waiting behind a response that cannot leave.
 backpressure      slow, bursty egress under traffic on both channels; egress held low for     R7
-                  four timeouts while a flow's next frame is stuck behind a full channel 0.
-errors            FCS errors, packets of 1 to 5 bytes, frames of 6 and 1,024 words, lengths   R9
-                  5 and 1,100, end early (also inside the aggregation header), end late, a
-                  start closing an open frame, aggregation headers listing less and more
-                  than the payload, counts 0, 6 and 15, a listed length of 0.
+                  four timeouts while a flow's next frame is stuck behind a full channel 0;
+                  on each channel, frames leaving out of arrival order behind a held frame,
+                  whose space holds back the next frame until the held one leaves.
+errors            FCS errors, packets of 1 to 5 bytes, frames of 6 words, 1,024 words on      R9
+                  both channels (accepted), lengths 5, 1,100 and 1,025 on both channels
+                  (discarded and counted), end early (also inside the aggregation header),
+                  end late, a start closing an open frame, aggregation headers listing less
+                  and more than the payload, counts 0, 6 and 15, a listed length of 0.
+                  FRAMES0 and FRAMES1 leave out the frames discarded for their length.
 reset_core        core reset in mid-traffic; a management frame and a data header waiting     case 1
-                  on the pins as the reset ends; reset values of TIMEOUT and SETTLE; counters
-                  cleared and keys kept; core reset with the egress port inside a packet.
+                  on the pins as the reset ends; reset values of TIMEOUT and SETTLE;
+                  counters cleared and keys kept; core reset with the egress port inside a
+                  packet; core reset with a frame held, after which two formerly seeded
+                  flows settle afresh, one with its old expected number, one with numbers
+                  behind it.
 reset_egr         egress reset with the FIFO full and the core side stalled on it, asserted   case 1
                   50 ps before a core edge; egress reset in mid-traffic; the first beat
-                  after each reset taken at once; counters kept.
+                  after each reset taken at once; counters kept; eight egress resets of 3 to
+                  20 ns while the core side is idle and four core resets while the egress
+                  side is idle, each followed by traffic on both channels and a register
+                  read that must arrive whole.
 ================  ==========================================================================  ==================
 
 Review rows R11, R12 and R13 (pin channel, SRAM input hold, the gap between the SRAM pairs) are
@@ -160,7 +180,8 @@ block measures 11.00. The egress clock adds at most one egress period at each en
 
 ``FIGURE latency_cycles`` (latency run) is the number of core edges from the header beat on the pins to
 the first decrypted packet beat written into the egress FIFO, counted with the header's edge as 1, the
-largest of eight uncontended frames on seeded flows. The bench sees only the ports, so it measures up to
+largest of 16 uncontended frames on seeded flows. A frame above the specification's limit of 20 fails the
+run. The bench sees only the ports, so it measures up to
 the first ``egr_valid`` of the packet and subtracts the FIFO crossing that the plan states:
 
 - the write pointer is published one core cycle after the beat's FIFO write (with the CRC status),
@@ -176,7 +197,7 @@ ports: a crossing that differs by a register moves the figure by one.
 Results
 -------
 
-RTL of the first complete landing, seeds 1 to 5:
+Present RTL and bench, seeds 1 to 7:
 
 ================  ======  ========================================
 run               status  figure
@@ -196,6 +217,69 @@ reset_egr         pass
 xcheck            pass    four-state, not a sign-off run
 ================  ======  ========================================
 
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. With the first
+bench that passed, the runs caught 26 of 30 and 14 of 20, and ten mutants survived. We answered each
+survivor with a test where the change shows at the ports, and we give the reason where it does not. The
+runs now catch 29 of 30 and 18 of 20.
+
+=============================================  ==============================================  ==============
+mutant                                         answer                                          run
+=============================================  ==============================================  ==============
+egress FIFO, the core side's isolated flag     Short egress resets while the core side is      reset_egr
+seen by the egress side stuck at 1             idle. The egress side leaves the handshake
+                                               before the core side has cleared its pointer,
+                                               and old FIFO entries leave as beats without
+                                               ``egr_start``.
+reorder unit, flow table expected numbers      Not visible (below).                            none
+never reset
+reorder unit, bit 4 of a channel 1 queue's     Headers on both channels in one cycle with      reorder
+cached head number, on an arrival that joins   other contexts taken. The flow then waits past
+an empty queue                                 the 1,500 cycles that the run allows.
+channel 1 ingress, early nonce word            Latency limit. Frames on channel 1 measure      latency
+(``port_start`` inverted)                      28 cycles.
+channel 1 ingress, early nonce pulse           Latency limit, 28 cycles on channel 1.          latency
+reorder unit, round-robin between two          Not visible within the specification (below).   none
+arrivals in one cycle stuck
+channel 0 ingress, upper length bound of       A frame of 1,025 words on channel 0 is          errors
+1,024 words always met                         accepted and delivered.
+reorder unit, seeded flag of a flow that       An unseeded flow's second frame first, with     unseeded
+hits its context inverted                      numbers behind 0, and after ``FLOW_RESET``
+                                               behind the old expected number. The first
+                                               frame is then discarded as late.
+AES unit, early start of block 0 stuck at 0    Latency limit, 28 cycles on both channels.      latency
+channel 1 reclaim pointer, read of the         Not visible (below).                            none
+oldest entry's start always repeated
+=============================================  ==============================================  ==============
+
+The three that survive:
+
+- An unseeded flow has no expected number in the specification. A core reset makes every flow
+  unseeded, and seeding sets the expected number before a release or a late check can use it, so an
+  old value left in the table should not show. The new case of the reset_core run (the old expected
+  number alone after a core reset, then numbers behind it, each held for the settle time) passes with
+  the mutant, and so does every other run. We treat the mutant as equivalent at the ports, but it was
+  not proved.
+- The round-robin only chooses which of two arrivals in one cycle the reorder unit takes first. Across
+  flows the interface specification leaves that order free, and it allows either of two new flows to
+  keep the last free context. With the mutant, channel 1 always wins, and the contexts run shows the
+  other flow kept where the RTL keeps the channel 0 flow. A test of the choice would hold the design to
+  its own arbiter, so we leave the mutant standing.
+- As the changed condition reads, the mutant makes the ring port read the buffer start of the oldest
+  entry again when it already holds it, and that start does not change while the entry is allocated.
+  Reclaim out of arrival order on both channels and channel 0's ring full behind a loss pass with it,
+  and so does the ring case moved to channel 1, tried once by hand. The figures of the workload and
+  latency runs do not move, so the extra reads take no port cycle that other work needs. We treat it
+  as equivalent, not proved.
+
+Each new check was seen to fail. The latency limit failed on the three early path mutants above, and each
+other new case failed on the mutant that it answers. The reclaim check failed on a copy of the run
+that sent six frames instead of seven, after which the eighth frame fits. The settle checks of the
+reset_core run failed with ``SETTLE`` written below the value they expect, and the new response and
+``FRAME_ERRS`` checks of the management run failed with a wrong expected value.
+
 Not checked
 -----------
 
@@ -203,9 +287,9 @@ Not checked
 - The moment of a timeout, except its lower bound and, with no other traffic, its upper bound. The pause
   rules are checked through their outcome, no loss.
 - ``test_mode`` high, scan shift and ``scan_out`` beyond being known after reset.
-- Whether a frame discarded at ingress for its length counts in ``FRAMES0`` or ``FRAMES1``, whether a
-  malformed management command counts in ``FRAME_ERRS``, the absolute value of ``MGMT`` (only its step
-  of one), and bits 63:32 of an error response. The specification does not fix them.
+- The absolute value of ``MGMT`` (only its step of one). The specification does not fix it.
+- Which of two arrivals in one cycle the reorder unit takes first, and so which of two new flows keeps
+  the last free context. The specification leaves the choice free (see Mutants).
 - ``PACKETS`` and ``FCS_ERRS`` around an egress reset, and a management response in the FIFO at an
   egress reset.
 - A listed packet that starts exactly at the end of the payload, and which held number is the lowest when

@@ -17,6 +17,7 @@ module rxe_tb;
   localparam int  MAX_ERRORS       = 10;
   localparam int  OLD_BEATS        = 3;       // beats taken from the FIFO before the egress side sees a core reset
   localparam int  RESPONSE_LIMIT   = 20000;   // core cycles a response may take under traffic
+  localparam int  LATENCY_LIMIT    = 20;      // the specification's limit, header to first FIFO write
 
   // crossing allowance of the latency estimate, in stages after the FIFO write
   localparam int  PUBLISH_CORE_CYCLES    = 1;
@@ -623,6 +624,12 @@ module rxe_tb;
         drop_allowed[f] = 1'b1;
     endfunction
 
+    function void forbid_drops();
+      /*verilator no_inline_task*/
+      foreach (drop_allowed[f])
+        drop_allowed[f] = 1'b0;
+    endfunction
+
     function int pending_frames();
       /*verilator no_inline_task*/
       int count;
@@ -874,6 +881,7 @@ module rxe_tb;
   wire_request requests [2][$];
   bit          driver_active [2];
   longint      held_cycles [2];       // cycles a word waited for ready
+  int          data_headers [2];      // data headers of a valid length taken since the last core reset
   int          gap_percent;
   int          gap_max;
 
@@ -926,6 +934,9 @@ module rxe_tb;
           end
           #(DRIVE_DELAY_NS);
           idle_inputs(channel);
+          if (accepted && request.start_flags[w] && request.words[w][31] == 1'b0
+              && request.words[w][10:0] >= MIN_FRAME_WORDS && request.words[w][10:0] <= MAX_FRAME_WORDS)
+            data_headers[channel]++;
           if (accepted && w == 0 && request.frame != null) begin
             request.frame.sent = 1'b1;
             request.frame.channel = channel;
@@ -1202,6 +1213,7 @@ module rxe_tb;
       rst_egr_n = 1'b0;
       core_reset_epoch++;
       egress_reset_epoch++;
+      data_headers = '{0, 0};
       core_cycles(2);
       reset_checks = 1'b1;
       core_cycles(4);
@@ -1221,6 +1233,7 @@ module rxe_tb;
       #(1.3);
       rst_core_n = 1'b0;
       core_reset_epoch++;
+      data_headers = '{0, 0};
       beats_at_core_reset = beats_taken;
       #(0.1);
       if (ing_ready != 2'b00)
@@ -1385,15 +1398,19 @@ module rxe_tb;
         seed_flow(links[i], 1, 100, i % 2);
       wait_quiet(20000);
 
-      for (int round = 0; round < 8; round++) begin
-        core_cycles(200);
-        frame = factory.next_frame(links[round % 4], 1, 1, 40 + 8 * round, 64 + 8 * round);
+      // both channels, at phases of the egress clock spread by the changing gap
+      for (int round = 0; round < 16; round++) begin
+        core_cycles(200 + 3 * round);
+        frame = factory.next_frame(links[round % 4], 1, 1, 40 + 4 * round, 64 + 4 * round);
         board.expect_frame(frame);
         send_frame(round % 2, frame);
         wait_done(frame, 5000);
         latency = latency_estimate(frame);
         $display("latency: channel %0d, header at %0.3f ns, first valid at %0.3f ns, FIFO write at core edge %0d",
                  round % 2, frame.header_time, frame.first_valid_time, latency);
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("channel %0d: first FIFO write at core edge %0d after the header, the limit is %0d",
+                         round % 2, latency, LATENCY_LIMIT));
         if (latency > worst)
           worst = latency;
       end
@@ -1514,8 +1531,109 @@ module rxe_tb;
       join
       wait_quiet(20000);
 
+      // headers on both channels in one cycle, for one flow and for flows hitting and missing a context,
+      // with up to six other contexts taken by flows that wait for a missing frame
+      register_write(0, REG_TIMEOUT, 20000, 20000);
+      load_keys(7, 12, 0);
+      for (int link = 7; link <= 12; link++)
+        seed_flow(link, 3, 300 * link, link % 2);
+      seed_flow(2, 2, 2000, 0);
+      seed_flow(3, 2, 2400, 1);
+      seed_flow(6, 2, 2800, 0);
+      gap_percent = 0;
+      for (int round = 0; round < 7; round++) begin
+        list0.delete();
+        for (int n = 0; n < round; n++) begin
+          frame = expected_next(7 + n, 3);
+          list0.push_back(frame);
+          send_frame((n + round) % 2, expected_next(7 + n, 3));
+        end
+        same_cycle_round(round % 2);
+        foreach (list0[i])
+          send_frame(1 - (i + round) % 2, list0[i]);
+        wait_quiet(5000);
+      end
+
       expect_counters(0, 0, 0);
       expect_register(REG_FRAME_ERRS, 0, "FRAME_ERRS");
+    endtask
+
+    // two headers that must be taken in one cycle
+    static task send_pair(int channel, expected_frame first, expected_frame second);
+      /*verilator no_inline_task*/
+      wait_channels_idle(5000);
+      core_cycles(2);
+      fork
+        send_frame(channel, first);
+        send_frame(1 - channel, second);
+      join
+      if (first.header_cycle != second.header_cycle)
+        fail({"headers not taken in one cycle: ", first.name, " and ", second.name});
+    endtask
+
+    static function expected_frame expected_next(int link, int priority_level);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      frame = factory.next_frame(link, priority_level, 1, 8, 16);
+      board.expect_frame(frame);
+      return frame;
+    endfunction
+
+    // well below TIMEOUT, so that a frame left waiting shows
+    static task wait_all(expected_frame frames[$]);
+      /*verilator no_inline_task*/
+      foreach (frames[i])
+        wait_done(frames[i], 1500);
+    endtask
+
+    // flows (2, 2), (3, 2) and (6, 2) seeded and idle; held frames wait on channel held_channel
+    static task same_cycle_round(int held_channel);
+      /*verilator no_inline_task*/
+      expected_frame first;
+      expected_frame second;
+      expected_frame held;
+      expected_frame other_held;
+
+      // one flow without a context
+      first = expected_next(2, 2);
+      second = expected_next(2, 2);
+      send_pair(held_channel, first, second);
+      wait_all('{first, second});
+
+      // one flow with a frame held: its missing frame joins the empty queue, its next the held one
+      first = expected_next(2, 2);
+      held = expected_next(2, 2);
+      second = expected_next(2, 2);
+      send_frame(held_channel, held);
+      core_cycles(10);
+      send_pair(1 - held_channel, first, second);
+      wait_all('{first, held, second});
+
+      // a flow that hits its context and one that misses
+      first = expected_next(3, 2);
+      held = expected_next(3, 2);
+      second = expected_next(6, 2);
+      send_frame(held_channel, held);
+      core_cycles(10);
+      send_pair(1 - held_channel, first, second);
+      wait_all('{first, held, second});
+
+      // two flows hitting their contexts, each on its empty queue
+      first = expected_next(2, 2);
+      held = expected_next(2, 2);
+      second = expected_next(3, 2);
+      other_held = expected_next(3, 2);
+      send_frame(held_channel, held);
+      send_frame(1 - held_channel, other_held);
+      core_cycles(10);
+      send_pair(1 - held_channel, first, second);
+      wait_all('{first, held, second, other_held});
+
+      // two flows missing
+      first = expected_next(6, 2);
+      second = expected_next(3, 2);
+      send_pair(held_channel, first, second);
+      wait_all('{first, second});
     endtask
 
     // LOSS AND TIMEOUT
@@ -1933,7 +2051,37 @@ module rxe_tb;
       board.expect_frame(frame);
       send_frame(1, frame);
       wait_quiet(10000);
+
+      // second frame first with numbers behind 0, on a flow never seeded
+      factory.next_sequence[flow_of(11, 0)] = 3000;
+      settle_pair(11, 0, 1, 60, settle_cycles);
+
+      // and after a flow reset, with numbers behind the flow's old expected number
+      register_write(1, REG_FLOW_RESET, flow_of(9, 1), 0);
+      factory.next_sequence[flow_of(9, 1)] = 990;
+      settle_pair(9, 1, 0, 30, settle_cycles);
       expect_counters(0, 0, 0);
+    endtask
+
+    // an unseeded flow's second frame first, the first one later on the other channel; both leave in
+    // order, no earlier than the settle time after the first arrival
+    static task settle_pair(int link, int priority_level, int channel, int delay, int settle_cycles);
+      /*verilator no_inline_task*/
+      expected_frame first;
+      expected_frame second;
+      realtime waited;
+      first = factory.next_frame(link, priority_level, 1, 20, 40);
+      second = factory.next_frame(link, priority_level, 1, 20, 40);
+      board.expect_frame(first);
+      board.expect_frame(second);
+      send_frame(channel, second);
+      core_cycles(delay);
+      send_frame(1 - channel, first);
+      wait_quiet(10000);
+      waited = (first.first_beat_time - second.header_time) / core_period_ns;
+      if (first.done && waited < settle_cycles)
+        fail($sformatf("%s delivered %0.1f cycles after the flow's first arrival, SETTLE is %0d", first.name,
+                       waited, settle_cycles));
     endtask
 
     // MANAGEMENT
@@ -1943,7 +2091,7 @@ module rxe_tb;
       received_packet response;
       send_words(channel, words);
       next_response(response, RESPONSE_LIMIT);
-      check_response(response, words[1], 1'b0, 32'd0, 1'b1, what);
+      check_response(response, words[1], 1'b1, 32'd0, 1'b1, what);
     endtask
 
     static task run_management();
@@ -2016,6 +2164,7 @@ module rxe_tb;
       expect_error_response(1, words, "key write of length 5");
       words = key_write_frame(key_slot(7, 0) | 8'h20, new_key);
       expect_error_response(0, words, "key write to slot bits 7:5");
+      expect_register(REG_FRAME_ERRS, 13, "FRAME_ERRS after 13 malformed commands");
       frame = factory.next_frame(7, 0, 2, 20, 40);
       board.expect_frame(frame);
       send_frame(1, frame);
@@ -2222,6 +2371,51 @@ module rxe_tb;
       join
       wait_quiet(60000);
       expect_counters(0, 0, 0);
+
+      // frames leave out of arrival order behind a held one, whose space holds back theirs
+      register_write(0, REG_TIMEOUT, 20000, 20000);
+      seed_flow(2, 1, 50, 0);
+      seed_flow(3, 1, 60, 1);
+      gap_percent = 0;
+      for (int channel = 0; channel < 2; channel++)
+        reclaim_behind_oldest(channel);
+      expect_counters(0, 0, 0);
+    endtask
+
+    // a frame of 64 words waits for the missing one and seven of 256 words leave; an eighth must then
+    // wait for the held one's space, since 32 + 7 * 128 buffer words are in use from the oldest start
+    // (its header and the words that fill the port may pass the pins)
+    static task reclaim_behind_oldest(int channel);
+      /*verilator no_inline_task*/
+      expected_frame missing;
+      expected_frame held;
+      expected_frame frame;
+      expected_frame blocked;
+      expected_frame list[$];
+      wire_request request;
+
+      missing = factory.next_frame(2, 1, 1, 20, 40);
+      held = factory.next_filled(2, 1, 64, 1);
+      board.expect_frame(missing);
+      board.expect_frame(held);
+      send_frame(channel, held);
+      for (int n = 0; n < 7; n++) begin
+        frame = factory.next_filled(3, 1, 256, 2);
+        board.expect_frame(frame);
+        list.push_back(frame);
+      end
+      send_list(channel, list);
+      wait_done(list[list.size() - 1], 20000);
+      blocked = factory.next_filled(3, 1, 256, 2);
+      board.expect_frame(blocked);
+      request = queue_frame(channel, blocked);
+      core_cycles(400);
+      if (request.done)
+        fail($sformatf("channel %0d took a whole frame while the space of its oldest frame was held", channel));
+      send_frame(1 - channel, missing);
+      wait_done(held, 20000);
+      wait_done(blocked, 20000);
+      wait_quiet(20000);
     endtask
 
     // ERRORS
@@ -2271,10 +2465,12 @@ module rxe_tb;
       factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
       board.expect_frame(frame);
       send_frame(0, frame);
-      frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], MAX_FRAME_WORDS, 5);
-      factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
-      board.expect_frame(frame);
-      send_frame(1, frame);
+      for (int channel = 1; channel >= 0; channel--) begin
+        frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], MAX_FRAME_WORDS, 5);
+        factory.next_sequence[flow_of(link, 2)] = sequence_add(factory.next_sequence[flow_of(link, 2)], 1);
+        board.expect_frame(frame);
+        send_frame(channel, frame);
+      end
 
       // lengths out of range are discarded at ingress and take no sequence number
       frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], 6, 1);
@@ -2295,6 +2491,18 @@ module rxe_tb;
       board.expect_frame(frame);
       send_frame(1, frame);
       frame_errors++;
+      for (int channel = 0; channel < 2; channel++) begin
+        frame = factory.filled_frame(link, 2, factory.next_sequence[flow_of(link, 2)], MAX_FRAME_WORDS, 5);
+        header = frame.words[0];
+        header[10:0] = 11'(MAX_FRAME_WORDS + 1);
+        frame.words[0] = header;
+        frame.words.push_back(rng.next());
+        factory.set_flags(frame);
+        factory.recompute(frame);
+        board.expect_frame(frame);
+        send_frame(channel, frame);
+        frame_errors++;
+      end
 
       // end early, padded with zero words
       frame = factory.next_frame(link, 2, 3, 20, 30);
@@ -2385,6 +2593,8 @@ module rxe_tb;
       expect_register(REG_FRAME_ERRS, frame_errors, "FRAME_ERRS");
       expect_register(REG_FCS_ERRS, board.resolved_fcs_errors, "FCS_ERRS");
       expect_register(REG_PACKETS, board.resolved_packets, "PACKETS");
+      expect_register(REG_FRAMES0, data_headers[0], "FRAMES0");
+      expect_register(REG_FRAMES1, data_headers[1], "FRAMES1");
       expect_counters(0, 0, 0);
     endtask
 
@@ -2400,7 +2610,11 @@ module rxe_tb;
       received_packet response;
       int packets;
       int aborted;
+      int settle_cycles;
+      int old_expected;
+      realtime waited;
 
+      settle_cycles = 200;
       start_run(2000, 32);
       load_keys(2, 3, 0);
       set_egress(20, 4);
@@ -2493,6 +2707,36 @@ module rxe_tb;
       send_frame(1, frame);
       wait_quiet(10000);
       expect_counters(0, 0, 0);
+
+      // seeded flows forget their expected numbers at a core reset with a frame held
+      register_write(0, REG_FLOW_RESET, flow_of(3, 0), 0);
+      seed_flow(2, 0, factory.next_sequence[flow_of(2, 0)], 0);
+      seed_flow(3, 0, 1500, 1);
+      old_expected = factory.next_sequence[flow_of(3, 0)];
+      factory.next_sequence[flow_of(3, 0)] = sequence_add(old_expected, 1);
+      frame = factory.next_frame(3, 0, 1, 30, 60);
+      board.expect_frame(frame);
+      send_frame(0, frame);
+      core_cycles(50);
+      core_reset_pulse(6);
+      board.flush();
+      core_cycles(10);
+      configure(2000, settle_cycles);
+
+      // the old expected number settles like any other
+      frame = factory.next_frame(2, 0, 1, 20, 40);
+      board.expect_frame(frame);
+      send_frame(1, frame);
+      wait_quiet(10000);
+      waited = (frame.first_beat_time - frame.header_time) / core_period_ns;
+      if (waited < settle_cycles)
+        fail($sformatf("old expected number delivered %0.1f cycles after a core reset, SETTLE is %0d", waited,
+                       settle_cycles));
+
+      // numbers behind the old expected number and ahead of 0, second frame first
+      factory.next_sequence[flow_of(3, 0)] = sequence_add(old_expected, -12);
+      settle_pair(3, 0, 1, 40, settle_cycles);
+      expect_counters(0, 0, 0);
     endtask
 
     // EGRESS RESET
@@ -2569,6 +2813,51 @@ module rxe_tb;
       expect_register(REG_FRAMES0, frames_sent[0], "FRAMES0");
       expect_register(REG_FRAMES1, frames_sent[1], "FRAMES1");
       expect_counters(0, 0, 0);
+
+      // short egress resets while the core side is idle, then traffic that must arrive whole
+      set_egress(10, 3);
+      for (int k = 0; k < 8; k++) begin
+        wait_quiet(20000);
+        core_cycles(k);
+        egress_reset_pulse($realtime + 0.9 * k, k % 3);
+        board.forbid_drops();
+        core_cycles(30);
+        idle_reset_traffic(k);
+      end
+
+      // core resets while the egress side is idle, then traffic
+      for (int k = 0; k < 4; k++) begin
+        wait_quiet(20000);
+        core_cycles(k);
+        core_reset_pulse(1 + k);
+        board.flush();
+        core_cycles(4);
+        configure(4000, 32);
+        idle_reset_traffic(k);
+      end
+      expect_counters(0, 0, 0);
+    endtask
+
+    // two frames on each channel after a reset at rest, and a management read
+    static task idle_reset_traffic(int round);
+      /*verilator no_inline_task*/
+      expected_frame list0[$];
+      expected_frame list1[$];
+      expected_frame frame;
+      for (int n = 0; n < 4; n++) begin
+        frame = factory.next_frame(5 + n % 2, 2, rng.range(1, 2), 20, 60);
+        board.expect_frame(frame);
+        if ((n + round) % 2 == 0)
+          list0.push_back(frame);
+        else
+          list1.push_back(frame);
+      end
+      fork
+        send_list(0, list0);
+        send_list(1, list1);
+      join
+      expect_register(REG_ID, ID_VALUE, "ID after a reset at rest");
+      wait_quiet(20000);
     endtask
 
     // FOUR-STATE RESET CHECK
@@ -2628,6 +2917,7 @@ module rxe_tb;
     driver_active[1] = 1'b0;
     held_cycles[0] = 0;
     held_cycles[1] = 0;
+    data_headers = '{0, 0};
     core_reset_epoch = 0;
     egress_reset_epoch = 0;
     core_edges_since_release = 0;
