@@ -91,8 +91,12 @@ Supplies and IR drop
 VDD and VSS are the block's TopMetal1 straps. They run vertically over the whole block, 3.0 um wide, one VDD
 and one VSS strap in each 75.6 um, and they are the block's supply pins. The chip's TopMetal2 grid, which is
 horizontal in this kit, must cross them. The vias at those crossings are the block's feed points, and the
-block's IR-drop figure is computed with the supply held at them. The pitch of the chip's TopMetal2 grid, and
-with it the number of feed points, will be stated here once that grid is final.
+block's IR-drop figure is computed with the supply held at them. We assume the chip's TopMetal2 straps run
+east to west with VDD and VSS alternating every 90 um, so that each net has a strap every 180 um, the first
+VDD strap 90 um and the first VSS strap 180 um above the block's south die edge. That gives 232 feed points
+on each net. A chip grid that is sparser than this must be checked again against the drop figure, since
+the block's share was measured at these points (flow/feed_points.py writes them for the sign-off
+configuration from the routed DEF).
 
 The static IR drop limit is 3 % per rail, and the drops of the levels add. The block takes the whole 3 %
 per rail, measured from its own feed points to its cells. The chip must budget its own drop, from its

@@ -516,8 +516,23 @@ outside the core, rounded up to sites and rows. Until the outline is frozen, the
 standard-cell area from the synthesized netlist, with every flop counted at the area of its scan version
 and 11 % added for placement growth (port buffers, tie cells and repair buffers, measured on a trial run).
 We fix the outline at RTL freeze, from the measured placed area, by setting ``core_size`` in the flow
-settings (or ``CORE_SIZE`` on make). The first trial placement had a core of 2,006.88 x 1,338.12 um at
-51.7 % utilization.
+settings (or ``CORE_SIZE`` on make).
+
+RTL freeze. The RTL is frozen at commit 9f85f87, the first commit at which the bench, coverage and
+mutants all passed on the whole design. The outline frozen with it comes from the floorplan's size for the
+frozen netlist (840,695 um2 of standard cells with scan and growth allowance, 749,876 um2 of SRAM):
+
+==========================  ==============================
+item                        value
+==========================  ==============================
+core                        2,203.20 x 1,470.42 um
+core area                   3,239,629 um2
+die                         2,226.24 x 1,493.10 um
+die area                    3,323,999 um2
+utilization, placed         51.4 % (run-1)
+==========================  ==============================
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Macros. Each SRAM is found by its wrapper's instance name and turned so that its pin edge faces the logic,
 not rotated by 90 degrees, because the Metal4 supply pins must be crossed by horizontal Metal5 straps.
@@ -540,7 +555,7 @@ u_ring1    south-east corner                                          FS        
   density limit of 60 %, so that other logic does not fill them. The limit is removed before legalization,
   which would treat a density-limited blockage as full.
 - Halos. 40 um in front of pin edges and 20 um on the other edges, as hard blockages.
-- Gap. Between the pairs lies the core width less 2 x 784.48 um, 437.92 um at the first trial placement.
+- Gap. Between the pairs lies the core width less 2 x 784.48 um, 634.24 um in the frozen outline.
   It is meant for the realigner's channel select and payload buffer only, with the context table and the
   release pipeline below the pairs. The floorplan stops when the gap falls below 140 um (two 20 um halos
   and 100 um of rows), and the gap is checked again at freeze.

@@ -40,9 +40,9 @@ set utilization 0.52
 set aspect 1.5
 set core_margin 11.34   ;# die edge to core, rounded up to sites and rows
 
-# Core width and height in um; empty until the outline is frozen at RTL freeze,
-# and the floorplan then computes it from the netlist.
-set core_size {}
+# Core width and height in um, frozen at RTL freeze from the size the floorplan
+# computed for the frozen netlist (die 2226.24 by 1493.10 um).
+set core_size {2203.20 1470.42}
 if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
     set core_size $::env(CORE_SIZE)
 }
