@@ -72,7 +72,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl $(LAYOUT_COMMON) $(BUILD)/scan/rxe.odb))
 $(eval $(call stamp,place,flow/place.tcl flow/check.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/pdn/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
 $(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/place/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
 $(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/cts/rxe.odb))
-$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/route/rxe.odb))
+$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/route/rxe.odb))
 $(eval $(call stamp,gds,flow/stream.py $(BUILD)/tech/layout.json $(BUILD)/eco/rxe.odb))
 $(eval $(call stamp,final,flow/fill.py flow/grid_check.py $(BUILD)/tech/layout.json $(BUILD)/gds/rxe.gds $(BUILD)/eco/rxe.odb))
 $(eval $(call stamp,views,flow/views.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/rxe.gds))
@@ -113,7 +113,8 @@ $(BUILD)/route/rxe.odb: $(BUILD)/route/inputs.md5
 
 # The ECO stage passes the routed files on unchanged when nothing is to mend.
 $(BUILD)/eco/rxe.odb: $(BUILD)/eco/inputs.md5
-	$(call layout,eco,flow/eco.tcl,eco.log)
+	ECO_MODE=func $(call layout,eco,flow/eco.tcl,eco.log)
+	ECO_MODE=shift $(call layout,eco,flow/eco.tcl,eco_shift.log)
 	@cat $(BUILD)/eco/summary.txt
 
 # GDS, FILL AND THE FINAL DATABASE
