@@ -30,6 +30,8 @@ module rxe_reorder_ring (
   input  logic [7:0]  discard_index,
   input  logic        late_valid,
   input  logic [7:0]  late_index,
+  input  logic        keep_valid,  // entry in the release slot
+  input  logic [7:0]  keep_index,
 
   output logic        ring_select,
   output logic        ring_write,
@@ -189,7 +191,9 @@ module rxe_reorder_ring (
   logic [7:0]   pointer_index;  // entry whose start the pointer holds
   logic [10:0]  capture_start;
 
-  assign reclaim_now  = (ring_used != 9'd0) && done[oldest];
+  // The release slot's entry may leave before the slot writes back. It stays allocated
+  // until then, because its queue still names it and an arrival may link behind it.
+  assign reclaim_now  = (ring_used != 9'd0) && done[oldest] && !(keep_valid && (keep_index == oldest));
   assign reclaim_want = (ring_used != 9'd0) && (pointer_index != oldest) && (oldest != last_index)
                         && !reclaim_outstanding;
 
