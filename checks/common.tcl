@@ -75,9 +75,9 @@ proc table_row {args} {
 # LAYOUT
 # A stage's DEF with the kit's views. The check reads the DEF because the
 # place-and-route database is not readable here.
-proc read_layout {stage} {
+proc read_layout {stage {name rxe.def}} {
     global build tech_lef cell_lef macro_lefs
-    set def $build/$stage/rxe.def
+    set def $build/$stage/$name
     if {![file exists $def]} {
         error "no layout at $def"
     }
@@ -95,22 +95,17 @@ proc microns {value} {
 
 # PARASITICS
 # Those that the flow has at each stage: placement estimates up to the
-# clock tree, global-route estimates once the tree's layout is routed
-# globally, and extraction once routed.
+# clock tree, the route stage's own estimates from its global routes at the
+# slow corner, and extraction once routed.
 proc load_parasitics {stage spef} {
-    global rcx_rules signal_layers clock_layers layer_adjustment
+    global build rcx_rules
     switch $stage {
         place -
         cts {
             estimate_parasitics -placement
         }
         route_global {
-            set_routing_layers -signal $signal_layers -clock $clock_layers
-            foreach {layer adjustment} $layer_adjustment {
-                set_global_routing_layer_adjustment $layer $adjustment
-            }
-            global_route -verbose
-            estimate_parasitics -global_routing
+            read_spef $build/route/global_slow.spef
         }
         default {
             extract_parasitics -ext_model_file $rcx_rules

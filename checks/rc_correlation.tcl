@@ -13,8 +13,9 @@ run_check rc_correlation {
 
     # TARGETS
     # Each layer's R and C before extraction within 5 % of the extracted
-    # ones, over the routed nets. The rules are those of the kit's platform
-    # in the open flow, which sign-off also extracts with.
+    # ones, over the routed nets, and so are the values that placement
+    # estimates take for signal and clock nets. The rules are those of the
+    # kit's platform in the open flow, which sign-off also extracts with.
     set tolerance 0.05
     set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     if {![file exists $rules]} {
@@ -48,7 +49,8 @@ run_check rc_correlation {
     # TOTALS BY LAYER
     # Length in um, R in ohm and C in fF. Ground capacitance sits on each
     # wire resistor; coupling capacitance on the node the resistor ends at,
-    # and it counts whole for each of the two nets.
+    # and it counts whole for each of the two nets. A resistor's capacitance
+    # is read without the coupling of its node, which would count it twice.
     proc accumulate {name key value} {
         upvar #0 $name sums
         if {![dict exists $sums $key]} {
@@ -57,11 +59,12 @@ run_check rc_correlation {
         dict set sums $key [expr {[dict get $sums $key] + $value}]
     }
 
-    foreach name {length resistance_sum capacitance_sum via_count via_resistance_sum} {
+    foreach name {length resistance_sum capacitance_sum via_count via_resistance_sum \
+        kind_length kind_resistance kind_capacitance} {
         set $name {}
     }
     set nets 0
-    set unplaced_coupling 0.0
+    set unplaced 0.0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
             continue
@@ -71,22 +74,28 @@ run_check rc_correlation {
             continue
         }
         incr nets
+        set kind [string tolower [$net getSigType]]
         array unset node_layer
         foreach rseg [$net getRSegs] {
             set shape [$wire getShape [$rseg getShapeId]]
             set resistance [$rseg getResistance 0]
+            set ground [$rseg getCapacitance 0 0.0]
             if {[$shape isVia]} {
                 set layer [cut_layer $shape]
                 set node_layer([$rseg getTargetNode]) $layer
                 accumulate via_count $layer 1
                 accumulate via_resistance_sum $layer $resistance
+                set unplaced [expr {$unplaced + $ground}]
                 continue
             }
             set layer [[$shape getTechLayer] getName]
             set node_layer([$rseg getTargetNode]) $layer
             accumulate length $layer [expr {double([$shape getLength]) / $dbu}]
             accumulate resistance_sum $layer $resistance
-            accumulate capacitance_sum $layer [$rseg getCapacitance 0 1.0]
+            accumulate capacitance_sum $layer $ground
+            accumulate kind_length $kind [expr {double([$shape getLength]) / $dbu}]
+            accumulate kind_resistance $kind $resistance
+            accumulate kind_capacitance $kind $ground
         }
         foreach node [$net getCapNodes] {
             set coupling 0.0
@@ -97,10 +106,11 @@ run_check rc_correlation {
                 continue
             }
             if {![info exists node_layer([$node getId])] || [string match Via* $node_layer([$node getId])]} {
-                set unplaced_coupling [expr {$unplaced_coupling + $coupling}]
+                set unplaced [expr {$unplaced + $coupling}]
                 continue
             }
             accumulate capacitance_sum $node_layer([$node getId]) $coupling
+            accumulate kind_capacitance $kind $coupling
         }
     }
     if {$nets == 0} {
@@ -108,30 +118,56 @@ run_check rc_correlation {
     }
 
     # COMPARISON
-    # The flow's values are in kohm/um and pF/um.
+    # The flow's values are in kohm/um and pF/um. A row prints the extracted
+    # values and returns them.
+    proc compare {name microns resistance_sum capacitance_sum flow_resistance flow_capacitance} {
+        global tolerance
+        set resistance [expr {$resistance_sum / 1000.0 / $microns}]
+        set capacitance [expr {$capacitance_sum / 1000.0 / $microns}]
+        set resistance_error [expr {$flow_resistance / $resistance - 1.0}]
+        set capacitance_error [expr {$flow_capacitance / $capacitance - 1.0}]
+        set passed [expr {abs($resistance_error) <= $tolerance && abs($capacitance_error) <= $tolerance}]
+        table_row $name [format %.0f $microns] [format %.3e $flow_resistance] [format %.3e $resistance] \
+            [format "%+.1f%%" [expr {100 * $resistance_error}]] [format %.3e $flow_capacitance] \
+            [format %.3e $capacitance] [format "%+.1f%%" [expr {100 * $capacitance_error}]] \
+            [judge $passed [format "%s R %+.1f%% C %+.1f%%" $name [expr {100 * $resistance_error}] \
+                [expr {100 * $capacitance_error}]]]
+        return [format "%.3e %.3e" $resistance $capacitance]
+    }
+
     table {layer 10 "wire um" 12 "R flow" 11 "R extracted" 12 "R diff" 8 "C flow" 11 "C extracted" 12 "C diff" 8 result 6}
     set fitted {}
     foreach {layer flow_resistance flow_capacitance} $layer_rc {
+        set layer_resistance($layer) $flow_resistance
+        set layer_capacitance($layer) $flow_capacitance
         if {![dict exists $length $layer]} {
             table_row $layer 0 $flow_resistance - - $flow_capacitance - - "no wire"
             continue
         }
-        set microns [dict get $length $layer]
-        set resistance [expr {[dict get $resistance_sum $layer] / 1000.0 / $microns}]
-        set capacitance [expr {[dict get $capacitance_sum $layer] / 1000.0 / $microns}]
-        set resistance_error [expr {$flow_resistance / $resistance - 1.0}]
-        set capacitance_error [expr {$flow_capacitance / $capacitance - 1.0}]
-        set passed [expr {abs($resistance_error) <= $tolerance && abs($capacitance_error) <= $tolerance}]
-        table_row $layer [format %.0f $microns] $flow_resistance [format %.3e $resistance] \
-            [format "%+.1f%%" [expr {100 * $resistance_error}]] $flow_capacitance [format %.3e $capacitance] \
-            [format "%+.1f%%" [expr {100 * $capacitance_error}]] \
-            [judge $passed [format "%s R %+.1f%% C %+.1f%%" $layer [expr {100 * $resistance_error}] [expr {100 * $capacitance_error}]]]
-        lappend fitted [format "    %s %.3e %.3e" $layer $resistance $capacitance]
+        lappend fitted "    $layer [compare $layer [dict get $length $layer] [dict get $resistance_sum $layer] \
+            [dict get $capacitance_sum $layer] $flow_resistance $flow_capacitance]"
         dict unset length $layer
     }
     foreach layer [dict keys $length] {
         table_row $layer [format %.0f [dict get $length $layer]] - - - - - - \
             [judge 0 "$layer carries routed wire but has no value in the flow"]
+    }
+
+    # Placement estimates: signal wires take the mean of their layers, and
+    # clock wires their own values.
+    set count [llength $signal_wire_layers]
+    set flow_wires(signal) [list \
+        [expr {[tcl::mathop::+ {*}[lmap layer $signal_wire_layers {set layer_resistance($layer)}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap layer $signal_wire_layers {set layer_capacitance($layer)}]] / $count}]]
+    set flow_wires(clock) $clock_wire_rc
+    table {nets 10 "wire um" 12 "R flow" 11 "R extracted" 12 "R diff" 8 "C flow" 11 "C extracted" 12 "C diff" 8 result 6}
+    foreach kind {signal clock} {
+        if {![dict exists $kind_length $kind]} {
+            table_row $kind 0 - - - - - - [judge 0 "no routed $kind net"]
+            continue
+        }
+        set fitted_wires($kind) [compare $kind [dict get $kind_length $kind] [dict get $kind_resistance $kind] \
+            [dict get $kind_capacitance $kind] {*}$flow_wires($kind)]
     }
 
     table {via 10 count 12 "R flow" 11 "R extracted" 12 "R diff" 8}
@@ -149,7 +185,7 @@ run_check rc_correlation {
 
     say ""
     say "rules $rules"
-    say "nets $nets, coupling on via nodes or pins [format %.1f $unplaced_coupling] fF, left out"
+    say "nets $nets, capacitance on vias or pins [format %.1f $unplaced] fF, left out"
     say "fitted values, kohm/um and pF/um:"
     say "set layer_rc \{"
     foreach line $fitted {
@@ -157,4 +193,7 @@ run_check rc_correlation {
     }
     say "\}"
     say "set via_resistance \{$fitted_vias\}"
+    if {[info exists fitted_wires(clock)]} {
+        say "set clock_wire_rc \{$fitted_wires(clock)\}"
+    }
 }

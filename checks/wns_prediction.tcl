@@ -2,13 +2,18 @@ source checks/common.tcl
 
 # STAGE SESSION
 # The worst setup slack of every endpoint at the slow corner in func, with
-# the parasitics that the flow has at the stage. The global-route stage is
-# the clock tree's layout routed globally here, as the flow does before
-# its last repair.
+# the clocks and parasitics that the flow has at the stage. The placement
+# stage has ideal clocks with the SRAM clock lead, and the global-route stage
+# is the route stage's layout as routed globally after its repair, with the
+# router's own estimates.
 if {[info exists ::env(SESSION)]} {
     source flow/settings.tcl
     set stage $::env(SESSION)
-    read_layout [expr {$stage eq "route_global" ? "cts" : $stage}]
+    if {$stage eq "route_global"} {
+        read_layout route global.def
+    } else {
+        read_layout $stage
+    }
     foreach lib $libs(slow) {
         read_liberty $lib
     }
@@ -17,6 +22,9 @@ if {[info exists ::env(SESSION)]} {
         set ::clock_tree_built 1
     }
     read_constraints func
+    if {$stage eq "place"} {
+        set_sram_clock_lead
+    }
     set rows $::env(SESSION_ROWS)
     load_parasitics $stage [file rootname $rows].spef
 
@@ -37,8 +45,9 @@ run_check wns_prediction {
     source flow/settings.tcl
 
     # TARGETS
-    # Over the 200 worst endpoints of each earlier stage, the largest
-    # difference between an endpoint's predicted and routed slack.
+    # Over the 200 worst endpoints of the routed design, the WNS that each
+    # earlier stage predicts within 0.3 ns of the routed WNS, and the mean
+    # absolute difference per endpoint within the same.
     set endpoints 200
     set tolerance 0.3
 
@@ -47,28 +56,31 @@ run_check wns_prediction {
         return [run_session checks/wns_prediction.tcl $stage $build/checks/wns_prediction_$stage.txt 2]
     }
 
-    set routed_slack [dict create]
-    foreach entry [stage_slacks $routed] {
-        dict set routed_slack {*}$entry
-    }
+    set worst [lrange [lsort -real -index 1 [stage_slacks $routed]] 0 [expr {$endpoints - 1}]]
 
-    table {stage 14 endpoints 10 "WNS stage" 10 "WNS routed" 11 "largest diff" 13 "at endpoint" 52 "mean diff" 10 "mean |diff|" 12 result 6}
+    table {stage 14 endpoints 10 "WNS all" 8 "WNS set" 8 "WNS routed" 11 "WNS diff" 9 "mean diff" 10 \
+        "mean |diff|" 12 "largest diff" 13 "at endpoint" 52 result 6}
     foreach stage {place cts route_global} {
-        set worst [lrange [lsort -real -index 1 [stage_slacks $stage]] 0 [expr {$endpoints - 1}]]
+        set predicted [dict create]
+        foreach entry [stage_slacks $stage] {
+            dict set predicted {*}$entry
+        }
+        set stage_worst 1e9
+        set routed_worst 1e9
         set largest 0.0
         set largest_at ""
         set sum 0.0
         set absolute 0.0
         set missing {}
-        set routed_worst 1e9
         foreach entry $worst {
-            lassign $entry endpoint slack
-            if {![dict exists $routed_slack $endpoint]} {
+            lassign $entry endpoint routed_value
+            if {![dict exists $predicted $endpoint]} {
                 lappend missing $endpoint
                 continue
             }
-            set routed_value [dict get $routed_slack $endpoint]
-            set difference [expr {$slack - $routed_value}]
+            set value [dict get $predicted $endpoint]
+            set difference [expr {$value - $routed_value}]
+            set stage_worst [expr {min($stage_worst, $value)}]
             set routed_worst [expr {min($routed_worst, $routed_value)}]
             set sum [expr {$sum + $difference}]
             set absolute [expr {$absolute + abs($difference)}]
@@ -78,19 +90,25 @@ run_check wns_prediction {
             }
         }
         if {[llength $missing]} {
-            fault "[llength $missing] endpoints of $stage not in the routed design, first [lindex $missing 0]"
+            fault "[llength $missing] of the routed design's worst endpoints not timed at $stage, first [lindex $missing 0]"
         }
         set compared [expr {[llength $worst] - [llength $missing]}]
         if {$compared == 0} {
-            table_row $stage 0 - - - - - - FAIL
+            table_row $stage 0 - - - - - - - - FAIL
             continue
         }
-        table_row $stage $compared [format %.3f [lindex $worst 0 1]] [format %.3f $routed_worst] \
-            [format %+.3f $largest] $largest_at [format %+.3f [expr {$sum / $compared}]] \
-            [format %.3f [expr {$absolute / $compared}]] \
-            [judge [expr {abs($largest) <= $tolerance && ![llength $missing]}] \
-                [format "%s slack %+.3f ns off the routed at %s" $stage $largest $largest_at]]
+        set stage_all [tcl::mathfunc::min {*}[dict values $predicted]]
+        set wns_difference [expr {$stage_worst - $routed_worst}]
+        set mean_absolute [expr {$absolute / $compared}]
+        set passed [expr {abs($wns_difference) <= $tolerance && $mean_absolute <= $tolerance && ![llength $missing]}]
+        table_row $stage $compared [format %.3f $stage_all] [format %.3f $stage_worst] [format %.3f $routed_worst] \
+            [format %+.3f $wns_difference] [format %+.3f [expr {$sum / $compared}]] [format %.3f $mean_absolute] \
+            [format %+.3f $largest] $largest_at \
+            [judge $passed [format "%s WNS %+.3f ns and mean |diff| %.3f ns off the routed" \
+                $stage $wns_difference $mean_absolute]]
     }
     say ""
-    say "diff: the stage's slack less the routed slack at one endpoint; the largest |diff| is held to 0.3 ns"
+    say "set: the routed design's $endpoints worst endpoints; WNS all: the stage's worst endpoint anywhere"
+    say "diff: the stage's slack less the routed slack, at one endpoint or over the set"
+    say "WNS diff and mean |diff| are each held to $tolerance ns"
 }

@@ -654,34 +654,62 @@ flops, latches and clock gates are barred in synthesis only, since the scan stag
 them. The routing tracks are generated on a 0.48 um by 0.42 um grid on Metal1 to Metal5, the pin grid of
 the cells.
 
-Margins. Repair aims for these slacks at each stage. The values are first settings. Each is set from its
-stage's correlation with the routed slack, which must predict the routed WNS within 0.3 ns over the 200
-worst endpoints.
+Margins. Repair aims for the setup margins below at each stage, and for a hold margin of 0.10 ns, which
+the SRAM inputs needed on this kit. Each setup margin covers the largest optimism that the stage's slack
+showed against the routed slack at the routed design's 200 worst endpoints, over three routed runs,
+rounded up to 0.05 ns.
 
-============  ================  ===============
-stage         setup margin      hold margin
-============  ================  ===============
-placement     0.0 ns
-clock tree    0.15 ns           0.10 ns
-routing       0.05 ns           0.10 ns
-============  ================  ===============
+We hold each stage's prediction to the specification's limit of 0.3 ns over the routed design's 200 worst
+setup endpoints, at the slow corner in functional mode. The figure is the WNS that the stage predicts over
+that set less the routed WNS over the same set. The mean absolute difference per endpoint over the set is
+a second figure, held to the same limit. Each stage is timed as the flow sees it:
 
-Wire RC before extraction. The values below are worked out from the technology LEF, as sheet resistance
-over minimum width, and area and edge capacitance plus coupling to one neighbour at minimum spacing. They
-are refitted to extraction on the routed nets, where they must come within 5 % per layer. Signal wires are
-estimated on Metal2 and Metal3, clock wires on Metal3 and Metal4.
+- Placement has ideal clocks and placement estimates. The SRAM clock pins take the designed lead of
+  0.5 ns as a latency of their own, which is removed once the tree is built.
+- The clock tree stage has the propagated tree and placement estimates.
+- The routing row is the route stage's layout as routed globally after its repair, with the router's own
+  estimates from the global routes. The detailed router takes this layout.
+- The routed slack comes from OpenRCX extraction with the kit's rules.
 
-========  ===============  ==============
-layer     R (kohm/um)      C (pF/um)
-========  ===============  ==============
-Metal1    8.44e-4          1.22e-4
-Metal2    5.15e-4          1.48e-4
-Metal3    5.15e-4          1.63e-4
-Metal4    5.15e-4          1.47e-4
-Metal5    5.15e-4          1.60e-4
-========  ===============  ==============
+============  ============  ===========  ========  =========  ===========  =================
+stage         setup margin  hold margin  WNS diff  mean diff  mean |diff|  largest optimism
+============  ============  ===========  ========  =========  ===========  =================
+placement     0.40 ns                    +0.113    +0.148     0.148        0.251 (0.351)
+clock tree    0.25 ns       0.10 ns      -0.052    -0.036     0.046        0.091 (0.229)
+routing       0.05 ns       0.10 ns      -0.071    -0.095     0.096        0.046 (0.046)
+============  ============  ===========  ========  =========  ===========  =================
 
-Each via of Via1 to Via4 counts 2.0e-2 kohm, and TopVia1 4.0e-3 kohm.
+The differences are in ns, from a routed run of the frozen RTL with these settings, whose routed WNS
+over the set was 1.033 ns. The largest optimism of the three runs stands in parentheses. Placement is
+optimistic because ideal clocks miss the skew and derate of the tree. After the tree the predictions are
+mostly pessimistic, since the nets of the worst paths, most of them in the reorder unit, route with about
+12 % less capacitance than the block's average that the estimates use. The largest optimism before global
+routing was at ``u_realign.g_capture[1].captured[4]``, which sits 606 um from its SRAM pin on the far side
+of ``u_buf0_b``, so that its wire detours round the macro where no estimate before global routing sees it.
+The margins change what repair does even on paths that meet, so the figures move by about 0.1 ns from one
+run to the next.
+
+Wire RC before extraction. Each layer's R and C are fitted to the kit's extraction (OpenRCX with the kit's
+rules) over the routed nets of two routed runs, and must come within 5 % per layer. Coupling capacitance
+counts whole for each net, as the timer counts it. Placement estimates take signal wires as the mean of
+Metal2 and Metal3. Clock wires have values of their own, fitted to the clock nets alone, because the
+tree's upper levels route at double spacing and its leaves on sparse upper layers, which puts them about
+20 % below any layer's average. Metal1 carries no routed wire and keeps its value from the technology LEF.
+
+============  ===========  ===========  ============================
+wires         R (kohm/um)  C (pF/um)    extracted, R and C
+============  ===========  ===========  ============================
+Metal1        8.44e-4      1.22e-4      no routed wire
+Metal2        4.59e-4      1.40e-4      -0.2 %, +0.1 %
+Metal3        4.52e-4      1.59e-4      +0.1 %, -0.1 %
+Metal4        4.38e-4      1.43e-4      +0.1 %, +0.6 %
+Metal5        4.42e-4      1.37e-4      +0.0 %, +1.1 %
+signal nets   4.56e-4      1.50e-4      +1.6 %, +1.2 %
+clock nets    4.46e-4      1.18e-4      -0.1 %, +0.2 %
+============  ===========  ===========  ============================
+
+The last column gives how far the flow's values lie from the extracted ones in that run. Each via of Via1
+to Via4 counts 2.0e-2 kohm and TopVia1 4.0e-3 kohm, as extracted.
 
 Plan deviations
 ---------------

@@ -9,6 +9,7 @@ estimate_parasitics -placement
 # Every message while the constraints are read counts as a fault: a name
 # that matches nothing shows only as a warning.
 tee -quiet -variable messages [list read_constraints $mode]
+set_sram_clock_lead
 set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]
 
 # Clocks, delays and endpoints

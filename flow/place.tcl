@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # get repaired with the rest. Sign-off holds them by mode.
 read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_sram_clock_lead
 
 # FIRST PLACEMENT
 # Synthesis buffered nets before any cell had a place; placement repair
@@ -188,6 +189,7 @@ global_connect
 # The constraints name the lockup latch, which exists only now.
 read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_sram_clock_lead
 
 # PLACEMENT
 # Each constant pin gets a tie cell of its own beside it, most of them at the

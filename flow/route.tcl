@@ -34,7 +34,6 @@ proc route_globally {args} {
 
 route_globally -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
-stage_summary route global
 
 # TIMING REPAIR
 global_route -start_incremental
@@ -43,6 +42,12 @@ repair_timing -setup -setup_margin $setup_margin(route)
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 route_globally -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+
+# The repaired layout as routed globally, with its estimates, is what the
+# detailed router takes. Its slack is held against the routed slack.
+estimate_parasitics -global_routing -spef_file $build/route/global.spef
+stage_summary route global
+write_def $build/route/global.def
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -12,22 +12,24 @@ set sdc(shift) $::env(SDC_SHIFT)
 # corners loaded in every session.
 set corners {slow fast}
 
-# Wire R and C before extraction, in kohm/um and pF/um. First values from the
-# technology LEF: sheet resistance over minimum width, and area and edge
-# capacitance plus plate coupling to one neighbour at minimum spacing. The fit
-# against extraction on routed nets replaces them: each layer is refit from
-# the route stage's extraction of the first routed database, averaged over
-# its nets, and again whenever the layer adjustments change.
+# Wire R and C before extraction, in kohm/um and pF/um, fitted to the kit's
+# extraction on two routed runs of this block. Metal1 carries no routed wire
+# and keeps its value from the technology LEF.
 set layer_rc {
     Metal1 8.44e-4 1.22e-4
-    Metal2 5.15e-4 1.48e-4
-    Metal3 5.15e-4 1.63e-4
-    Metal4 5.15e-4 1.47e-4
-    Metal5 5.15e-4 1.60e-4
+    Metal2 4.59e-4 1.40e-4
+    Metal3 4.52e-4 1.59e-4
+    Metal4 4.38e-4 1.43e-4
+    Metal5 4.42e-4 1.37e-4
 }
 set via_resistance {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2 TopVia1 4.0e-3}
+
+# Placement estimates take signal wires as Metal2 and Metal3. Clock wires
+# get values of their own, fitted to the clock nets alone, because the tree's
+# upper levels route at double spacing and its leaves on sparse upper layers,
+# which puts their capacitance 20 % below any layer's average.
 set signal_wire_layers {Metal2 Metal3}
-set clock_wire_layers {Metal3 Metal4}
+set clock_wire_rc {4.46e-4 1.18e-4}
 
 # Timing repair keeps out the delay cells and the weakest drive of every cell
 # family that has a stronger one. A *_1 cell is fine where synthesis leaves it
@@ -83,10 +85,13 @@ set scan_chains 8
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 
-# Setup slack in ns that repair aims for at each stage. First values; each is
-# set from its stage's correlation with the routed slack.
-set setup_margin(place) 0.0
-set setup_margin(cts) 0.15
+# Setup slack in ns that repair aims for at each stage. Each covers the
+# stage's largest optimism against the routed slack at the routed design's
+# 200 worst endpoints, over three routed runs, rounded up to 0.05 ns.
+# Placement misses the skew and derate of the tree, and estimates before
+# global routing miss a wire's detour round an SRAM.
+set setup_margin(place) 0.40
+set setup_margin(cts) 0.25
 set setup_margin(route) 0.05
 
 # Hold repair keeps 0.1 ns in hand, which the SRAM inputs needed on this kit.
@@ -153,7 +158,7 @@ proc read_constraints {mode} {
 }
 
 proc set_wire_parasitics {} {
-    global layer_rc via_resistance signal_wire_layers clock_wire_layers
+    global layer_rc via_resistance signal_wire_layers clock_wire_rc
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
@@ -161,7 +166,19 @@ proc set_wire_parasitics {} {
         set_layer_rc -via $via -resistance $resistance
     }
     set_wire_rc -signal -layers $signal_wire_layers
-    set_wire_rc -clock -layers $clock_wire_layers
+    set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+}
+
+# Before the tree the clocks are ideal, and the SRAM clock pins take their
+# designed lead as a latency of their own. A pin latency also overrides the
+# propagated arrival, so no stage sets it once the tree is built.
+proc set_sram_clock_lead {} {
+    global sram_clock_lead
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set_clock_latency [expr {-$sram_clock_lead}] [get_pins [$inst getName]/A_CLK]
+        }
+    }
 }
 
 proc read_list {path} {
