@@ -38,10 +38,12 @@ picture: $(BUILD)/final/rxe.png
 
 # SIGN-OFF
 # The sign-off command, then the project's own checks; every one runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: all picture
 	@status=0; \
-	signoff run signoff/rxe.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rxe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
