@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each worked concrete cases through it and reported the faults it could show.
-A second review of the plan added cases S1 to S5. The table keeps each finding, the change it made and the
-bench run, model or run record that covers it. Bench runs are named by their ``+test`` argument.
+A second review of the plan added cases S1 to S5. After the design had changed the plan (its deviations
+table), a reviewer with no part in the design and only the requirements and the changed plan worked cases
+through it again: rows C1 to C9. The table keeps each finding, the change it made or the reason for none,
+and the bench run, model or run record that covers it. Bench runs are named by their ``+test`` argument.
 
 =====  ========  ================================================  ================================================  ==========================================
 id     severity  failing case                                      fix                                               covered by
@@ -62,6 +64,54 @@ S5     serious   The latency budget left out the nonce, which      The nonce goe
                  came through the buffer at about edge 10; the     unit with the early key fetch; block 0 starts
                  real figure was about 24 cycles.                  ahead and is discarded if another frame is
                                                                    picked.
+=====  ========  ================================================  ================================================  ==========================================
+
+Review of the changed plan
+--------------------------
+
+=====  ========  ================================================  ================================================  ==========================================
+id     severity  failing case                                      fix, or reason for none                           covered by
+=====  ========  ================================================  ================================================  ==========================================
+C1     moderate  Flow F expects 5 and G expects 8. Channel 0's     No change. The ages pause only while the release  open: no bench run yet; listed in the
+                 oldest entry is F#6 and its waiting header G#8;   path has a frame to send. Once the frames of      sign-off pending list
+                 channel 1's oldest is G#9 and its waiting header  other flows have left, both ages run, both flows
+                 F#5. Both buffers full, both channels held.       time out and reclaim resumes, but F#5 and G#8
+                                                                   are then counted lost although they were on
+                                                                   the wire. Arrival-order reclaim with finite
+                                                                   buffers cannot avoid this without a deeper
+                                                                   change.
+C2     serious   A short egress reset: the core side isolates and  No change. The reviewer's trace had the read      ``reset_egr`` (resets of 3 to 20 ns with
+                 clears its pointer on one edge; if the egress     side enabled when the down flag falls. It is      the core side idle, then traffic)
+                 side catches the isolated flag one edge before    enabled one cycle later, when the isolated flag
+                 the pointer, it could read the stale pointer.     falls, and the 4.0 ns bound keeps the pointer
+                                                                   within one edge of the flag, so the pointer's
+                                                                   extra register brings it through in time. The
+                                                                   plan now states this.
+C3     moderate  Both resets released together: both sides down,   Already handled: a side's own reset sets its      every bench run (both resets at start)
+                 neither running, neither isolates, so the FIFO    isolated flag as well. The plan now says so.
+                 never comes up.
+C4     moderate  The release waits for the ring read of the        Already handled: the release of a head that is    ``latency`` (fails above 20 cycles, 16
+                 head's buffer start, putting the first packet     its channel's last arrival takes the start from   frames on both channels)
+                 beat in the FIFO at edge 21.                      the arrival. The plan now says so.
+C5     moderate  The block took the whole 3 % static drop, so any  The split is 1 % for the block and 2 % for the     run-2 (0.067 %); README results table
+                 drop on the chip's side breaks the requirement.   chip, in the integration notes. The locked bar
+                                                                   stays 3 % because a project file cannot change
+                                                                   a locked limit.
+C6     moderate  One SRAM capture register was placed 606 um from  Open. Sign-off's capacitance check passes on the  open: listed in the sign-off pending list
+                 its pin, against the plan's 300 um, because the   net, but the register breaks the plan's rule.
+                 channel's density limit is lifted before          Fencing the capture registers in the channel
+                 legalization.                                     rows, with a distance check, is the fix.
+C7     minor     The frozen outline gives 51.4 to 51.5 % placed    No change. The outline was frozen from the        run-3 (51.5 %); floorplan check, 52 % +/- 2
+                 utilization against 52 %.                         floorplan's formula at RTL freeze; the
+                                                                   difference is within the floorplan check's
+                                                                   tolerance.
+C8     minor     The chain lengths quoted (678 to 679) did not     The figures came from an early trial; the plan    run-3; scan shift simulation
+                 add up to the 7,830 flops.                        and integration notes now give 978 to 979.
+C9     minor     One-word frames padded to six words on both       No change. Such a stream is not a useful          open: listed in the sign-off pending list
+                 channels at the highest rate leave no two         workload, and ingress holds off once the rings
+                 consecutive cycles without an arrival, so a       fill, after which the flush runs.
+                 timeout or settle flush can wait until the rings
+                 fill.
 =====  ========  ================================================  ================================================  ==========================================
 
 Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan

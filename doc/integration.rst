@@ -98,9 +98,10 @@ on each net. A chip grid that is sparser than this must be checked again against
 the block's share was measured at these points (flow/feed_points.py writes them for the sign-off
 configuration from the routed DEF).
 
-The static IR drop limit is 3 % per rail, and the drops of the levels add. The block takes the whole 3 %
-per rail, measured from its own feed points to its cells. The chip must budget its own drop, from its
-supply to those feed points, on top of that.
+The static IR drop limit is 3 % per rail, and the drops of the levels add. We split it as 1 % for the
+block, from its own feed points to its cells, and 2 % for the chip, from its supply to those feed points.
+Sign-off holds the block to the specification's 3 %, and the block's measured drop is compared with its
+1 % share in the README's results table.
 
 Keep-outs
 ---------
@@ -128,7 +129,8 @@ each way.
 - Scan runs in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core flops. Chain 7
   begins with the ``clk_egr`` flops and passes a lockup latch into core flops, which is why ``scan_in[7]``
   is on ``clk_egr``.
-- Chain lengths lie within 10 % of each other. The first trial run gave 678 to 679 cells a chain.
+- Chain lengths lie within 10 % of each other. Run-3 gave 978 to 979 cells a chain (7,830 flops and the
+  lockup latch).
 - The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
 - The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.
 - The SRAMs are not scanned, and their BIST ports are tied off inside the block.

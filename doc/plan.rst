@@ -199,7 +199,13 @@ FIFO reset handshake. Neither side of the egress FIFO is cleared by the other do
 has a down flag and an isolated flag, and each flag reaches the other side through a two-stage
 ``rxe_sync``:
 
-- After its own reset a side holds its down flag high until it sees the other side isolated.
+- Its own reset sets both flags of a side, so after a reset of both domains each side sees the other
+  isolated and both come up. After its own reset a side holds its down flag high until it sees the other
+  side isolated.
+- A side leaves isolation one cycle after its down flag falls, so it reads the remote pointer no earlier
+  than two cycles after the remote isolated flag arrives. Both flags and the pointer bits are bounded to
+  4.0 ns into their synchronizers, so the pointer is captured at most one edge after the flag, and its
+  extra register brings it through in time.
 - A running side that sees the other side down isolates itself and clears its pointer. It runs again
   once the other side is no longer down.
 - The remote pointer passes one register more than the down flag after its synchronizer, so a side is
@@ -418,7 +424,9 @@ section Reorder. Its structure:
   mask), then the head read, then the reclaim read. The reclaim pointer is exact when an arrival refills
   an empty ring and may otherwise lag the oldest entry by a few cycles, which only shows less free space.
 - Latency. On a seeded flow with nothing else waiting, the release follows the arrival pulse within 2
-  cycles, which the latency budget assumes.
+  cycles, which the latency budget assumes. It can because the release of a head that is its channel's
+  last arrival takes the buffer start from the arrival and goes out from the pick register; only other
+  heads wait for the ring read. The ring read still supplies the link before the context's write-back.
 - Size. The unit synthesized alone gave about 15,900 cells at 8 contexts and 23,200 at 16. Each context
   costs about 840 cells. Of the fixed part, each ring port's 256-entry done bitmap with its decoders is
   about 2,900 cells and the flow table about 2,000.
@@ -617,8 +625,8 @@ chains are stitched after a first global placement, by location, in a serpentine
   from the southern rows, nearest the egress flops.
 - ``scan_in[7]`` is therefore on ``clk_egr``, and the other scan inputs and every scan output on
   ``clk_core``.
-- Lengths stay within 10 % of each other, and the stage stops otherwise. The first trial run gave 8
-  chains of 678 to 679 cells.
+- Lengths stay within 10 % of each other, and the stage stops otherwise. Run-3 gave 8 chains of 978 to
+  979 cells, which hold all 7,830 flops and the lockup latch.
 - No chain ends on a synchronizer's first stage. First stages are found by tracing D inputs back to a flop
   of the other clock or to a constant that an asynchronous reset clears. Where a chain would end on one,
   the nearest flop before it that is not a first stage moves to the end.

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Times are in ns at the slow corner in functional mode
+unless the column says otherwise; hold is the worst of the slow and fast corners as the flow sees them
+with nominal extraction; overflow is the global router's, in tracks, before and after its repair; DRC is
+the router's own count; area is the standard-cell area in um2 without fill. Each run has a record beside
+this table.
+
+=======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
+run      commit   stage reached    WNS     TNS  hold    overflow  DRC  area     decided
+=======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
+syn-1    9f85f87  synthesis        --      --   --      --        --   --       NUM_CONTEXTS = 8 (45,160 cells
+                                                                                against 52,357 at 16)
+run-1    41399a6  sign-off         0.992   0    0.055   12 / 7    0    955,135  scan stitch fix, feed points;
+                                                                                bench mid-edit
+run-2    0bd6b1f  partial sign-off 0.996   0    -0.012  --        0    --       ECO in both modes with the
+                  (signoff)                     (shift)                         hold margin
+run-3    9997fac  sign-off         1.063   0    0.113   6 / 3     0    965,310  see its record
+=======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
