@@ -2308,8 +2308,11 @@ module rxe_tb;
       expected_frame last_of_flow [64];
       expected_frame stuck;
       expected_frame later;
+      expected_frame taken;
+      expected_frame behind;
       int channel;
       int timeout_cycles;
+      longint held_before;
 
       timeout_cycles = 300;
       start_run(timeout_cycles, 32);
@@ -2380,6 +2383,45 @@ module rxe_tb;
       for (int channel = 0; channel < 2; channel++)
         reclaim_behind_oldest(channel);
       expect_counters(0, 0, 0);
+
+      // egress held low while the realigner holds the only frame that can leave: channel 0's buffer
+      // is full of it and of a frame that waits behind a loss, and a waiting flow's next frame
+      // stands behind them at the port; the held channel must pause that flow's age
+      timeout_cycles = 3000;
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      set_egress(0, 1);
+      stuck = factory.next_frame(4, 0, 1, 20, 40);
+      later = factory.next_frame(4, 0, 1, 20, 40);
+      taken = factory.next_filled(3, 0, 1024, 4);
+      factory.next_sequence[flow_of(1, 0)] = sequence_add(factory.next_sequence[flow_of(1, 0)], 1);
+      behind = factory.next_filled(1, 0, 1024, 4);
+      board.expect_frame(stuck);
+      board.expect_frame(later);
+      board.expect_frame(taken);
+      board.expect_frame(behind);
+      send_frame(1, later);
+      core_cycles(50);
+      egress_hold = 1'b1;
+      list0.delete();
+      list0.push_back(taken);
+      list0.push_back(behind);
+      list0.push_back(stuck);
+      fork
+        send_list(0, list0);
+        begin
+          wait_until_sent(behind, 20000);
+          held_before = held_cycles[0];
+          core_cycles(2 * timeout_cycles);
+          $display("backpressure: channel 0 held off %0d cycles behind the frame in the realigner",
+                   held_cycles[0] - held_before);
+          if (held_cycles[0] - held_before < timeout_cycles)
+            fail("channel 0 was not held off as the case needs");
+          egress_hold = 1'b0;
+          set_egress(5, 2);
+        end
+      join
+      wait_quiet(60000);
+      expect_counters(1, 0, 0);
     endtask
 
     // a frame of 64 words waits for the missing one and seven of 256 words leave; an eighth must then
