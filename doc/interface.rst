@@ -177,8 +177,9 @@ sequence number. Frames of different flows may leave in any order relative to ea
   count restarts whenever a frame of the flow is delivered.
 - Pausing the count. The count does not advance in a cycle in which some ingress channel that holds none
   of the flow's frames is held off either by a waiting management frame, or by a full buffer or
-  descriptor ring while another frame is waiting to be delivered. A channel that holds a later frame of
-  the flow cannot carry the missing one, so it never pauses the count.
+  descriptor ring while another frame is waiting to be delivered. A frame that the realigner has taken
+  and not yet read out of its buffer is still waiting to be delivered. A channel that holds a later
+  frame of the flow cannot carry the missing one, so it never pauses the count.
 - Capacity. The block holds frames of up to ``NUM_CONTEXTS`` flows at once (8 in this build). A frame of
   a further flow is discarded and counted in ``DROPPED``; the channel is never held off for it.
 - Space. A channel lets a frame into its buffer only when the buffer has room for the whole frame and its

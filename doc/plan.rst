@@ -406,7 +406,12 @@ section Reorder. Its structure:
   window again when it writes the table.
 - Pause. The age does not advance in a cycle in which an ingress channel that holds none of the flow's
   frames is held off, by a waiting management frame or by a full buffer or ring while another frame waits
-  for release (``holdC_space``, ``holdC_management``).
+  for release (``holdC_space``, ``holdC_management``). A frame waits for release from its arrival until
+  it leaves the realigner (``left_valid``): the release slot, a matching queue head and a count of
+  frames taken but not yet left are all counted, as the message model's ``release_has_frame`` counts its
+  downstream frames. Without the count, an egress stall that holds the only sendable frame inside the
+  realigner let a waiting flow time out on a frame still at the port (bench run ``backpressure``, last
+  case, which fails on the frozen commit 9f85f87 with one frame counted lost and one late).
 - Reclaim. Each channel's ring entries and buffer space are reclaimed in arrival order as frames leave
   (``left_valid``) or are discarded. ``ringC_used`` counts an arrival within 4 cycles of its pulse, and
   ``reclaimC_pointer`` carries the same wrap bit as ``writeC_pointer``.
@@ -540,7 +545,10 @@ die area                    3,323,999 um2
 utilization, placed         51.4 % (run-1)
 ==========================  ==============================
 
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test. Those made so far, each in
+a commit of its own with its reason: the release slot's ring entry kept until its write-back (the pipeline
+model's counterexample, below), and frames taken by the realigner counted as waiting for release in the
+timeout pause (the bench run ``backpressure``, section Reorder rules). Neither changes the outline.
 
 Macros. Each SRAM is found by its wrapper's instance name and turned so that its pin edge faces the logic,
 not rotated by 90 degrees, because the Metal4 supply pins must be crossed by horizontal Metal5 straps.

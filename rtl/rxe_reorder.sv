@@ -454,6 +454,7 @@ module rxe_reorder #(
   logic [11:0]             flush_lost;
   logic                    has_frame;  // registered: a frame waits for release
   logic                    settling;  // registered: some flow settles
+  logic [9:0]              in_flight;  // frames taken by the realigner that have not left
 
   always_comb begin
     for (int k = 0; k < NUM_CONTEXTS; k++) begin
@@ -504,6 +505,7 @@ module rxe_reorder #(
       flush_context     <= '0;
       has_frame         <= 1'b0;
       settling          <= 1'b0;
+      in_flight         <= 10'd0;
       count_lost_valid  <= 1'b0;
       count_lost_amount <= 12'd0;
     end else begin
@@ -511,7 +513,11 @@ module rxe_reorder #(
       if (!flush_valid) begin
         flush_context <= encode(lowest_one(flush_candidate));
       end
-      has_frame         <= (slot_valid && !slot_late) || ((head_match[0] | head_match[1]) != '0);
+      // a frame taken but not yet left still waits to be delivered, so egress
+      // backpressure that fills a buffer is not taken for a loss
+      has_frame         <= (slot_valid && !slot_late) || ((head_match[0] | head_match[1]) != '0)
+                           || (in_flight != 10'd0);
+      in_flight         <= in_flight + {9'd0, accept} - {9'd0, left_valid};
       settling          <= (context_valid & ~context_seeded) != '0;
       count_lost_valid  <= flush_apply && flush_seeded;
       count_lost_amount <= flush_lost;
