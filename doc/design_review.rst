@@ -29,8 +29,9 @@ R5     serious   Latency counted 21 to 23 cycles.                  Key parity in
                                                                    FIFO write.
 R6     serious   With every context in use a new flow's frame      Such a frame is dropped and counted; ingress is   ``contexts``; reorder message model
                  held ingress off and no context was ever freed.   never held off for want of a context.
-R7     serious   Egress backpressure filled the buffers and a      Ages pause while a channel is held off by a full  ``backpressure`` (LOST stays 0); reorder
-                 frame stuck upstream was counted lost.            buffer and the release path has a frame to send.  message model
+R7     serious   Egress backpressure filled the buffers and a      Ages pause while a channel is held off by a full  ``backpressure`` (LOST stays 0, also with
+                 frame stuck upstream was counted lost.            buffer and the release path has a frame to send,  the only sendable frame inside the
+                                                                   a frame inside the realigner included.            realigner); reorder message model
 R8     serious   A duplicate, or a flush beside an arrival, left   Heads behind expected are discarded and counted;  ``late``; reorder pipeline model
                  a head behind expected that never matched, and    arrivals recheck the window.
                  the channel stopped.

@@ -436,8 +436,54 @@ section Reorder. Its structure:
   costs about 840 cells. Of the fixed part, each ring port's 256-entry done bitmap with its decoders is
   about 2,900 cells and the flow table about 2,000.
 
-The rules are model-checked at the level of the messages, in the protocol model, and of the table
-pipeline, in the pipeline model (``make model``).
+Protocol models
+~~~~~~~~~~~~~~~
+
+We check the reorder rules in two Murphi models, built and run by ``make model`` with the model checker
+from Debian's ``rumur`` package at 4 threads. Each must end with no error and no deadlock within five
+minutes. They sit outside CI because of their run time. ``make model-mutants`` drops one rule from each
+model and fails unless the checker then reports an error.
+
+- Message model (``model/reorder_messages.m``). Two channels, three flows, two contexts, two ring entries a
+  channel, two frames in transit a channel, sequence numbers modulo 8 with a window of 4. Flow 0 sends three
+  frames and flows 1 and 2 one each, so two contexts serve three flows and one flow is dropped (R6). One
+  fault a run: a loss, a duplicate or a flow reset. A management frame can hold a channel off, and one
+  released frame can be downstream in the realigner. Time moves in ticks of the timeout and settle
+  counts, and a tick waits until the unit has no internal work left, so that frames on a channel that is
+  not held off are taken before the next tick. An action that a state does not allow is an error, and so
+  is a frame lost or late without a fault, a flow released out of order or skipping a number without a
+  timeout, a timeout that skips a held frame or passes over an accepted arrival, a ring entry allocated
+  twice, and a state in which nothing can change before everything has drained (deadlock).
+- Pipeline model (``model/reorder_pipeline.m``). The table pipeline cycle by cycle: the arrival holding
+  registers and merge order, lookup and allocation, the release pick register, the ring port with its
+  priority order, head reads, link writes and the pending link register, the write-back, the reclaim
+  pointer with its lag, and the timeout and settle flushes chosen in one cycle and applied in the next,
+  with only the stalls and bypasses listed above. Two flows, two contexts, two ring entries a channel,
+  one frame in the realigner, headers at least 3 cycles apart on a channel (6 in the block), buffer starts
+  stood for by serial numbers, and one duplicate or flow reset a run. A ghost copy of each ring entry
+  carries its state, owner and link, and the checks compare the queues, cached head numbers, ring data and
+  reclaim pointer with it every cycle: ownership, data, order, and no deadlock.
+
+What they found and what we decided:
+
+- Release slot and reclaim. The pipeline model showed a released head leaving the realigner and having its
+  ring entry reclaimed before the release slot wrote its queue back, while the queue still named the
+  entry and an arrival could link behind it. We keep the entry allocated until the write-back (commit
+  ef7bcad, after the freeze). ``make model-mutants`` shows the invariant "cached head sequence matches its
+  entry" failing without the rule.
+- Pause. The message model's pause rule counts a frame that the realigner holds as waiting for release.
+  Dropping that (the model mutant) gives a frame lost without a fault within seconds. The RTL had left the
+  count out, which the last case of the bench run ``backpressure`` showed. We added it after the freeze.
+- Settling flows pause the timeout of seeded flows but not the settle of another flow, since two settling
+  flows would otherwise hold each other for ever.
+- A timeout or settle flush never starts with an arrival of its flow between lookup and table write, and
+  at most one context is freed a cycle, only with no arrival in the lookup (review case 4).
+
+What they leave out: the buffer's word count (space is ring entries only), frame lengths and data, the
+AES, realigner, deaggregator and egress, core and egress resets, counter values other than the fault
+tally, the 4,096 sequence space and 64-flow table at full size, more than one fault a run, and the exact
+timeout count (the message model ticks, the pipeline model lets an age expire at any cycle). Results
+scale to the block's sizes only by argument.
 
 Throughput, latency and sizing
 ------------------------------

@@ -137,7 +137,10 @@ management        register reads and writes, read-only and write-only registers,
 backpressure      slow, bursty egress under traffic on both channels; egress held low for     R7
                   four timeouts while a flow's next frame is stuck behind a full channel 0;
                   on each channel, frames leaving out of arrival order behind a held frame,
-                  whose space holds back the next frame until the held one leaves.
+                  whose space holds back the next frame until the held one leaves; egress
+                  held low with channel 0 full of a frame inside the realigner and a frame
+                  behind a loss, and a waiting flow's next frame at the port (no false loss;
+                  the run checks that channel 0 was held off for a timeout or more).
 errors            FCS errors, packets of 1 to 5 bytes, frames of 6 words, 1,024 words on      R9
                   both channels (accepted), lengths 5, 1,100 and 1,025 on both channels
                   (discarded and counted), end early (also inside the aggregation header),
@@ -166,6 +169,13 @@ no control output (``ing0_ready``, ``ing1_ready``, ``egr_valid``, ``egr_start``,
 ``egr_bytes``, ``egr_status``, ``scan_out``) is unknown. ``tools/fourstate.sh`` runs it in the four-state
 simulator and fails unless the run ends with ``BENCH PASS``. It was seen to fail on a copy of the RTL
 whose core reset synchronizer had its input tied high.
+
+Protocol models
+---------------
+
+The reorder rules are also model-checked in two Murphi models, described with their sizes, findings and
+omissions in the design plan, section Reorder (Protocol models). ``make model`` runs both and
+``make model-mutants`` shows each failing with one rule dropped. Neither is part of CI or of the sign-off.
 
 Figures
 -------
