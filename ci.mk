@@ -4,8 +4,9 @@
 # placed design count as failed without running. The last line counts the
 # steps that passed and failed.
 CI_THREADS = 8
-# Mutants join the function checks from the first landing whose bench passes.
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+# Mutants joined the function checks with the first landing whose bench
+# passed, and coverage at RTL freeze.
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = function place equiv early check-floorplan scan-shift
 CI_LOG = $(BUILD)/ci/steps.txt
 
