@@ -470,7 +470,14 @@ What they found and what we decided:
   ring entry reclaimed before the release slot wrote its queue back, while the queue still named the
   entry and an arrival could link behind it. We keep the entry allocated until the write-back (commit
   ef7bcad, after the freeze). ``make model-mutants`` shows the invariant "cached head sequence matches its
-  entry" failing without the rule.
+  entry" failing without the rule. The model lets a frame leave one cycle after the realigner takes it.
+  In the RTL, ``left_valid`` needs the frame length from the header read and comes at least 7 cycles
+  after the take, while the write-back comes within 6 (a 3-cycle ring read, the slot register and at most
+  two cycles of entry and link writes). The case therefore cannot be reached at the ports: a directed
+  bench attempt built from the trace passed on the RTL both before and after the change, and a scratch
+  copy of the model with at least 4 cycles between take and leave found no error. The rule stays as a
+  guard, so that the rings do not depend on the realigner's latency, and the counterexample is kept as
+  the model mutant rather than as a bench run.
 - Pause. The message model's pause rule counts a frame that the realigner holds as waiting for release.
   Dropping that (the model mutant) gives a frame lost without a fault within seconds. The RTL had left the
   count out, which the last case of the bench run ``backpressure`` showed. We added it after the freeze.

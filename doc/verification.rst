@@ -308,3 +308,6 @@ Not checked
   counter read in the cycle in which it counts.
 - Words with ``valid`` high outside a frame (without a ``start`` before them).
 - Netlists, which the sign-off runs with the same bench.
+- The pipeline model's counterexample (a released frame reclaimed before its queue's write-back) has no
+  bench run, because the RTL's realigner takes longer to let a frame leave than the write-back takes (see
+  the design plan, Protocol models). It is kept as a model mutant.
