@@ -6,10 +6,10 @@ CHECKER = openroad -no_splash -exit
 ROUTED_STAGE ?= route
 
 .PHONY: checks check-floorplan check-floorplan-final check-rc-correlation check-wns-prediction \
-	check-clock-tree check-clock-tree-routed
+	check-clock-tree check-clock-tree-routed check-capture
 
 checks: check-floorplan check-clock-tree check-rc-correlation check-wns-prediction check-clock-tree-routed \
-	check-floorplan-final
+	check-floorplan-final check-capture
 
 # $(call check,SCRIPT,NAME,STAGE): a check that ends without its verdict
 # line fails with the end of its log.
@@ -34,6 +34,10 @@ check-floorplan: $(BUILD)/place/rxe.odb
 # The final DEF comes with the filled GDS.
 check-floorplan-final: $(BUILD)/final/rxe.gds
 	$(call check,checks/floorplan.tcl,floorplan_final,final)
+
+# SRAM read data into their capture registers, on the final layout
+check-capture: $(BUILD)/final/rxe.gds
+	$(call check,checks/capture.tcl,capture_final,final)
 
 # Wire R and C before extraction against extraction, on the routed layout
 check-rc-correlation: $(BUILD)/$(ROUTED_STAGE)/rxe.odb

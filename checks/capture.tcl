@@ -1,0 +1,91 @@
+source checks/common.tcl
+
+set stage final
+if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+}
+
+run_check capture_$stage {
+    source flow/settings.tcl
+    read_layout $stage
+    set block [ord::get_db_block]
+
+    # TARGETS
+    # Each SRAM read data pin drives its capture register directly, or
+    # through the buffers that repair puts at the pin, and the register lies
+    # within 300 um of the pin (design plan, Memories).
+    set distance_limit 300.0
+    set pass_through {^sg13g2_(buf|inv)_}
+    set register {^sg13g2_s?df}
+
+    table {macro 16 pins 5 registers 9 "worst um" 9 "worst register" 48 "other logic" 11 result 6}
+    set macros 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        incr macros
+        set pins 0
+        set registers 0
+        set worst 0.0
+        set worst_name -
+        set logic 0
+        set logic_name -
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            incr pins
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+            # Walk through buffers and inverters to the registers.
+            set frontier [list $net]
+            while {[llength $frontier]} {
+                set next {}
+                foreach wire $frontier {
+                    foreach sink [$wire getITerms] {
+                        if {[$sink getIoType] ne "INPUT"} {
+                            continue
+                        }
+                        set cell [$sink getInst]
+                        set master [[$cell getMaster] getName]
+                        if {[regexp $pass_through $master]} {
+                            foreach output [$cell getITerms] {
+                                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                                    lappend next [$output getNet]
+                                }
+                            }
+                        } elseif {[regexp $register $master]} {
+                            incr registers
+                            set sink_box [$sink getBBox]
+                            set x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+                            set y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+                            set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                            if {$distance > $worst} {
+                                set worst $distance
+                                set worst_name [$cell getName]
+                            }
+                        } else {
+                            incr logic
+                            set logic_name "$master [$cell getName]"
+                        }
+                    }
+                }
+                set frontier $next
+            }
+        }
+        set passed [expr {$pins > 0 && $registers >= $pins && $logic == 0 && $worst <= $distance_limit}]
+        set reason "[$inst getName]: $registers registers for $pins read pins, worst [format %.1f $worst] um,\
+            $logic other cells (such as $logic_name)"
+        table_row [$inst getName] $pins $registers [format %.1f $worst] $worst_name $logic [judge $passed $reason]
+    }
+    if {$macros != 7} {
+        fault "$macros macros in the layout, 7 planned"
+    }
+}
