@@ -717,6 +717,7 @@ module rxe_reorder #(
   rxe_reorder_ring u_ring_port0 (
     .clock              (clock),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .arrival_valid      (arrival0_valid),
     .arrival_index      (arrival0_index),
     .arrival_address    (arrival0_address),
@@ -756,6 +757,7 @@ module rxe_reorder #(
   rxe_reorder_ring u_ring_port1 (
     .clock              (clock),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .arrival_valid      (arrival1_valid),
     .arrival_index      (arrival1_index),
     .arrival_address    (arrival1_address),

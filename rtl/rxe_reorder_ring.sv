@@ -2,6 +2,7 @@
 module rxe_reorder_ring (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        arrival_valid,
   input  logic [7:0]  arrival_index,
@@ -172,10 +173,18 @@ module rxe_reorder_ring (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (sample_head || sample_reclaim) begin
-      capture_data <= ring_read_data[30:0];
-    end
+  // Gated, so that the read data reach the capture register with no enable mux
+  logic capture_clock;
+
+  rxe_clock_gate u_capture_gate (
+    .clock       (clock),
+    .enable      (sample_head || sample_reclaim),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    capture_data <= ring_read_data[30:0];
   end
 
   assign head_address       = capture_data[9:0];
