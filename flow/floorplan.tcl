@@ -176,6 +176,68 @@ foreach upper {u_buf0_a u_buf1_a} {
     create_blockage -region [list $x0 $channel_bottom $x1 $channel_top] -max_density $channel_density
 }
 
+# CAPTURE FENCES
+# Each SRAM's read data go straight into capture registers, which the logic
+# they feed would pull far from the pins. Fences in the rows in front of the
+# pin halo, one for each stretch of the pin edge, keep every capture register
+# near its pin. The buffer SRAMs' fences take a band at each side of their
+# pin channel and leave its middle to the input drivers.
+proc fence_captures {wrapper facing rows} {
+    global extent halo_pin_edge core_bottom row_height site_width dbu block capture_fence_pieces
+    set inst [find_macro $wrapper]
+    lassign $extent($wrapper) x0 y0 x1 y1
+    if {$facing eq "south"} {
+        set top [expr {$core_bottom + floor(($y0 - $halo_pin_edge - $core_bottom) / $row_height) * $row_height}]
+        set bottom [expr {$top - $rows * $row_height}]
+    } else {
+        set bottom [expr {$core_bottom + ceil(($y1 + $halo_pin_edge - $core_bottom) / $row_height) * $row_height}]
+        set top [expr {$bottom + $rows * $row_height}]
+    }
+    set piece_width [expr {floor(($x1 - $x0) / $capture_fence_pieces / $site_width) * $site_width}]
+    for {set piece 0} {$piece < $capture_fence_pieces} {incr piece} {
+        set left [expr {$x0 + $piece * $piece_width}]
+        set right [expr {$piece == $capture_fence_pieces - 1 ? $x1 : $left + $piece_width}]
+        set region [odb::dbRegion_create $block ${wrapper}_capture_$piece]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        set fence($piece) [odb::dbGroup_create $region ${wrapper}_capture_$piece]
+    }
+
+    set fenced 0
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set piece [expr {min($capture_fence_pieces - 1, int(($pin_x - $x0) / $piece_width))}]
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink getIoType] ne "INPUT"} {
+                continue
+            }
+            set cell [$sink getInst]
+            if {![[$cell getMaster] isSequential]} {
+                error "$wrapper read data reach [$cell getName] before a register"
+            }
+            $fence($piece) addInst $cell
+            incr fenced
+        }
+    }
+    return $fenced
+}
+
+set fenced 0
+foreach {wrapper facing rows} {
+    u_buf0_a south 4  u_buf0_b north 4  u_buf1_a south 4  u_buf1_b north 4
+    u_keys south 8  u_ring0 north 4  u_ring1 north 4
+} {
+    incr fenced [fence_captures $wrapper $facing $rows]
+}
+if {$fenced != 4 * 64 + 128 + 2 * 31} {
+    error "SRAM read data reach $fenced capture registers, [expr {4 * 64 + 128 + 2 * 31}] expected"
+}
+
 # PINS
 # South edge, west to east: ingress 0, egress, ingress 1. The order is the
 # spine's and is written to pins.txt for the integration notes.

@@ -30,10 +30,14 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]] $name]
     foreach {pin net} $connections {
         [$flop findITerm $pin] connect $net
+    }
+    if {$group ne "NULL"} {
+        $group addInst $flop
     }
     [$flop findITerm SCE] connect $scan_enable
     incr swapped

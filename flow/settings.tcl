@@ -67,6 +67,7 @@ set halo_pin_edge 40.0
 set halo_plain_edge 20.0
 set channel_rows 50.0
 set channel_density 60
+set capture_fence_pieces 8
 
 set pin_layer(south) Metal4
 set pin_layer(west) Metal3
