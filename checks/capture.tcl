@@ -26,6 +26,7 @@ run_check capture_$stage {
         }
         incr macros
         set pins 0
+        set missing 0
         set registers 0
         set worst 0.0
         set worst_name -
@@ -39,12 +40,13 @@ run_check capture_$stage {
             if {$net eq "NULL"} {
                 continue
             }
-            incr pins
             set box [$iterm getBBox]
             set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
             set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
             # Walk through buffers and inverters to the registers.
+            set reached 0
+            set loaded 0
             set frontier [list $net]
             while {[llength $frontier]} {
                 set next {}
@@ -55,6 +57,7 @@ run_check capture_$stage {
                         }
                         set cell [$sink getInst]
                         set master [[$cell getMaster] getName]
+                        set loaded 1
                         if {[regexp $pass_through $master]} {
                             foreach output [$cell getITerms] {
                                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
@@ -63,6 +66,7 @@ run_check capture_$stage {
                             }
                         } elseif {[regexp $register $master]} {
                             incr registers
+                            set reached 1
                             set sink_box [$sink getBBox]
                             set x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
                             set y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
@@ -79,10 +83,12 @@ run_check capture_$stage {
                 }
                 set frontier $next
             }
+            incr pins $loaded
+            incr missing [expr {$loaded && !$reached}]
         }
-        set passed [expr {$pins > 0 && $registers >= $pins && $logic == 0 && $worst <= $distance_limit}]
-        set reason "[$inst getName]: $registers registers for $pins read pins, worst [format %.1f $worst] um,\
-            $logic other cells (such as $logic_name)"
+        set passed [expr {$pins > 0 && $missing == 0 && $logic == 0 && $worst <= $distance_limit}]
+        set reason "[$inst getName]: $registers registers for $pins loaded read pins ($missing reach none),\
+            worst [format %.1f $worst] um, $logic other cells (such as $logic_name)"
         table_row [$inst getName] $pins $registers [format %.1f $worst] $worst_name $logic [judge $passed $reason]
     }
     if {$macros != 7} {
