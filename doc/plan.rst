@@ -600,8 +600,11 @@ utilization, placed         51.4 % (run-1)
 
 Later RTL changes need a reason from a report, a review or a failing test. Those made so far, each in
 a commit of its own with its reason: the release slot's ring entry kept until its write-back (the pipeline
-model's counterexample, below), and frames taken by the realigner counted as waiting for release in the
-timeout pause (the bench run ``backpressure``, section Reorder rules). Neither changes the outline.
+model's counterexample, below), frames taken by the realigner counted as waiting for release in the
+timeout pause (the bench run ``backpressure``, section Reorder rules), and the rings' capture registers
+clocked through a clock gate instead of a load-enable mux, so that the read data reach them with no
+logic between, as section Memories asks (the capture check of run-4, commit 75d797f). None changes the
+outline.
 
 Macros. Each SRAM is found by its wrapper's instance name and turned so that its pin edge faces the logic,
 not rotated by 90 degrees, because the Metal4 supply pins must be crossed by horizontal Metal5 straps.
@@ -628,9 +631,17 @@ u_ring1    south-east corner                                          FS        
   It is meant for the realigner's channel select and payload buffer only, with the context table and the
   release pipeline below the pairs. The floorplan stops when the gap falls below 140 um (two 20 um halos
   and 100 um of rows), and the gap is checked again at freeze.
-- The logic is not fenced. The reorder unit is expected below the pairs between the channel mouths, the
-  AES unit in the centre under the key store's pins, and the deaggregator, CRC, configuration and egress in
-  the centre and south, with the egress FIFO next to the egress pins.
+- Capture fences. Every SRAM's capture registers are fenced in the rows in front of its pin halo: four
+  rows (15.12 um) in front of each buffer SRAM, at each side of its pin channel, so that the middle 20 um
+  stay for the input drivers; eight rows in front of the key store; four rows in front of each ring. Each
+  fence is split into eight exclusive pieces along the pin edge, and each register goes into the piece
+  under its pin, so no capture register can be placed more than about one eighth of the macro's width
+  plus the halo and the fence from its pin. Run-4 had no fences, and the AES unit pulled the key store's
+  capture registers 1,083.9 um away.
+- Apart from the capture fences the logic is not fenced. The reorder unit is expected below the pairs
+  between the channel mouths, the AES unit in the centre under the key store's pins, and the
+  deaggregator, CRC, configuration and egress in the centre and south, with the egress FIFO next to the
+  egress pins.
 
 Pins. They are spread evenly over a span of each edge, each on a track of its layer. The floorplan writes
 their positions to ``build/floorplan/pins.txt``.

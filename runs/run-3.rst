@@ -66,9 +66,9 @@ Own checks on this build (excerpts)::
     Verdict: EQUIVALENT (exit 0)
     FOURSTATE PASS
 
-Sign-off verdict lines::
-
-    (the run had reached DRC, its last check, when this record was written)
+Sign-off verdict: none. Every check but DRC had passed when the machine that ran it was replaced, and
+DRC, its last check, was lost with the build folder. The run was not repeated at this commit; run-4 is
+the next full sign-off.
 
 Not checked here: the metal density rules (``[decks] density`` is off; the kit's fill reaches 22 to 27 %
 on Metal1 to Metal5 against the kit's 35 %), ATPG coverage, and the timing views' use at chip level.

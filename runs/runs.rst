@@ -17,4 +17,6 @@ run-1    41399a6  sign-off         0.992   0    0.055   12 / 7    0    955,135  
 run-2    0bd6b1f  partial sign-off 0.996   0    -0.012  --        0    --       ECO in both modes with the
                   (signoff)                     (shift)                         hold margin
 run-3    9997fac  sign-off         1.063   0    0.113   6 / 3     0    965,310  see its record
+run-4    c459506  sign-off, PASS   0.914   0    0.121   7 / 4     0    968,180  capture registers far from
+                                                                                the key store (run-5)
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
