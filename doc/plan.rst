@@ -697,8 +697,9 @@ chains are stitched after a first global placement, by location, in a serpentine
   from the southern rows, nearest the egress flops.
 - ``scan_in[7]`` is therefore on ``clk_egr``, and the other scan inputs and every scan output on
   ``clk_core``.
-- Lengths stay within 10 % of each other, and the stage stops otherwise. Run-3 gave 8 chains of 978 to
-  979 cells, which hold all 7,830 flops and the lockup latch.
+- Lengths stay within 10 % of each other, and the stage stops otherwise. Run-4 gave 8 chains of 973 to
+  981 flops, which hold all 7,840 flops, with the lockup latch on chain 7. (The timeout pause's counter
+  added 10 flops to run-3's 7,830.)
 - No chain ends on a synchronizer's first stage. First stages are found by tracing D inputs back to a flop
   of the other clock or to a constant that an asynchronous reset clears. Where a chain would end on one,
   the nearest flop before it that is not a first stage moves to the end.
