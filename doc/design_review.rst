@@ -98,10 +98,12 @@ C5     moderate  The block took the whole 3 % static drop, so any  The split is 
                  drop on the chip's side breaks the requirement.   chip, in the integration notes. The locked bar
                                                                    stays 3 % because a project file cannot change
                                                                    a locked limit.
-C6     moderate  One SRAM capture register was placed 606 um from  Open. Sign-off's capacitance check passes on the  open: listed in the sign-off pending list
-                 its pin, against the plan's 300 um, because the   net, but the register breaks the plan's rule.
-                 channel's density limit is lifted before          Fencing the capture registers in the channel
-                 legalization.                                     rows, with a distance check, is the fix.
+C6     moderate  One SRAM capture register was placed 606 um from  Fixed. Every SRAM's capture registers are fenced  check-capture on run-5 (worst 142.7 um,
+                 its pin, against the plan's 300 um, because the   in front of its pin halo, in pieces along the     no logic between); run-4, before the fix,
+                 channel's density limit is lifted before          pin edge. The check that came with the fix also   failed it at the key store (1,083.9 um)
+                 legalization.                                     found the key store's capture registers 1,084 um  and both rings (enable mux)
+                                                                   away and an enable mux in front of the rings',
+                                                                   now a clock gate.
 C7     minor     The frozen outline gives 51.4 to 51.5 % placed    No change. The outline was frozen from the        run-3 (51.5 %); floorplan check, 52 % +/- 2
                  utilization against 52 %.                         floorplan's formula at RTL freeze; the
                                                                    difference is within the floorplan check's

@@ -441,7 +441,8 @@ Protocol models
 
 We check the reorder rules in two Murphi models, built and run by ``make model`` with the model checker
 from Debian's ``rumur`` package at 4 threads. Each must end with no error and no deadlock within five
-minutes. They sit outside CI because of their run time. ``make model-mutants`` drops one rule from each
+minutes. At commit 40c519c, on a machine that was also running a layout, they took 152 s (16.8 million
+states) and 102 s (2.5 million states). They sit outside CI because of their run time. ``make model-mutants`` drops one rule from each
 model and fails unless the checker then reports an error.
 
 - Message model (``model/reorder_messages.m``). Two channels, three flows, two contexts, two ring entries a

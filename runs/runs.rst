@@ -19,4 +19,6 @@ run-2    0bd6b1f  partial sign-off 0.996   0    -0.012  --        0    --       
 run-3    9997fac  sign-off         1.063   0    0.113   6 / 3     0    965,310  see its record
 run-4    c459506  sign-off, PASS   0.914   0    0.121   7 / 4     0    968,180  capture registers far from
                                                                                 the key store (run-5)
+run-5    01e4660  sign-off, PASS   0.957   0    0.130   5 / 3     0    965,330  capture fences and gated ring
+                                                                                capture; see its record
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

@@ -6,54 +6,56 @@ splits each frame into Ethernet packets, checks every packet's FCS and hands the
 switch on a 64-bit bus in its own clock domain. It is one flat block on IHP SG13G2 with seven SRAMs, a
 120 MHz core clock and a 125 MHz egress clock.
 
-![RXE routed and filled, run-4](runs/rxe.png)
+![RXE routed and filled, run-5](runs/rxe.png)
 
-The picture is the routed block of run-4, written by `make picture`: the four reassembly buffers in the
+The picture is the routed block of run-5, written by `make picture`: the four reassembly buffers in the
 north corners with their pin channels, the key store under the north-east pair, the descriptor rings in
 the south corners, and the south and west pins.
 
 ## Targets and measured results
 
-The block is **signed off at run-4**: commit c459506, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+The block is **signed off at run-5**: commit 01e4660, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
 from an empty build folder, whose sign-off verdict line reads `SIGNOFF PASS rxe: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`. All figures are from run-4 unless the row names
-another run. Times are in ns. The commits after c459506 (the rings' gated capture registers and the
-capture-register fences) are not part of run-4; run-5 takes them through sign-off.
+applicable: frozen, rebuilt, levels, faults, record`, and whose own checks all passed (`make signoff`
+ended with status 0). All figures are from run-5 unless the row names another run. Times are in ns.
+Later commits change only documents and run records. Run-4 (commit c459506) also passed sign-off; its
+record is in runs/.
 
 | target (requirements) | limit | measured | source, run |
 |---|---|---|---|
-| core clock 120 MHz, slow corner, OCV 5 %, 0.25 ns uncertainty | setup slack >= 0 | 1.049 (func), 3.004 (shift) | sign-off slack, run-4 |
-| hold at the fast corner, 0.05 ns uncertainty | >= 0 | 0.122 (func), 0.122 hold and 0.142 removal (shift) | sign-off slack, run-4 |
-| egress clock 125 MHz, asynchronous | met, crossings bounded | met; crossings 6 of 6 items | sign-off slack and crossings, run-4 |
-| scan shift 25 MHz | met | 3.004 setup, 0.122 hold | sign-off slack (shift), run-4 |
-| port budgets 3.7 ns in, 3.6 ns out | as locked | 23 of 23 constraint items | sign-off sdc, run-4 |
-| decryption, cycles per 128-bit block | <= 11.0 | 11.00 | bench workload, run-4 |
-| latency, header to first decrypted beat in the FIFO | <= 20 cycles | 20 (estimate from the ports) | bench latency, run-4 |
-| modes | func, shift | both timed at slow, typical, fast | sign-off corners, run-4 |
-| full scan, 8 chains, within 10 % | 8, within 10 % | 8 chains of 973 to 981 flops, all 7,840 flops; shift simulation passes | check-floorplan-final, scan-shift, run-4 |
-| clock gating on wide registers | present | 31 gates (AES 9, realigner 10, egress FIFO 8, ingress 4) | synthesis, run-4 |
-| outline 1.5:1, long edge south, 52 % | 1.5, 52 % | 1.498, 51.6 % placed; core 2,203.20 x 1,470.42 um | check-floorplan, run-4 |
-| pins: buses south, clocks/resets/scan west | as planned | 0 pins off their edge | check-floorplan-final, run-4 |
-| SRAM read data into capture registers within 300 um (plan) | 300 um, no logic between | buffers 176.4; key store 1,083.9; rings through an enable mux | check-capture, run-4 (fails) |
-| signals on Metal1 to Metal5 | top Metal5 | no signal above Metal5; routing 6 of 6 | sign-off routing, run-4 |
-| static IR drop per rail | 3 % (block's share 1 %) | 0.066 % VDD, 0.048 % VSS at the TopMetal2 crossings | sign-off ir, run-4 |
-| pre-extraction RC against OpenRCX, per layer | within 5 % | R within 0.1 %, C within 1.9 % (Metal2 to Metal5) | check-rc-correlation, run-4 |
-| each stage's WNS against routed, 200 worst endpoints | within 0.3 | place +0.035, cts -0.149, global route -0.104 | check-wns-prediction, run-4 |
-| SRAM clock lead (plan) | about 0.5, band 0.3 to 0.7 | 0.410 to 0.472 at the slow corner | check-clock-tree-routed, run-4 |
-| size | about 32,000 cells (estimate) | 46,532 synthesized, 54,523 placed with scan, ties and repair | synthesis, placement, run-4 |
-| metal fill on the 5 nm grid | on grid | every fill shape on grid, Metal1 to TopMetal1 | fill grid check, run-4 |
-| equivalence, netlist against RTL | proved | equiv 6 of 6, rtl 7 of 7; own job EQUIVALENT | sign-off, make equiv, run-4 |
-| bench, coverage, mutants, gate-level simulation | pass | bench 16 of 16; lines 97.96 %, branches 97.84 %; mutants 29 of 30 and 18 of 20; gatesim 24 of 24 | sign-off, run-4 |
-| four-state reset check | no unknown control output | pass | make fourstate, run-4 |
-| DRC, LVS | clean | DRC 0 markers (862 rules, density not checked); LVS 12 of 12 | sign-off drc, lvs, run-4 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | sign-off, run-4 |
+| core clock 120 MHz, slow corner, OCV 5 %, 0.25 ns uncertainty | setup slack >= 0 | 0.979 (func), 3.092 (shift) | sign-off slack, run-5 |
+| hold at the fast corner, 0.05 ns uncertainty | >= 0 | 0.138 (func), 0.138 hold and 0.210 removal (shift) | sign-off slack, run-5 |
+| egress clock 125 MHz, asynchronous | met, crossings bounded | met; crossings 6 of 6 items | sign-off slack and crossings, run-5 |
+| scan shift 25 MHz | met | 3.092 setup, 0.138 hold | sign-off slack (shift), run-5 |
+| port budgets 3.7 ns in, 3.6 ns out | as locked | 23 of 23 constraint items | sign-off sdc, run-5 |
+| decryption, cycles per 128-bit block | <= 11.0 | 11.00 | bench workload, run-5 |
+| latency, header to first decrypted beat in the FIFO | <= 20 cycles | 20 (estimate from the ports) | bench latency, run-5 |
+| modes | func, shift | both timed at slow, typical, fast | sign-off corners, run-5 |
+| full scan, 8 chains, within 10 % | 8, within 10 % | 8 chains of 973 to 981 flops, all 7,840 flops; shift simulation passes | check-floorplan-final, scan-shift, run-5 |
+| clock gating on wide registers | present | 33 gates (AES 9, realigner 10, egress FIFO 8, ingress 4, rings 2) | synthesis, run-5 |
+| outline 1.5:1, long edge south, 52 % | 1.5, 52 % | 1.498, 51.4 % placed; core 2,203.20 x 1,470.42 um | check-floorplan, run-5 |
+| pins: buses south, clocks/resets/scan west | as planned | 0 pins off their edge | check-floorplan-final, run-5 |
+| SRAM read data into capture registers within 300 um (plan) | 300 um, no logic between | 142.7 worst (key store 132.5, rings 82.1), no logic between | check-capture, run-5 |
+| signals on Metal1 to Metal5 | top Metal5 | no signal above Metal5; routing 6 of 6 | sign-off routing, run-5 |
+| static IR drop per rail | 3 % (block's share 1 %) | 0.050 % VDD, 0.051 % VSS at the TopMetal2 crossings | sign-off ir, run-5 |
+| pre-extraction RC against OpenRCX, per layer | within 5 % | R within 0.3 %, C within 1.6 % (Metal2 to Metal5) | check-rc-correlation, run-5 |
+| each stage's WNS against routed, 200 worst endpoints | within 0.3 | place +0.066, cts -0.047, global route -0.101 | check-wns-prediction, run-5 |
+| SRAM clock lead (plan) | about 0.5, band 0.3 to 0.7 | 0.462 to 0.532 at the slow corner | check-clock-tree-routed, run-5 |
+| size | about 32,000 cells (estimate) | 45,215 synthesized, 53,550 placed with scan, ties and repair | synthesis, placement, run-5 |
+| metal fill on the 5 nm grid | on grid | every fill shape on grid, Metal1 to TopMetal1 | fill grid check, run-5 |
+| equivalence, netlist against RTL | proved | equiv 6 of 6, rtl 7 of 7; own job EQUIVALENT | sign-off, make equiv, run-5 |
+| bench, coverage, mutants, gate-level simulation | pass | bench 16 of 16; lines 97.96 %, branches 97.83 %; mutants 29 of 30 and 18 of 20; gatesim 24 of 24 | sign-off, run-5 |
+| four-state reset check | no unknown control output | pass | make fourstate, run-5 |
+| DRC, LVS | clean | DRC 0 markers (862 rules, density not checked); LVS 12 of 12 | sign-off drc, lvs, run-5 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | sign-off, run-5 |
 
-Closed: every row above except the capture-register row, which fails the project's own check in run-4
-and which run-5 addresses. Open: the items in signoff/pending (three cases from the review of the changed
-plan, doc/design_review.rst, and the locked planned cell count, which is twice the requirements'
-estimate), the metal density rules, which the sign-off run leaves out and the kit's fill does not meet
-(22 to 27 % in run-3 against 35 %), and the pipeline model's counterexample, which has no bench run
-(doc/verification.rst).
+Closed: every row above. Open: the items in signoff/pending (two cases from the review of the changed
+plan, C1 and C9 in doc/design_review.rst, and the locked planned cell count, which is twice the
+requirements' estimate); the metal density rules, which the sign-off run leaves out and the kit's fill
+did not meet in run-3 (22 to 27 % against 35 %); the size, 45,215 synthesized cells against the estimate
+of about 32,000; three surviving mutants, answered in doc/verification.rst; and the pipeline model's
+counterexample, which has no bench run (doc/verification.rst). CI (`make ci`, 6 steps) passed in a clean
+clone at commit e8d4010 in under 6 minutes.
 
 ## RTL freeze
 
@@ -62,7 +64,7 @@ The RTL was frozen at commit 9f85f87 with its outline: core 2,203.20 x 1,470.42 
 and power, derives it). Changes since, each with its reason in the design plan: ef7bcad (the release
 slot's ring entry kept until its write-back, from the pipeline model), c459506 (frames inside the
 realigner count in the timeout pause, from a failing bench case) and 75d797f (the rings' capture
-registers gated, from the capture check). None changes the outline.
+registers gated, from run-4's capture check). None changes the outline.
 
 ## Layout of the repository
 
