@@ -94,7 +94,7 @@ Runs
 ----
 
 The sign-off runs are listed in ``design.json`` as plusargs. Each ends with ``BENCH PASS`` or
-``BENCH FAIL``, and all twelve take about 3 s together at RTL (2.7 s in the last sign-off run).
+``BENCH FAIL``. Sign-off's bench check, which builds the bench and runs all twelve, took 32 s in run-5.
 
 ================  ==========================================================================  ==================
 run               what it covers                                                              review rows, cases
@@ -207,7 +207,8 @@ ports: a crossing that differs by a register moves the figure by one.
 Results
 -------
 
-Present RTL and bench, seeds 1 to 7:
+Present RTL and bench (commit 01e4660, the bench that run-5's sign-off built), every run with seeds 1
+to 7:
 
 ================  ======  ========================================
 run               status  figure
