@@ -9,6 +9,7 @@ import pya
 DESIGN = "rxe"
 OUTLINE = (189, 4)     # die outline, as the DEF reader writes it
 MACRO_AREA = (1000, 0) # scratch layer, never written to the result
+FILL_DISTANCE = 0.42   # um between metal fill shapes, the rule minimum
 
 
 def fail(message):
@@ -28,6 +29,10 @@ work = output.parent
 # KIT FILL SCRIPTS
 # The kit's metal and top-metal fill macros run as they are, with these
 # changes, each of which must apply:
+# - the metal fill's distances, which the kit's script offers as settings,
+#   are set to their rule minimum (M1Fil.b to M5Fil.b). With the defaults the
+#   block reached only 23 to 27 % on Metal1 to Metal5 against the 35 % that
+#   the density rules ask;
 # - the fill area is the die outline in place of the seal ring's inside, and
 #   Metal1 to Metal4 stay out of the SRAMs, whose views block those layers;
 # - TopMetal2 is the chip's, so its fill is left out;
@@ -51,6 +56,7 @@ metal = kit_script(kit["fill_metal"])
 metal = substitute(r"^(\s*M[1-4]Fil = )EdgeSeal\.holes", r"\1(fill_area - macro_area)", metal, 4, "Metal1 to Metal4 area")
 metal = substitute(r"^(\s*M5Fil = )EdgeSeal\.holes", r"\1fill_area", metal, 1, "Metal5 area")
 metal = substitute(r"(\.fill(?:_with_left)?\(.*)\)[ \t]*$", r"\1, origin(0.0, 0.0))", metal, 10, "metal fill origin")
+metal = substitute(r"('distance_m[1-5]' => )[0-9.]+", rf"\g<1>{FILL_DISTANCE}", metal, 5, "metal fill distances")
 
 top_metal = kit_script(kit["fill_top_metal"])
 top_metal = substitute(r"^.*(TM2|tm2).*\n", "", top_metal, 7, "TopMetal2 fill")
