@@ -6,7 +6,7 @@ CHECKER = openroad -no_splash -exit
 ROUTED_STAGE ?= route
 
 .PHONY: checks check-floorplan check-floorplan-final check-rc-correlation check-wns-prediction \
-	check-clock-tree check-clock-tree-routed check-capture
+	check-clock-tree check-clock-tree-routed check-capture check-density
 
 checks: check-floorplan check-clock-tree check-rc-correlation check-wns-prediction check-clock-tree-routed \
 	check-floorplan-final check-capture
@@ -38,6 +38,12 @@ check-floorplan-final: $(BUILD)/final/rxe.gds
 # SRAM read data into their capture registers, on the final layout
 check-capture: $(BUILD)/final/rxe.gds
 	$(call check,checks/capture.tcl,capture_final,final)
+
+# Metal density of the filled GDS by the kit's density rules, which the
+# sign-off run leaves out. Not among the checks that make signoff runs.
+check-density: $(BUILD)/final/rxe.gds
+	@mkdir -p $(BUILD)/checks
+	$(or $(PYTHON_EXE),python3) checks/density.py $(abspath $(BUILD)/final/rxe.gds) $(BUILD)/checks/density $(THREADS)
 
 # Wire R and C before extraction against extraction, on the routed layout
 check-rc-correlation: $(BUILD)/$(ROUTED_STAGE)/rxe.odb
