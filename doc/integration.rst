@@ -11,9 +11,10 @@ Outline and pins
 ----------------
 
 The outline is a rectangle of aspect 1.5:1 with its long edge south, sized at 52 % utilization by the
-formula in the design plan, section Floorplan and power. It is fixed at RTL freeze. The first trial
-placement had a core of 2,006.88 x 1,338.12 um, and the die edge lies 11.34 um outside the core, rounded
-up to the 0.48 um site and the 3.78 um row. The frozen outline replaces these figures.
+formula in the design plan, section Floorplan and power, and was fixed at RTL freeze. The die is
+2,226.24 x 1,493.10 um (3,323,999 um2) around a core of 2,203.20 x 1,470.42 um; the die edge lies 11.52 um
+outside the core on the west and east and 11.34 um on the south and north, rounded up to the 0.48 um site
+and the 3.78 um row.
 
 The pin order is the rule below. The pins are spread evenly over their span of the edge, each on a track of
 its layer, and their coordinates follow from the frozen outline.
@@ -67,8 +68,8 @@ ports                    clock     driven or taken by
   after the clock edge to bring an input to the pin, and must capture an output in 3.6 ns from the pin.
   Both count from the mean clock arrival at the block's registers.
 - The chip must therefore balance its neighbours' clocks against the block's insertion delay, which the
-  block's Liberty models carry. A trial clock tree had 1.6 ns of core insertion delay. The routed block
-  gives the final figure.
+  block's Liberty models carry. In run-5 the routed ``clk_core`` tree had a mean insertion delay of
+  1.976 ns at the slow corner and 0.903 ns at the fast corner, ``clk_egr`` 0.976 ns and 0.451 ns.
 - In shift both clock pins carry one tester clock at 25 MHz.
 
 Resets
@@ -138,24 +139,29 @@ each way.
 Hand-off views
 --------------
 
-The views below are handed to chip integration. Today the Makefile builds the layout up to placement
-(``make place``). Its ``gds`` target is still a placeholder that stops with a message, and it has no target
-yet for the abstract, the timing models, the routed netlist or the parasitics. This table is completed with
-each target as the flow reaches it.
+The views below are handed to chip integration. ``make all`` builds them in ``build/views`` from the
+routed, filled block; the timing models and parasitics of each corner come from a session that has only
+that corner's libraries loaded, so that the fast model does not take the slow corner's clock-to-output.
 
 =======================================  ==========================================  ==============================
-view                                     source                                      make target
+view                                     file in ``build/views``                     source
 =======================================  ==========================================  ==============================
-GDS                                      routed and filled block                     ``gds``, not in the flow yet
-LEF abstract                             routed block                                none yet
-Liberty, slow and fast corners           routed block, extracted                     none yet
-netlist                                  routed block                                none yet
-SPEF                                     extraction of the routed block              none yet
-SDC, func and shift                      ``constraints/rxe_func.sdc``,               in the repository
-                                         ``constraints/rxe_shift.sdc``
-pin list                                 ``build/floorplan/pins.txt``                ``floorplan``
-scan chain order                         ``build/place/scan_chains.txt``             ``place``
+GDS, routed and metal-filled             ``rxe.gds``                                 fill stage
+LEF abstract                             ``rxe.lef``                                 final database
+Liberty timing model, slow and fast      ``rxe_slow.lib``, ``rxe_fast.lib``          final database, extracted,
+                                                                                     func constraints without
+                                                                                     ``set_driving_cell``
+netlist, without fill cells              ``rxe.v``                                   final database
+SPEF, slow and fast                      ``rxe_slow.spef``, ``rxe_fast.spef``        OpenRCX with the kit's rules
+SDC, func and shift                      ``rxe_func.sdc``, ``rxe_shift.sdc``         ``constraints/``
+pin list                                 ``build/floorplan/pins.txt``                floorplan stage
+scan chain order                         ``build/place/scan_chains.txt``             placement stage
 =======================================  ==========================================  ==============================
+
+Metal fill covers Metal1 to Metal5 and TopMetal1 at the kit's minimum fill distance; TopMetal2, Activ and
+GatPoly fill are left to the chip. ``make check-density`` runs the kit's density rules on the block's GDS.
+The chip's own density check must include the block, since its Metal1 and, in some 800 um windows,
+Metal2 and Metal3 stay below the kit's minimum (see the README for the last figures).
 
 Both SDC files state their port delays from the registers' mean clock arrival through a Tcl procedure
 (``at_mean_arrival``) that the installed sign-off command provides. A chip-level timer needs that
