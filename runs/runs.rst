@@ -21,4 +21,6 @@ run-4    c459506  sign-off, PASS   0.914   0    0.121   7 / 4     0    968,180  
                                                                                 the key store (run-5)
 run-5    01e4660  sign-off, PASS   0.957   0    0.130   5 / 3     0    965,330  capture fences and gated ring
                                                                                 capture; see its record
+run-6    dfba25f  sign-off, PASS   0.957   0    0.130   5 / 3     0    965,330  fill at the minimum distance
+                  (run-5 layout)                                                (density 33.7 to 47.0 %)
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
