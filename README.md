@@ -90,6 +90,7 @@ runs/         run table and records
 - `make all` builds the block from RTL to the filled GDS and the hand-off views in build/ (GDS, LEF,
   Liberty and SPEF per corner, netlist, SDC); `make picture` draws the layout.
 - `make signoff` rebuilds everything and runs the sign-off command and the project's own checks.
+- `make check-density` runs the kit's density rules on the filled GDS (outside `make signoff`).
 - `make model` runs the reorder protocol models and `make model-mutants` shows each failing with one rule
   dropped (outside CI; needs Debian's rumur).
 - The test command, which CI runs, is `make ci`.
