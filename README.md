@@ -58,7 +58,7 @@ which is twice the requirements' estimate); the metal density on Metal1 and in o
 Metal3 (Activ, GatPoly and TopMetal2 fill are the chip's); the size, 45,215 synthesized cells against the
 estimate of about 32,000; three surviving mutants, answered in doc/verification.rst; and the pipeline
 model's counterexample, which has no bench run (doc/verification.rst). CI (`make ci`, 6 steps) passed in
-a clean clone at commit e8d4010 in under 6 minutes.
+a clean clone with an empty HOME at commit fbdc371 in 6 minutes 12 seconds.
 
 ## RTL freeze
 
