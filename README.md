@@ -21,7 +21,8 @@ to date from run-5 and not redone). Run-6 ran on run-5's build folder. Only the 
 had changed since run-5 (commit 01e4660, from an empty build folder, also SIGNOFF PASS), so the stamps
 redid the fill stage and all that follows and kept run-5's layout. Every sign-off figure of run-6 equals
 run-5's except DRC and LVS, which read the new GDS. Rows marked run-5 come from stages that run-6 did not
-redo. Later commits change only documents and run records. Times are in ns.
+redo. Later commits change only documents, run records and the density check (outside `make signoff`).
+Times are in ns.
 
 | target (requirements) | limit | measured | source, run |
 |---|---|---|---|
