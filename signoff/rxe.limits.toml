@@ -56,7 +56,8 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [limits]
-ir_drop_pct = 3
+# The block's share of the 3 % per rail; the chip keeps the other 2 %.
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"
@@ -69,3 +70,16 @@ max = 11.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# OUTLINE
+# Frozen at RTL freeze: 52 % utilization, aspect 1.5:1 with the long edge south.
+[[goal]]
+figure = "die_area_um2"
+min = 3290000
+max = 3360000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505
