@@ -17,7 +17,7 @@ run_check floorplan_$stage {
     set target_utilization 52.0
     set utilization_band 2.0
     set target_aspect 1.5
-    set aspect_tolerance 0.01
+    set aspect_tolerance 0.003
     set top_layer Metal5
     set keep_out_plain 20.0
     set keep_out_pins 40.0
@@ -34,6 +34,9 @@ run_check floorplan_$stage {
     set core_top [microns [$core yMax]]
     set core_width [expr {$core_right - $core_left}]
     set core_height [expr {$core_top - $core_bottom}]
+    set die [$block getDieArea]
+    set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+    set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
 
     # OUTLINE
     # Cells, taps and macros over the core; filler is left out.
@@ -52,7 +55,7 @@ run_check floorplan_$stage {
         }
     }
     set core_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-    set core_aspect [expr {$core_width / $core_height}]
+    set die_aspect [expr {$die_width / $die_height}]
 
     table {item 36 measured 30 target 30 result 6}
     if {$stage eq "place"} {
@@ -63,11 +66,12 @@ run_check floorplan_$stage {
         table_row utilization [format "%.1f %%" $core_utilization] "judged at placement" -
     }
     table_row "core width x height" [format "%.2f x %.2f um" $core_width $core_height] "" ""
-    table_row "core aspect" [format "%.4f" $core_aspect] "1.5 +/- 1 %" \
-        [judge [expr {abs($core_aspect / $target_aspect - 1.0) <= $aspect_tolerance}] \
-            [format "core aspect %.4f" $core_aspect]]
-    table_row "long edge" [expr {$core_width > $core_height ? "south" : "west"}] south \
-        [judge [expr {$core_width > $core_height}] "long edge is not south"]
+    table_row "die width x height" [format "%.2f x %.2f um" $die_width $die_height] "" ""
+    table_row "die aspect" [format "%.5f" $die_aspect] "1.5 +/- 0.3 %" \
+        [judge [expr {abs($die_aspect / $target_aspect - 1.0) <= $aspect_tolerance}] \
+            [format "die aspect %.5f" $die_aspect]]
+    table_row "long edge" [expr {$die_width > $die_height ? "south" : "west"}] south \
+        [judge [expr {$die_width > $die_height}] "long edge is not south"]
 
     # FLOW SETTINGS
     table_row "utilization setting" $utilization 0.52 \

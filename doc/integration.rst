@@ -10,11 +10,13 @@ connect, power and test the block.
 Outline and pins
 ----------------
 
-The outline is a rectangle of aspect 1.5:1 with its long edge south, sized at 52 % utilization by the
-formula in the design plan, section Floorplan and power, and was fixed at RTL freeze. The die is
-2,226.24 x 1,493.10 um (3,323,999 um2) around a core of 2,203.20 x 1,470.42 um; the die edge lies 11.52 um
-outside the core on the west and east and 11.34 um on the south and north, rounded up to the 0.48 um site
-and the 3.78 um row.
+The outline is a die of aspect 1.5:1 with its long edge south, sized at 52 % utilization by the formula in
+the design plan, section Floorplan and power. Its area was fixed at RTL freeze. The die is 2,233.92 x
+1,489.32 um (3,327,022 um2, aspect 1.49996) around a core of 2,210.88 x 1,466.64 um (4,606 sites by 388
+rows). The die edge lies 11.52 um outside the core on the west and east and 11.34 um on the south and
+north, rounded up to the 0.48 um site and the 3.78 um row. The outline frozen with the RTL had a 1.5:1 core
+and a 1.491:1 die (2,226.24 x 1,493.10 um), and was corrected to a 1.5:1 die of the same area, within the
+rounding to sites and rows.
 
 The pin order is the rule below. The pins are spread evenly over their span of the edge, each on a track of
 its layer, and their coordinates follow from the frozen outline.

@@ -577,7 +577,7 @@ with 7,830 registers, and placed at 53,782 cells with scan, repair buffers and t
 Floorplan and power
 -------------------
 
-Core size. The core is a rectangle of aspect 1.5:1 with its long edge south, at 52 % utilization:
+Core size. The die is a rectangle of aspect 1.5:1 with its long edge south, at 52 % utilization:
 
     core area = (standard-cell area of the placed scan netlist + 749,876 um2 of SRAM) / 0.52
 
@@ -600,6 +600,22 @@ core area                   3,239,629 um2
 die                         2,226.24 x 1,493.10 um
 die area                    3,323,999 um2
 utilization, placed         51.4 % (run-1)
+==========================  ==============================
+
+Outline correction. The frozen outline made the core 1.5:1, so the die, which is the outline that the chip
+places, came out 1.491:1. The specification's outline goals ask for a die of 1.495 to 1.505 and keep the
+frozen die area, so we corrected the outline to a 1.5:1 die of the frozen area, to within the rounding to
+the 0.48 um site and the 3.78 um row. The RTL is not changed by this, and the macros, pins, straps, fences
+and feed points follow from the floorplan's queries.
+
+==========================  ==============================
+item                        value
+==========================  ==============================
+core                        2,210.88 x 1,466.64 um (4,606 sites by 388 rows)
+core area                   3,242,565 um2
+die                         2,233.92 x 1,489.32 um, aspect 1.49996
+die area                    3,327,022 um2 (0.09 % above the frozen area)
+utilization, placed         51.3 % (trial placement of the corrected outline)
 ==========================  ==============================
 
 Later RTL changes need a reason from a report, a review or a failing test. Those made so far, each in

@@ -42,9 +42,10 @@ set utilization 0.52
 set aspect 1.5
 set core_margin 11.34   ;# die edge to core, rounded up to sites and rows
 
-# Core width and height in um, frozen at RTL freeze from the size the floorplan
-# computed for the frozen netlist (die 2226.24 by 1493.10 um).
-set core_size {2203.20 1470.42}
+# Core width and height in um. The die area is the one frozen at RTL freeze
+# (3,323,999 um2), and the die, not the core, is 1.5 to 1: 4,606 sites by 388
+# rows give a die of 2233.92 by 1489.32 um (1.49996, 3,327,022 um2).
+set core_size {2210.88 1466.64}
 if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
     set core_size $::env(CORE_SIZE)
 }
