@@ -40,7 +40,7 @@ check-capture: $(BUILD)/final/rxe.gds
 	$(call check,checks/capture.tcl,capture_final,final)
 
 # Metal density of the filled GDS by the kit's density rules, which the
-# sign-off run leaves out. Not among the checks that make signoff runs.
+# sign-off run leaves out
 check-density: $(BUILD)/final/rxe.gds
 	@mkdir -p $(BUILD)/checks
 	$(or $(PYTHON_EXE),python3) checks/density.py $(abspath $(BUILD)/final/rxe.gds) $(BUILD)/checks/density $(THREADS)
