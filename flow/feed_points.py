@@ -1,10 +1,3 @@
-"""Print the supply feed points of the block for the sign-off configuration.
-
-The chip's TopMetal2 grid crosses the block's TopMetal1 straps. Each crossing of a
-strap with a TopMetal2 strap of the same net is one feed point. Usage:
-    python3 flow/feed_points.py build/final/rxe.def > feed_points.toml
-"""
-
 import re
 import sys
 

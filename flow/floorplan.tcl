@@ -37,12 +37,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+# The die, which is the core with its margins, is made aspect to 1.
+set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
 if {[llength $core_size] == 2} {
     lassign $core_size core_width core_height
 } else {
     set core_area [expr {($cell_area * (1.0 + $repair_growth) + $macro_area) / $utilization}]
-    set core_width [expr {sqrt($core_area * $aspect)}]
-    set core_height [expr {$core_width / $aspect}]
+    set term [expr {2 * $aspect * $core_bottom - 2 * $core_left}]
+    set core_height [expr {(sqrt($term * $term + 4 * $aspect * $core_area) - $term) / (2 * $aspect)}]
+    set core_width [expr {$core_area / $core_height}]
 }
 set core_width [format %.2f [expr {round($core_width / $site_width) * $site_width}]]
 set core_height [format %.2f [expr {round($core_height / $row_height) * $row_height}]]
@@ -56,8 +60,6 @@ puts $report "netlist_utilization_pct [format %.1f [expr {100.0 * ($cell_area + 
 close $report
 
 # OUTLINE
-set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site CoreSite \

@@ -1,0 +1,260 @@
+RXE implementation flow
+=======================
+
+The flow takes the RTL to a routed and filled GDS in a chain of stages, one script per stage, driven by
+make. Each layout stage opens the database that the stage before it saved, does its work with OpenROAD's
+commands and saves its own database under ``build/STAGE``. The technology set-up is generated from the
+installed kit at build time. Every layout setting sits in ``flow/settings.tcl``, arranged by stage, and
+timing repair at each stage aims for a setup margin that covers how far that stage's slack was seen to lie
+above the routed slack. A stage runs again when the content of its inputs or settings changes, not
+when a file's date alone changes.
+
+Stages
+------
+
+The layout stages run in the router and save ``rxe.odb``, ``rxe.def`` and ``rxe.v`` in their folder.
+The checks, the pictures and the GDS merge read the DEF, because the router's database does not load in
+OpenROAD.
+
+=========  ==================  ==========================  ================================================
+stage      target              script                      writes in ``build/``
+=========  ==================  ==========================  ================================================
+tech       with synth          ``flow/tech.py``            ``tech/kit.tcl``, ``layout.json``,
+                                                           ``tracks.tcl``, two cell lists
+synth      ``make synth``      ``tools/synth.tcl``         ``synth/rxe.v``
+floorplan  ``make floorplan``  ``flow/floorplan.tcl``      database, ``core_size.txt``, ``pins.txt``
+scan       ``make scan``       ``flow/scan.tcl``           database
+pdn        ``make pdn``        ``flow/pdn.tcl``            database, grid reports
+place      ``make place``      ``flow/place.tcl``,         database, ``scan_chains.txt``,
+                               ``flow/check.tcl``          ``summary.txt``, ``check_func.rpt``,
+                                                           ``check_shift.rpt``
+cts        ``make cts``        ``flow/cts.tcl``            database, ``summary.txt``, ``sram_clocks.txt``
+route      ``make route``      ``flow/route.tcl``          database, ``global.def`` and its SPEF,
+                                                           summaries, router and antenna reports
+eco        ``make eco``        ``flow/eco.tcl``            database, ``summary.txt``
+gds        ``make gds``        ``flow/stream.py``          ``gds/rxe.gds``
+final      ``make fill``       ``flow/fill.py``,           ``final/rxe.gds`` (filled), the eco database
+                               ``flow/grid_check.py``      copied beside it
+views      ``make views``      ``flow/views.tcl``          ``views/``
+=========  ==================  ==========================  ================================================
+
+The technology set-up has no target of its own, and ``make synth`` builds it first.
+
+- The floorplan sizes the core, places the SRAMs, blocks their halos, caps the pin channels' density,
+  fences the capture registers and places the pins (design plan, section Floorplan and power).
+- Placement stitches the 8 chains by location after a first placement, places again with timing and
+  repairs to ``setup_margin(place)``. It stops on an unconnected supply pin, an SRAM off the grid or
+  turned by 90 degrees, or chains more than 10 % apart. ``flow/check.tcl`` then fails it in either mode
+  on a warning while the constraints are read (a name that matches nothing) or a finding of
+  ``check_setup`` (an unconstrained endpoint).
+- The clock tree stage builds the trees without the SRAM clock pins, then takes each SRAM clock from the
+  tap that gives the designed lead of 0.5 ns, and repairs to ``setup_margin(cts)`` and ``hold_margin``.
+- The route stage stops when the global-route overflow exceeds 200 tracks, repairs to
+  ``setup_margin(route)`` and ``hold_margin``, and routes in detail up to Metal5.
+- The ECO stage runs in func, then in shift, on the extracted layout. Hold below ``hold_margin`` counts
+  as a miss, because sign-off times the fast corner with minimum RC, which the flow's extraction does
+  not. With nothing to mend it passes the routed files on.
+- The fill stage runs the kit's KLayout metal fill with the fill distances at the rule minimum of
+  0.42 um, TopMetal2 left to the chip and every fill origin at the die corner, so that every shape lies
+  on the 5 nm manufacturing grid, which the grid check confirms before the GDS is final.
+
+Rebuilds and restarts
+---------------------
+
+Each stage has a stamp, ``build/STAGE/inputs.md5``, with the checksums of its inputs and the values of
+its settings. Make writes it on every call but replaces it only when the content differs, so a stage
+runs again when an input or setting changes in content, and the stages after it follow when its outputs
+change. In run-6 only the fill script had changed since run-5, so the fill stage and all after it ran
+again on run-5's build folder, and run-5's layout was kept.
+
+=================  ==================  =========================================================
+restart at         target              when any of these changes
+=================  ==================  =========================================================
+tech               ``make synth``      ``flow/tech.py``, the kit's path ``PDK_ROOT``
+synth              ``make synth``      RTL files of ``design.json``, ``constraints/rxe_func.sdc``,
+                                       ``tools/synth.tcl``, ``SYNTH_EFFORT``, the tech files
+floorplan          ``make floorplan``  ``flow/settings.tcl``, ``flow/floorplan.tcl``, ``CORE_SIZE``
+scan               ``make scan``       ``flow/scan.tcl``
+pdn                ``make pdn``        ``flow/pdn.tcl``
+place              ``make place``      ``flow/place.tcl``, ``flow/check.tcl``,
+                                       ``constraints/rxe_shift.sdc``, ``dont_use_repair.txt``
+cts                ``make cts``        ``flow/cts.tcl``
+route              ``make route``      ``flow/route.tcl``
+eco                ``make eco``        ``flow/eco.tcl``
+gds                ``make gds``        ``flow/stream.py``
+final              ``make fill``       ``flow/fill.py``, ``flow/grid_check.py``
+views              ``make views``      ``flow/views.tcl``
+=================  ==================  =========================================================
+
+A later target restarts at the same stage. Every layout stage stamps ``flow/settings.tcl``, so any
+setting, a margin or an RC value included, restarts at the floorplan. The kit is stamped by its path
+only, so after a kit is updated in place we remove ``build/tech/inputs.md5``. To redo a stage with
+nothing changed, we remove its stamp and ask for its target (``rm build/cts/inputs.md5; make cts``).
+
+``build/`` is a link to a cache folder outside the checkout, and ``BUILD=DIR`` puts a build elsewhere.
+``THREADS`` (default 4) sets the thread count of every stage. A layout repeats exactly only at a fixed
+thread count, and no stamp holds the count, so we keep one count for a build folder and give it on the
+command line (``THREADS=12`` in runs 3 to 6, 8 in CI).
+
+Checks
+------
+
+``make signoff`` builds everything with the picture, runs the sign-off command on ``signoff/rxe.toml``
+with ``THREADS`` jobs, then every own check below with ``make -k``, and fails when any of them fails.
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. A layout check ends with ``CHECK NAME PASS`` or
+``CHECK NAME FAIL: reason``, keeps its report in ``build/checks``, and fails when that line is missing.
+
+===========================  ===================  ==========================================================
+check                        reads                holds
+===========================  ===================  ==========================================================
+``check-floorplan``          place DEF            utilization 52 +/- 2 %, die aspect 1.5 +/- 0.3 %, the flow's
+                                                  settings, SRAM places and keep-outs, pin edges and order,
+                                                  the 8 chains traced port to port, within 10 %
+``check-floorplan-final``    final DEF            the same, utilization shown only
+``check-capture``            final DEF            SRAM read data reach registers through buffers and
+                                                  inverters only, within 300 um
+``check-clock-tree``         cts DEF              insertion delay and skew (shown); each of the 7 SRAM clock
+                                                  pins and their mean 0.3 to 0.7 ns ahead of the registers'
+                                                  mean arrival at the slow corner
+``check-clock-tree-routed``  route, extracted     the same
+``check-rc-correlation``     route, extracted     wire R and C before extraction, below
+``check-wns-prediction``     place, cts, global   each stage's slack against the routed slack, below
+                             route, route
+``check-density``            final GDS            the kit's density rules on Metal1 to Metal5 and TopMetal1
+``scan-shift``               place netlist        every chain shifts a pattern out after its length
+``equiv``                    place netlist, RTL   equivalence in func
+``fourstate``                RTL, testbench       no control output unknown after reset
+===========================  ===================  ==========================================================
+
+``ROUTED_STAGE`` (default ``route``) names the routed layout of the correlation, prediction and routed
+clock checks, which therefore judge the layout before the ECO stage unless it is set to ``eco``.
+
+``make ci`` runs six steps at 8 threads and lists each with its result and time in
+``build/ci/steps.txt``: ``signoff run --only lock,design,bench,coverage,mutants``, ``make place`` with
+both modes' constraint checks, ``make equiv``, ``signoff run --early`` on the placed DEF (where PARTIAL
+passes), ``make check-floorplan`` and ``make scan-shift``. A failed step leaves the independent steps
+running, and the steps that need the placed design count as failed without running.
+
+Technology set-up
+-----------------
+
+``flow/tech.py`` finds the kit's LEF, GDS and the Liberty of the slow (1.08 V, 125 C), fast (1.32 V,
+-40 C, SRAMs -55 C) and typical (1.20 V, 25 C) corners, and stops on a missing file or layer, a site off
+the track grid or an SRAM off the manufacturing grid. It changes no kit file and only keeps cells out of
+use, so the kit's DRC and LVS decks apply as they are.
+
+===========  ==========  =================================================================
+synthesis    repair      cells
+===========  ==========  =================================================================
+out          out         the kit's own exclusion lists (``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``,
+                         ``sg13g2_sighold``, ``sg13g2_sdfbbp_1``, ``sg13g2_dfrbp_2``)
+out          out         delay cells ``sg13g2_dlygate*``
+out          out         fill and decap cells, the antenna cell ``sg13g2_antennanp``
+out          out         tri-state cells ``sg13g2_ebufn_*``, ``sg13g2_einvn_*``
+out          allowed     scan flops ``sg13g2_sdf*``, latches ``sg13g2_dlh*`` and ``sg13g2_dll*``,
+                         clock gates ``sg13g2_lgcp_*`` and ``sg13g2_slgcp_*``
+allowed      out         the ``_1`` size of every family that has a larger size
+===========  ==========  =================================================================
+
+On the installed kit the step bars 30 cells from synthesis and 42 from repair. Scan flops come from the
+scan swap, the lockup latch from placement, and the clock gates from the ``rxe_clock_gate`` wrapper,
+which names its cell, since a list only keeps the tools from choosing one. Repair leaves out the ``_1``
+sizes because a ``_1`` chosen by repair tips over on the first long wire at the slow corner, while
+synthesis may leave one on a short net.
+
+The kit gives each thin layer tracks in one direction, Metal1, Metal3 and Metal5 horizontal at 0.42 um
+and Metal2 and Metal4 vertical at 0.48 um. The set-up gives Metal1 to Metal5 both, on a 0.48 um by
+0.42 um grid from the origin, so that tracks of either direction fall on the cells' pin grid, on which
+the 0.48 um site and the 3.78 um row lie. TopMetal1 and TopMetal2 keep the kit's pitch and offset.
+
+Margins and wire RC
+-------------------
+
+Before extraction the timer takes these R and C from ``flow/settings.tcl``. Each via of Via1 to Via4
+counts 2.0e-2 kohm and TopVia1 4.0e-3 kohm.
+
+==================================  ============  ===========  ==================================
+wires                               R (kohm/um)   C (pF/um)    source
+==================================  ============  ===========  ==================================
+Metal1                              8.44e-4       1.22e-4      technology LEF, no routed wire
+Metal2                              4.59e-4       1.40e-4      fitted to extraction
+Metal3                              4.52e-4       1.59e-4      fitted to extraction
+Metal4                              4.38e-4       1.43e-4      fitted to extraction
+Metal5                              4.42e-4       1.37e-4      fitted to extraction
+signal wires, placement estimate    4.555e-4      1.495e-4     mean of Metal2 and Metal3
+clock wires                         4.46e-4       1.18e-4      fitted to the clock nets alone
+==================================  ============  ===========  ==================================
+
+================  =======  ========================  ===================================================
+margin            value    repair at                 fitted on
+================  =======  ========================  ===================================================
+setup, place      0.40 ns  placement                 largest optimism 0.351 ns over three routed builds
+setup, cts        0.25 ns  clock tree                largest optimism 0.229 ns over the same builds
+setup, route      0.05 ns  route, ECO                largest optimism 0.046 ns over the same builds
+hold              0.10 ns  clock tree, route, ECO    set with the first flow, the ECO's bar after run-2
+================  =======  ========================  ===================================================
+
+The RC values and setup margins were fitted at commit 6c4690c on two and three routed builds of the
+frozen RTL, which have no record of their own in runs/. Run-3 is the first recorded run with them. Its
+worst layer came within 0.1 % in R and 1.6 % in C, against 17.6 % and 18.8 % with the first values from
+the LEF, and the prediction check gave place -0.046, cts -0.129 and global route -0.228 ns. Run-5 gave
++0.066, -0.047 and -0.101 ns, with the signal nets at +1.7 % in R and +0.7 % in C. Hold after the tree
+came to 0.100 ns at the fast corner in run-1 and in runs 3 to 5.
+
+A next block starts from these values and refits them once it routes:
+
+- ``make check-rc-correlation`` extracts the routed DEF with OpenRCX, one resistor for each shape, and
+  sums R and C per um on each layer over the routed nets, with coupling counted whole for each net. It
+  fails when a layer, the signal-wire estimate or the clock wires lie over 5 % from extraction, or a
+  layer with wire has no value. Its report ends with the extracted values as ``set layer_rc``, ``set
+  via_resistance`` and ``set clock_wire_rc``, ready for ``flow/settings.tcl``.
+- ``make check-wns-prediction`` times the routed design's 200 worst setup endpoints (slow, func) as
+  placement (ideal clocks with the SRAM lead), the clock tree and the global routes see them. The WNS
+  difference over the set and the mean absolute difference per endpoint must each stay within 0.3 ns.
+- Each setup margin is the stage's largest optimism (its slack above the routed slack at one endpoint)
+  over three routed builds, rounded up to 0.05 ns. The report's largest difference is the largest of
+  either sign, so a negative one sends us to the per-endpoint slacks in
+  ``build/checks/wns_prediction_STAGE.txt`` for the optimism.
+
+What carries over
+-----------------
+
+These scripts and settings are this block's own, and a next block writes its own:
+
+========================================  ==============================================================
+item                                      where
+========================================  ==============================================================
+macro places, halos and pin channels      ``flow/floorplan.tcl`` (SRAMs found by wrapper instance name)
+capture fences                            ``flow/floorplan.tcl`` (446 registers), ``capture_fence_pieces``
+pin rule (edges, groups, order, spans)    ``flow/floorplan.tcl``, ``pin_layer``
+outline                                   ``core_size``, ``utilization``, ``aspect``
+SRAM straps                               ``strap_sram``, the masters in ``flow/pdn.tcl``
+chains, lockup latch, clock names         ``scan_chains``, ``flow/place.tcl``, ``flow/cts.tcl``
+SRAM clock lead                           ``sram_clock_lead``, the SRAM taps in ``flow/cts.tcl``
+feed points                               ``flow/feed_points.py``, for the chip's TopMetal2 grid
+RC values and margins                     refitted as above
+constraints and check targets             ``constraints/``, ``checks/floorplan.tcl``, ``capture.tcl``,
+                                          ``clock_tree.tcl``
+========================================  ==============================================================
+
+The rest carries over unchanged to another block on this kit: ``flow/tech.py`` apart from its list of
+SRAM masters, the stamps and recipes of the Makefile with ``checks/checks.mk`` and ``ci.mk``,
+``flow/scan.tcl``, ``flow/check.tcl``, ``flow/route.tcl``, ``flow/eco.tcl``, the GDS merge, fill and
+grid check, the correlation, prediction and density checks, and the settings for the clock tree,
+routing layers, layer adjustments, antennas and filler. The design name ``rxe`` is written out in the
+file names and in the KLayout scripts, and is renamed with the block.
+
+A next block sets its SRAM masters, ``scan_twin`` for the flops its synthesis uses, its floorplan and
+check targets, and its constraints. It starts with ``core_size`` empty. The floorplan then counts every
+flop at its scan twin's area, adds ``repair_growth`` (11 %) and the SRAM area, divides by
+``utilization``, and makes the die ``aspect`` to 1, with the die edge ``core_margin`` (11.34 um) outside
+the core, the core rounded to sites and rows and the margins rounded up to them. At RTL freeze
+``core_size`` is set from the measured placed area. This block's is 4,606 sites by 388 rows (2,210.88 x
+1,466.64 um), for a die of 2,233.92 x 1,489.32 um (1.49996).
+
+Views and tools
+---------------
+
+``make views`` writes the hand-off views into ``build/views``, and the integration notes, section
+Hand-off views, list them. The tools that run each step, their versions and their set-up are in
+``tools/README.rst``.
