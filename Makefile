@@ -14,10 +14,14 @@ include tools/tools.mk
 
 CORNERS = slow fast
 FINAL_FILES = $(addprefix $(BUILD)/final/rxe.,odb def v)
+VIEW_CORNERS = slow typical fast
+VIEW_MODELS = $(addprefix func_,$(VIEW_CORNERS)) $(addprefix shift_,$(CORNERS))
 VIEW_FILES = $(addprefix $(BUILD)/views/,rxe.gds rxe.lef rxe.v rxe_func.sdc rxe_shift.sdc) \
-	$(foreach corner,$(CORNERS),$(BUILD)/views/rxe_$(corner).lib $(BUILD)/views/rxe_$(corner).spef)
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rxe_$(corner).spef) \
+	$(foreach model,$(VIEW_MODELS),$(BUILD)/views/rxe_$(model).lib)
+RELEASED_VIEWS = rxe.lef $(foreach model,$(VIEW_MODELS),rxe_$(model).lib)
 
-.PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views picture signoff own-checks fourstate clean FORCE
+.PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views release-views pin-list picture signoff own-checks fourstate clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -133,19 +137,36 @@ $(BUILD)/final/rxe.gds: $(BUILD)/final/inputs.md5
 	mv $(BUILD)/final/filled.gds $@
 
 # VIEWS
-$(BUILD)/views/rxe_%.lib $(BUILD)/views/rxe_%.spef &: $(BUILD)/views/inputs.md5
-	VIEW_CORNER=$* $(call layout,views,flow/views.tcl,views_$*.log)
+# One session for each view. The functional model of a corner extracts that
+# corner's SPEF, which the shift model of the corner reads.
+$(BUILD)/views/rxe_func_%.lib $(BUILD)/views/rxe_%.spef &: $(BUILD)/views/inputs.md5
+	VIEW=func_$* $(call layout,views,flow/views.tcl,views_func_$*.log)
 
-$(BUILD)/views/rxe.lef $(BUILD)/views/rxe.v: $(BUILD)/views/rxe_$(firstword $(CORNERS)).lib
+$(BUILD)/views/rxe_shift_%.lib: $(BUILD)/views/rxe_%.spef $(BUILD)/views/inputs.md5
+	VIEW=shift_$* $(call layout,views,flow/views.tcl,views_shift_$*.log)
+
+$(BUILD)/views/rxe.lef $(BUILD)/views/rxe.v &: $(BUILD)/views/inputs.md5
+	VIEW=abstract $(call layout,views,flow/views.tcl,views_abstract.log)
+	@grep '^abstract:' $(BUILD)/views/views_abstract.log
+
+$(BUILD)/views/rxe_%.sdc: $(BUILD)/views/rxe_slow.spef $(BUILD)/views/inputs.md5
+	VIEW=sdc_$* $(call layout,views,flow/views.tcl,views_sdc_$*.log)
 
 $(BUILD)/views/rxe.gds: $(BUILD)/final/rxe.gds $(BUILD)/views/inputs.md5
 	cp $< $@
 
-$(BUILD)/views/rxe_func.sdc: $(SDC_FUNC) $(BUILD)/views/inputs.md5
-	cp $< $@
+# The abstract and the timing models are committed in views/, where the
+# project's sign-off compares them with those of the last build.
+release-views: $(addprefix $(BUILD)/views/,$(RELEASED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
-$(BUILD)/views/rxe_shift.sdc: $(SDC_SHIFT) $(BUILD)/views/inputs.md5
-	cp $< $@
+# The placed pins of the frozen outline, against which the floorplan check
+# holds every later placement
+pin-list: $(BUILD)/place/rxe.odb
+	@mkdir -p $(BUILD)/views
+	PIN_LIST=$(abspath views/rxe_pins.csv) $(VIEWER) -log $(BUILD)/views/pin_list.log flow/pin_list.tcl > /dev/null
+	@wc -l views/rxe_pins.csv
 
 # PICTURES
 $(BUILD)/%/rxe.png: $(BUILD)/%/rxe.odb

@@ -6,10 +6,10 @@ CHECKER = openroad -no_splash -exit
 ROUTED_STAGE ?= route
 
 .PHONY: checks check-floorplan check-floorplan-final check-rc-correlation check-wns-prediction \
-	check-clock-tree check-clock-tree-routed check-capture check-density
+	check-clock-tree check-clock-tree-routed check-capture check-density check-view-correlation
 
 checks: check-floorplan check-clock-tree check-rc-correlation check-wns-prediction check-clock-tree-routed \
-	check-floorplan-final check-capture
+	check-floorplan-final check-capture check-view-correlation
 
 # $(call check,SCRIPT,NAME,STAGE): a check that ends without its verdict
 # line fails with the end of its log.
@@ -60,3 +60,9 @@ check-clock-tree: $(BUILD)/cts/rxe.odb
 
 check-clock-tree-routed: $(BUILD)/$(ROUTED_STAGE)/rxe.odb
 	$(call check,checks/clock_tree.tcl,clock_tree_$(ROUTED_STAGE),$(ROUTED_STAGE))
+
+# Each timing model against the netlist and SPEF of its corner, timed with
+# the constraints the model was written from; the abstract read back.
+# VIEW_MODELS_DIR=DIR takes the models from DIR instead.
+check-view-correlation: $(VIEW_FILES)
+	$(call check,checks/view_correlation.tcl,view_correlation,final)

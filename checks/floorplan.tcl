@@ -372,6 +372,79 @@ run_check floorplan_$stage {
     table_row "pins above $top_layer" [llength $pins_high] 0 \
         [judge [expr {![llength $pins_high]}] "pin [lindex $pins_high 0]"]
 
+    # FROZEN PIN LIST
+    # Every placed signal pin keeps the edge, layer and centre of the
+    # committed list of the frozen outline. PIN_LIST names another list.
+    set frozen_list views/rxe_pins.csv
+    if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
+        set frozen_list $::env(PIN_LIST)
+    }
+    if {![file exists $frozen_list]} {
+        error "no pin list at $frozen_list"
+    }
+    set channel [open $frozen_list]
+    set frozen [dict create]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {[string match "#*" $line] || $line eq "name,edge,layer,x_um,y_um"} {
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 3]] ||
+                ![string is double -strict [lindex $fields 4]]} {
+            close $channel
+            error "unparsed line in $frozen_list: $line"
+        }
+        dict set frozen [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $channel
+    set moved {}
+    set unlisted {}
+    set placed_count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        incr placed_count
+        if {![dict exists $frozen $name]} {
+            lappend unlisted $name
+            continue
+        }
+        lassign [dict get $frozen $name] edge layer x y
+        set placed_edge none
+        set placed_layer none
+        set placed_x 0.0
+        set placed_y 0.0
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set placed_layer [[$box getTechLayer] getName]
+                set placed_x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+                set placed_y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+                if {[$box yMin] == [$die yMin]} {
+                    set placed_edge south
+                } elseif {[$box xMin] == [$die xMin]} {
+                    set placed_edge west
+                } elseif {[$box xMax] == [$die xMax]} {
+                    set placed_edge east
+                } elseif {[$box yMax] == [$die yMax]} {
+                    set placed_edge north
+                }
+            }
+        }
+        if {$placed_edge ne $edge || $placed_layer ne $layer ||
+                abs($placed_x - $x) > 0.001 || abs($placed_y - $y) > 0.001} {
+            lappend moved [format "%s at %s %s %.3f %.3f, listed %s %s %.3f %.3f" $name \
+                $placed_edge $placed_layer $placed_x $placed_y $edge $layer $x $y]
+        }
+        dict unset frozen $name
+    }
+    table_row "pins against the frozen list" "[llength $moved] moved of $placed_count" 0 \
+        [judge [expr {![llength $moved]}] "pin [lindex $moved 0]"]
+    table_row "pins not in the list" [llength $unlisted] 0 \
+        [judge [expr {![llength $unlisted]}] "pin [lindex $unlisted 0] is not in $frozen_list"]
+    table_row "listed pins not placed" [dict size $frozen] 0 \
+        [judge [expr {![dict size $frozen]}] "pin [lindex [dict keys $frozen] 0] of $frozen_list is not placed"]
+
     # SCAN CHAINS
     # The chain order written at placement, confirmed by tracing each chain
     # from its scan_in port through scan inputs and buffers to its scan_out.
