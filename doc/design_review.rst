@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each worked concrete cases through it and reported the faults it could show.
 A second review of the plan added cases S1 to S5. After the design had changed the plan (its deviations
 table), a reviewer with no part in the design and only the requirements and the changed plan worked cases
-through it again: rows C1 to C9. The table keeps each finding, the change it made or the reason for none,
-and the bench run, model or run record that covers it. Bench runs are named by their ``+test`` argument.
+through it again: rows C1 to C9, and a review of the later changes added rows D1 to D6. The table keeps
+each finding, the change it made or the reason for none, and the bench run, model or run record that
+covers it. Bench runs are named by their ``+test`` argument.
 
 =====  ========  ================================================  ================================================  ==========================================
 id     severity  failing case                                      fix                                               covered by
@@ -37,8 +38,8 @@ R8     serious   A duplicate, or a flush beside an arrival, left   Heads behind 
                  the channel stopped.
 R9     serious   A lost last segment left egress inside a packet   Removed with R1; length disagreements give the    ``loss`` (lost frame, no traffic after it,
                  for ever.                                         frame-error status.                               then a management read); ``errors``
-R10    moderate  A key write between the two halves of a fetch    Both halves written in two consecutive cycles in  ``management`` (write to the key in use at
-                 gave a frame a mixed key.                         which no fetch starts.                            each fetch offset)
+R10    moderate  A key write between the two halves of a fetch     Both halves written in two consecutive cycles     ``management`` (write to the key in use at
+                 gave a frame a mixed key.                         in which no fetch starts.                         each fetch offset)
 R11    serious   An 80 um pin channel was all halo; read data      Channel of about 130 um with rows for the         trial placement record; floorplan check;
                  nets reached 794 um against the pin's 64 fF.      capture registers, within 300 um of their pins.   sign-off electrical
 R12    moderate  Balanced SRAM clocks needed about 1,500 hold      SRAM clock pins taken about 0.5 ns early.         clock tree run record; skew script
@@ -58,8 +59,8 @@ S2     serious   Traffic on one channel kept every age paused      A context pau
 S3     serious   A management frame waiting for egress held a      A waiting management frame pauses the ages of     ``management`` (egress held, management
                  good frame back past the timeout, and it was      flows whose missing frame its channel can still   frame waiting in front of a good frame)
                  counted lost and then dropped as late.            carry.
-S4     serious   A context could be freed, or taken twice, between One arrival a cycle, with lookup, allocation,     reorder pipeline model; ``contexts``
-                 an arrival's lookup and its table write.          release write-back and free computed from the
+S4     serious   A context could be freed, or taken twice,         One arrival a cycle, with lookup, allocation,     reorder pipeline model; ``contexts``
+                 between an arrival's lookup and its table write.  release write-back and free computed from the
                                                                    same state in one cycle.
 S5     serious   The latency budget left out the nonce, which      The nonce goes from ingress straight to the AES   ``latency`` (latency_cycles)
                  came through the buffer at about edge 10; the     unit with the early key fetch; block 0 starts
@@ -73,14 +74,15 @@ Review of the changed plan
 =====  ========  ================================================  ================================================  ==========================================
 id     severity  failing case                                      fix, or reason for none                           covered by
 =====  ========  ================================================  ================================================  ==========================================
-C1     moderate  Flow F expects 5 and G expects 8. Channel 0's     No change. The ages pause only while the release  open: no bench run yet; listed in the
-                 oldest entry is F#6 and its waiting header G#8;   path has a frame to send. Once the frames of      sign-off pending list
-                 channel 1's oldest is G#9 and its waiting header  other flows have left, both ages run, both flows
-                 F#5. Both buffers full, both channels held.       time out and reclaim resumes, but F#5 and G#8
-                                                                   are then counted lost although they were on
-                                                                   the wire. Arrival-order reclaim with finite
-                                                                   buffers cannot avoid this without a deeper
-                                                                   change.
+C1     moderate  Flow F expects 5 and G expects 8. Channel 0's     No change; the outcome is specified (interface    ``backpressure`` (four fills of both
+                 oldest entry is F#6 and its waiting header G#8;   specification, Crossed flows). A buffer reserve   channels, the specified LOST and LATE
+                 channel 1's oldest is G#9 and its waiting header  for expected frames was worked through the RTL    outcome); integration notes, channel
+                 F#5. Both buffers full, both channels held.       and a bench case. It delivers this case but       skew
+                                                                   limits the frames that wait for the other
+                                                                   channel to 512 buffer words for every length,
+                                                                   and lost a crossing with two 600-word frames
+                                                                   ahead that the design delivers (design plan,
+                                                                   Sizing).
 C2     serious   A short egress reset: the core side isolates and  No change. The reviewer's trace had the read      ``reset_egr`` (resets of 3 to 20 ns with
                  clears its pointer on one edge; if the egress     side enabled when the down flag falls. It is      the core side idle, then traffic)
                  side catches the isolated flag one edge before    enabled one cycle later, when the isolated flag
@@ -110,11 +112,47 @@ C7     minor     The frozen outline gives 51.4 to 51.5 % placed    No change. Th
                                                                    tolerance.
 C8     minor     The chain lengths quoted (678 to 679) did not     The figures came from an early trial; the plan    run-3; scan shift simulation
                  add up to the 7,830 flops.                        and integration notes now give 978 to 979.
-C9     minor     One-word frames padded to six words on both       No change. Such a stream is not a useful          open: listed in the sign-off pending list
-                 channels at the highest rate leave no two         workload, and ingress holds off once the rings
-                 consecutive cycles without an arrival, so a       fill, after which the flush runs.
-                 timeout or settle flush can wait until the rings
-                 fill.
+C9     minor     One-word frames padded to six words on both       Flush hold: after a flush has waited 8 cycles,    ``loss`` (padded one-word frames at nine
+                 channels at the highest rate leave no two         both channels hold back the first write of their  skews, flush within the bound)
+                 consecutive cycles without an arrival, so a       next frame, so every flush takes effect within
+                 timeout or settle flush can wait until the rings  11 cycles (interface specification, Flush
+                 fill.                                             timing).
+=====  ========  ================================================  ================================================  ==========================================
+
+Review of the flush hold and the crossed-flows outcome
+------------------------------------------------------
+
+The flush hold and the statement of the crossed-flows outcome changed the plan after the RTL freeze. A
+reviewer with no part in them and only the requirements and the changed plan worked cases through them
+(every arrival pattern that the arrival interface allows, flows due together and a cycle apart, the hold
+against a frame in progress, a header waiting for space, a management frame, a postponed write and a core
+reset, and case C1 through the timeout and pause rules): rows D1 to D6.
+
+=====  ========  ================================================  ================================================  ==========================================
+id     severity  failing case                                      fix, or reason for none                           covered by
+=====  ========  ================================================  ================================================  ==========================================
+D1     moderate  Flow A reaches its limit in cycle 0 and B in      The bound is restated from the later of the       interface specification, Flush timing
+                 cycle 1, with pulses on both channels every 3     flow's limit and the flush before it; with 8
+                 cycles. A is applied in cycle 11 and B only in    contexts the last of a group can wait 88 cycles.
+                 cycle 22, against "at most 11 cycles whatever
+                 the traffic".
+D2     moderate  F's own missing frame 3 cycles apart at the       The order of a flush and the flow's missing       interface specification, Flush timing
+                 pins is delivered or counted lost and late; the   frame within the bound is stated as free.         and ordering table
+                 ordering table said that the flush goes first.
+D3     moderate  Crossed flows need neither channel full: 513      The condition and the bound are restated: at      ``backpressure`` (C1 fills); integration
+                 buffer words refuse a 1,024-word frame. The       most 512 buffer words and 255 ring entries of     notes, channel skew
+                 skew handed to the chip, 131 us, was 2 to 2.7     waiting frames, 65.5 us with the longest frames
+                 times too large.                                  and 49 us with 6-word frames.
+D4     minor     A header taken at edge 7 under the hold pulses    The arrival interface names the flush hold among  design plan, Arrival
+                 up to 4 cycles later than the edge 3 that the     the waits.
+                 arrival interface promised.
+D5     minor     At the pins a channel takes at most a frame in    The reason is restated: such runs come only from  ``loss`` (the bound under the padded
+                 6 cycles, so the case of C9 cannot last until     buffered words after a wait and last a few tens   stream); the hold itself is reached
+                 the rings fill, and the hold is rarely reached    of cycles, but with no stated bound. The hold     only in the narrow case, not shown by a
+                 from the ports.                                   stays, for the stated 11-cycle bound.             bench run
+D6     minor     In C1, F's context is freed once it has           The crossed-flows outcome names DROPPED for a     interface specification, Crossed flows
+                 delivered; with all contexts taken, F#5 is then   skipped frame whose flow has no context left.
+                 counted in DROPPED, not LATE.
 =====  ========  ================================================  ================================================  ==========================================
 
 Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan

@@ -175,6 +175,13 @@ sequence number. Frames of different flows may leave in any order relative to ea
   that it waits. When the count reaches ``TIMEOUT``, the flow's expected number jumps to the lowest
   sequence number it holds, the skipped numbers are added to ``LOST``, and that frame is delivered. The
   count restarts whenever a frame of the flow is delivered.
+- Flush timing. Timeouts and settles take effect one at a time. Each takes effect at most 11 core cycles
+  after the later of two events, its flow's count reaching ``TIMEOUT`` or ``SETTLE`` and the flush before
+  it taking effect, whatever the traffic on the ingress channels. To keep this bound, once a flush has
+  waited 8 cycles both channels hold back the first buffer write of their next data frame for up to 4
+  cycles, during which ``ready`` may be low. A flow's missing frame whose header reaches the pins within
+  those 11 cycles may be delivered ahead of the timeout, or come after it and be discarded as late; which
+  of the two is not specified.
 - Pausing the count. The count does not advance in a cycle in which some ingress channel that holds none
   of the flow's frames is held off either by a waiting management frame, or by a full buffer or
   descriptor ring while another frame is waiting to be delivered. A frame that the realigner has taken
@@ -182,11 +189,24 @@ sequence number. Frames of different flows may leave in any order relative to ea
   frame of the flow cannot carry the missing one, so it never pauses the count.
 - Capacity. The block holds frames of up to ``NUM_CONTEXTS`` flows at once (8 in this build). A frame of
   a further flow is discarded and counted in ``DROPPED``; the channel is never held off for it.
-- Space. A channel lets a frame into its buffer only when the buffer has room for the whole frame and its
-  descriptor ring has a free entry. The header and up to two more words may still be taken at the pins
-  into the port register and skid buffer; ``ready`` then stays low until the space is there. The buffer holds 2,048 words per channel, the ring 256 frames. Space
-  returns in arrival order as frames leave, so a frame that waits for an earlier sequence number also
-  holds back the space of frames that arrived after it on its channel, until it leaves or times out.
+- Space. A channel lets a data frame into its buffer only when the buffer has room for the whole frame and
+  its descriptor ring has a free entry. The header and up to two more words may still be taken at the pins
+  into the port register and skid buffer; ``ready`` then stays low until the space is there. The buffer
+  holds 1,024 buffer words of 64 bits per channel, and a frame of ``L`` words takes ``ceil(L/2)`` of them;
+  the ring holds 256 frames. Space returns in arrival order as frames leave, so a frame that waits for an
+  earlier sequence number also holds back the space of frames that arrived after it on its channel, until
+  it leaves or times out. Management frames and frames discarded at ingress take no space.
+- Crossed flows. When each channel holds off, for want of buffer room or a ring entry, a data frame with
+  the expected number of a flow whose frames wait in the other channel's buffer, neither frame can be let
+  in, and no frame waits to be delivered, so the two flows' counts run. The flow that reaches ``TIMEOUT``
+  first skips its held frame, which is counted in ``LOST``, and delivers the frames it holds. Their space
+  returns, and the other flow's held frame can then be let in. That flow loses its frame as well only if
+  its own count reaches ``TIMEOUT`` within the first flow's flush wait or before its held frame is let in.
+  A skipped frame that is let in later is behind its flow's expected number, and is discarded and counted
+  in ``LATE``, or in ``DROPPED`` if its flow has no context left and none is free. Neither channel needs to
+  be full: a channel holding 513 buffer words refuses a frame of 1,024 words. No frame is lost this way
+  while on each channel the frames that wait for the other channel take at most 512 buffer words (the
+  buffer less the longest frame) and 255 ring entries.
 
 Management
 ----------
@@ -287,6 +307,9 @@ requests                                          outcome
 ================================================  =========================================================
 headers on both channels in one cycle             both are accepted; their order within a flow follows
                                                   their sequence numbers, across flows it is free
+a timeout or settle and arrivals on both          the flush takes effect within the bound of section
+channels                                          Reorder, flush timing; the flow's missing frame, if it
+                                                  comes within that bound, may go first
 two frames of one flow, either channel            delivered in sequence order
 key write and a frame's key fetch                 frames whose header is accepted after the write completes
                                                   use the new key, earlier ones either key; both halves are

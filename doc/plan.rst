@@ -96,7 +96,8 @@ the grant of each payload read.
 
 Arrival (``u_ingC`` to ``u_reorder``). ``arrivalC_valid`` pulses at the edge that registers the write of
 the frame's first buffer word, with ``flow`` (``link * 4 + priority``), ``sequence``, ``index`` (ring index)
-and ``address`` (buffer start). With no wait for space and no postponed write this is edge 3. A
+and ``address`` (buffer start). With no wait for space, no postponed write and no flush hold this is
+edge 3. A
 released frame therefore always has a written word at its start, and a write pointer equal to the
 frame's start means a full buffer and not an empty frame. This lets two frames of 1,024 words fill the buffer together. Each frame takes at
 least 3 buffer words, written at most one a cycle, and the pulses of one channel are at least 3 cycles
@@ -110,6 +111,11 @@ frame. With no entry allocated and no arrival pending, 1,024 words are free. Oth
 ``1024 - (next start - oldest start) mod 2048`` words are free, where the oldest start is
 ``reclaimC_pointer``, or the last frame's start while ``ringC_used`` does not show that frame yet. A
 header of length ``L`` fits when ``L`` is at most twice the free words and a ring entry is free.
+
+Flush hold (``u_reorder`` to both ``u_ingC``). ``flush_hold`` is high while a timeout or settle flush has
+waited 8 cycles without the two cycles free of arrivals that it needs. Ingress then holds back the first
+buffer write of its next data frame, which delays that frame's arrival pulse. Words keep filling the port
+register and skid buffer meanwhile.
 
 Hold-off (``u_ingC`` to ``u_reorder``). ``holdC_space`` is high while a data header waits for space.
 ``holdC_management`` is high while a management frame waits for the configuration unit. They pause the
@@ -418,8 +424,19 @@ section Reorder. Its structure:
 - Merge order. When both channels pulse an arrival in one cycle, one waits a cycle in its holding
   register, alternately, and a held arrival goes first. At most one context is freed a cycle, and only in
   a cycle with no arrival in the lookup. A timeout or settle flush is chosen in one cycle and applied in
-  the next, both without an arrival in the lookup, one flush at a time, so arrivals can delay a flush by a
-  cycle or two. The age stops at its limit and restarts at a release or a flush, not at a late discard.
+  the next, both without an arrival in the lookup, one flush at a time. The age stops at its limit and
+  restarts at a release or a flush, not at a late discard.
+- Flush hold. Arrival pulses 3 cycles apart on both channels, the closest that the arrival interface
+  allows, leave no two consecutive cycles free (review case C9). At the pins a channel takes one word a
+  cycle and a data frame has at least 6 words, so such runs come only from words that the port register,
+  skid buffer and pending write hold after a wait, and last a few tens of cycles. That is still no stated
+  bound. A 4-bit count of the cycles that a flush candidate has waited raises ``flush_hold`` at 8. In the
+  worst case a pulse of each channel is already registered when ingress sees the hold (cycle 8), the held
+  one merges in cycle 9, the flush is chosen in cycle 10 and applied in cycle 11. A flush therefore takes
+  effect at most 11 cycles after the later of its count reaching the limit and the flush before it, and
+  ingress is held for at most 4 cycles per flush. The count of a flow that reaches its limit while
+  another flush waits starts only after that flush, so with 8 contexts the last of a group can take
+  effect up to 88 cycles after its own limit.
 - Flow reset. A ``FLOW_RESET`` detaches the flow's context, whose frames finish under the old expected
   number; later arrivals of the flow get a new, unseeded context. An arrival in the same cycle as the
   reset is handled after it.
@@ -541,6 +558,19 @@ Sizing.
 
 - Buffers. 1,024 64-bit words per channel hold two frames of the longest length, 1,024 words (512 buffer
   words each). Because the arrival pulses at the first buffer write, the two can be in the buffer together.
+- Crossed flows. Two flows that cross over both channels, each with its expected frame held at the port
+  of the channel whose buffer or ring has no room for it because of the other flow's waiting frames, time
+  out and count a held frame lost (review case C1). No loss is certain while the frames that wait for the
+  other channel take at most 512 buffer words (the buffer less the longest frame) and 255 ring entries.
+  At the bonded net rate, 0.5 Gbps per channel, that is about 7,860 core cycles (65.5 us) of skew between
+  the channels with the longest frames, and 5,900 cycles (49 us) with frames of 6 words, whose ring fills
+  first. The integration notes give these as the skew that the chip must keep to. We worked a reserve
+  through the RTL and a directed bench case: the last 512 buffer words of each channel kept for a frame
+  with its flow's expected number. It delivers the review's case, but because each wire is first in,
+  first out, it limits the frames that wait for the other channel to 512 buffer words for every frame
+  length. A crossing with two frames of 600 words on each channel ahead of the crossing frames, which the
+  design delivers, then lost both. The bound with the longest frames stays 512 words either way, so we
+  keep the design as it is.
 - Rings. 256 entries per channel, an 8-bit index. 256 frames of 7 or 8 words (4 buffer words) fill the
   buffer exactly. Longer frames fill the buffer first, and shorter ones fill the ring first, after which
   ingress waits for ring space.
@@ -623,8 +653,9 @@ a commit of its own with its reason: the release slot's ring entry kept until it
 model's counterexample, below), frames taken by the realigner counted as waiting for release in the
 timeout pause (the bench run ``backpressure``, section Reorder rules), and the rings' capture registers
 clocked through a clock gate instead of a load-enable mux, so that the read data reach them with no
-logic between, as section Memories asks (the capture check of run-4, commit 75d797f). None changes the
-outline.
+logic between, as section Memories asks (the capture check of run-4, commit 75d797f), and the flush
+hold (review case C9: arrivals on both channels could hold off a timeout or settle flush until a ring
+filled). None changes the outline.
 
 Macros. Each SRAM is found by its wrapper's instance name and turned so that its pin edge faces the logic,
 not rotated by 90 degrees, because the Metal4 supply pins must be crossed by horizontal Metal5 straps.
@@ -773,7 +804,7 @@ a second figure, held to the same limit. Each stage is timed as the flow sees it
 - The routed slack comes from OpenRCX extraction with the kit's rules.
 
 ============  ============  ===========  ========  =========  ===========  =================
-stage         setup margin  hold margin  WNS diff  mean diff  mean |diff|  largest optimism
+stage         setup margin  hold margin  WNS diff  mean diff  mean abs.    largest optimism
 ============  ============  ===========  ========  =========  ===========  =================
 placement     0.40 ns                    +0.113    +0.148     0.148        0.251 (0.351)
 clock tree    0.25 ns       0.10 ns      -0.052    -0.036     0.046        0.091 (0.229)

@@ -177,6 +177,7 @@ module rxe #(
   logic [7:0]  arrival0_index, arrival1_index;
   logic [9:0]  arrival0_address, arrival1_address;
   logic        hold0_space, hold0_management, hold1_space, hold1_management;
+  logic        flush_hold;
 
   logic        early0_header_valid, early1_header_valid;
   logic [3:0]  early0_link, early1_link;
@@ -228,6 +229,7 @@ module rxe #(
     .arrival_address     (arrival0_address),
     .hold_space          (hold0_space),
     .hold_management     (hold0_management),
+    .flush_hold          (flush_hold),
     .early_header_valid  (early0_header_valid),
     .early_link          (early0_link),
     .early_parity        (early0_parity),
@@ -279,6 +281,7 @@ module rxe #(
     .arrival_address     (arrival1_address),
     .hold_space          (hold1_space),
     .hold_management     (hold1_management),
+    .flush_hold          (flush_hold),
     .early_header_valid  (early1_header_valid),
     .early_link          (early1_link),
     .early_parity        (early1_parity),
@@ -328,6 +331,7 @@ module rxe #(
     .hold0_management   (hold0_management),
     .hold1_space        (hold1_space),
     .hold1_management   (hold1_management),
+    .flush_hold         (flush_hold),
     .ring0_select       (ring0_select),
     .ring0_write        (ring0_write),
     .ring0_read         (ring0_read),

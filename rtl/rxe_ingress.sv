@@ -43,6 +43,7 @@ module rxe_ingress #(
   output logic [9:0]  arrival_address,
   output logic        hold_space,
   output logic        hold_management,
+  input  logic        flush_hold,
 
   output logic        early_header_valid,
   output logic [3:0]  early_link,
@@ -348,6 +349,7 @@ module rxe_ingress #(
   logic        complete;  // a buffer word is complete and its data registered
   logic        issue;  // a write command is registered
   logic        stall;
+  logic        hold_first;  // the frame's first write waits for a flush
   logic        defer;
   logic        waiting;  // a completed word whose write was postponed
   logic        pending_load;
@@ -472,8 +474,9 @@ module rxe_ingress #(
       writer_mode_next = head_tag.last ? WRITER_IDLE : WRITER_MANAGEMENT;
     end
 
-    // one completed word at a time
-    stall = waiting && complete;
+    // one completed word at a time; no first word while the reorder unit holds arrivals
+    hold_first = flush_hold && arrival_pending;
+    stall      = (waiting || hold_first) && complete;
     if (stall) begin
       writer_mode_next = writer_mode;
       high_half_next   = high_half;
@@ -489,7 +492,7 @@ module rxe_ingress #(
     // cycle puts it one word behind, where it no longer meets the writer. The data are
     // already registered, so the words behind keep flowing.
     defer = complete && read_request && (read_address[0] == write_pointer[0]) && (trail <= 10'd6);
-    issue = waiting || (complete && !defer);
+    issue = (waiting && !hold_first) || (complete && !defer);
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -507,7 +510,7 @@ module rxe_ingress #(
     end else begin
       writer_mode <= writer_mode_next;
       high_half   <= high_half_next;
-      waiting     <= defer;
+      waiting     <= defer || (waiting && hold_first);
 
       if (issue) begin
         write_pointer <= pointer_plus_one;

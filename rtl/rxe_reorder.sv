@@ -22,6 +22,7 @@ module rxe_reorder #(
   input  logic        hold0_management,
   input  logic        hold1_space,
   input  logic        hold1_management,
+  output logic        flush_hold,
 
   output logic        ring0_select,
   output logic        ring0_write,
@@ -452,6 +453,8 @@ module rxe_reorder #(
   logic [11:0]             flush_lowest;
   logic [11:0]             flush_amount [2];  // numbers skipped up to each head
   logic [11:0]             flush_lost;
+  logic [3:0]              flush_wait;  // cycles a flush candidate has waited, saturating
+  logic [3:0]              flush_wait_next;
   logic                    has_frame;  // registered: a frame waits for release
   logic                    settling;  // registered: some flow settles
   logic [9:0]              in_flight;  // frames taken by the realigner that have not left
@@ -476,6 +479,22 @@ module rxe_reorder #(
   end
 
   assign flush_apply    = flush_valid && !merge_valid;
+
+  // Arrivals on both channels can leave no two consecutive cycles free for ever. After
+  // FLUSH_LIMIT cycles of waiting both ingress units hold back their next first write,
+  // which gives the flush its two cycles without an arrival within 11 cycles.
+  localparam logic [3:0] FLUSH_LIMIT = 4'd8;
+
+  always_comb begin
+    if (flush_apply || (flush_candidate == '0)) begin
+      flush_wait_next = 4'd0;
+    end else if (flush_wait == FLUSH_LIMIT) begin
+      flush_wait_next = flush_wait;
+    end else begin
+      flush_wait_next = flush_wait + 4'd1;
+    end
+  end
+
   assign flush_queue[0] = queue_valid[0][flush_context];
   assign flush_queue[1] = queue_valid[1][flush_context];
   assign flush_head[0]  = queue_sequence[0][flush_context];
@@ -503,6 +522,8 @@ module rxe_reorder #(
     if (!reset_n) begin
       flush_valid       <= 1'b0;
       flush_context     <= '0;
+      flush_wait        <= 4'd0;
+      flush_hold        <= 1'b0;
       has_frame         <= 1'b0;
       settling          <= 1'b0;
       in_flight         <= 10'd0;
@@ -510,6 +531,8 @@ module rxe_reorder #(
       count_lost_amount <= 12'd0;
     end else begin
       flush_valid <= !merge_valid && !flush_valid && (flush_candidate != '0);
+      flush_wait  <= flush_wait_next;
+      flush_hold  <= flush_wait_next == FLUSH_LIMIT;
       if (!flush_valid) begin
         flush_context <= encode(lowest_one(flush_candidate));
       end
@@ -798,5 +821,17 @@ module rxe_reorder #(
   assign reclaim1_pointer = reclaim_pointer[1];
   assign ring0_used       = ring_used[0];
   assign ring1_used       = ring_used[1];
+
+  // ASSERTIONS
+
+  // No ring entry is reclaimed while a queue of its channel still has it as head. The
+  // release slot's queue keeps its head until the write-back, so this also holds the
+  // entry of the frame in the slot until then.
+  for (genvar k = 0; k < NUM_CONTEXTS; k++) begin : g_reclaim_check
+    reclaim_head0: assert property (@(posedge clock) disable iff (!reset_n)
+      !(u_ring_port0.reclaim_now && queue_valid[0][k] && (queue_head[0][k] == u_ring_port0.oldest)));
+    reclaim_head1: assert property (@(posedge clock) disable iff (!reset_n)
+      !(u_ring_port1.reclaim_now && queue_valid[1][k] && (queue_head[1][k] == u_ring_port1.oldest)));
+  end
 
 endmodule
