@@ -180,4 +180,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place cts route eco gds final views)
 
 include checks/checks.mk
-include tools/equiv.mk tools/scan_shift.mk model/model.mk ci.mk
+include tools/equiv.mk tools/scan_shift.mk model/model.mk tests/formal/formal.mk ci.mk

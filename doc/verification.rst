@@ -21,6 +21,9 @@ The model is a SystemVerilog package that the bench and every simulator can comp
   egress outcome of a data frame: decryption with a given key, the aggregation header rules, the FCS
   status of every packet, the frame-error status and the counts for ``FRAME_ERRS`` and ``FCS_ERRS``.
 - The expected egress beats of a packet, and sequence arithmetic modulo 4,096.
+- The space rule: a data frame of ``L`` words is let in when ``ceil(L/2)`` of the channel's 1,024 buffer
+  words and one of its 256 ring entries are free. The bench builds from it channels that are exactly
+  full, or that keep exactly the room for one frame.
 
 At time 0 of every run the model checks itself against known answers, and a failure fails the run:
 
@@ -112,11 +115,20 @@ reorder           channel 1 running 150 cycles ahead of channel 0; alternating c
                   for one flow without a context, one flow with a frame held, a flow that
                   hits its context beside one that misses, two that hit and two that miss,
                   each with 0 to 6 other contexts taken by waiting flows.
-loss              a lost frame with no traffic after it, a register read behind it (answered  R9, R14, case 2
-                  at once, LOST 0) and the timeout within TIMEOUT to TIMEOUT + 150 cycles;
-                  a gap of four numbers; both buffers full of frames behind a lost one;
-                  channel 0's ring full behind a loss while a congested egress holds
-                  channel 1 off (the run checks that both channels were held off).
+loss              a lost frame with no traffic after it, a register read behind it (answered  R9, R14, C9,
+                  at once, LOST 0) and the timeout within TIMEOUT to TIMEOUT + 150 cycles; a  case 2
+                  gap of four numbers; both buffers full of frames behind a lost one;
+                  channel 0 full of short frames behind a loss while a congested egress
+                  holds channel 1 off (the run checks that both channels were held off).
+                  One-word frames padded to six words, back to back on both channels at nine
+                  skews, while a flow's timeout and an unseeded flow's settle time fall due.
+                  The idle flush point is found first: the offset from the held header plus
+                  TIMEOUT from which, with no other traffic, the missing frame comes late.
+                  In the stream the missing frame then comes 12 to 19 cycles after that
+                  point (16 to 19 with the default seed, so the sign-off run checks the
+                  bound with 4 to 7 cycles of slack) and must be late (flush within 11
+                  cycles), the flushed frames must not leave early, and a channel must be
+                  held off by full space before the stream ends.
 late              a duplicate after delivery; duplicates held on both channels behind a       R8
                   loss; a frame after its number was skipped; the missing frame arriving
                   at 13 offsets around the timeout.
@@ -134,13 +146,27 @@ management        register reads and writes, read-only and write-only registers,
                   and a read racing across channels, MGMT counting, a response bypassing a
                   backlog, key writes at 19 offsets against frames of that key, and a
                   second management frame waiting behind a response that cannot leave.
-backpressure      slow, bursty egress under traffic on both channels; egress held low for     R7
+backpressure      slow, bursty egress under traffic on both channels; egress held low for     R7, C1
                   four timeouts while a flow's next frame is stuck behind a full channel 0;
                   on each channel, frames leaving out of arrival order behind a held frame,
                   whose space holds back the next frame until the held one leaves; egress
                   held low with channel 0 full of a frame inside the realigner and a frame
                   behind a loss, and a waiting flow's next frame at the port (no false loss;
-                  the run checks that channel 0 was held off for a timeout or more).
+                  the run checks that channel 0 was held off for a timeout or more). Case
+                  C1: flows F and G, each with its expected frame waiting at the channel
+                  whose oldest frame is the other flow's next one. Behind each oldest frame
+                  the space rule fills the channel with the flow's own long frames (all
+                  1,024 buffer words) or short frames (all 256 ring entries), or with long
+                  or short runs of another flow that leave before the waiting frames come.
+                  Channel 1 starts 200 cycles after channel 0, so F reaches TIMEOUT first.
+                  The run checks that both channels stay held off up to F's TIMEOUT, that
+                  F's oldest frame leaves within TIMEOUT to TIMEOUT + 150 cycles of its
+                  header, that LOST and LATE each rise by exactly one (F's waiting frame,
+                  skipped and later let in), that every other frame of F and G leaves in
+                  order and decrypted, and that the delivered frames plus the LATE count
+                  equal the frames of F and G on the wire. Two more fills leave channel 1
+                  exactly the buffer words, or the one ring entry, that its waiting frame
+                  needs, and nothing may be lost.
 errors            FCS errors, packets of 1 to 5 bytes, frames of 6 words, 1,024 words on      R9
                   both channels (accepted), lengths 5, 1,100 and 1,025 on both channels
                   (discarded and counted), end early (also inside the aggregation header),
@@ -176,6 +202,28 @@ Protocol models
 The reorder rules are also model-checked in two Murphi models, described with their sizes, findings and
 omissions in the design plan, section Reorder (Protocol models). ``make model`` runs both and
 ``make model-mutants`` shows each failing with one rule dropped. Neither is part of CI or of the sign-off.
+
+Assertions
+----------
+
+The RTL holds one assertion, at the end of ``rxe_reorder``: no ring entry is reclaimed while a queue of
+its channel still has it as head. The release slot's queue keeps its head until the write-back, so this
+is the pipeline model's counterexample (a released frame's entry reclaimed before its queue's
+write-back) stated over the RTL's registers, and it covers every other queue head as well. The
+simulator checks it in every bench run, and sign-off's bench check fails a run on a failed assertion.
+The assertion is part of the RTL, so the bench still sees only the ports.
+
+It was seen to fail. With the guard of commit ef7bcad removed, all twelve runs still pass and the
+assertion holds, because the realigner lets a frame leave later than the write-back. A copy that also
+lets a frame leave one cycle after the realigner takes it, as the model does, fails the assertion in 11
+of the 12 runs. The shorter path alone leaves the assertion holding in all twelve. The patches and
+commands are in ``tests/cases/reclaim_assertion.rst``.
+
+Synthesis drops the assertion. At commit 9ee1b15 the netlists with and without it are identical,
+45,222 cells (``make synth``). The netlist runs of the bench therefore do not check it. On the
+netlists the property rests on the equivalence proofs. Sign-off's rtl and equiv checks compare the final
+netlist with the RTL register by register, and ``make equiv`` proves the placed netlist equal to the RTL
+in functional mode, so a netlist reaches no register state that the RTL cannot reach.
 
 Figures
 -------
@@ -244,7 +292,7 @@ seen by the egress side stuck at 1             idle. The egress side leaves the 
                                                before the core side has cleared its pointer,
                                                and old FIFO entries leave as beats without
                                                ``egr_start``.
-reorder unit, flow table expected numbers      Not visible (below).                            none
+reorder unit, flow table expected numbers      Not visible, bounded proof (below).             none
 never reset
 reorder unit, bit 4 of a channel 1 queue's     Headers on both channels in one cycle with      reorder
 cached head number, on an arrival that joins   other contexts taken. The flow then waits past
@@ -261,29 +309,53 @@ hits its context inverted                      numbers behind 0, and after ``FLO
                                                behind the old expected number. The first
                                                frame is then discarded as late.
 AES unit, early start of block 0 stuck at 0    Latency limit, 28 cycles on both channels.      latency
-channel 1 reclaim pointer, read of the         Not visible (below).                            none
-oldest entry's start always repeated
+channel 1 reclaim pointer, taken from the      Not visible, bounded proof (below).             none
+last arrival also when it holds that entry
 =============================================  ==============================================  ==============
 
-The three that survive:
+The three that survive (numbers 18, 94 and 101 of sign-off's mutant check at commit 9ee1b15, 272 s):
 
-- An unseeded flow has no expected number in the specification. A core reset makes every flow
-  unseeded, and seeding sets the expected number before a release or a late check can use it, so an
-  old value left in the table should not show. The new case of the reset_core run (the old expected
-  number alone after a core reset, then numbers behind it, each held for the settle time) passes with
-  the mutant, and so does every other run. We treat the mutant as equivalent at the ports, but it was
-  not proved.
+- An unseeded flow has no expected number in the specification. A core reset makes every flow unseeded,
+  and seeding sets the expected number before a release or a late check can use it, so an old value left
+  in the table should not show. The new case of the reset_core run (the old expected number alone after
+  a core reset, then numbers behind it, each held for the settle time) passes with the mutant, and so
+  does every other run. The bounded proof below compares the reorder unit, on free inputs, with a copy
+  whose table starts with any numbers and keeps them through a reset, which is the state after a core
+  reset in mid-traffic. The lost count's amount is compared only with its valid, because the register
+  unit adds it only then, and every other output in every cycle. The outputs are equal for 10 cycles
+  (129 s). With the amount compared in every cycle the proof fails at step 2, since the amount register
+  follows the expected number of the context that the timeout logic looks at, whether valid or not.
+  Beyond 10 cycles the equivalence rests on the argument above, so the mutant stays listed.
 - The round-robin only chooses which of two arrivals in one cycle the reorder unit takes first. Across
   flows the interface specification leaves that order free, and it allows either of two new flows to
   keep the last free context. With the mutant, channel 1 always wins, and the contexts run shows the
   other flow kept where the RTL keeps the channel 0 flow. A test of the choice would hold the design to
-  its own arbiter, so we leave the mutant standing.
-- As the changed condition reads, the mutant makes the ring port read the buffer start of the oldest
-  entry again when it already holds it, and that start does not change while the entry is allocated.
-  Reclaim out of arrival order on both channels and channel 0's ring full behind a loss pass with it,
-  and so does the ring case moved to channel 1, tried once by hand. The figures of the workload and
-  latency runs do not move, so the extra reads take no port cycle that other work needs. We treat it
-  as equivalent, not proved.
+  its own arbiter, so we leave the mutant standing. Nor is it equivalent. The reorder unit's
+  proof fails on it at step 6, on channel 0's ring port, because the unit serves the other channel's
+  arrival first.
+- The changed condition lets the ring port's reclaim pointer take the last arrival's start when the
+  oldest entry is also the last one and the pointer already holds that entry. The pointer then already
+  holds that start, because an entry's start does not change while it is allocated. Reclaim out of
+  arrival order on both channels and channel 0's ring full behind a loss pass with it, and so does the
+  ring case moved to channel 1, tried once by hand. The bounded proof below compares the ring port with
+  the mutant under the ingress's rules for arrivals (frames numbered 0, 1, 2 and so on from the reset,
+  none into a full ring) and every other input free, the SRAM's read data included. The outputs are
+  equal for 24 cycles (524 s). With the condition stuck at 0 instead, the proof fails at step 4. We
+  expect an unbounded proof of the ring port alone to fail, because free inputs can hold reclaim reads off the
+  port (a head request held high) while a full turn of 256 entries passes, and the RTL then keeps a
+  stale start that the mutant would correct. In the block every frame leaves the port idle for some
+  cycles, so the pointer follows, but this is not proved and the mutant stays listed.
+
+The proofs are in ``tests/formal``. ``make formal`` runs both, and ``make formal-fail`` runs the same
+miters on the three changes above that do show and fails unless the solver finds each of them. Each
+miter puts the unit and a copy with the mutant side by side on the same inputs and asserts equal outputs
+in every cycle, from a start of zeros (but for the mutated table), with the core reset free in every
+cycle. Both copies read the ring's gated capture register as a register with an enable, which is what
+the clock gate does with an enable from the same clock. They are bounded model checks. The figures above
+are from one run of each target at commit 9ee1b15 with the assertion added, one solver thread a proof.
+On the RTL with the flush hold both proofs pass again, in 190 s (reorder unit, 10 cycles) and 470 s
+(ring port, 24 cycles), and the three changes that show fail at steps 2, 4 and 6.
+Neither target is part of CI or of the sign-off.
 
 Each new check was seen to fail. The latency limit failed on the three early path mutants above, and each
 other new case failed on the mutant that it answers. The reclaim check failed on a copy of the run
@@ -295,8 +367,10 @@ Not checked
 -----------
 
 - Counter wrap at 65,536, which needs 65,536 events.
-- The moment of a timeout, except its lower bound and, with no other traffic, its upper bound. The pause
-  rules are checked through their outcome, no loss.
+- The moment of a timeout, except its lower bound, its upper bound with no other traffic, and the flush
+  bound under the padded stream of the loss run, which is checked against the idle flush point with a
+  slack of up to 8 cycles. Flows that reach their limit together are not checked. The pause rules are
+  checked through their outcome, no loss.
 - ``test_mode`` high, scan shift and ``scan_out`` beyond being known after reset.
 - The absolute value of ``MGMT`` (only its step of one). The specification does not fix it.
 - Which of two arrivals in one cycle the reorder unit takes first, and so which of two new flows keeps
@@ -309,6 +383,7 @@ Not checked
   counter read in the cycle in which it counts.
 - Words with ``valid`` high outside a frame (without a ``start`` before them).
 - Netlists, which the sign-off runs with the same bench.
-- The pipeline model's counterexample (a released frame reclaimed before its queue's write-back) has no
-  bench run, because the RTL's realigner takes longer to let a frame leave than the write-back takes (see
-  the design plan, Protocol models). It is kept as a model mutant.
+- The pipeline model's counterexample (a released frame reclaimed before its queue's write-back) is
+  checked by the assertion in every run, but no run reaches it, because the RTL's realigner takes longer
+  to let a frame leave than the write-back takes (see the design plan, Protocol models, and Assertions
+  above). It is kept as a model mutant.

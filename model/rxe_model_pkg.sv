@@ -263,6 +263,22 @@ package rxe_model_pkg;
     return sequence_distance(value, base) >= 2048;
   endfunction
 
+  // BUFFER SPACE
+
+  localparam int BUFFER_WORDS = 1024;   // 64-bit buffer words, each channel
+  localparam int RING_ENTRIES = 256;
+
+  function automatic int buffer_words(int length);
+    /*verilator no_inline_task*/
+    return (length + 1) / 2;
+  endfunction
+
+  // whether a channel lets a data frame of length words into its buffer
+  function automatic bit space_admits(int free_words, int free_entries, int length);
+    /*verilator no_inline_task*/
+    return free_entries >= 1 && buffer_words(length) <= free_words;
+  endfunction
+
   // FRAME BUILDER
 
   function automatic word_t data_header(int link, int priority_level, int parity, int sequence_number, int length);

@@ -12,12 +12,21 @@ module rxe_tb;
   localparam real DRIVE_DELAY_NS   = 1.0;     // inputs change this far after each rising edge
   localparam int  FIFO_DEPTH       = 8;
   localparam int  NUM_CONTEXTS     = 8;       // this build's value in the interface specification
-  localparam int  BUFFER_WORDS     = 2048;
-  localparam int  RING_ENTRIES     = 256;
   localparam int  MAX_ERRORS       = 10;
   localparam int  OLD_BEATS        = 3;       // beats taken from the FIFO before the egress side sees a core reset
   localparam int  RESPONSE_LIMIT   = 20000;   // core cycles a response may take under traffic
   localparam int  LATENCY_LIMIT    = 20;      // the specification's limit, header to first FIFO write
+  localparam int  PADDED_FRAMES    = 700;     // padded frames a channel in the loss run's stream
+  localparam int  PADDING_HOLD     = 8;       // cycles a header may wait while the frame before it is padded
+  localparam int  PADDED_SKEWS     = 9;
+  localparam int  PROBE_RANGE      = 30;
+  localparam int  PROBE_LEAD       = 8;       // cycles a frame queued on a channel of the stream takes to its header
+  localparam int  FLUSH_BOUND      = 11;      // the specification's, cycles after the count reaches TIMEOUT
+  localparam int  CROSSED_SKEW     = 200;     // cycles channel 1's fill starts after channel 0's
+  localparam int  CROSSED_SETTLE   = 50;      // cycles the waiting frames take to reach their ports
+  localparam int  CROSSED_RELEASE  = 150;     // cycles from a timeout to the first beat, as in the loss run
+  localparam int  CROSSED_TIMEOUT_OWN    = 5000;
+  localparam int  CROSSED_TIMEOUT_OTHERS = 16000;
 
   // crossing allowance of the latency estimate, in stages after the FIFO write
   localparam int  PUBLISH_CORE_CYCLES    = 1;
@@ -1291,6 +1300,15 @@ module rxe_tb;
 
     // FLOW HELPERS
 
+    // the longest frame of up to length words that the space rule lets into a channel with
+    // free_words and free_entries left, 0 when none fits
+    static function int longest_admitted(int free_words, int free_entries, int length);
+      /*verilator no_inline_task*/
+      while (length >= MIN_FRAME_WORDS && !space_admits(free_words, free_entries, length))
+        length--;
+      return (length >= MIN_FRAME_WORDS) ? length : 0;
+    endfunction
+
     // a seeded flow: one frame delivered after the settle time
     static task seed_flow(int link, int priority_level, int sequence_number, int channel);
       /*verilator no_inline_task*/
@@ -1649,6 +1667,10 @@ module rxe_tb;
       int timeout_cycles;
       realtime waited;
       longint held_before [2];
+      int flush_point;
+      int checked;
+      int lost;
+      int late;
 
       timeout_cycles = 600;
       start_run(timeout_cycles, 32);
@@ -1675,6 +1697,7 @@ module rxe_tb;
         fail($sformatf("LOST reads %0d before the timeout", value));
       wait_done(held, 10 * timeout_cycles);
       waited = (held.first_beat_time - held.header_time) / core_period_ns;
+      $display("loss: with no traffic, the frame behind the loss left %0.1f cycles after its header", waited);
       if (waited < timeout_cycles || waited > timeout_cycles + 150)
         fail($sformatf("frame behind a loss left %0.1f cycles after its header, TIMEOUT is %0d", waited, timeout_cycles));
       expect_register(REG_LOST, 1, "LOST");
@@ -1745,6 +1768,197 @@ module rxe_tb;
       if (waited < timeout_cycles)
         fail($sformatf("frame behind the loss left %0.1f cycles after its header, TIMEOUT is %0d", waited, timeout_cycles));
       expect_counters(7, 0, 0);
+
+      // padded one-word frames on both channels at the full rate while a timeout and a settle time
+      // fall due, at each skew of the two channels; the timeout is placed against the moment at which
+      // it takes effect with no other traffic
+      timeout_cycles = 300;
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      for (int link = 8; link <= 11; link++)
+        key_write(link % 2, link, 1, padded_key());
+      seed_flow(8, 1, 200, 0);
+      seed_flow(9, 1, 300, 1);
+      seed_flow(10, 1, 400, 0);
+      idle_flush_point(timeout_cycles, flush_point);
+      checked = 0;
+      lost = 8 + PADDED_SKEWS;
+      late = 1 + PADDED_SKEWS;
+      for (int skew = 0; skew < PADDED_SKEWS; skew++)
+        padded_stream(skew, timeout_cycles, 32, flush_point, checked, lost, late);
+      if (checked < PADDED_SKEWS / 2)
+        fail($sformatf("the missing frame came past the flush bound at only %0d of %0d skews", checked, PADDED_SKEWS));
+      expect_counters(lost, late, 0);
+      expect_register(REG_FRAME_ERRS, board.resolved_frame_errors, "FRAME_ERRS");
+    endtask
+
+    // an odd key under which a padded frame's aggregation header lists one packet of 5 bytes or more,
+    // so that each padded frame leaves as one cut packet
+    static function logic [127:0] padded_key();
+      /*verilator no_inline_task*/
+      logic [127:0] key;
+      bytes_t plain;
+      bytes_t zeros;
+      for (int n = 0; n < 12; n++)
+        zeros.push_back(8'd0);
+      forever begin
+        key = rng.wide128();
+        plain = counter_mode(key, 64'd0, zeros);
+        if (plain[7][7:4] == 4'd1 && {plain[1][3:0], plain[0]} >= 12'd5)
+          return key;
+      end
+    endfunction
+
+    // a header of length 6 with end, which the channel pads with five zero words
+    static function expected_frame padded_frame(int link, int priority_level);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      int flow;
+      flow = flow_of(link, priority_level);
+      frame = factory.frame_with_plain(link, priority_level, factory.next_sequence[flow], 1, rng.bytes(12), -1);
+      factory.next_sequence[flow] = sequence_add(factory.next_sequence[flow], 1);
+      frame.words = frame.words[0:0];
+      factory.set_flags(frame);
+      factory.recompute(frame);
+      if (frame.alternatives[0].packets.size() != 1)
+        fail("padded frame does not give one packet");
+      return frame;
+    endfunction
+
+    // flow (10, 1) holds a frame on channel 1 and its missing one, padded, comes on channel 0 at
+    // offsets from the held header plus TIMEOUT, with no other traffic; point is the first offset at
+    // which the missing frame comes after the timeout took effect and is discarded as late
+    static task idle_flush_point(int timeout_cycles, output int point);
+      /*verilator no_inline_task*/
+      expected_frame missing;
+      expected_frame held;
+      for (int offset = -PROBE_RANGE; offset <= PROBE_RANGE; offset++) begin
+        missing = padded_frame(10, 1);
+        held = factory.next_frame(10, 1, 1, 20, 40);
+        factory.add_empty_outcome(missing);
+        board.expect_frame(missing);
+        board.expect_frame(held);
+        send_frame(1, held);
+        core_cycles(int'(held.header_cycle + timeout_cycles + offset - core_cycle) - 1);
+        send_frame(0, missing);
+        wait_quiet(5000);
+        if (missing.packets() == 0) begin
+          point = int'(missing.header_cycle - held.header_cycle) - timeout_cycles;
+          $display("loss: with no other traffic the timeout takes effect before a header %0d cycles after the held header plus TIMEOUT", point);
+          return;
+        end
+      end
+      fail("the missing frame was never late with no other traffic");
+      point = 0;
+    endtask
+
+    // flow (10, 1) holds a frame behind a missing one on channel 1, and flows (8, 1) and (9, 1) send
+    // padded frames back to back on channels 0 and 1, channel 1 starting skew cycles later; a padded
+    // frame of the unseeded flow (11, 1) comes early in channel 0's stream, and the missing frame of
+    // flow (10, 1) later, once the flush bound after the idle flush point has passed
+    static task padded_stream(int skew, int timeout_cycles, int settle_cycles, int flush_point,
+                              inout int checked, inout int lost, inout int late);
+      /*verilator no_inline_task*/
+      expected_frame held;
+      expected_frame missing;
+      expected_frame unseeded;
+      expected_frame list0[$];
+      expected_frame list1[$];
+      expected_frame frame;
+      longint first_hold;
+      longint target;
+      int waiting [2];
+      int next;
+      int offset;
+      bit queued;
+      real timeout_delay;
+      real settle_delay;
+      real hold_delay;
+
+      register_write(1, REG_FLOW_RESET, flow_of(11, 1), 0);
+      for (int n = 0; n < PADDED_FRAMES; n++) begin
+        if (n == 20) begin
+          unseeded = padded_frame(11, 1);
+          board.expect_frame(unseeded);
+          list0.push_back(unseeded);
+        end
+        frame = padded_frame(8, 1);
+        board.expect_frame(frame);
+        list0.push_back(frame);
+        frame = padded_frame(9, 1);
+        board.expect_frame(frame);
+        list1.push_back(frame);
+      end
+      missing = padded_frame(10, 1);
+      held = factory.next_frame(10, 1, 1, 20, 40);
+      factory.add_empty_outcome(missing);
+      board.expect_frame(missing);
+      board.expect_frame(held);
+      gap_percent = 0;
+      send_frame(1, held);
+      target = held.header_cycle + timeout_cycles + flush_point + FLUSH_BOUND + 1 - PROBE_LEAD;
+      first_hold = -1;
+      waiting = '{0, 0};
+      next = 0;
+      queued = 1'b0;
+
+      // channel 0 is fed one frame ahead, so that the missing frame joins at its time without a gap
+      fork
+        begin
+          while (next < list0.size() || !queued) begin
+            @(posedge clk_core);
+            if (requests[0].size() == 0) begin
+              if (core_cycle >= target && !queued) begin
+                void'(queue_frame(0, missing));
+                queued = 1'b1;
+              end else if (next < list0.size()) begin
+                void'(queue_frame(0, list0[next]));
+                next++;
+              end
+            end
+          end
+          wait_channels_idle(20000);
+        end
+        begin
+          core_cycles(skew);
+          send_list(1, list1);
+        end
+        while (!list0[list0.size() - 1].sent || !list1[list1.size() - 1].sent) begin
+          @(posedge clk_core);
+          for (int channel = 0; channel < 2; channel++)
+            waiting[channel] = (ing_valid[channel] && !ready_sample[channel]) ? waiting[channel] + 1 : 0;
+          if (first_hold < 0 && (waiting[0] > PADDING_HOLD || waiting[1] > PADDING_HOLD))
+            first_hold = core_cycle;
+        end
+      join
+      wait_quiet(100000);
+
+      // delays after the header, less the time the specification sets
+      offset = int'(missing.header_cycle - held.header_cycle) - timeout_cycles;
+      timeout_delay = (held.first_beat_time - held.header_time) / core_period_ns - timeout_cycles;
+      settle_delay = (unseeded.first_beat_time - unseeded.header_time) / core_period_ns - settle_cycles;
+      hold_delay = (first_hold < 0) ? -1.0 : first_hold - held.header_cycle - timeout_cycles;
+      $display("loss: padded stream, skew %0d: channel 1 %0d cycles behind channel 0, first hold-off beyond padding %0.0f cycles after the timeout fell due",
+               skew, int'(list1[10].header_cycle - list0[10].header_cycle), hold_delay);
+      $display("loss: padded stream, skew %0d: the frame behind the loss left %0.1f cycles after its timeout, the unseeded frame %0.1f cycles after its settle time, the missing frame came at offset %0d and was %0s",
+               skew, timeout_delay, settle_delay, offset, (missing.packets() == 0) ? "late" : "delivered");
+      if (offset - flush_point > FLUSH_BOUND) begin
+        checked++;
+        if (missing.packets() != 0)
+          fail($sformatf("skew %0d: the missing frame came %0d cycles after the idle flush point and was delivered, so the timeout waited longer than %0d cycles",
+                         skew, offset - flush_point, FLUSH_BOUND));
+      end
+      if (missing.packets() != 0) begin
+        lost--;
+        late--;
+      end
+      if (offset - flush_point > FLUSH_BOUND + 20)
+        fail($sformatf("skew %0d: the missing frame came %0d cycles after the idle flush point, too late for the case", skew, offset - flush_point));
+      if (timeout_delay < 0)
+        fail($sformatf("frame behind the loss left %0.1f cycles before its timeout", -timeout_delay));
+      if (settle_delay < 0)
+        fail($sformatf("unseeded frame left %0.1f cycles before its settle time", -settle_delay));
+      if (first_hold < 0)
+        fail("the padded stream ended before a channel was held off beyond padding");
     endtask
 
     // LATE AND DUPLICATE FRAMES
@@ -2312,6 +2526,10 @@ module rxe_tb;
       expected_frame behind;
       int channel;
       int timeout_cycles;
+      int free_words;
+      int free_entries;
+      int lost;
+      int late;
       longint held_before;
 
       timeout_cycles = 300;
@@ -2346,10 +2564,14 @@ module rxe_tb;
       set_egress(0, 1);
       egress_hold = 1'b1;
       list0.delete();
-      for (int n = 0; n < BUFFER_WORDS / 128; n++) begin
-        frame = factory.filled_frame(1, 1, 100 + n, 128, 2);
+      free_words = BUFFER_WORDS;
+      free_entries = RING_ENTRIES;
+      while (space_admits(free_words, free_entries, 128)) begin
+        frame = factory.filled_frame(1, 1, 100 + list0.size(), 128, 2);
         board.expect_frame(frame);
         list0.push_back(frame);
+        free_words -= buffer_words(128);
+        free_entries--;
       end
       stuck = factory.next_frame(4, 0, 1, 20, 40);
       later = factory.next_frame(4, 0, 1, 20, 40);
@@ -2422,6 +2644,204 @@ module rxe_tb;
       join
       wait_quiet(60000);
       expect_counters(1, 0, 0);
+
+      // crossed flows: each channel holds off the expected frame of the flow whose frames fill the
+      // other channel, over all buffer words or all ring entries. The last two fills leave channel 1
+      // exactly the room for its waiting frame.
+      set_egress(5, 2);
+      seed_flow(1, 2, 4, 0);
+      seed_flow(2, 2, 7, 1);
+      seed_flow(3, 2, 100, 0);
+      seed_flow(4, 2, 200, 1);
+      lost = 1;
+      late = 0;
+      crossed_wait(1'b0, 1'b0, 1'b0, lost, late);
+      crossed_wait(1'b0, 1'b1, 1'b0, lost, late);
+      crossed_wait(1'b1, 1'b0, 1'b0, lost, late);
+      crossed_wait(1'b1, 1'b1, 1'b0, lost, late);
+      crossed_wait(1'b0, 1'b0, 1'b1, lost, late);
+      crossed_wait(1'b0, 1'b1, 1'b1, lost, late);
+      expect_counters(lost, late, 0);
+    endtask
+
+    // Flow F (1, 2) expects a frame that waits at channel 1's port while its next frame is the oldest
+    // on channel 0, and flow G (2, 2) the other way round. Behind each oldest frame the space rule
+    // fills the channel, with the same flow's later frames or with a run of flow (3, 2) or (4, 2) that
+    // leaves before the waiting frames come, but whose space stays behind the oldest frame. Long
+    // frames fill the buffer words, short ones the ring. Channel 1 starts CROSSED_SKEW cycles after
+    // channel 0, so F reaches TIMEOUT first and G's count stays paused while F's frames leave. With
+    // room, channel 1 keeps exactly the words or the one entry that its waiting frame needs.
+    static task crossed_wait(bit other_flows, bit short_frames, bit room, inout int lost, inout int late);
+      /*verilator no_inline_task*/
+      expected_frame missing [2];   // waits at the port of its index's channel
+      expected_frame fill [2][$];
+      expected_frame frame;
+      wire_request request [2];
+      int links [2];
+      int free_words [2];
+      int free_entries [2];
+      longint held_before [2];
+      int length;
+      int longest;
+      int link;
+      int timeout_cycles;
+      int first_delivered;
+      int on_wire;
+      int delivered;
+      int last_sequence [2];
+      logic [31:0] lost_now;
+      logic [31:0] late_now;
+      longint start;
+      longint window_start;
+      real waited;
+      string name;
+
+      links = '{1, 2};
+      longest = short_frames ? MIN_FRAME_WORDS : MAX_FRAME_WORDS;
+      timeout_cycles = other_flows ? CROSSED_TIMEOUT_OTHERS : CROSSED_TIMEOUT_OWN;
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      name = $sformatf("crossed wait behind %0s, %0s frames", other_flows ? "other flows" : "the flows' own frames",
+                       short_frames ? "short" : "long");
+      if (room)
+        name = {name, ", room on channel 1"};
+
+      // frames, in sequence order of each flow
+      missing[1] = factory.next_frame(links[0], 2, 1, 8, 16);
+      missing[0] = factory.next_frame(links[1], 2, 1, 8, 16);
+      board.expect_frame(missing[0]);
+      board.expect_frame(missing[1]);
+      if (!room) begin
+        missing[1].alternatives.delete();
+        missing[1].viable.delete();
+        factory.add_empty_outcome(missing[1]);
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        free_words[channel] = BUFFER_WORDS;
+        free_entries[channel] = RING_ENTRIES;
+        if (room && channel == 1) begin
+          if (short_frames)
+            free_entries[channel]--;
+          else
+            free_words[channel] -= buffer_words(missing[channel].length);
+        end
+        forever begin
+          link = (other_flows && fill[channel].size() > 0) ? links[channel] + 2 : links[channel];
+          if (other_flows && fill[channel].size() == 0)
+            length = short_frames ? MIN_FRAME_WORDS : 64;
+          else
+            length = longest_admitted(free_words[channel], free_entries[channel], longest);
+          if (length == 0)
+            break;
+          frame = factory.next_filled(link, 2, length, (length >= 24) ? 4 : 1);
+          board.expect_frame(frame);
+          fill[channel].push_back(frame);
+          free_words[channel] -= buffer_words(length);
+          free_entries[channel]--;
+        end
+        if (room && channel == 1) begin
+          if (short_frames)
+            free_entries[channel]++;
+          else
+            free_words[channel] += buffer_words(missing[channel].length);
+          if ((short_frames ? free_entries[channel] != 1 : free_words[channel] != buffer_words(missing[channel].length))
+              || !space_admits(free_words[channel], free_entries[channel], missing[channel].length))
+            fail($sformatf("%s: channel 1 has %0d buffer words and %0d entries, not exactly the room for its waiting frame",
+                           name, free_words[channel], free_entries[channel]));
+        end else if (space_admits(free_words[channel], free_entries[channel], missing[channel].length)) begin
+          fail($sformatf("%s: channel %0d is not full: %0d buffer words and %0d entries left", name, channel,
+                         free_words[channel], free_entries[channel]));
+        end
+      end
+      $display("backpressure: %s, %0d and %0d frames, %0d and %0d buffer words and %0d and %0d entries left",
+               name, fill[0].size(), fill[1].size(), free_words[0], free_words[1], free_entries[0], free_entries[1]);
+
+      // fills, with channel 1 behind; other flows' frames leave before the waiting frames come
+      first_delivered = board.delivered_order.size();
+      fork
+        send_list(0, fill[0]);
+        begin
+          wait_until_sent(fill[0][0], 20000);
+          core_cycles(CROSSED_SKEW);
+          send_list(1, fill[1]);
+        end
+      join
+      start = fill[0][0].header_cycle;
+      if (fill[1][0].header_cycle - start < CROSSED_SKEW)
+        fail($sformatf("%s: channel 1's oldest frame came only %0d cycles after channel 0's", name,
+                       fill[1][0].header_cycle - start));
+      if (other_flows)
+        for (int channel = 0; channel < 2; channel++)
+          wait_done(fill[channel][fill[channel].size() - 1], 40000);
+      for (int channel = 0; channel < 2; channel++)
+        request[channel] = queue_frame(channel, missing[channel]);
+      $display("backpressure: %s, the waiting frames come %0d cycles after F's oldest frame", name, core_cycle - start);
+      if (core_cycle + CROSSED_SETTLE >= start + timeout_cycles)
+        fail($sformatf("%s: the waiting frames came %0d cycles after F's oldest frame, too late for TIMEOUT %0d",
+                       name, core_cycle - start, timeout_cycles));
+
+      // both channels held off up to F's timeout, or channel 1 lets its waiting frame in
+      core_cycles(CROSSED_SETTLE);
+      window_start = core_cycle;
+      for (int channel = 0; channel < 2; channel++)
+        held_before[channel] = held_cycles[channel];
+      if (room) begin
+        wait_done(missing[1], int'(start + timeout_cycles - core_cycle));
+      end else begin
+        core_cycles(int'(start + timeout_cycles - 1 - core_cycle));
+        for (int channel = 0; channel < 2; channel++)
+          if (request[channel].done || held_cycles[channel] - held_before[channel] < core_cycle - window_start - 1)
+            fail($sformatf("%s: channel %0d was held off %0d of the %0d cycles before F's TIMEOUT", name, channel,
+                           held_cycles[channel] - held_before[channel], core_cycle - window_start));
+      end
+      wait_quiet(200000);
+
+      // F's timeout from its oldest frame, uninterrupted since nothing else waits to leave
+      if (!room) begin
+        waited = (fill[0][0].first_beat_time - fill[0][0].header_time) / core_period_ns;
+        $display("backpressure: %s, F's oldest frame left %0.1f cycles after its header, TIMEOUT is %0d",
+                 name, waited, timeout_cycles);
+        if (waited < timeout_cycles || waited > timeout_cycles + CROSSED_RELEASE)
+          fail($sformatf("%s: F's oldest frame left %0.1f cycles after its header, TIMEOUT is %0d", name, waited,
+                         timeout_cycles));
+      end
+
+      // every frame of F and G on the wire is delivered or late, each flow in sequence order
+      on_wire = 2;
+      delivered = 0;
+      for (int channel = 0; channel < 2; channel++) begin
+        if (missing[channel].packets() > 0)
+          delivered++;
+        foreach (fill[channel][i])
+          if (fill[channel][i].link == links[channel]) begin
+            on_wire++;
+            if (fill[channel][i].packets() > 0)
+              delivered++;
+          end
+      end
+      last_sequence = '{-1, -1};
+      for (int i = first_delivered; i < board.delivered_order.size(); i++) begin
+        frame = board.delivered_order[i];
+        for (int flow = 0; flow < 2; flow++)
+          if (frame.link == links[flow] && frame.priority_level == 2) begin
+            if (last_sequence[flow] >= 0 && !sequence_ahead(frame.sequence_number, last_sequence[flow]))
+              fail($sformatf("%s: %s delivered after sequence %0d", name, frame.name, last_sequence[flow]));
+            last_sequence[flow] = frame.sequence_number;
+          end
+      end
+      register_read(0, REG_LOST, lost_now);
+      register_read(0, REG_LATE, late_now);
+      $display("backpressure: %s, %0d frames of F and G on the wire, %0d delivered, LOST %0d and LATE %0d added",
+               name, on_wire, delivered, int'(lost_now) - lost, int'(late_now) - late);
+      if (int'(lost_now) - lost != (room ? 0 : 1) || int'(late_now) - late != (room ? 0 : 1)
+          || delivered + int'(late_now) - late != on_wire)
+        fail($sformatf("%s: LOST and LATE add %0d and %0d with %0d of %0d frames delivered, expected %0d, %0d and %0d",
+                       name, int'(lost_now) - lost, int'(late_now) - late, delivered, on_wire,
+                       room ? 0 : 1, room ? 0 : 1, room ? on_wire : on_wire - 1));
+      if (!room) begin
+        lost++;
+        late++;
+      end
+      expect_counters(lost, late, 0);
     endtask
 
     // a frame of 64 words waits for the missing one and seven of 256 words leave; an eighth must then
