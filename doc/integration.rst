@@ -37,9 +37,9 @@ west   Metal3   from 40 um above the south-west ring to 20 um       south to nor
   ``egr_status`` and ``egr_data``, each lowest bit first.
 - The south edge has 148 pins and the west edge 22.
 
-The floorplan stage (``make floorplan``) writes the pin list to ``build/floorplan/pins.txt``, one line a pin
-with its name, edge, layer and centre in um. That list, taken from the frozen layout, is the spine pin order
-that we hand over. The exact coordinates come from the layout and are not repeated here.
+The spine pin order that we hand over is the committed list ``views/rxe_pins.csv`` (section Hand-off
+views), taken from the placed pins of the corrected outline. The exact coordinates are in that list and
+are not repeated here.
 
 Ports and clocks
 ----------------
@@ -101,10 +101,9 @@ on each net. A chip grid that is sparser than this must be checked again against
 the block's share was measured at these points (flow/feed_points.py writes them for the sign-off
 configuration from the routed DEF).
 
-The static IR drop limit is 3 % per rail, and the drops of the levels add. We split it as 1 % for the
+The static IR drop limit is 3 % per rail, and the drops of the levels add. It is split as 1 % for the
 block, from its own feed points to its cells, and 2 % for the chip, from its supply to those feed points.
-Sign-off holds the block to the specification's 3 %, and the block's measured drop is compared with its
-1 % share in the README's results table.
+Sign-off holds the block to its 1 % share.
 
 Keep-outs
 ---------
@@ -142,29 +141,80 @@ Hand-off views
 --------------
 
 The views below are handed to chip integration. ``make all`` builds them in ``build/views`` from the
-routed, filled block; the timing models and parasitics of each corner come from a session that has only
+routed, filled block. Each timing model and each corner's parasitics come from a session that has only
 that corner's libraries loaded, so that the fast model does not take the slow corner's clock-to-output.
+The abstract and the five timing models are also committed in ``views/`` (``make release-views``), and
+sign-off holds them equal to the ones it has just built.
 
 =======================================  ==========================================  ==============================
-view                                     file in ``build/views``                     source
+view                                     file                                        source
 =======================================  ==========================================  ==============================
-GDS, routed and metal-filled             ``rxe.gds``                                 fill stage
-LEF abstract                             ``rxe.lef``                                 final database
-Liberty timing model, slow and fast      ``rxe_slow.lib``, ``rxe_fast.lib``          final database, extracted,
-                                                                                     func constraints without
-                                                                                     ``set_driving_cell``
-netlist, without fill cells              ``rxe.v``                                   final database
-SPEF, slow and fast                      ``rxe_slow.spef``, ``rxe_fast.spef``        OpenRCX with the kit's rules
-SDC, func and shift                      ``rxe_func.sdc``, ``rxe_shift.sdc``         ``constraints/``
-pin list                                 ``build/floorplan/pins.txt``                floorplan stage
+GDS, routed and metal-filled             ``build/views/rxe.gds``                     fill stage
+netlist, without fill cells              ``build/views/rxe.v``                       final database
+SPEF, slow, typical and fast             ``build/views/rxe_slow.spef`` and so on     extraction with the kit's
+                                                                                     nominal rules at each corner
+LEF abstract                             ``views/rxe.lef``                           final database
+timing models, func                      ``views/rxe_func_slow.lib``,                final database, extracted,
+                                         ``rxe_func_typical.lib``,                   func constraints without
+                                         ``rxe_func_fast.lib``                       ``set_driving_cell``
+timing models, shift                     ``views/rxe_shift_slow.lib``,               the same with the shift
+                                         ``rxe_shift_fast.lib``                      constraints
+SDC, func and shift                      ``build/views/rxe_func.sdc``,               written by the timer from the
+                                         ``rxe_shift.sdc``                           routed database
+pin list                                 ``views/rxe_pins.csv``                      placed pins (``make pin-list``)
 scan chain order                         ``build/place/scan_chains.txt``             placement stage
 =======================================  ==========================================  ==============================
 
-Metal fill covers Metal1 to Metal5 and TopMetal1 at the kit's minimum fill distance; TopMetal2, Activ and
-GatPoly fill are left to the chip. ``make check-density`` runs the kit's density rules on the block's GDS.
-The chip's own density check must include the block, since its Metal1 and, in some 800 um windows,
-Metal2 and Metal3 stay below the kit's minimum (see the README for the last figures).
+- The abstract has the die outline, every signal pin on its edge and layer (south on Metal4, west on
+  Metal3), the TopMetal1 straps as the VDD and VSS pins, and obstructions over the whole die on Metal1 to
+  Metal5 and TopMetal1. Each signal pin carries its antenna figures from the netlist: the gate area that an
+  input reaches, and the diffusion area of the cell that drives an output. The chip's router repairs
+  antennas on its own wires to the pins from these figures.
+- The kit has nominal extraction rules only, so the three SPEF files hold the same parasitics, and the
+  timing models are built from nominal RC at each corner's libraries.
+- The written SDC holds standard SDC only and sources no file. Its port budgets are plain numbers against
+  one register of each clock, the one nearest the registers' mean arrival. With the timing models the
+  budgets count from the block's clock pin, and the models carry the mean insertion delay in their arcs.
+- The models' clock-to-output arcs carry no derate, so the chip applies its own 5 % cell derate to them.
+  The setup and hold arcs include the block's derates. The models leave out the block's internal
+  exceptions (the lockup latch and the FIFO words), which do not reach a port.
+- ``make check-view-correlation`` holds every port's setup and hold (inputs) and clock-to-output
+  (outputs) in each model to the netlist with the SPEF of the same corner, within 10 ps. It is among the
+  checks of ``make signoff``. Nothing else of the views' use at the chip was checked.
 
-Both SDC files state their port delays from the registers' mean clock arrival through a Tcl procedure
-(``at_mean_arrival``) that the installed sign-off command provides. A chip-level timer needs that
-procedure, or the port delays restated against its own clocks.
+Pin list. ``views/rxe_pins.csv`` gives each signal pin's name, edge, layer and centre in um, along the
+south edge from west to east and then up the west edge, in the order that the pin rule above gives. The
+floorplan check holds every placed pin to this list, so a moved pin fails CI.
+
+Metal fill covers Metal1 to Metal5 and TopMetal1; TopMetal2, Activ and GatPoly fill are left to the chip.
+``make check-density`` runs the kit's density rules on the block's GDS and judges Metal1 to Metal5 and
+TopMetal1; it is among the checks of ``make signoff``. The chip's own density check must still include the
+block, for Activ, GatPoly and TopMetal2.
+
+Traffic limits
+--------------
+
+The interface specification states two outcomes that the chip must allow for.
+
+- Crossed flows. When two flows cross over both channels, each channel holding off the expected frame of
+  the flow whose frames wait in the other channel, at least one flow times out and counts its held frame
+  lost. No frame is lost this way while on each channel the frames that wait for a frame on the other
+  channel take at most 512 buffer words of 64 bits and 255 ring entries. The bonding transmitter must
+  keep the skew between the channels within that: at 0.5 Gbps per channel about 65 us with frames of the
+  longest length and 49 us with frames of 6 words.
+- Flush hold. A timeout or settle flush takes effect within 11 core cycles of the later of its limit and
+  the flush before it. To keep this bound the block may hold ``ing0_ready`` and ``ing1_ready`` low for up
+  to 4 cycles a flush, on top of the hold-offs for space and management frames.
+
+Not checked
+-----------
+
+- ATPG. The chains are stitched and shifted through in simulation, but no test patterns were generated,
+  so the fault coverage of the scan is not known.
+- The views at the chip level, beyond the correlation check: no chip-level timing, routing or LVS run has
+  read the abstract, the timing models or the written SDC.
+- Antenna figures on the pins are computed from the netlist and read back into the router, but no
+  chip-level antenna check has used them.
+- The chip's TopMetal2 grid. The feed points assume the grid described under Supplies and IR drop, and a
+  different grid must be checked again against the block's 1 % share.
+- Activ, GatPoly and TopMetal2 density, which are the chip's.

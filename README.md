@@ -76,24 +76,31 @@ registers gated, from run-4's capture check). None changes the outline.
 rtl/          SystemVerilog, one module per file
 model/        reference model and the reorder protocol models
 tb/           self-checking testbench
-tests/        scan shift testbench
+tests/        scan shift testbench, formal proofs of mutants, test inputs
 constraints/  SDC by mode (func, shift)
 flow/         technology set-up and one script per layout stage
 checks/       the project's own checks of floorplan, correlation and clock tree
 tools/        synthesis, place-and-route, simulation and equivalence set-up
 signoff/      sign-off configuration, locked limits and the pending list
-doc/          specification, plan, review, constraints, verification and integration notes
+views/        committed abstract, timing models and pin list (generated, see make release-views)
+doc/          specification, plan, review, constraints, verification, flow and integration notes
 runs/         run table and records
 ```
 
 ## Use
 
-- `make all` builds the block from RTL to the filled GDS and the hand-off views in build/ (GDS, LEF,
-  Liberty and SPEF per corner, netlist, SDC); `make picture` draws the layout.
-- `make signoff` rebuilds everything and runs the sign-off command and the project's own checks.
-- `make check-density` runs the kit's density rules on the filled GDS (outside `make signoff`).
+- `make all` builds the block from RTL to the filled GDS and the hand-off views in build/views (GDS,
+  netlist, SPEF at three corners, the abstract, five timing models and the written SDC of each mode);
+  `make picture` draws the layout.
+- `make signoff` rebuilds everything and runs the sign-off command and the project's own checks: the
+  layout checks, the density check, the view correlation, the scan shift simulation, the equivalence job
+  and the four-state run. It fails if any of them fails.
+- `make release-views` copies the built abstract and timing models into views/, where sign-off holds them
+  equal to the next build; `make pin-list` writes the placed pins to views/rxe_pins.csv, which the
+  floorplan check holds every later placement to.
 - `make model` runs the reorder protocol models and `make model-mutants` shows each failing with one rule
-  dropped (outside CI; needs Debian's rumur).
+  dropped (outside CI; needs Debian's rumur). `make formal` runs the bounded proofs of two surviving
+  mutants and `make formal-fail` shows their miters finding changes that do show (outside CI).
 - The test command, which CI runs, is `make ci`.
 
 ## Tools
