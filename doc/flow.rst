@@ -54,9 +54,12 @@ The technology set-up has no target of its own, and ``make synth`` builds it fir
 - The ECO stage runs in func, then in shift, on the extracted layout. Hold below ``hold_margin`` counts
   as a miss, because sign-off times the fast corner with minimum RC, which the flow's extraction does
   not. With nothing to mend it passes the routed files on.
-- The fill stage runs the kit's KLayout metal fill with the fill distances at the rule minimum of
-  0.42 um, TopMetal2 left to the chip and every fill origin at the die corner, so that every shape lies
-  on the 5 nm manufacturing grid, which the grid check confirms before the GDS is final.
+- The fill stage runs the kit's KLayout metal fill twice and its top-metal fill once, with the fill
+  distances at the rule minimum of 0.42 um and TopMetal2 left to the chip. The first pass lays Metal1
+  fill as bars of the kit's fill width between the cell rails, stepped by the row height (filler cells
+  hold only their rails, and the kit's squares fit one row into each gap), and the second pass lays the
+  kit's patterns again on a lattice shifted by half the small step. Every origin and step lies on the
+  5 nm manufacturing grid, which the grid check confirms before the GDS is final.
 
 Rebuilds and restarts
 ---------------------
@@ -121,6 +124,8 @@ check                        reads                holds
 ``check-wns-prediction``     place, cts, global   each stage's slack against the routed slack, below
                              route, route
 ``check-density``            final GDS            the kit's density rules on Metal1 to Metal5 and TopMetal1
+``check-view-correlation``   views, final         each timing model's port setup, hold and clock-to-output
+                             netlist and SPEF     against the netlist and SPEF of its corner, within 10 ps
 ``scan-shift``               place netlist        every chain shifts a pattern out after its length
 ``equiv``                    place netlist, RTL   equivalence in func
 ``fourstate``                RTL, testbench       no control output unknown after reset
@@ -255,6 +260,10 @@ the core, the core rounded to sites and rows and the margins rounded up to them.
 Views and tools
 ---------------
 
-``make views`` writes the hand-off views into ``build/views``, and the integration notes, section
-Hand-off views, list them. The tools that run each step, their versions and their set-up are in
+``make views`` writes the hand-off views into ``build/views``, each timing model and each corner's
+parasitics in a session of its own, and the integration notes, section Hand-off views, list them.
+``make release-views`` copies the abstract and the timing models into ``views/``, which sign-off's rebuilt
+check holds equal to the next build, so a change of the layout that moves a view must be committed with
+its views. ``make pin-list`` writes the placed pins of the frozen outline to ``views/rxe_pins.csv``, and
+the floorplan check fails on any pin that has moved from it. The tools that run each step, their versions and their set-up are in
 ``tools/README.rst``.

@@ -70,8 +70,8 @@ ports                    clock     driven or taken by
   after the clock edge to bring an input to the pin, and must capture an output in 3.6 ns from the pin.
   Both count from the mean clock arrival at the block's registers.
 - The chip must therefore balance its neighbours' clocks against the block's insertion delay, which the
-  block's Liberty models carry. In run-5 the routed ``clk_core`` tree had a mean insertion delay of
-  1.976 ns at the slow corner and 0.903 ns at the fast corner, ``clk_egr`` 0.976 ns and 0.451 ns.
+  block's Liberty models carry. In run-7 the routed ``clk_core`` tree had a mean insertion delay of
+  1.893 ns at the slow corner and 0.861 ns at the fast corner, ``clk_egr`` 1.151 ns and 0.537 ns.
 - In shift both clock pins carry one tester clock at 25 MHz.
 
 Resets
@@ -131,7 +131,7 @@ each way.
 - Scan runs in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core flops. Chain 7
   begins with the ``clk_egr`` flops and passes a lockup latch into core flops, which is why ``scan_in[7]``
   is on ``clk_egr``.
-- Chain lengths lie within 10 % of each other. Run-4 gave 973 to 981 flops a chain (7,840 flops), with
+- Chain lengths lie within 10 % of each other. Run-7 gave 978 to 981 flops a chain (7,845 flops), with
   the lockup latch on chain 7.
 - The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
 - The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.

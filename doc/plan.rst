@@ -645,7 +645,7 @@ core                        2,210.88 x 1,466.64 um (4,606 sites by 388 rows)
 core area                   3,242,565 um2
 die                         2,233.92 x 1,489.32 um, aspect 1.49996
 die area                    3,327,022 um2 (0.09 % above the frozen area)
-utilization, placed         51.3 % (trial placement of the corrected outline)
+utilization, placed         51.3 % (run-7)
 ==========================  ==============================
 
 Later RTL changes need a reason from a report, a review or a failing test. Those made so far, each in

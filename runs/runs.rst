@@ -14,8 +14,8 @@ syn-1    9f85f87  synthesis        --      --   --      --        --   --       
                                                                                 against 52,357 at 16)
 run-1    41399a6  sign-off         0.992   0    0.055   12 / 7    0    955,135  scan stitch fix, feed points;
                                                                                 bench mid-edit
-run-2    0bd6b1f  partial sign-off 0.996   0    -0.012  --        0    --       ECO in both modes with the
-                  (signoff)                     (shift)                         hold margin
+run-2    0bd6b1f  partial          0.996   0    -0.012  --        0    --       ECO in both modes with the
+                  sign-off                      shift                           hold margin
 run-3    9997fac  sign-off         1.063   0    0.113   6 / 3     0    965,310  see its record
 run-4    c459506  sign-off, PASS   0.914   0    0.121   7 / 4     0    968,180  capture registers far from
                                                                                 the key store (run-5)
@@ -23,4 +23,6 @@ run-5    01e4660  sign-off, PASS   0.957   0    0.130   5 / 3     0    965,330  
                                                                                 capture; see its record
 run-6    dfba25f  sign-off, PASS   0.957   0    0.130   5 / 3     0    965,330  fill at the minimum distance
                   (run-5 layout)                                                (density 33.7 to 47.0 %)
+run-7    aab9fc7  sign-off, PASS   1.180   0    0.115   3 / 1     0    973,175  1.5:1 die, flush hold, two-pass
+                  (empty build)                                                 fill; density passes
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
