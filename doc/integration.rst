@@ -70,8 +70,9 @@ ports                    clock     driven or taken by
   after the clock edge to bring an input to the pin, and must capture an output in 3.6 ns from the pin.
   Both count from the mean clock arrival at the block's registers.
 - The chip must therefore balance its neighbours' clocks against the block's insertion delay, which the
-  block's Liberty models carry. In run-7 the routed ``clk_core`` tree had a mean insertion delay of
-  1.893 ns at the slow corner and 0.861 ns at the fast corner, ``clk_egr`` 1.151 ns and 0.537 ns.
+  block's Liberty models carry. In run-7 and the release 1.0 run the routed ``clk_core`` tree had a mean
+  insertion delay of 1.893 ns at the slow corner and 0.861 ns at the fast corner, ``clk_egr`` 1.151 ns
+  and 0.537 ns.
 - In shift both clock pins carry one tester clock at 25 MHz.
 
 Resets
@@ -188,8 +189,10 @@ floorplan check holds every placed pin to this list, so a moved pin fails CI.
 
 Metal fill covers Metal1 to Metal5 and TopMetal1; TopMetal2, Activ and GatPoly fill are left to the chip.
 ``make check-density`` runs the kit's density rules on the block's GDS and judges Metal1 to Metal5 and
-TopMetal1; it is among the checks of ``make signoff``. The chip's own density check must still include the
-block, for Activ, GatPoly and TopMetal2.
+TopMetal1; it is among the checks of ``make signoff``. The release 1.0 run measured Metal1 46.50 %,
+Metal2 35.70 %, Metal3 37.80 %, Metal4 42.65 %, Metal5 47.08 % and TopMetal1 34.40 %, with no 800 um
+window under 25 %. Activ came to 31.38 % against the kit's 35 %, and TopMetal2 holds no fill, so the
+chip's own density check must still include the block, for Activ, GatPoly and TopMetal2.
 
 Traffic limits
 --------------

@@ -25,4 +25,6 @@ run-6    dfba25f  sign-off, PASS   0.957   0    0.130   5 / 3     0    965,330  
                   (run-5 layout)                                                (density 33.7 to 47.0 %)
 run-7    aab9fc7  sign-off, PASS   1.180   0    0.115   3 / 1     0    973,175  1.5:1 die, flush hold, two-pass
                   (empty build)                                                 fill; density passes
+release  e58661e  sign-off and     1.180   0    0.115   3 / 1     0    973,175  release 1.0 (tag v1.0); equal
+1.0               release, PASS                                                 to run-7 in every figure
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

@@ -12,9 +12,21 @@ The picture is the routed block of run-7, written by `make picture`: the four re
 north corners with their pin channels, the key store under the north-east pair, the descriptor rings in
 the south corners, and the south and west pins.
 
+## Release 1.0
+
+**Release 1.0 is commit e58661e, tagged `v1.0`.** The release run rebuilt it from a clean clone with an
+empty build folder: `make signoff THREADS=12` without `--record` gave `SIGNOFF PASS rxe: 31 passed; not
+applicable: frozen, levels, faults`, with the record check holding every figure to run-7's, and every
+own check passed (status 0). `signoff run signoff/rxe.toml --release` on the same build gave `SIGNOFF
+PASS rxe: 31 passed; not applicable: frozen, levels, faults`, with nothing open. Its record is
+runs/release-1.0.rst. CI (`make ci`, 6 steps) passed at e58661e in a clean clone with an empty HOME in 5
+minutes 1 second. The hand-off views are described in the integration notes, and the flow that the next
+blocks adopt in the flow notes. What stays open is listed under the table below.
+
 ## Targets and measured results
 
-The block is **signed off at run-7**: commit aab9fc7, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+The release run repeated run-7's figures exactly, so the table is against run-7. The block was **signed
+off at run-7**: commit aab9fc7, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
 from an empty build folder, with every stage, the scan shift simulation, the equivalence job and every
 own check run again. Its sign-off verdict line reads `SIGNOFF PASS rxe: 30 passed; not applicable:
 frozen, levels, faults, record`, and every own check passed (`make signoff` status 0). Times are in ns.
@@ -67,7 +79,7 @@ Closed: every row above. The pending list is empty. Open, with their reasons in 
 - Not checked: ATPG coverage, and the views at the chip level beyond the correlation check.
 
 CI (`make ci`, 6 steps) passed in a clean clone with an empty HOME at commit aab9fc7 in 6 minutes 3
-seconds.
+seconds, and at the release commit e58661e in 5 minutes 1 second.
 
 ## RTL freeze
 
