@@ -97,7 +97,7 @@ Runs
 ----
 
 The sign-off runs are listed in ``design.json`` as plusargs. Each ends with ``BENCH PASS`` or
-``BENCH FAIL``. Sign-off's bench check, which builds the bench and runs all twelve, took 32 s in run-5.
+``BENCH FAIL``. Sign-off's bench check, which builds the bench and runs all twelve, took 29 s in run-7.
 
 ================  ==========================================================================  ==================
 run               what it covers                                                              review rows, cases
@@ -255,8 +255,8 @@ ports: a crossing that differs by a register moves the figure by one.
 Results
 -------
 
-Present RTL and bench (commit 01e4660, the bench that run-5's sign-off built), every run with seeds 1
-to 7:
+Present RTL and bench (release 1.0, commit e58661e, the bench that the release run's sign-off built),
+every run with seeds 1 to 7 (``+verilator+seed+N +seed=N``):
 
 ================  ======  ========================================
 run               status  figure
