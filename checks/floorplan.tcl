@@ -459,6 +459,9 @@ run_check floorplan_$stage {
     proc scan_element {inst} {
         global scan_twin lockup_cell
         set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} {
+            return 0
+        }
         return [expr {$master in [dict values $scan_twin] || $master eq $lockup_cell}]
     }
 
@@ -628,7 +631,164 @@ run_check floorplan_$stage {
             "$chain_file lists [llength [array names written_chain]] chains"]
     table_row "chain lengths" "$shortest to $longest" "within 10 %" \
         [judge [expr {$longest <= (1.0 + $chain_spread) * $shortest}] "chain lengths $shortest to $longest"]
-    table_row "scan flops on chains" "$chained of $flop_count" "all, once" \
+    table_row "scan flops on chains (spares apart)" "$chained of $flop_count" "all, once" \
         [judge [expr {$chained == $flop_count && $repeated == 0}] "$chained of $flop_count scan flops on chains, $repeated twice"]
     table_row "clk_egr flops" "$egress_flops, all on chain 7" "on chain 7 before the lockup" ""
+
+    # SPARE CELLS
+    # Counts by type against the plan's, the ties and open outputs, and the
+    # reach of the clusters over the logic and of each clock's spare flops
+    # over its registers.
+    set spare_planned {
+        nand2     sg13g2_nand2_1  192
+        nor2      sg13g2_nor2_1   192
+        inv       sg13g2_inv_1    192
+        a21oi     sg13g2_a21oi_1  96
+        o21ai     sg13g2_o21ai_1  96
+        mux2      sg13g2_mux2_1   96
+        xor2      sg13g2_xor2_1   96
+        buf4      sg13g2_buf_4    96
+        flop_core sg13g2_sdfrbp_1 96
+        flop_egr  sg13g2_sdfrbp_1 6
+    }
+    set spare_clusters_planned 96
+    set spare_planned [dict create {*}[concat {*}[lmap {kind cell count} $spare_planned {list $kind [list $cell $count]}]]]
+    set spare_reach_limit 150.0
+
+    proc centre {inst} {
+        set box [$inst getBBox]
+        return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+
+    set spare_kinds [dict create]
+    set wrong_cell {}
+    set untied {}
+    set unopen {}
+    set badly_clocked {}
+    set logic {}
+    set registers(clk_core) {}
+    set registers(clk_egr) {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        if {![string match spare_* $name]} {
+            lappend logic {*}[centre $inst]
+            if {[scan_element $inst] && [$master getName] ne $lockup_cell} {
+                set clock [clock_of $inst]
+                if {$clock in {clk_core clk_egr}} {
+                    lappend registers($clock) {*}[centre $inst]
+                }
+            }
+            continue
+        }
+        if {[regexp {^spare_(\d+)_tie_\d+$} $name - cluster]} {
+            lappend cluster_cells($cluster) {*}[centre $inst]
+            continue
+        }
+        if {![regexp {^spare_(\d+)_(flop_core|flop_egr)$} $name - cluster kind] &&
+                ![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} $name - cluster kind]} {
+            lappend wrong_cell "$name is not named as a spare"
+            continue
+        }
+        lappend cluster_cells($cluster) {*}[centre $inst]
+        dict incr spare_kinds $kind
+        if {![dict exists $spare_planned $kind] || [lindex [dict get $spare_planned $kind] 0] ne [$master getName]} {
+            lappend wrong_cell "$name is a [$master getName]"
+        }
+        if {[string match flop_* $kind]} {
+            lappend spare_flops([string map {flop_ clk_} $kind]) {*}[centre $inst]
+            if {[clock_of $inst] ne [string map {flop_ clk_} $kind]} {
+                lappend badly_clocked $name
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    lappend untied "$name/[[$iterm getMTerm] getName]"
+                }
+            } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend unopen "$name/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+
+    table {"spare cells" 44 measured 22 target 22 result 6}
+    set spare_total 0
+    dict for {kind planned} $spare_planned {
+        lassign $planned cell count
+        set measured [expr {[dict exists $spare_kinds $kind] ? [dict get $spare_kinds $kind] : 0}]
+        incr spare_total $measured
+        table_row "$kind ($cell)" $measured "at least $count" \
+            [judge [expr {$measured >= $count}] "$measured spare $kind cells, the plan has $count"]
+    }
+    set clusters [array names cluster_cells]
+    table_row "clusters" [llength $clusters] "at least $spare_clusters_planned" \
+        [judge [expr {[llength $clusters] >= $spare_clusters_planned}] \
+            "[llength $clusters] spare clusters, the plan has $spare_clusters_planned"]
+    table_row "spare cells" $spare_total "" ""
+    table_row "spares of the planned cells" "[llength $wrong_cell] wrong" 0 \
+        [judge [expr {![llength $wrong_cell]}] [lindex $wrong_cell 0]]
+    table_row "inputs on a tie" "[llength $untied] not" 0 \
+        [judge [expr {![llength $untied]}] "spare input [lindex $untied 0] is not on a tie"]
+    table_row "outputs open" "[llength $unopen] connected" 0 \
+        [judge [expr {![llength $unopen]}] "spare output [lindex $unopen 0] is connected"]
+    table_row "flops on their clock" "[llength $badly_clocked] not" 0 \
+        [judge [expr {![llength $badly_clocked]}] "spare flop [lindex $badly_clocked 0] is not on its clock"]
+
+    # Largest distance from a point of the first list to its nearest point
+    # of the second
+    proc farthest {points targets} {
+        set worst 0.0
+        set worst_point {}
+        foreach {x y} $points {
+            set nearest Inf
+            foreach {target_x target_y} $targets {
+                set distance [expr {hypot($target_x - $x, $target_y - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_point [list $x $y]
+            }
+        }
+        return [list $worst $worst_point]
+    }
+
+    set cluster_points {}
+    foreach cluster [lsort $clusters] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach {x y} $cluster_cells($cluster) {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [expr {[llength $cluster_cells($cluster)] / 2}]
+        lappend cluster_points [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+    set reach_rows [list "logic cell to nearest cluster" $logic $cluster_points]
+    foreach clock {clk_core clk_egr} {
+        if {![info exists spare_flops($clock)]} {
+            set spare_flops($clock) {}
+        }
+        lappend reach_rows "$clock register to a $clock spare flop" $registers($clock) $spare_flops($clock)
+    }
+    foreach {item points targets} $reach_rows {
+        if {![llength $points]} {
+            table_row $item "no cells" "" [judge 0 "$item: no cells to measure"]
+            continue
+        }
+        lassign [farthest $points $targets] worst point
+        table_row $item [format "%.1f um" $worst] "at most $spare_reach_limit um" \
+            [judge [expr {$worst <= $spare_reach_limit}] [format "%s %.1f um at (%.1f, %.1f)" $item $worst {*}$point]]
+    }
 }

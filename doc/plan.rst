@@ -774,6 +774,80 @@ egress FIFO   eight entries
 reorder unit  context entries
 ============  ==========================================================================================
 
+Spare cells
+-----------
+
+The base layers carry spare gates and flops, so that a logic fix found after tape-out can be made by a
+metal-only change. A cluster holds what a fix of a few gates and one register needs:
+
+===========  ==================  =================  =====================================================
+cells        cell                in every cluster   inputs
+===========  ==================  =================  =====================================================
+NAND2        ``sg13g2_nand2_1``  2                  tied low
+NOR2         ``sg13g2_nor2_1``   2                  tied low
+inverter     ``sg13g2_inv_1``    2                  tied low
+A21OI        ``sg13g2_a21oi_1``  1                  tied low
+O21AI        ``sg13g2_o21ai_1``  1                  tied low
+2:1 mux      ``sg13g2_mux2_1``   1                  tied low
+XOR2         ``sg13g2_xor2_1``   1                  tied low
+buffer       ``sg13g2_buf_4``    1                  tied low
+flop         ``sg13g2_sdfrbp_1`` 1 on ``clk_core``  ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low
+===========  ==================  =================  =====================================================
+
+Sizing. Run-7 placed 58,631 standard cells, and 2 % of that is about 1,170 cells, which is about 98
+clusters of 12. The gates take the smallest size, since a fix joins cells next to each other, and the
+buffer of drive 4 takes any long wire that the fix needs. Each cluster also holds a clk_egr flop where
+clk_egr registers lie near it, as below.
+
+Reach. Every logic cell must have a cluster within 150 um, and every register a spare flop of its own
+clock within 150 um. The placement stage sets the clusters after timing-driven global placement, from the
+placed logic in bins of 20 um. It starts 64 centres, each at the logic farthest from those already chosen,
+moves each centre 12 times to the middle of the logic nearest to it, and then adds a centre at the farthest
+logic cell until every one is within 130 um. The 20 um in hand cover the moves of legalization, the clock
+tree and repair. A centre stands only in a bin whose cells are mostly outside the capture fences, which
+spares cannot enter, and the SRAM halos hold no logic, so no centre lands there. The clusters so follow
+the logic: most lie in the centre of the core where the logic is dense, and the rest in the SRAM pin
+channels, among the capture registers, write-data drivers and SRAM clock taps, along the south edge among
+the egress logic, and beside the port buffers at the west edge. The flanks carry only the clusters that
+their few cells need. The clk_egr flops are counted by the area that they must cover: the flow puts one in
+the cluster nearest to the farthest clk_egr register still beyond 130 um from such a flop, until none is.
+
+================================  ========================================
+figure                            run
+================================  ========================================
+clusters                          96 (64 started, 32 added for the reach)
+spare cells                       1,158 (1,152 in clusters, 6 clk_egr flops)
+tie cells of the spares           384, at most 8 pins each
+reach, logic cell to a cluster    130.5 um at placement
+reach, clk_core register          128.9 um at placement
+reach, clk_egr register           122.7 um at placement
+================================  ========================================
+
+The figures are from the placement of the trial build of the spares. The final figures are in the run
+records.
+
+Ties, timing and names. Inputs are tied low through the kit's ``sg13g2_tielo``, at most 8 pins to a tie
+(the Liberty fanout limit), and outputs are left open. The spare gates, their ties and the tie nets are
+set dont_touch, so timing repair, resizing and buffering leave them. Every spare is named
+``spare_NNN_KIND_N`` (``spare_NNN_flop_core`` and ``spare_NNN_flop_egr`` for the flops, ``spare_NNN_tie_N``
+for the ties), NNN being the cluster, so that a script finds it by query. The spare list in ``views/``
+gives each spare's cell, place and orientation.
+
+Spare flops. The flops are clocked from the tree: the placement stage connects each one to its clock's
+root net, and the tree builder then reaches it like any other sink, so an ECO that takes a flop needs no
+new clock branch. They are not dont_touch, because the tree builder must connect them. With D tied low
+they start no timed path. ``RESET_B`` is tied low, which holds each spare in reset, so its output is
+defined from power-up without a clock. The spare flops are not in the scan chains: the chains are stitched
+before the spares exist, so the chains and their shift test stay as they were, with lengths still within
+10 % of each other. A spare flop is a scan flop, so an ECO that wants its register tested joins it to the
+nearest chain by metal, with ``SCD`` to the chain's previous element and ``SCE`` to ``scan_en``.
+
+Checks. The floorplan check, in CI on the placed block and in ``make signoff`` on the final one, counts the
+spares by type against the counts above (at least 192 NAND2, NOR2 and inverters, 96 of each other gate,
+96 clk_core flops, 6 clk_egr flops and 96 clusters), checks that every spare input is on a tie and every
+output open, and measures the largest distance from a logic cell to the nearest cluster's middle, and from
+each clock's registers to the nearest spare flop of that clock. It fails below the counts or above 150 um.
+
 Technology set-up and margins
 -----------------------------
 

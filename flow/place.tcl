@@ -199,6 +199,293 @@ repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 buffer_ports
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS
+# Clusters of spare gates and flops for metal-only fixes, set among the
+# placed logic. Centres start at the logic farthest from those already
+# chosen, move to the middle of the logic they serve, and more are added
+# wherever a logic cell or a clk_egr register is still beyond reach.
+set dbu [$block getDefUnits]
+set bin_size [expr {round($spare_bin * $dbu)}]
+set aim [expr {double($spare_aim * $dbu)}]
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Logic by bins of spare_bin. A bin can hold a centre if most of its cells
+# are outside the capture fences, which spares cannot enter.
+set bins [dict create]
+set logic_points {}
+set egress_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+        continue
+    }
+    lassign [centre_of $inst] x y
+    lappend logic_points $x $y
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] in [dict values $scan_twin]} {
+        if {[clock_source [net_of $inst CLK]] eq "clk_egr"} {
+            lappend egress_points $x $y
+        }
+    }
+    set key [list [expr {int($x) / $bin_size}] [expr {int($y) / $bin_size}]]
+    set fenced [expr {[$inst getGroup] ne "NULL"}]
+    if {[dict exists $bins $key]} {
+        lassign [dict get $bins $key] weight sum_x sum_y free
+    } else {
+        lassign {0 0.0 0.0 0} weight sum_x sum_y free
+    }
+    dict set bins $key [list [incr weight] [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$free + !$fenced}]]
+}
+set bin_x {}
+set bin_y {}
+set bin_weight {}
+set open_bins {}
+dict for {key entry} $bins {
+    lassign $entry weight sum_x sum_y free
+    if {2 * $free > $weight} {
+        lappend open_bins [llength $bin_x]
+    }
+    lappend bin_x [expr {$sum_x / $weight}]
+    lappend bin_y [expr {$sum_y / $weight}]
+    lappend bin_weight $weight
+}
+
+proc nearest_open {x y} {
+    global open_bins bin_x bin_y
+    set best ""
+    set best_distance Inf
+    foreach index $open_bins {
+        set distance [expr {hypot([lindex $bin_x $index] - $x, [lindex $bin_y $index] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list [lindex $bin_x $index] [lindex $bin_y $index]]
+        }
+    }
+    return $best
+}
+
+proc nearest_centre {x y} {
+    global centres
+    set best -1
+    set best_distance Inf
+    set index 0
+    foreach {centre_x centre_y} $centres {
+        set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+        }
+        incr index
+    }
+    return [list $best $best_distance]
+}
+
+# First centres, each at the bin farthest from the others
+set heaviest [lindex [lsort -integer -decreasing -index 1 [lmap index $open_bins {list $index [lindex $bin_weight $index]}]] 0 0]
+set centres [list [lindex $bin_x $heaviest] [lindex $bin_y $heaviest]]
+set reach [lmap x $bin_x y $bin_y {expr {hypot($x - [lindex $centres 0], $y - [lindex $centres 1])}}]
+while {[llength $centres] < 2 * $spare_clusters} {
+    set farthest [lindex [lsort -real -decreasing -index 1 [lmap index [lsearch -all $reach *] distance $reach {list $index $distance}]] 0 0]
+    lassign [nearest_open [lindex $bin_x $farthest] [lindex $bin_y $farthest]] x y
+    lappend centres $x $y
+    set reach [lmap bx $bin_x by $bin_y distance $reach {expr {min($distance, hypot($bx - $x, $by - $y))}}]
+}
+
+# Centres to the middle of the logic they serve
+for {set round 0} {$round < $spare_rounds} {incr round} {
+    set sums [lrepeat [llength $centres] 0.0]
+    set weights [lrepeat [expr {[llength $centres] / 2}] 0]
+    foreach x $bin_x y $bin_y weight $bin_weight {
+        set index [lindex [nearest_centre $x $y] 0]
+        lset sums [expr {2 * $index}] [expr {[lindex $sums [expr {2 * $index}]] + $weight * $x}]
+        lset sums [expr {2 * $index + 1}] [expr {[lindex $sums [expr {2 * $index + 1}]] + $weight * $y}]
+        lset weights $index [expr {[lindex $weights $index] + $weight}]
+    }
+    set moved {}
+    foreach {x y} $centres {sum_x sum_y} $sums weight $weights {
+        if {$weight == 0} {
+            lappend moved $x $y
+        } else {
+            lappend moved {*}[nearest_open [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
+        }
+    }
+    set centres $moved
+}
+
+# More centres until every logic cell is within the aim
+set reach {}
+foreach {x y} $logic_points {
+    lappend reach [lindex [nearest_centre $x $y] 1]
+}
+while 1 {
+    set farthest -1
+    set farthest_distance 0.0
+    set index 0
+    foreach distance $reach {
+        if {$distance > $farthest_distance} {
+            set farthest_distance $distance
+            set farthest $index
+        }
+        incr index
+    }
+    if {$farthest_distance <= $aim} {
+        break
+    }
+    set x [lindex $logic_points [expr {2 * $farthest}]]
+    set y [lindex $logic_points [expr {2 * $farthest + 1}]]
+    lassign [nearest_open $x $y] centre_x centre_y
+    if {hypot($centre_x - $x, $centre_y - $y) > $aim} {
+        error "no place for a spare cluster within [expr {$aim / $dbu}] um of ($x, $y)"
+    }
+    lappend centres $centre_x $centre_y
+    set reach [lmap {x y} $logic_points distance $reach {expr {min($distance, hypot($x - $centre_x, $y - $centre_y))}}]
+}
+
+# A clk_egr flop in the clusters nearest the egress registers, until every
+# one of them has a spare of its own clock within the aim
+set egress_clusters {}
+set egress_reach [lrepeat [expr {[llength $egress_points] / 2}] Inf]
+while {[llength $egress_points]} {
+    set farthest -1
+    set farthest_distance 0.0
+    set index 0
+    foreach distance $egress_reach {
+        if {$distance > $farthest_distance} {
+            set farthest_distance $distance
+            set farthest $index
+        }
+        incr index
+    }
+    if {$farthest_distance <= $aim} {
+        break
+    }
+    set x [lindex $egress_points [expr {2 * $farthest}]]
+    set y [lindex $egress_points [expr {2 * $farthest + 1}]]
+    set chosen -1
+    set chosen_distance Inf
+    set index 0
+    foreach {centre_x centre_y} $centres {
+        set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+        if {$index ni $egress_clusters && $distance < $chosen_distance} {
+            set chosen $index
+            set chosen_distance $distance
+        }
+        incr index
+    }
+    if {$chosen_distance > $aim} {
+        lassign [nearest_open $x $y] centre_x centre_y
+        if {hypot($centre_x - $x, $centre_y - $y) > $aim} {
+            error "no place for a clk_egr spare within [expr {$aim / $dbu}] um of ($x, $y)"
+        }
+        set chosen [expr {[llength $centres] / 2}]
+        lappend centres $centre_x $centre_y
+    }
+    lappend egress_clusters $chosen
+    lassign [lrange $centres [expr {2 * $chosen}] [expr {2 * $chosen + 1}]] centre_x centre_y
+    set egress_reach [lmap {x y} $egress_points distance $egress_reach {expr {min($distance, hypot($x - $centre_x, $y - $centre_y))}}]
+}
+
+# Cells of each cluster: gates in the row at the centre, flops in the row
+# above, both from the centre westward by half their width. Inputs are tied
+# low, at most spare_tie_fanout pins to a tie, and the flops are held in
+# reset. Legalization then finds them free sites nearby.
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set site_width [[[lindex $rows 0 1] getSite] getWidth]
+set core [$block getCoreArea]
+proc spare_row {y} {
+    global rows
+    set best [lindex $rows 0]
+    foreach entry $rows {
+        if {abs([lindex $entry 0] - $y) < abs([lindex $best 0] - $y)} {
+            set best $entry
+        }
+    }
+    return [lsearch -exact $rows $best]
+}
+
+proc place_run {insts row_index x} {
+    global rows site_width core
+    lassign [lindex $rows $row_index] y row
+    set width 0
+    foreach inst $insts {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set x [expr {int($x - $width / 2) / $site_width * $site_width}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+    foreach inst $insts {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x [[$inst getMaster] getWidth]
+    }
+}
+
+set clock_net(clk_core) [[$block findBTerm clk_core] getNet]
+set clock_net(clk_egr) [[$block findBTerm clk_egr] getNet]
+foreach clock {clk_core clk_egr} {
+    set sinks [lmap iterm [$clock_net($clock) getITerms] {expr {[[$iterm getMTerm] getName] eq "CLK" ? 1 : [continue]}}]
+    if {![llength $sinks]} {
+        error "the net of port $clock reaches no clock pin"
+    }
+}
+
+set spare_count 0
+set tie_count 0
+set cluster 0
+foreach {centre_x centre_y} $centres {
+    set prefix [format spare_%03d $cluster]
+    set gates {}
+    set tied {}
+    foreach {kind cell count} $spare_gates {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_${kind}_$copy]
+            lappend gates $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend tied $iterm
+                }
+            }
+        }
+    }
+    set cluster_flops {}
+    set flop_clocks [expr {$cluster in $egress_clusters ? {clk_core clk_egr} : {clk_core}}]
+    foreach clock $flop_clocks {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $spare_flop] ${prefix}_flop_[string range $clock 4 end]]
+        [$inst findITerm CLK] connect $clock_net($clock)
+        foreach pin {D SCD SCE RESET_B} {
+            lappend tied [$inst findITerm $pin]
+        }
+        lappend cluster_flops $inst
+    }
+    set ties {}
+    for {set first 0} {$first < [llength $tied]} {incr first $spare_tie_fanout} {
+        set number [llength $ties]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] ${prefix}_tie_$number]
+        set net [odb::dbNet_create $block ${prefix}_low_$number]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $tied $first [expr {$first + $spare_tie_fanout - 1}]] {
+            $iterm connect $net
+        }
+        $net setDoNotTouch 1
+        lappend ties $tie
+    }
+    foreach inst [concat $gates $ties] {
+        $inst setDoNotTouch 1
+    }
+    set row_index [spare_row $centre_y]
+    set flop_row [expr {$row_index + 1 < [llength $rows] ? $row_index + 1 : $row_index - 1}]
+    place_run [concat $ties $gates] $row_index $centre_x
+    place_run $cluster_flops $flop_row $centre_x
+    incr spare_count [expr {[llength $gates] + [llength $cluster_flops]}]
+    incr tie_count [llength $ties]
+    incr cluster
+}
+puts [format "spares: %d clusters, %d cells and %d ties, clk_egr flops in %d clusters" \
+    $cluster $spare_count $tie_count [llength $egress_clusters]]
+
 # Legalization takes a density cap for a full blockage, so the caps on the
 # pin channels go once global placement has spread the cells.
 foreach blockage [$block getBlockages] {
@@ -247,7 +534,7 @@ report_design_area
 report_cell_usage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-set counts {cells 0 flops 0 buffers 0 inverters 0 ties 0}
+set counts {cells 0 flops 0 buffers 0 inverters 0 ties 0 spares 0 spare_ties 0}
 set cell_area 0.0
 set macro_area 0.0
 set dbu [$block getDefUnits]
@@ -260,6 +547,10 @@ foreach inst [$block getInsts] {
     }
     dict incr counts cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        dict incr counts [expr {[string match *_tie_* [$inst getName]] ? "spare_ties" : "spares"}]
+        continue
+    }
     switch -glob [$master getName] {
         sg13g2_sdf* {dict incr counts flops}
         sg13g2_buf_* {dict incr counts buffers}

@@ -87,6 +87,31 @@ set scan_chains 8
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 
+# SPARE CELLS
+# Each cluster holds what a fix of a few gates and one register needs, with
+# a clk_core flop in every cluster and clk_egr flops where egress registers
+# lie. Clusters follow the logic so that no logic cell is more than
+# spare_reach from one; placement aims at spare_aim to leave room for the
+# moves of legalization, the tree and repair. The plan derives the figures.
+set spare_gates {
+    nand2 sg13g2_nand2_1 2
+    nor2  sg13g2_nor2_1  2
+    inv   sg13g2_inv_1   2
+    a21oi sg13g2_a21oi_1 1
+    o21ai sg13g2_o21ai_1 1
+    mux2  sg13g2_mux2_1  1
+    xor2  sg13g2_xor2_1  1
+    buf4  sg13g2_buf_4   1
+}
+set spare_flop sg13g2_sdfrbp_1
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clusters 64
+set spare_reach 150.0
+set spare_aim 130.0
+set spare_bin 20.0
+set spare_rounds 12
+
 # Setup slack in ns that repair aims for at each stage. Each covers the
 # stage's largest optimism against the routed slack at the routed design's
 # 200 worst endpoints, over three routed runs, rounded up to 0.05 ns.
