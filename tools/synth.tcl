@@ -31,6 +31,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 # enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The revision code's ties and buffers are laid out by hand, so synthesis may
+# neither merge the ties nor fold the constants into the read multiplexer.
+set_dont_touch [get_cells -hierarchical u_cfg.u_revision.*]
+
 # SYNTHESIS
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
