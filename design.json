@@ -16,6 +16,7 @@
     "rtl/rxe_aes_ctr.sv",
     "rtl/rxe_deagg.sv",
     "rtl/rxe_crc32.sv",
+    "rtl/rxe_revision.sv",
     "rtl/rxe_config.sv",
     "rtl/rxe_egress_fifo.sv",
     "rtl/rxe_egress.sv",

@@ -258,6 +258,8 @@ address  name         access  reset       meaning
 0x02     SETTLE       RW      0x00000400  bits 23:0, settle time of an unseeded flow in core cycles
 0x03     FLOW_RESET   WO      0           a write makes flow bits 5:0 unseeded and discards its
                                           expected number; reads 0
+0x04     REVISION     RO      0x00001100  bits 15:8, release of the base layers (0x11); bits 7:0,
+                                          metal revision (0x00); bits 31:16 read 0
 0x10     FRAMES0      RO      0           data frames accepted on channel 0 (not those discarded
                                           for their length)
 0x11     FRAMES1      RO      0           data frames accepted on channel 1
@@ -269,6 +271,13 @@ address  name         access  reset       meaning
 0x17     PACKETS      RO      0           data packets written toward egress
 0x18     MGMT         RO      0           management frames answered before the current one
 =======  ===========  ======  ==========  =======================================================
+
+``REVISION`` tells software which masks the chip was made with. Its base release field is part of the
+RTL and changes only with new base layers. The metal revision field is 0 on the base layers of release
+1.1, and every metal revision sets it to its own number, counting from 1. Each of its eight bits can be
+inverted by a change to any one of Metal1 to Metal5 or of the vias between them, so a metal revision
+that changes only some of the masks still sets its number. A revision that leaves the field unchanged
+must not be released.
 
 A ``FLOW_RESET`` of a flow that holds frames takes effect for frames that arrive afterwards; the frames
 it holds are delivered or timed out under the old expected number.

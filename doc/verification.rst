@@ -20,6 +20,9 @@ The model is a SystemVerilog package that the bench and every simulator can comp
 - The ingress rules (frames held to their header length, padded with zero words or cut) and the
   egress outcome of a data frame: decryption with a given key, the aggregation header rules, the FCS
   status of every packet, the frame-error status and the counts for ``FRAME_ERRS`` and ``FCS_ERRS``.
+- The register map with the values of ``ID`` and ``REVISION``, which addresses are mapped, and the value
+  a register reads after a write: a read-only register keeps its own, ``FLOW_RESET`` reads 0, and
+  ``TIMEOUT`` and ``SETTLE`` keep bits 23:0.
 - The expected egress beats of a packet, and sequence arithmetic modulo 4,096.
 - The space rule: a data frame of ``L`` words is let in when ``ceil(L/2)`` of the channel's 1,024 buffer
   words and one of its 256 ring entries are free. The bench builds from it channels that are exactly
@@ -140,9 +143,13 @@ unseeded          second frame first after reset and after FLOW_RESET, a lone fr
                   second frame first with numbers behind 0 on a fresh flow and behind the
                   old expected number after FLOW_RESET.
 management        register reads and writes, read-only and write-only registers, bits 31:24   R10, case 3
-                  of TIMEOUT and SETTLE, malformed commands (address, opcode, length, key
+                  of TIMEOUT and SETTLE, REVISION read on both channels (0x00001100),
+                  REVISION written with its complement and with 0 (answered with
+                  0x00001100 and no error, not counted in FRAME_ERRS, REVISION and
+                  SETTLE unchanged), malformed commands (address, opcode, length, key
                   slot) that change nothing, answer 0 in bits 63:32 and count in
-                  FRAME_ERRS, headers on both channels in one cycle, a write
+                  FRAME_ERRS, reads of the unmapped addresses 05, 0f and 19 among them,
+                  headers on both channels in one cycle, a write
                   and a read racing across channels, MGMT counting, a response bypassing a
                   backlog, key writes at 19 offsets against frames of that key, and a
                   second management frame waiting behind a response that cannot leave.
@@ -255,8 +262,8 @@ ports: a crossing that differs by a register moves the figure by one.
 Results
 -------
 
-Present RTL and bench (release 1.0, commit e58661e, the bench that the release run's sign-off built),
-every run with seeds 1 to 7 (``+verilator+seed+N +seed=N``):
+Release 1.0 RTL and bench (commit e58661e, the bench that the release run's sign-off built), every run
+with seeds 1 to 7 (``+verilator+seed+N +seed=N``):
 
 ================  ======  ========================================
 run               status  figure
@@ -275,6 +282,11 @@ reset_core        pass
 reset_egr         pass
 xcheck            pass    four-state, not a sign-off run
 ================  ======  ========================================
+
+With the ``REVISION`` register in the RTL and its checks in the management run, all twelve runs pass
+with seed 1 in ``signoff run signoff/rxe.toml --only bench -j 4 --out /var/cache/rxe/benchrev/bench``
+(15 s, ``cycles_per_block`` 11.00, ``latency_cycles`` 20). Seeds 2 to 7 and the four-state run were
+not repeated on that RTL.
 
 Mutants
 -------
@@ -357,11 +369,25 @@ On the RTL with the flush hold both proofs pass again, in 190 s (reorder unit, 1
 (ring port, 24 cycles), and the three changes that show fail at steps 2, 4 and 6.
 Neither target is part of CI or of the sign-off.
 
+We ran the mutant and coverage checks again with the ``REVISION`` register in the RTL
+(``signoff run signoff/rxe.toml --only coverage,mutants -j 4 --out /var/cache/rxe/benchrev/mut``,
+201 s for the mutants). The runs catch 28 of 30 and 18 of 20, against bars of 26 and 14. The three
+survivors above stand as numbers 19, 94 and 101. The fourth, number 11, is in the new register. It holds
+the input of the driver of bit 1 of the metal revision field at 0, and that input is the output of a
+tie-low cell, so nothing changes. The management run reads ``REVISION`` as 0x00001100 with the mutant on
+both channels (seeds 1 to 3). The proof cannot show this because it cuts out the tie cell and leaves its
+output free. No test at the ports can catch the mutant, so it stays listed. The same run covers 1,700 of
+1,730 lines (98.3 %) and 863 of 880 branches (98.1 %).
+
 Each new check was seen to fail. The latency limit failed on the three early path mutants above, and each
 other new case failed on the mutant that it answers. The reclaim check failed on a copy of the run
 that sent six frames instead of seven, after which the eighth frame fits. The settle checks of the
 reset_core run failed with ``SETTLE`` written below the value they expect, and the new response and
-``FRAME_ERRS`` checks of the management run failed with a wrong expected value.
+``FRAME_ERRS`` checks of the management run failed with a wrong expected value. The ``REVISION`` checks
+failed in the management run (seed 1) of a bench built with the model's ``REVISION`` value set to
+0x00001101, and of one whose model takes ``REVISION`` as writable. The release 1.0 bench fails the
+same run on the RTL with ``REVISION``, because its read of 04 is answered with 0x00001100 and no error
+and ``FRAME_ERRS`` then reads 12.
 
 Not checked
 -----------
@@ -383,6 +409,8 @@ Not checked
   counter read in the cycle in which it counts.
 - Words with ``valid`` high outside a frame (without a ``start`` before them).
 - Netlists, which the sign-off runs with the same bench.
+- That a change to any one of Metal1 to Metal5 or their vias can invert each bit of the metal revision
+  field. This is a property of the layout, and the bench sees only the value 0x00001100.
 - The pipeline model's counterexample (a released frame reclaimed before its queue's write-back) is
   checked by the assertion in every run, but no run reaches it, because the RTL's realigner takes longer
   to let a frame leave than the write-back takes (see the design plan, Protocol models, and Assertions

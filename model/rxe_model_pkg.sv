@@ -25,6 +25,7 @@ package rxe_model_pkg;
   localparam int REG_TIMEOUT    = 'h01;
   localparam int REG_SETTLE     = 'h02;
   localparam int REG_FLOW_RESET = 'h03;
+  localparam int REG_REVISION   = 'h04;
   localparam int REG_FRAMES0    = 'h10;
   localparam int REG_FRAMES1    = 'h11;
   localparam int REG_DROPPED    = 'h12;
@@ -38,6 +39,7 @@ package rxe_model_pkg;
   localparam logic [31:0] ID_VALUE       = 32'h52584531;
   localparam logic [31:0] TIMEOUT_RESET  = 32'h00004000;
   localparam logic [31:0] SETTLE_RESET   = 32'h00000400;
+  localparam logic [31:0] REVISION_VALUE = 32'h00001100;   // base layers 0x11, metal revision 0
 
   localparam int OPCODE_WRITE     = 1;
   localparam int OPCODE_READ      = 2;
@@ -416,13 +418,28 @@ package rxe_model_pkg;
 
   function automatic bit register_mapped(int address);
     /*verilator no_inline_task*/
-    return (address >= REG_ID && address <= REG_FLOW_RESET)
+    return (address >= REG_ID && address <= REG_REVISION)
         || (address >= REG_FRAMES0 && address <= REG_MGMT);
   endfunction
 
   function automatic bit register_counter(int address);
     /*verilator no_inline_task*/
     return address >= REG_FRAMES0 && address <= REG_MGMT;
+  endfunction
+
+  function automatic bit register_read_only(int address);
+    /*verilator no_inline_task*/
+    return address == REG_ID || address == REG_REVISION || register_counter(address);
+  endfunction
+
+  // value read back after a write of value to a mapped register that held old
+  function automatic logic [31:0] register_after_write(int address, logic [31:0] old, logic [31:0] value);
+    /*verilator no_inline_task*/
+    if (register_read_only(address))
+      return old;
+    if (address == REG_FLOW_RESET)
+      return 32'd0;
+    return {8'd0, value[23:0]};
   endfunction
 
   // response beat of a command; 63:32 only where the command defines it

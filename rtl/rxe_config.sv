@@ -43,11 +43,13 @@ module rxe_config (
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h52584531;
+  localparam logic [7:0]  BASE_RELEASE = 8'h11;  // release of the base layers
 
   localparam logic [7:0] ADDRESS_ID         = 8'h00;
   localparam logic [7:0] ADDRESS_TIMEOUT    = 8'h01;
   localparam logic [7:0] ADDRESS_SETTLE     = 8'h02;
   localparam logic [7:0] ADDRESS_FLOW_RESET = 8'h03;
+  localparam logic [7:0] ADDRESS_REVISION   = 8'h04;
   localparam logic [7:0] ADDRESS_FRAMES0    = 8'h10;
   localparam logic [7:0] ADDRESS_FRAMES1    = 8'h11;
   localparam logic [7:0] ADDRESS_DROPPED    = 8'h12;
@@ -141,7 +143,7 @@ module rxe_config (
   assign address = command[7:0];
 
   always_comb begin
-    address_known    = (address <= ADDRESS_FLOW_RESET)
+    address_known    = (address <= ADDRESS_REVISION)
                     || ((address >= ADDRESS_FRAMES0) && (address <= ADDRESS_MGMT));
     address_writable = (address == ADDRESS_TIMEOUT) || (address == ADDRESS_SETTLE)
                     || (address == ADDRESS_FLOW_RESET);
@@ -204,13 +206,21 @@ module rxe_config (
 
   // REGISTER READ
 
+  logic [7:0]  metal_revision;
   logic [31:0] read_value;
+
+  rxe_revision #(
+    .CODE (8'h00)
+  ) u_revision (
+    .code (metal_revision)
+  );
 
   always_comb begin
     case (address)
       ADDRESS_ID:         read_value = BLOCK_ID;
       ADDRESS_TIMEOUT:    read_value = {8'd0, timeout_cycles};
       ADDRESS_SETTLE:     read_value = {8'd0, settle_cycles};
+      ADDRESS_REVISION:   read_value = {16'd0, BASE_RELEASE, metal_revision};
       ADDRESS_FRAMES0:    read_value = {16'd0, frames0};
       ADDRESS_FRAMES1:    read_value = {16'd0, frames1};
       ADDRESS_DROPPED:    read_value = {16'd0, dropped};

@@ -2346,8 +2346,19 @@ module rxe_tb;
       register_write(0, REG_LOST, 32'h0000_0077, 0);
       expect_register(REG_LOST, 0, "LOST after a write");
 
+      // revision register
+      expect_register(REG_REVISION, REVISION_VALUE, "REVISION");
+      register_read(1, REG_REVISION, value);
+      if (value !== REVISION_VALUE)
+        fail("REVISION on channel 1");
+      register_write(0, REG_REVISION, ~REVISION_VALUE,
+                     register_after_write(REG_REVISION, REVISION_VALUE, ~REVISION_VALUE));
+      register_write(1, REG_REVISION, 32'd0, register_after_write(REG_REVISION, REVISION_VALUE, 32'd0));
+      expect_register(REG_REVISION, REVISION_VALUE, "REVISION after writes");
+      expect_register(REG_SETTLE, 32'h20, "SETTLE after REVISION writes");
+
       // malformed commands change nothing
-      expect_error_response(0, register_read_frame(8'h04), "read of unmapped 04");
+      expect_error_response(0, register_read_frame(8'h05), "read of unmapped 05");
       expect_error_response(1, register_read_frame(8'h0f), "read of unmapped 0f");
       expect_error_response(0, register_read_frame(8'h19), "read of unmapped 19");
       expect_error_response(1, register_write_frame(8'hff, 32'h1), "write of unmapped ff");
