@@ -1,4 +1,6 @@
-THREADS ?= 4
+# The release is built at 12 threads, and the layout repeats exactly only at
+# the thread count that built it.
+THREADS ?= 12
 BUILD ?= build
 SYNTH_EFFORT ?= medium
 CORE_SIZE ?=
@@ -16,10 +18,10 @@ CORNERS = slow fast
 FINAL_FILES = $(addprefix $(BUILD)/final/rxe.,odb def v)
 VIEW_CORNERS = slow typical fast
 VIEW_MODELS = $(addprefix func_,$(VIEW_CORNERS)) $(addprefix shift_,$(CORNERS))
-VIEW_FILES = $(addprefix $(BUILD)/views/,rxe.gds rxe.lef rxe.v rxe_func.sdc rxe_shift.sdc) \
+VIEW_FILES = $(addprefix $(BUILD)/views/,rxe.gds rxe.lef rxe.v rxe_func.sdc rxe_shift.sdc rxe_spares.csv rxe_base_layers.txt) \
 	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rxe_$(corner).spef) \
 	$(foreach model,$(VIEW_MODELS),$(BUILD)/views/rxe_$(model).lib)
-RELEASED_VIEWS = rxe.lef $(foreach model,$(VIEW_MODELS),rxe_$(model).lib)
+RELEASED_VIEWS = rxe.lef $(foreach model,$(VIEW_MODELS),rxe_$(model).lib) rxe_spares.csv rxe_base_layers.txt
 
 .PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views release-views pin-list picture signoff own-checks fourstate clean FORCE
 .DELETE_ON_ERROR:
@@ -81,7 +83,7 @@ $(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/c
 $(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/route/rxe.odb))
 $(eval $(call stamp,gds,flow/stream.py $(BUILD)/tech/layout.json $(BUILD)/eco/rxe.odb))
 $(eval $(call stamp,final,flow/fill.py flow/grid_check.py $(BUILD)/tech/layout.json $(BUILD)/gds/rxe.gds $(BUILD)/eco/rxe.odb))
-$(eval $(call stamp,views,flow/views.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/rxe.gds))
+$(eval $(call stamp,views,flow/views.tcl flow/base_layers.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/rxe.gds))
 
 # TECHNOLOGY
 $(TECH_FILES) &: $(BUILD)/tech/inputs.md5
@@ -151,6 +153,11 @@ $(BUILD)/views/rxe.lef $(BUILD)/views/rxe.v &: $(BUILD)/views/inputs.md5
 
 $(BUILD)/views/rxe_%.sdc: $(BUILD)/views/rxe_slow.spef $(BUILD)/views/inputs.md5
 	VIEW=sdc_$* $(call layout,views,flow/views.tcl,views_sdc_$*.log)
+
+# The spare list and the digest of the base layers, from the final database
+$(BUILD)/views/rxe_spares.csv $(BUILD)/views/rxe_base_layers.txt &: $(BUILD)/views/inputs.md5
+	$(call layout,views,flow/base_layers.tcl,base_layers.log)
+	@grep '^base layers:' $(BUILD)/views/base_layers.log
 
 $(BUILD)/views/rxe.gds: $(BUILD)/final/rxe.gds $(BUILD)/views/inputs.md5
 	cp $< $@

@@ -42,8 +42,9 @@ The technology set-up has no target of its own, and ``make synth`` builds it fir
 
 - The floorplan sizes the core, places the SRAMs, blocks their halos, caps the pin channels' density,
   fences the capture registers and places the pins (design plan, section Floorplan and power).
-- Placement stitches the 8 chains by location after a first placement, places again with timing and
-  repairs to ``setup_margin(place)``. It stops on an unconnected supply pin, an SRAM off the grid or
+- Placement stitches the 8 chains by location after a first placement, places again with timing, sets
+  the spare clusters among the placed logic (design plan, section Spare cells) and repairs to
+  ``setup_margin(place)``. It stops on an unconnected supply pin, an SRAM off the grid or
   turned by 90 degrees, or chains more than 10 % apart. ``flow/check.tcl`` then fails it in either mode
   on a warning while the constraints are read (a name that matches nothing) or a finding of
   ``check_setup`` (an unconstrained endpoint).
@@ -95,9 +96,9 @@ only, so after a kit is updated in place we remove ``build/tech/inputs.md5``. To
 nothing changed, we remove its stamp and ask for its target (``rm build/cts/inputs.md5; make cts``).
 
 ``build/`` is a link to a cache folder outside the checkout, and ``BUILD=DIR`` puts a build elsewhere.
-``THREADS`` (default 4) sets the thread count of every stage. A layout repeats exactly only at a fixed
-thread count, and no stamp holds the count, so we keep one count for a build folder and give it on the
-command line (``THREADS=12`` in runs 3 to 6, 8 in CI).
+``THREADS`` sets the thread count of every stage. A layout repeats exactly only at a fixed thread count,
+and no stamp holds the count, so the default is 12, the count of the release builds, and a plain ``make``
+rebuilds the released layout. CI runs at 8.
 
 Checks
 ------
@@ -112,7 +113,9 @@ check                        reads                holds
 ===========================  ===================  ==========================================================
 ``check-floorplan``          place DEF            utilization 52 +/- 2 %, die aspect 1.5 +/- 0.3 %, the flow's
                                                   settings, SRAM places and keep-outs, pin edges and order,
-                                                  the 8 chains traced port to port, within 10 %
+                                                  the 8 chains traced port to port, within 10 %, the spare
+                                                  counts by type, their ties and open outputs, and their
+                                                  reach of at most 150 um
 ``check-floorplan-final``    final DEF            the same, utilization shown only
 ``check-capture``            final DEF            SRAM read data reach registers through buffers and
                                                   inverters only, within 300 um
@@ -257,13 +260,70 @@ the core, the core rounded to sites and rows and the margins rounded up to them.
 ``core_size`` is set from the measured placed area. This block's is 4,606 sites by 388 rows (2,210.88 x
 1,466.64 um), for a die of 2,233.92 x 1,489.32 um (1.49996).
 
+Metal-only ECO
+--------------
+
+Release 1.1 carries spare cells and a metal-programmable revision code in its base layers (design plan,
+sections Spare cells and Revision code). A logic fix found after tape-out is made on this base by a
+metal-only ECO, in the way the requirements set for ECOs. No such ECO has been made yet, and this section
+states how it will be done.
+
+Base. The ECO starts from the release's commit (tag ``v1.1``), whose RTL, scripts and settings stay as they
+are. ``make`` at the default 12 threads rebuilds the released database from it. The release commits
+``views/rxe_base_layers.txt``, a digest of every instance's cell, place, orientation and status in the
+final database, fillers included, and sign-off's rebuilt check holds it equal to the build. A rebuild that
+places any cell otherwise than release 1.1 therefore fails sign-off before any change is made on it, and
+the ECO's ``[frozen]`` table compares the ECO only with that rebuilt start.
+
+Change. The ECO is kept apart from the base:
+
+- ``eco/NAME.patch`` holds the RTL change and the bench change that tests it, and sets the revision code
+  (``CODE`` of ``rxe_revision``) to the metal revision's number. Make applies it to a copy of the tree
+  under the build folder and synthesizes the copy, and the patched bench runs on that copy. The base's
+  files are never edited.
+- ``eco/NAME.tcl`` is the ECO script. It opens the released final database, finds the spares by name
+  (``views/rxe_spares.csv`` lists them), and maps the patched logic onto them: the fan-in cones of the
+  registers that the patch changes are compared with the base netlist, and each changed gate becomes a
+  spare of its function, with a spare flop for a new register and the ``buf_4`` spares for long wires. It
+  disconnects each used input from its tie and connects the logic, leaves unused inputs tied, and keeps
+  every cell where it is: no placement, resizing or buffering runs, since any of them changes the base
+  layers. The revision bits that the new number flips are edited as the plan describes, each on a layer
+  that the ECO changes anyway.
+- Only the changed nets are routed again: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on
+  each net whose pins changed, ``global_route -end_incremental`` and ``detailed_route``. The revision
+  code's wiring is special wiring, which the router does not touch, so the script edits its shapes
+  directly.
+- ``signoff/rxe_eco_NAME.toml`` is the ECO's own sign-off configuration. It includes the same limits file,
+  names the ECO's files (``synth`` is the patched RTL's netlist), sets the ECO's own targets, and has a
+  ``[frozen]`` table whose ``start`` is the rebuilt release's final DEF.
+
+Layers. The ECO may change Metal1 to Metal5 and Via1 to Via4, the signal layers. The base layers (wells,
+active, poly, implants and contacts), TopVia1 and TopMetal1, which carry the supply straps and the block's
+supply pins, and TopMetal2, which is the chip's, stay as released. An ECO keeps to as few of the metal
+masks as its fix allows and lists them in ``layers`` of ``[frozen]``. Every revision bit can be flipped on
+any one of them.
+
+Fill. The metal fill of the layers that the ECO changes is removed from the released GDS and laid again by
+the flow's fill script on those layers only, around the new wires, and the grid check runs on the result.
+The fill of every other layer stays as released, so the GDS outside the changed masks is the release's.
+
+Comparison with the base. ``[frozen]`` keeps ``base_layers`` (the same cells in the same places, fill
+too), ``pins``, ``pin_order`` and ``outline``, and reports the cells added (none), moved (none) and the nets
+rerouted. The equivalence and RTL checks compare the ECO's netlist with the patched RTL, the bench runs
+on the patched RTL and on the ECO's netlist and reads the new revision number, and timing, DRC, LVS and
+density are judged on the ECO's layout with the release's limits. The ECO's record in ``runs/`` gives the
+spares used, the nets rerouted, the layers changed and the slack against release 1.1.
+
 Views and tools
 ---------------
 
 ``make views`` writes the hand-off views into ``build/views``, each timing model and each corner's
 parasitics in a session of its own, and the integration notes, section Hand-off views, list them.
-``make release-views`` copies the abstract and the timing models into ``views/``, which sign-off's rebuilt
-check holds equal to the next build, so a change of the layout that moves a view must be committed with
-its views. ``make pin-list`` writes the placed pins of the frozen outline to ``views/rxe_pins.csv``, and
+``make release-views`` copies the abstract, the timing models, the spare list and the digest of the base
+layers into ``views/``, which sign-off's rebuilt check holds equal to the next build, so a change of the
+layout that moves a view or a cell must be committed with its views. ``flow/base_layers.tcl`` writes the
+spare list (``rxe_spares.csv``: each spare's instance, cell, place in um and orientation) and the digest
+(``rxe_base_layers.txt``: the instance count and the SHA-256 of the sorted list of every instance's name,
+cell, place, orientation and status) from the final database. ``make pin-list`` writes the placed pins of the frozen outline to ``views/rxe_pins.csv``, and
 the floorplan check fails on any pin that has moved from it. The tools that run each step, their versions and their set-up are in
 ``tools/README.rst``.
