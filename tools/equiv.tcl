@@ -11,7 +11,14 @@ set clocks [lmap clock [dict get $design clocks] {dict get $clock port}]
 # WORKING FOLDER
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one below.
+set stage place
+if {[info exists ::env(EQUIV_STAGE)]} {
+    set stage $::env(EQUIV_STAGE)
+}
 set work [exec realpath $build]/equiv
+if {$stage ne "place"} {
+    set work [exec realpath $build]/equiv_$stage
+}
 file delete -force $work
 file mkdir $work/in
 
@@ -27,7 +34,7 @@ if {[catch {exec gatesyn ref --top $top {*}$lib_options --remove-port scan_out -
 }
 
 # NETLIST
-set channel [open $build/place/$top.v]
+set channel [open $build/$stage/$top.v]
 set netlist [read $channel]
 close $channel
 regexp -indices "module\\s+$top\\s*\\((\[^;\]*)\\);" $netlist -> header
@@ -35,7 +42,7 @@ set ports [lmap port [split [string range $netlist {*}$header] ,] {string trim $
 set kept [lsearch -all -inline -not -exact $ports scan_out]
 set declared [regsub {\n\s*output\s+(\[[^]]*\]\s+)?scan_out;} $netlist "\n wire \\1scan_out;" netlist]
 if {[llength $kept] != [llength $ports] - 1 || $declared != 1} {
-    puts stderr "no scan_out port in $build/place/$top.v"
+    puts stderr "no scan_out port in $build/$stage/$top.v"
     exit 1
 }
 set netlist [string replace $netlist {*}$header [join $kept ",\n    "]]
@@ -77,7 +84,7 @@ cd $work
 set failed [catch {exec eqcheck --config job.yaml > run.log 2>@1}]
 if {$failed} {
     exec tail -n 20 run.log >@ stdout
-    puts stderr "the placed netlist is not proved equal to the RTL, see $work/run.log"
+    puts stderr "the $stage netlist is not proved equal to the RTL, see $work/run.log"
     exit 1
 }
 set verdict [regsub {^.*\] } [exec grep -h {Verdict:} run.log] {}]
