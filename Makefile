@@ -53,7 +53,7 @@ signoff: all picture
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks check-floorplan-final check-density scan-shift equiv fourstate
+own-checks: checks check-floorplan-final check-density scan-shift equiv equiv-final fourstate
 
 fourstate:
 	tools/fourstate.sh
