@@ -6,10 +6,10 @@ CHECKER = openroad -no_splash -exit
 ROUTED_STAGE ?= route
 
 .PHONY: checks check-floorplan check-floorplan-final check-rc-correlation check-wns-prediction \
-	check-clock-tree check-clock-tree-routed check-capture check-density check-view-correlation
+	check-clock-tree check-clock-tree-routed check-capture check-density check-view-correlation check-revision
 
 checks: check-floorplan check-clock-tree check-rc-correlation check-wns-prediction check-clock-tree-routed \
-	check-floorplan-final check-capture check-view-correlation
+	check-floorplan-final check-capture check-view-correlation check-revision
 
 # $(call check,SCRIPT,NAME,STAGE): a check that ends without its verdict
 # line fails with the end of its log.
@@ -44,6 +44,14 @@ check-capture: $(BUILD)/final/rxe.gds
 check-density: $(BUILD)/final/rxe.gds
 	@mkdir -p $(BUILD)/checks
 	$(or $(PYTHON_EXE),python3) checks/density.py $(abspath $(BUILD)/final/rxe.gds) $(BUILD)/checks/density $(THREADS)
+
+# Every bit of the revision code inverts with an edit of any one of Metal1
+# to Metal5 and Via1 to Via4, traced on the final layout
+check-revision: $(BUILD)/final/rxe.gds
+	@mkdir -p $(BUILD)/checks
+	@klayout -b -r checks/revision_edits.py -rd gds=$(abspath $(BUILD)/final/rxe.gds) \
+		-rd def=$(abspath $(BUILD)/final/rxe.def) > $(BUILD)/checks/revision.rpt 2>&1; status=$$?; \
+	cat $(BUILD)/checks/revision.rpt; exit $$status
 
 # Wire R and C before extraction against extraction, on the routed layout
 check-rc-correlation: $(BUILD)/$(ROUTED_STAGE)/rxe.odb

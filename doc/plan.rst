@@ -848,6 +848,50 @@ spares by type against the counts above (at least 192 NAND2, NOR2 and inverters,
 output open, and measures the largest distance from a logic cell to the nearest cluster's middle, and from
 each clock's registers to the nearest spare flop of that clock. It fails below the counts or above 150 um.
 
+Revision code
+-------------
+
+The metal revision field of ``REVISION`` (interface specification, section Registers) comes from
+``rxe_revision`` in the configuration unit. Each of its 8 bits is a tie-high (``u_high``), a tie-low
+(``u_low``) and a buffer (``u_drive``, ``sg13g2_buf_1``), all three instantiated in the RTL. The parameter
+``CODE`` connects the buffer's input to one of the ties, the value tie, and leaves the other tie's output
+unloaded. The buffer drives the read multiplexer. Synthesis keeps the cells as written (dont_touch), and
+the power-grid stage places them and draws their wiring before placement, so that the tie fan-out repair,
+which otherwise replaces tie cells with copies beside their loads, finds them fixed and leaves them.
+
+Block. The 24 cells are fixed in a block of 24.96 x 15.12 um, two bits to a row in four rows, found by
+query from the middle of the core's south edge, 30 um up, clear of blockages, fences, placed cells and,
+by 3 um, of every supply shape above Metal1. A bit takes 26 sites of its row: the tie-high, three open
+sites, the tie-low, eleven open sites under the jumpers, and the buffer. Hard blockages over the open sites
+keep other cells out from under the wiring. Both ties' nets are special nets, drawn as fixed special
+wiring of single 0.19 um cuts and 0.21 um wires, so the router treats them as fixed shapes.
+
+Path. From the value tie's pin a Metal1 stub leads to the open sites beside the tie, a stack of Via1 to
+Via4 rises to Metal5, and Metal5 runs to the value track, at the height of the buffer's input pin. The
+path then comes down the layers in steps of 1.0 um towards the buffer: a jumper on Metal5, a Via4 cut, a
+jumper on Metal4, Via3, Metal3, Via2, Metal2, Via1, and a Metal1 jumper into the buffer's input. The other
+tie's net has the same stub, stack and Metal5 wire, then the same staircase on its own track 0.5 um
+beside the value track, with its cuts 0.5 um further along. Each of its pieces on Metal2 to Metal5 ends in
+a finger that crosses the value track 0.25 um past the end of that layer's value jumper, and on Metal1 a
+stub runs beside the last jumper.
+
+====================  ==============================================================================
+layer changed         edit that inverts the bit
+====================  ==============================================================================
+Metal1                cut the Metal1 jumper, and bridge its buffer end to the other net's Metal1 stub
+Metal2 to Metal4      cut the layer's jumper, and bridge its lower end along the value track to the
+                      finger of the other net on that layer
+Metal5                cut the Metal5 jumper before its Via4 cut, and bridge that end to the Metal5 finger
+Via1 to Via4          remove the value path's cut of that layer, and add one where the finger of the
+                      layer above crosses the value jumper below
+====================  ==============================================================================
+
+After an edit the buffer input joins the other tie, and the value tie's cut-off part stays on its pin.
+A later revision that must set the bit back reverses the edit on the layer where it was made, because
+below that layer the value tie is no longer present. ``checks/revision_edits.py`` applies each layer's
+edit to a copy of the layout and traces the connectivity: every edit must connect the buffer input to the
+other tie and not to the value tie, and the unedited layout must connect the value tie.
+
 Technology set-up and margins
 -----------------------------
 

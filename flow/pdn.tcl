@@ -38,6 +38,11 @@ foreach {grid cells pitch} $sram_grids {
 
 pdngen -failed_via_report $build/pdn/failed_vias.rpt
 
+# REVISION CODE
+# Placed and wired by hand before placement, so that nothing else lands under
+# its jumpers and the router treats them as fixed shapes
+source flow/revision.tcl
+
 # CHECKS
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $build/pdn/$net.rpt
