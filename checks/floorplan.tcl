@@ -640,18 +640,18 @@ run_check floorplan_$stage {
     # reach of the clusters over the logic and of each clock's spare flops
     # over its registers.
     set spare_planned {
-        nand2     sg13g2_nand2_1  192
-        nor2      sg13g2_nor2_1   192
-        inv       sg13g2_inv_1    192
-        a21oi     sg13g2_a21oi_1  96
-        o21ai     sg13g2_o21ai_1  96
-        mux2      sg13g2_mux2_1   96
-        xor2      sg13g2_xor2_1   96
-        buf4      sg13g2_buf_4    96
-        flop_core sg13g2_sdfrbp_1 96
+        nand2     sg13g2_nand2_1  196
+        nor2      sg13g2_nor2_1   196
+        inv       sg13g2_inv_1    196
+        a21oi     sg13g2_a21oi_1  98
+        o21ai     sg13g2_o21ai_1  98
+        mux2      sg13g2_mux2_1   98
+        xor2      sg13g2_xor2_1   98
+        buf4      sg13g2_buf_4    98
+        flop_core sg13g2_sdfrbp_1 98
         flop_egr  sg13g2_sdfrbp_1 6
     }
-    set spare_clusters_planned 96
+    set spare_clusters_planned 98
     set spare_planned [dict create {*}[concat {*}[lmap {kind cell count} $spare_planned {list $kind [list $cell $count]}]]]
     set spare_reach_limit 150.0
 
@@ -665,6 +665,7 @@ run_check floorplan_$stage {
     set untied {}
     set unopen {}
     set badly_clocked {}
+    set unjoined {}
     set logic {}
     set registers(clk_core) {}
     set registers(clk_egr) {}
@@ -705,11 +706,17 @@ run_check floorplan_$stage {
             }
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm getSigType] in {POWER GROUND} || $pin eq "CLK"} {
                 continue
             }
             set net [$iterm getNet]
-            if {[$iterm isInputSignal]} {
+            if {[string match flop_* $kind] && $pin in {RESET_B SCE}} {
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    lappend unjoined "$name/$pin"
+                }
+            } elseif {[$iterm isInputSignal]} {
                 set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
                 if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
                     lappend untied "$name/[[$iterm getMTerm] getName]"
@@ -740,6 +747,8 @@ run_check floorplan_$stage {
         [judge [expr {![llength $untied]}] "spare input [lindex $untied 0] is not on a tie"]
     table_row "outputs open" "[llength $unopen] connected" 0 \
         [judge [expr {![llength $unopen]}] "spare output [lindex $unopen 0] is connected"]
+    table_row "flop resets and scan enables driven" "[llength $unjoined] not" 0 \
+        [judge [expr {![llength $unjoined]}] "spare flop pin [lindex $unjoined 0] is tied or undriven"]
     table_row "flops on their clock" "[llength $badly_clocked] not" 0 \
         [judge [expr {![llength $badly_clocked]}] "spare flop [lindex $badly_clocked 0] is not on its clock"]
 

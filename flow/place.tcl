@@ -287,7 +287,7 @@ proc nearest_centre {x y} {
 set heaviest [lindex [lsort -integer -decreasing -index 1 [lmap index $open_bins {list $index [lindex $bin_weight $index]}]] 0 0]
 set centres [list [lindex $bin_x $heaviest] [lindex $bin_y $heaviest]]
 set reach [lmap x $bin_x y $bin_y {expr {hypot($x - [lindex $centres 0], $y - [lindex $centres 1])}}]
-while {[llength $centres] < 2 * $spare_clusters} {
+while {[llength $centres] < 2 * $spare_start_clusters} {
     set farthest [lindex [lsort -real -decreasing -index 1 [lmap index [lsearch -all $reach *] distance $reach {list $index $distance}]] 0 0]
     lassign [nearest_open [lindex $bin_x $farthest] [lindex $bin_y $farthest]] x y
     lappend centres $x $y
@@ -315,7 +315,8 @@ for {set round 0} {$round < $spare_rounds} {incr round} {
     set centres $moved
 }
 
-# More centres until every logic cell is within the aim
+# More centres until every logic cell is within the aim and the clusters
+# reach their planned count
 set reach {}
 foreach {x y} $logic_points {
     lappend reach [lindex [nearest_centre $x $y] 1]
@@ -331,13 +332,13 @@ while 1 {
         }
         incr index
     }
-    if {$farthest_distance <= $aim} {
+    if {$farthest_distance <= $aim && [llength $centres] >= 2 * $spare_clusters} {
         break
     }
     set x [lindex $logic_points [expr {2 * $farthest}]]
     set y [lindex $logic_points [expr {2 * $farthest + 1}]]
     lassign [nearest_open $x $y] centre_x centre_y
-    if {hypot($centre_x - $x, $centre_y - $y) > $aim} {
+    if {hypot($centre_x - $x, $centre_y - $y) > max($aim, $farthest_distance)} {
         error "no place for a spare cluster within [expr {$aim / $dbu}] um of ($x, $y)"
     }
     lappend centres $centre_x $centre_y
@@ -345,7 +346,8 @@ while 1 {
 }
 
 # A clk_egr flop in the clusters nearest the egress registers, until every
-# one of them has a spare of its own clock within the aim
+# one of them has a spare of its own clock within the aim and the flops
+# reach their planned count
 set egress_clusters {}
 set egress_reach [lrepeat [expr {[llength $egress_points] / 2}] Inf]
 while {[llength $egress_points]} {
@@ -359,7 +361,7 @@ while {[llength $egress_points]} {
         }
         incr index
     }
-    if {$farthest_distance <= $aim} {
+    if {$farthest_distance <= $aim && [llength $egress_clusters] >= $spare_egress_flops} {
         break
     }
     set x [lindex $egress_points [expr {2 * $farthest}]]
@@ -432,6 +434,29 @@ foreach clock {clk_core clk_egr} {
     }
 }
 
+# A spare flop also takes its clock's reset and the scan enable from the
+# start, like the clock: the leaf nets that repair builds on those trees
+# are full at the fanout limit, so an ECO could not join them later
+# without a buffer. The reset of a clock is the net on most of its flops.
+proc most_common_net {pin flops} {
+    set counts [dict create]
+    foreach entry $flops {
+        set net [net_of [lindex $entry 0] $pin]
+        if {$net ne "NULL"} {
+            dict incr counts $net
+        }
+    }
+    if {![dict size $counts]} {
+        error "no flop has a net on $pin"
+    }
+    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+}
+foreach clock {clk_core clk_egr} {
+    set reset_net($clock) [most_common_net RESET_B $flops($clock)]
+}
+set scan_enable_net [most_common_net SCE [concat $flops(clk_core) $flops(clk_egr)]]
+puts "spares: resets [$reset_net(clk_core) getName] and [$reset_net(clk_egr) getName], scan enable [$scan_enable_net getName]"
+
 set spare_count 0
 set tie_count 0
 set cluster 0
@@ -455,7 +480,9 @@ foreach {centre_x centre_y} $centres {
     foreach clock $flop_clocks {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $spare_flop] ${prefix}_flop_[string range $clock 4 end]]
         [$inst findITerm CLK] connect $clock_net($clock)
-        foreach pin {D SCD SCE RESET_B} {
+        [$inst findITerm RESET_B] connect $reset_net($clock)
+        [$inst findITerm SCE] connect $scan_enable_net
+        foreach pin {D SCD} {
             lappend tied [$inst findITerm $pin]
         }
         lappend cluster_flops $inst

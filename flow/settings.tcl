@@ -92,7 +92,8 @@ set tie_high_cell sg13g2_tiehi
 # a clk_core flop in every cluster and clk_egr flops where egress registers
 # lie. Clusters follow the logic so that no logic cell is more than
 # spare_reach from one; placement aims at spare_aim to leave room for the
-# moves of legalization, the tree and repair. The plan derives the figures.
+# moves of legalization, the tree and repair, and adds clusters and clk_egr
+# flops up to their planned counts. The plan derives the figures.
 set spare_gates {
     nand2 sg13g2_nand2_1 2
     nor2  sg13g2_nor2_1  2
@@ -106,7 +107,9 @@ set spare_gates {
 set spare_flop sg13g2_sdfrbp_1
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
-set spare_clusters 64
+set spare_start_clusters 64
+set spare_clusters 98
+set spare_egress_flops 6
 set spare_reach 150.0
 set spare_aim 130.0
 set spare_bin 20.0
