@@ -80,7 +80,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl flow/revision.tcl $(LAYOUT_COMMON) $(BUILD)
 $(eval $(call stamp,place,flow/place.tcl flow/check.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/pdn/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
 $(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/place/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
 $(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/cts/rxe.odb))
-$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/route/rxe.odb))
+$(eval $(call stamp,eco,flow/eco.tcl flow/revision_wires.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/route/rxe.odb))
 $(eval $(call stamp,gds,flow/stream.py $(BUILD)/tech/layout.json $(BUILD)/eco/rxe.odb))
 $(eval $(call stamp,final,flow/fill.py flow/grid_check.py $(BUILD)/tech/layout.json $(BUILD)/gds/rxe.gds $(BUILD)/eco/rxe.odb))
 $(eval $(call stamp,views,flow/views.tcl flow/base_layers.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/rxe.gds))
@@ -123,6 +123,8 @@ $(BUILD)/route/rxe.odb: $(BUILD)/route/inputs.md5
 $(BUILD)/eco/rxe.odb: $(BUILD)/eco/inputs.md5
 	ECO_MODE=func $(call layout,eco,flow/eco.tcl,eco.log)
 	ECO_MODE=shift $(call layout,eco,flow/eco.tcl,eco_shift.log)
+	$(call layout,eco,flow/revision_wires.tcl,revision_wires.log)
+	@grep '^revision:' $(BUILD)/eco/revision_wires.log
 	@cat $(BUILD)/eco/summary.txt
 
 # GDS, FILL AND THE FINAL DATABASE

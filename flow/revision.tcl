@@ -197,6 +197,7 @@ for {set column 0} {$column < $revision_columns} {incr column} {
             [expr {double($column_x + $last * $site) / $dbu}] [expr {double($block_y + $block_height) / $dbu}]]
     }
 }
+
 puts [format "revision: block of %d bits at (%.2f, %.2f), %.2f by %.2f um" $revision_bits \
     [expr {double($block_x) / $dbu}] [expr {double($block_y) / $dbu}] \
     [expr {double($block_width) / $dbu}] [expr {double($block_height) / $dbu}]]
@@ -314,6 +315,95 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
         } else {
             revision_box $wire(value) Metal1 [expr {$p(1) - $end}] [expr {$a - $half}] [expr {$drive_x + $revision_input_end}] [expr {$a + $half}]
             revision_box $wire(other) Metal1 [expr {$q(1) - $end}] [expr {$b - $half}] [expr {$drive_x - 0.1}] [expr {$b + $half}]
+        }
+    }
+
+    # The value path in order, for the last layout step, which turns the
+    # special wiring into fixed regular wiring that extraction reads
+    lassign $revision_pin_via($value) pin_x pin_y
+    set x $revision_stack_x($value)
+    set path [list \
+        point Metal1 [revision_x $pin_x] [revision_y $pin_y] \
+        point Metal1 [revision_x $x] [revision_y $pin_y] \
+        via Via1_XY via Via2_YY via Via3_YY via Via4_YY \
+        point Metal5 [revision_x $x] [revision_y $a] \
+        point Metal5 [revision_x $p(4)] [revision_y $a] \
+        via Via4_XX point Metal4 [revision_x $p(3)] [revision_y $a] \
+        via Via3_XX point Metal3 [revision_x $p(2)] [revision_y $a] \
+        via Via2_XX point Metal2 [revision_x $p(1)] [revision_y $a] \
+        via Via1_XX point Metal1 [revision_x [expr {$drive_x + 0.40}]] [revision_y $a]]
+    odb::dbStringProperty_create $revision_net($bit,value) revision_path $path
+}
+
+# ROUTING OBSTRUCTIONS
+# On Metal2 to Metal5, everything over the bits but their buffers' columns
+# is obstructed, apart from a margin of the layer's spacing round each drawn
+# shape. Other nets so stay clear of the jumpers: run-8's trial build had a
+# net's via at 0.19 um from a Metal5 finger, and obstructions over the
+# shapes themselves count as shorts with them. The buffers' outputs leave
+# upwards through the buffers' own columns.
+set revision_margin 0.21
+set margin [expr {round($revision_margin * $dbu)}]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set shapes {}
+    for {set bit 0} {$bit < $revision_bits} {incr bit} {
+        foreach kind {value other} {
+            foreach swire [$revision_net($bit,$kind) getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia]} {
+                        lassign [$box getViaXY] via_x via_y
+                        foreach via_box [[$box getTechVia] getBoxes] {
+                            if {[[$via_box getTechLayer] getName] eq $layer} {
+                                lappend shapes [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+                                    [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+                            }
+                        }
+                    } elseif {[[$box getTechLayer] getName] eq $layer} {
+                        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+    set shapes [lmap shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    }]
+
+    # The free area of each column in vertical slabs between shape edges
+    for {set column 0} {$column < $revision_columns} {incr column} {
+        set left [expr {$block_x + $column * $revision_bit_sites * $site}]
+        set right [expr {$left + $revision_drive_sites * $site}]
+        set edges [list $left $right]
+        foreach shape $shapes {
+            lassign $shape x0 - x1
+            foreach x [list $x0 $x1] {
+                if {$x > $left && $x < $right} {
+                    lappend edges $x
+                }
+            }
+        }
+        set edges [lsort -integer -unique $edges]
+        foreach slab_left [lrange $edges 0 end-1] slab_right [lrange $edges 1 end] {
+            set taken {}
+            foreach shape $shapes {
+                lassign $shape x0 y0 x1 y1
+                if {$x0 < $slab_right && $x1 > $slab_left} {
+                    lappend taken [list $y0 $y1]
+                }
+            }
+            set y $block_y
+            foreach interval [lsort -integer -index 0 $taken] {
+                lassign $interval y0 y1
+                set top [expr {min($y0, $block_y + $block_height)}]
+                if {$top > $y} {
+                    odb::dbObstruction_create $block [$tech findLayer $layer] $slab_left $y $slab_right $top
+                }
+                set y [expr {max($y, $y1)}]
+            }
+            if {$y < $block_y + $block_height} {
+                odb::dbObstruction_create $block [$tech findLayer $layer] $slab_left $y $slab_right [expr {$block_y + $block_height}]
+            }
         }
     }
 }
