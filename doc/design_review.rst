@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each worked concrete cases through it and reported the faults it could show.
 A second review of the plan added cases S1 to S5. After the design had changed the plan (its deviations
 table), a reviewer with no part in the design and only the requirements and the changed plan worked cases
-through it again: rows C1 to C9, and a review of the later changes added rows D1 to D6. The table keeps
+through it again: rows C1 to C9. A review of the later changes added rows D1 to D6, and one of the
+spares and the revision code for release 1.1 rows E1 to E13. The table keeps
 each finding, the change it made or the reason for none, and the bench run, model or run record that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -153,6 +154,72 @@ D5     minor     At the pins a channel takes at most a frame in    The reason is
 D6     minor     In C1, F's context is freed once it has           The crossed-flows outcome names DROPPED for a     interface specification, Crossed flows
                  delivered; with all contexts taken, F#5 is then   skipped frame whose flow has no context left.
                  counted in DROPPED, not LATE.
+=====  ========  ================================================  ================================================  ==========================================
+
+Review of the spares and the revision code
+------------------------------------------
+
+The spare cells, the revision register and the metal-only ECO method changed the plan for release 1.1.
+A reviewer with no part in them and only the requirements and the changed plan worked cases through them
+(the count against 2 % of the placed cells, the reach against the floorplan, ECOs that need a register in
+each clock or a gate on a long wire, the tree, scan and fanout limits, the power-up state, each layer's
+edit of a revision bit and a second metal revision, and the ECO's frozen comparison, layers and fill):
+rows E1 to E13.
+
+=====  ========  ================================================  ================================================  ==========================================
+id     severity  failing case                                      fix, or reason for none                           covered by
+=====  ========  ================================================  ================================================  ==========================================
+E1     serious   Counting metal revisions 1, 2, 3 in binary        The metal revision field is a thermometer code:   interface specification, Registers; check-
+                 clears bit 0 at revision 2, which can only be     each revision sets one bit more and clears none,  revision (every bit, every layer)
+                 done on the layer of revision 1's edit: a         so every bit is edited at most once, on any
+                 revision on other masks could not set its         layer.
+                 number.
+E2     serious   The base digest held only the cells; a rebuild    The digest also holds the SHA-256 of the final    sign-off rebuilt,
+                 that routes one wire otherwise on Metal4 would    DEF's wiring and the fill's shape count on each   views/rxe_base_layers.txt; release 1.1 run
+                 pass, and an ECO on Metal2 would be judged        layer.
+                 against masks that are not in production.
+E3     moderate  Destroying a changed net's wires and routing it   The ECO routes on the layers it may change and    flow notes, Metal-only ECO (not yet run)
+                 again may use any signal layer, so the layers     compares its GDS layer by layer with the base's;
+                 that an ECO declares are not measured.            a change outside the list fails.
+E4     moderate  Spare outputs have no via, so any fix with a      No change: cells have Metal1 pins and stacks on   flow notes, Metal-only ECO
+                 spare changes Via1 and Metal2; the method spoke   open outputs would crowd the clusters. The flow
+                 of as few masks as the fix allows.                notes state the minimum mask set of a spare-
+                                                                   based fix.
+E5     moderate  A spare flop taken by an ECO must join the reset  Spare flops are on their clock's reset and the    check-floorplan (flop resets and scan
+                 and scan enable trees, whose leaf nets hold 8     scan enable from placement on, like their clock.  enables driven); sign-off electrical
+                 loads; a ninth breaks the fanout limit and the
+                 ECO may not buffer.
+E6     moderate  Joining a spare flop with its SCD alone leaves    The method joins the flop between two chain       flow notes, Metal-only ECO (not yet run)
+                 its Q unobserved, and a clk_egr flop could land   elements of its clock, clk_egr flops ahead of
+                 on a core chain without a lockup.                 the lockup, with the chain list and shift
+                                                                   simulation following.
+E7     moderate  An ECO register mapped onto spare_041_flop_egr    A taken spare flop is renamed to the RTL          flow notes, Metal-only ECO (not yet run)
+                 keeps its spare name, so constraints and the      register, and [frozen] lists it under except.
+                 crossing check that find registers by RTL name
+                 miss it.
+E8     moderate  A finger 0.25 um past a jumper's cut would touch  No change: the finger's edge lies 0.25 um from    check-revision; sign-off drc, lvs
+                 the jumper or sit under the 0.21 um spacing, a    the jumper's end, the kit's DRC deck found no
+                 short the edit trace would not see.               marker in a clip around the block, the check
+                                                                   requires exactly one tie on each unedited bit,
+                                                                   and sign-off DRC and LVS run on the whole block.
+                                                                   The nine edited layouts were not run through
+                                                                   DRC.
+E9     minor     The cluster floor came from a trial build; the    Placement adds clusters up to 98, 2 % of run-7's  check-floorplan (clusters at least 98)
+                 algorithm added clusters only for reach, so a     placed cells in clusters of 12, and clk_egr
+                 layout could fall below the count (a second       flops up to 6.
+                 trial build gave 91).
+E10    minor     The check as described required every spare       The plan states the exemptions (clock, reset,     check-floorplan
+                 input on a tie, which the flops' clock pins are   scan enable) and the check traces them instead.
+                 not.
+E11    minor     Moving a centre to the middle of the logic        The plan states that every move snaps to the      check-floorplan (reach)
+                 nearest it can put it over an SRAM.               nearest bin with logic mostly outside the
+                                                                   fences.
+E12    minor     The spares' area and the utilization that         The plan derives about 17,000 um2 and 0.5 % of    design plan, Spare cells; run-8
+                 follows were not derived.                         the core; the run records give the measured
+                                                                   figure.
+E13    moderate  A second ECO had no stated base: comparing it     ECO n starts from ECO n-1, with patches applied   flow notes, Metal-only ECO (not yet run)
+                 with release 1.1 misses the masks of revision 1.  in order and its [frozen] start at the previous
+                                                                   revision's final DEF.
 =====  ========  ================================================  ================================================  ==========================================
 
 Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan

@@ -24,14 +24,16 @@ tech       with synth          ``flow/tech.py``            ``tech/kit.tcl``, ``l
 synth      ``make synth``      ``tools/synth.tcl``         ``synth/rxe.v``
 floorplan  ``make floorplan``  ``flow/floorplan.tcl``      database, ``core_size.txt``, ``pins.txt``
 scan       ``make scan``       ``flow/scan.tcl``           database
-pdn        ``make pdn``        ``flow/pdn.tcl``            database, grid reports
+pdn        ``make pdn``        ``flow/pdn.tcl``,           database, grid reports
+                               ``flow/revision.tcl``
 place      ``make place``      ``flow/place.tcl``,         database, ``scan_chains.txt``,
                                ``flow/check.tcl``          ``summary.txt``, ``check_func.rpt``,
                                                            ``check_shift.rpt``
 cts        ``make cts``        ``flow/cts.tcl``            database, ``summary.txt``, ``sram_clocks.txt``
 route      ``make route``      ``flow/route.tcl``          database, ``global.def`` and its SPEF,
                                                            summaries, router and antenna reports
-eco        ``make eco``        ``flow/eco.tcl``            database, ``summary.txt``
+eco        ``make eco``        ``flow/eco.tcl``,           database, ``summary.txt``
+                               ``flow/revision_wires.tcl``
 gds        ``make gds``        ``flow/stream.py``          ``gds/rxe.gds``
 final      ``make fill``       ``flow/fill.py``,           ``final/rxe.gds`` (filled), the eco database
                                ``flow/grid_check.py``      copied beside it
@@ -52,7 +54,8 @@ The technology set-up has no target of its own, and ``make synth`` builds it fir
   tap that gives the designed lead of 0.5 ns, and repairs to ``setup_margin(cts)`` and ``hold_margin``.
 - The route stage stops when the global-route overflow exceeds 200 tracks, repairs to
   ``setup_margin(route)`` and ``hold_margin``, and routes in detail up to Metal5.
-- The ECO stage runs in func, then in shift, on the extracted layout. Hold below ``hold_margin`` counts
+- The ECO stage runs in func, then in shift, on the extracted layout, and its last step turns the
+  revision code's value paths from special into fixed regular wiring, which extraction reads. Hold below ``hold_margin`` counts
   as a miss, because sign-off times the fast corner with minimum RC, which the flow's extraction does
   not. With nothing to mend it passes the routed files on.
 - The fill stage runs the kit's KLayout metal fill twice and its top-metal fill once, with the fill
@@ -79,15 +82,15 @@ synth              ``make synth``      RTL files of ``design.json``, ``constrain
                                        ``tools/synth.tcl``, ``SYNTH_EFFORT``, the tech files
 floorplan          ``make floorplan``  ``flow/settings.tcl``, ``flow/floorplan.tcl``, ``CORE_SIZE``
 scan               ``make scan``       ``flow/scan.tcl``
-pdn                ``make pdn``        ``flow/pdn.tcl``
+pdn                ``make pdn``        ``flow/pdn.tcl``, ``flow/revision.tcl``
 place              ``make place``      ``flow/place.tcl``, ``flow/check.tcl``,
                                        ``constraints/rxe_shift.sdc``, ``dont_use_repair.txt``
 cts                ``make cts``        ``flow/cts.tcl``
 route              ``make route``      ``flow/route.tcl``
-eco                ``make eco``        ``flow/eco.tcl``
+eco                ``make eco``        ``flow/eco.tcl``, ``flow/revision_wires.tcl``
 gds                ``make gds``        ``flow/stream.py``
 final              ``make fill``       ``flow/fill.py``, ``flow/grid_check.py``
-views              ``make views``      ``flow/views.tcl``
+views              ``make views``      ``flow/views.tcl``, ``flow/base_layers.tcl``
 =================  ==================  =========================================================
 
 A later target restarts at the same stage. Every layout stage stamps ``flow/settings.tcl``, so any
@@ -268,51 +271,62 @@ sections Spare cells and Revision code). A logic fix found after tape-out is mad
 metal-only ECO, in the way the requirements set for ECOs. No such ECO has been made yet, and this section
 states how it will be done.
 
-Base. The ECO starts from the release's commit (tag ``v1.1``), whose RTL, scripts and settings stay as they
-are. ``make`` at the default 12 threads rebuilds the released database from it. The release commits
-``views/rxe_base_layers.txt``, a digest of every instance's cell, place, orientation and status in the
-final database, fillers included, and sign-off's rebuilt check holds it equal to the build. A rebuild that
-places any cell otherwise than release 1.1 therefore fails sign-off before any change is made on it, and
-the ECO's ``[frozen]`` table compares the ECO only with that rebuilt start.
+Base. The first ECO starts from the release's commit (tag ``v1.1``), whose RTL, scripts and settings stay
+as they are. ``make`` at the default 12 threads rebuilds the released database from it. The release
+commits ``views/rxe_base_layers.txt`` with the SHA-256 of every instance's name, cell, place, orientation
+and status in the final database (fillers included), the SHA-256 of the final DEF's wiring (special and
+regular nets, every wire and via) and the fill's shape count on each layer. Sign-off's rebuilt check holds
+it equal to the build, so a rebuild that places a cell or routes a wire otherwise than release 1.1 fails
+sign-off before any change is made on it, and the ECO's ``[frozen]`` table compares the ECO only with that
+rebuilt start. ECO ``n`` starts from ECO ``n-1``: its patches are applied in order and its ``[frozen]``
+start is the previous revision's final DEF, so that it is judged against the masks that are in production.
 
 Change. The ECO is kept apart from the base:
 
-- ``eco/NAME.patch`` holds the RTL change and the bench change that tests it, and sets the revision code
-  (``CODE`` of ``rxe_revision``) to the metal revision's number. Make applies it to a copy of the tree
-  under the build folder and synthesizes the copy, and the patched bench runs on that copy. The base's
-  files are never edited.
+- ``eco/NAME.patch`` holds the RTL change and the bench change that tests it, and sets ``CODE`` of
+  ``rxe_revision`` to the revision's thermometer code (interface specification, section Registers). Make
+  applies it to a copy of the tree under the build folder and synthesizes the copy, and the patched bench
+  runs on that copy. The base's files are never edited.
 - ``eco/NAME.tcl`` is the ECO script. It opens the released final database, finds the spares by name
   (``views/rxe_spares.csv`` lists them), and maps the patched logic onto them: the fan-in cones of the
   registers that the patch changes are compared with the base netlist, and each changed gate becomes a
-  spare of its function, with a spare flop for a new register and the ``buf_4`` spares for long wires. It
-  disconnects each used input from its tie and connects the logic, leaves unused inputs tied, and keeps
-  every cell where it is: no placement, resizing or buffering runs, since any of them changes the base
-  layers. The revision bits that the new number flips are edited as the plan describes, each on a layer
-  that the ECO changes anyway.
+  spare of its function, with a spare flop for a new register and the ``buf_4`` spares for long wires.
+  It disconnects each used input from its tie, connects the logic, and leaves unused inputs tied. Every
+  cell stays where it is: no placement, resizing or buffering runs, since any of them changes the base
+  layers.
+- A spare flop that the ECO takes is renamed to the patched RTL's register, so that the constraints, the
+  crossing check and the equivalence check find it by its RTL name, and ``[frozen]`` lists the renamed
+  cells under ``except`` with that reason. The flop joins a chain of its own clock: its ``SCD`` takes the
+  chain's element before it, and the element after it takes the flop's ``Q``. A ``clk_egr`` flop joins
+  chain 7 ahead of the lockup latch. The chain list and the shift simulation follow.
+- The revision bit that the revision sets is edited as the plan describes, on a layer that the ECO
+  changes anyway.
 - Only the changed nets are routed again: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on
-  each net whose pins changed, ``global_route -end_incremental`` and ``detailed_route``. The revision
-  code's wiring is special wiring, which the router does not touch, so the script edits its shapes
-  directly.
+  each net whose pins changed, ``global_route -end_incremental`` and ``detailed_route``, with the routing
+  layers set to those the ECO may change. The revision code's wiring is fixed wiring under routing
+  obstructions, which the router does not touch, so the script edits its shapes directly.
 - ``signoff/rxe_eco_NAME.toml`` is the ECO's own sign-off configuration. It includes the same limits file,
   names the ECO's files (``synth`` is the patched RTL's netlist), sets the ECO's own targets, and has a
-  ``[frozen]`` table whose ``start`` is the rebuilt release's final DEF.
+  ``[frozen]`` table whose ``start`` is the rebuilt base's final DEF.
 
 Layers. The ECO may change Metal1 to Metal5 and Via1 to Via4, the signal layers. The base layers (wells,
 active, poly, implants and contacts), TopVia1 and TopMetal1, which carry the supply straps and the block's
-supply pins, and TopMetal2, which is the chip's, stay as released. An ECO keeps to as few of the metal
-masks as its fix allows and lists them in ``layers`` of ``[frozen]``. Every revision bit can be flipped on
-any one of them.
+supply pins, and TopMetal2, which is the chip's, stay as released. Spare pins are on Metal1 and only their
+ties are wired, so a fix that uses a spare changes at least Via1 and Metal2. An ECO keeps to as few masks
+as its fix allows and lists them in ``layers`` of ``[frozen]``. The list is not taken on trust: the ECO's
+GDS is compared layer by layer with the base's, and a difference on a layer outside the list fails the
+ECO. Every revision bit can be set on any one of the layers.
 
-Fill. The metal fill of the layers that the ECO changes is removed from the released GDS and laid again by
+Fill. The metal fill of the layers that the ECO changes is removed from the base's GDS and laid again by
 the flow's fill script on those layers only, around the new wires, and the grid check runs on the result.
-The fill of every other layer stays as released, so the GDS outside the changed masks is the release's.
+The fill of every other layer stays as it was, so the GDS outside the changed masks is the base's.
 
 Comparison with the base. ``[frozen]`` keeps ``base_layers`` (the same cells in the same places, fill
 too), ``pins``, ``pin_order`` and ``outline``, and reports the cells added (none), moved (none) and the nets
 rerouted. The equivalence and RTL checks compare the ECO's netlist with the patched RTL, the bench runs
-on the patched RTL and on the ECO's netlist and reads the new revision number, and timing, DRC, LVS and
+on the patched RTL and on the ECO's netlist and reads the new revision code, and timing, DRC, LVS and
 density are judged on the ECO's layout with the release's limits. The ECO's record in ``runs/`` gives the
-spares used, the nets rerouted, the layers changed and the slack against release 1.1.
+spares used, the nets rerouted, the layers changed and the slack against the base.
 
 Views and tools
 ---------------

@@ -144,8 +144,8 @@ Hand-off views
 The views below are handed to chip integration. ``make all`` builds them in ``build/views`` from the
 routed, filled block. Each timing model and each corner's parasitics come from a session that has only
 that corner's libraries loaded, so that the fast model does not take the slow corner's clock-to-output.
-The abstract and the five timing models are also committed in ``views/`` (``make release-views``), and
-sign-off holds them equal to the ones it has just built.
+The abstract, the five timing models, the spare list and the digest of the base layers are also committed
+in ``views/`` (``make release-views``), and sign-off holds them equal to the ones it has just built.
 
 =======================================  ==========================================  ==============================
 view                                     file                                        source
@@ -163,6 +163,8 @@ timing models, shift                     ``views/rxe_shift_slow.lib``,          
 SDC, func and shift                      ``build/views/rxe_func.sdc``,               written by the timer from the
                                          ``rxe_shift.sdc``                           routed database
 pin list                                 ``views/rxe_pins.csv``                      placed pins (``make pin-list``)
+spare list                               ``views/rxe_spares.csv``                    final database
+digest of the base layers and wiring     ``views/rxe_base_layers.txt``               final database
 scan chain order                         ``build/place/scan_chains.txt``             placement stage
 =======================================  ==========================================  ==============================
 
@@ -193,6 +195,24 @@ TopMetal1; it is among the checks of ``make signoff``. The release 1.0 run measu
 Metal2 35.70 %, Metal3 37.80 %, Metal4 42.65 %, Metal5 47.08 % and TopMetal1 34.40 %, with no 800 um
 window under 25 %. Activ came to 31.38 % against the kit's 35 %, and TopMetal2 holds no fill, so the
 chip's own density check must still include the block, for Activ, GatPoly and TopMetal2.
+
+Spares and revision
+-------------------
+
+The base layers carry 98 clusters of spare cells for metal-only fixes, each with two NAND2, two NOR2 and
+two inverters, an A21OI, an O21AI, a 2:1 mux, an XOR2, a buffer of drive 4 and a clk_core flop, and
+clk_egr flops in the clusters near the egress registers (design plan, section Spare cells). Every logic
+cell has a cluster within 150 um and every register a spare flop of its own clock within 150 um.
+``views/rxe_spares.csv`` lists every spare and its tie with its cell, place in um and orientation, so that
+a fix can be planned without the database. The spare flops are clocked from the tree and are on their
+clock's reset and on ``scan_en``, and stay outside the scan chains.
+
+``REVISION`` (interface specification, section Registers) reads 0x00001100 on release 1.1. Its metal
+revision field is a thermometer code, and each metal revision sets one more bit by a change to any one
+of Metal1 to Metal5 or Via1 to Via4. A metal revision is made as the flow notes, section Metal-only ECO,
+describe, and ``views/rxe_base_layers.txt`` ties a rebuild of the base to the released layout: the
+SHA-256 of every instance's cell, place and orientation and of the final wiring, and the fill's shape
+count on each layer.
 
 Traffic limits
 --------------

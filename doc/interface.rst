@@ -273,11 +273,13 @@ address  name         access  reset       meaning
 =======  ===========  ======  ==========  =======================================================
 
 ``REVISION`` tells software which masks the chip was made with. Its base release field is part of the
-RTL and changes only with new base layers. The metal revision field is 0 on the base layers of release
-1.1, and every metal revision sets it to its own number, counting from 1. Each of its eight bits can be
-inverted by a change to any one of Metal1 to Metal5 or of the vias between them, so a metal revision
-that changes only some of the masks still sets its number. A revision that leaves the field unchanged
-must not be released.
+RTL and changes only with new base layers. The metal revision field counts the metal revisions on these
+base layers in a thermometer code: it is 0x00 on the base layers of release 1.1, and metal revision ``n``
+sets bits 0 to ``n-1`` (0x01 for the first, 0x03 for the second, up to 0xFF for the eighth). Each
+revision so sets one bit more and clears none. Each bit can be set by a change to any one of Metal1 to
+Metal5 or of the vias between them, so a metal revision that changes only some of the masks still sets
+its bit. Software takes the number of set bits as the metal revision. A ninth metal revision needs new
+base layers.
 
 A ``FLOW_RESET`` of a flow that holds frames takes effect for frames that arrive afterwards; the frames
 it holds are delivered or timed out under the old expected number.

@@ -780,9 +780,9 @@ Spare cells
 The base layers carry spare gates and flops, so that a logic fix found after tape-out can be made by a
 metal-only change. A cluster holds what a fix of a few gates and one register needs:
 
-===========  ==================  =================  =====================================================
+===========  ==================  =================  ==========================================================
 cells        cell                in every cluster   inputs
-===========  ==================  =================  =====================================================
+===========  ==================  =================  ==========================================================
 NAND2        ``sg13g2_nand2_1``  2                  tied low
 NOR2         ``sg13g2_nor2_1``   2                  tied low
 inverter     ``sg13g2_inv_1``    2                  tied low
@@ -791,40 +791,30 @@ O21AI        ``sg13g2_o21ai_1``  1                  tied low
 2:1 mux      ``sg13g2_mux2_1``   1                  tied low
 XOR2         ``sg13g2_xor2_1``   1                  tied low
 buffer       ``sg13g2_buf_4``    1                  tied low
-flop         ``sg13g2_sdfrbp_1`` 1 on ``clk_core``  ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low
-===========  ==================  =================  =====================================================
+flop         ``sg13g2_sdfrbp_1`` 1 on ``clk_core``  ``D`` and ``SCD`` tied low, ``RESET_B`` on the clock's reset,
+                                                    ``SCE`` on the scan enable, ``CLK`` on the clock tree
+===========  ==================  =================  ==========================================================
 
-Sizing. Run-7 placed 58,631 standard cells, and 2 % of that is about 1,170 cells, which is about 98
-clusters of 12. The gates take the smallest size, since a fix joins cells next to each other, and the
-buffer of drive 4 takes any long wire that the fix needs. Each cluster also holds a clk_egr flop where
-clk_egr registers lie near it, as below.
+Sizing. Run-7 placed 58,631 standard cells, and 2 % of that is 1,173 cells, or 98 clusters of 12. The
+gates take the smallest size, since a fix joins cells next to each other, and the buffer of drive 4 takes
+a long wire that the fix needs. Clusters near clk_egr registers also hold a clk_egr flop, as below. A
+cluster with its 3 or 4 ties covers about 170 um2, so the spares add about 17,000 um2, 0.5 % of the core
+area, to the placed utilization (run figures in the run records).
 
 Reach. Every logic cell must have a cluster within 150 um, and every register a spare flop of its own
 clock within 150 um. The placement stage sets the clusters after timing-driven global placement, from the
-placed logic in bins of 20 um. It starts 64 centres, each at the logic farthest from those already chosen,
-moves each centre 12 times to the middle of the logic nearest to it, and then adds a centre at the farthest
-logic cell until every one is within 130 um. The 20 um in hand cover the moves of legalization, the clock
-tree and repair. A centre stands only in a bin whose cells are mostly outside the capture fences, which
-spares cannot enter, and the SRAM halos hold no logic, so no centre lands there. The clusters so follow
-the logic: most lie in the centre of the core where the logic is dense, and the rest in the SRAM pin
-channels, among the capture registers, write-data drivers and SRAM clock taps, along the south edge among
-the egress logic, and beside the port buffers at the west edge. The flanks carry only the clusters that
-their few cells need. The clk_egr flops are counted by the area that they must cover: the flow puts one in
-the cluster nearest to the farthest clk_egr register still beyond 130 um from such a flop, until none is.
-
-================================  ========================================
-figure                            run
-================================  ========================================
-clusters                          96 (64 started, 32 added for the reach)
-spare cells                       1,158 (1,152 in clusters, 6 clk_egr flops)
-tie cells of the spares           384, at most 8 pins each
-reach, logic cell to a cluster    130.5 um at placement
-reach, clk_core register          128.9 um at placement
-reach, clk_egr register           122.7 um at placement
-================================  ========================================
-
-The figures are from the placement of the trial build of the spares. The final figures are in the run
-records.
+placed logic in bins of 20 um. A bin can hold a centre only if most of its cells are outside the capture
+fences, which spares cannot enter. The SRAMs and their halos hold no logic, so no bin there qualifies.
+The stage starts 64 centres, each at the logic farthest from those already chosen. It then moves each
+centre 12 times to the middle of the logic nearest to it, snapping it after every move to the nearest
+bin that qualifies. Last, it adds a centre at the farthest logic cell until every cell is within 130 um
+and there are at least 98 clusters. The 20 um in hand cover the moves of legalization, the clock tree and
+repair. The clusters so follow the logic: most lie in the centre of the core where the logic is dense,
+and the rest in the SRAM pin channels, among the capture registers, write-data drivers and SRAM clock
+taps, along the south edge among the egress logic, and beside the port buffers at the west edge. The
+flanks carry only the clusters that their few cells need. The clk_egr flops are counted by the area that
+they must cover: the stage puts one in the cluster nearest to the farthest clk_egr register still beyond
+130 um from such a flop, until none is and there are at least 6.
 
 Ties, timing and names. Inputs are tied low through the kit's ``sg13g2_tielo``, at most 8 pins to a tie
 (the Liberty fanout limit), and outputs are left open. The spare gates, their ties and the tie nets are
@@ -833,20 +823,29 @@ set dont_touch, so timing repair, resizing and buffering leave them. Every spare
 for the ties), NNN being the cluster, so that a script finds it by query. The spare list in ``views/``
 gives each spare's cell, place and orientation.
 
-Spare flops. The flops are clocked from the tree: the placement stage connects each one to its clock's
-root net, and the tree builder then reaches it like any other sink, so an ECO that takes a flop needs no
-new clock branch. They are not dont_touch, because the tree builder must connect them. With D tied low
-they start no timed path. ``RESET_B`` is tied low, which holds each spare in reset, so its output is
-defined from power-up without a clock. The spare flops are not in the scan chains: the chains are stitched
-before the spares exist, so the chains and their shift test stay as they were, with lengths still within
-10 % of each other. A spare flop is a scan flop, so an ECO that wants its register tested joins it to the
-nearest chain by metal, with ``SCD`` to the chain's previous element and ``SCE`` to ``scan_en``.
+Spare flops. The flops are connected from the start to what every register of their clock needs, so
+that an ECO that takes one connects only its ``D`` and ``Q``:
+
+- ``CLK`` is on its clock's root net before the tree is built, and the tree builder reaches it like any
+  other sink, so no new clock branch is needed. The flops are therefore not dont_touch, since the tree
+  builder must connect them.
+- ``RESET_B`` is on the reset net that most registers of its clock use, and ``SCE`` on the scan enable.
+  The leaf nets that repair builds on those trees are full at the fanout limit of 8, so an ECO could not
+  join them later without a buffer.
+- With ``D`` tied low a spare flop starts no timed path and holds 0 after reset.
+
+The spare flops are not in the scan chains: the chains are stitched before the spares exist, so the
+chains and their shift test stay as they were, with lengths still within 10 % of each other. A spare
+flop is a scan flop, and an ECO that takes one joins it to a chain of its clock by metal (flow notes,
+section Metal-only ECO).
 
 Checks. The floorplan check, in CI on the placed block and in ``make signoff`` on the final one, counts the
-spares by type against the counts above (at least 192 NAND2, NOR2 and inverters, 96 of each other gate,
-96 clk_core flops, 6 clk_egr flops and 96 clusters), checks that every spare input is on a tie and every
-output open, and measures the largest distance from a logic cell to the nearest cluster's middle, and from
-each clock's registers to the nearest spare flop of that clock. It fails below the counts or above 150 um.
+spares by type against the counts above (at least 196 NAND2, NOR2 and inverters, 98 of each other gate,
+98 clk_core flops, 6 clk_egr flops and 98 clusters). It checks that every spare input is on a tie, apart
+from the flops' clock, reset and scan enable, which must be on their nets, that every output is open,
+and that each flop's clock traces back to its clock's port. It measures the largest distance from a logic
+cell to the nearest cluster's middle, and from each clock's registers to the nearest spare flop of that
+clock, and fails below the counts or above 150 um.
 
 Revision code
 -------------
@@ -863,8 +862,12 @@ Block. The 24 cells are fixed in a block of 24.96 x 15.12 um, two bits to a row 
 query from the middle of the core's south edge, 30 um up, clear of blockages, fences, placed cells and,
 by 3 um, of every supply shape above Metal1. A bit takes 26 sites of its row: the tie-high, three open
 sites, the tie-low, eleven open sites under the jumpers, and the buffer. Hard blockages over the open sites
-keep other cells out from under the wiring. Both ties' nets are special nets, drawn as fixed special
-wiring of single 0.19 um cuts and 0.21 um wires, so the router treats them as fixed shapes.
+keep other cells out from under the wiring. Both ties' nets are drawn as fixed special wiring of single
+0.19 um cuts and 0.21 um wires, which the router keeps. Routing obstructions on Metal2 to Metal5 cover
+each bit but its buffer's column and a margin of 0.21 um round every drawn shape, so no other net's wire
+or via comes nearer to a jumper than the spacing rule. Extraction reads only regular wiring, so the last
+step of the ECO stage turns each value path into fixed regular wiring of the same shapes. The other tie's
+net carries no load and stays special.
 
 Path. From the value tie's pin a Metal1 stub leads to the open sites beside the tie, a stack of Via1 to
 Via4 rises to Metal5, and Metal5 runs to the value track, at the height of the buffer's input pin. The
@@ -887,8 +890,10 @@ Via1 to Via4          remove the value path's cut of that layer, and add one whe
 ====================  ==============================================================================
 
 After an edit the buffer input joins the other tie, and the value tie's cut-off part stays on its pin.
-A later revision that must set the bit back reverses the edit on the layer where it was made, because
-below that layer the value tie is no longer present. ``checks/revision_edits.py`` applies each layer's
+Below the edited layer the value tie is no longer present, so a bit can be inverted once and set back
+only by reversing the edit on the layer where it was made. The metal revision field is therefore a
+thermometer code (interface specification, section Registers): each metal revision sets one more bit and
+clears none, and so edits each bit at most once, on whichever layer it changes anyway. ``checks/revision_edits.py`` applies each layer's
 edit to a copy of the layout and traces the connectivity: every edit must connect the buffer input to the
 other tie and not to the value tie, and the unedited layout must connect the value tie.
 

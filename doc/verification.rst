@@ -389,6 +389,21 @@ failed in the management run (seed 1) of a bench built with the model's ``REVISI
 same run on the RTL with ``REVISION``, because its read of 04 is answered with 0x00001100 and no error
 and ``FRAME_ERRS`` then reads 12.
 
+Layout checks of the spares and the revision code
+-------------------------------------------------
+
+Two checks of release 1.1 judge the layout, not the bench, and each was seen to fail once:
+
+- The floorplan check counts the spares by type and measures their reach (design plan, Spare cells). It
+  failed on the final DEF of run-8's first build with cluster 40 removed by
+  ``tests/cases/spare_cluster_removed.tcl``: 95 clusters and every per-type count below the plan's.
+- ``check-revision`` traces each of the nine one-layer edits of every revision bit on the final GDS. It
+  failed on bit 0's Metal3 edit with that jumper widened over its cut by ``tests/cases/revision_uncut.py``
+  (``Metal3 FAILS 7 of 8 bits``).
+
+``make equiv-final`` proves the final netlist equal to the RTL with the same job as ``make equiv``. It
+covers the 31 compare points of the CRC register that sign-off's ``rtl`` check leaves to random runs.
+
 Not checked
 -----------
 
@@ -410,7 +425,10 @@ Not checked
 - Words with ``valid`` high outside a frame (without a ``start`` before them).
 - Netlists, which the sign-off runs with the same bench.
 - That a change to any one of Metal1 to Metal5 or their vias can invert each bit of the metal revision
-  field. This is a property of the layout, and the bench sees only the value 0x00001100.
+  field, in simulation. The bench sees only the value 0x00001100. The layout check ``check-revision``
+  traces each layer's edit of every bit on the final GDS (design plan, Revision code), and was seen to
+  fail with bit 0's Metal3 jumper widened over its cut (``tests/cases/revision_uncut.py``). The nine
+  edited layouts were not run through the kit's DRC deck.
 - The pipeline model's counterexample (a released frame reclaimed before its queue's write-back) is
   checked by the assertion in every run, but no run reaches it, because the RTL's realigner takes longer
   to let a frame leave than the write-back takes (see the design plan, Protocol models, and Assertions
