@@ -37,8 +37,9 @@ work = output.parent
 # - the fill area is the die outline in place of the seal ring's inside, and
 #   Metal1 to Metal4 stay out of the SRAMs, whose views block those layers;
 # - TopMetal2 is the chip's, so its fill is left out;
-# - every fill has a fixed origin on the 5 nm grid: the die's corner, a rail
-#   gap for the Metal1 bars, or half a fill step off the corner. With the
+# - every fill has an origin on the 5 nm grid: the die's corner, a rail gap
+#   for the Metal1 bars, half a fill step off the corner, or one that the
+#   kit's fill chooses for a free area and the grid check confirms. With the
 #   kit's steps on the grid too, every fill shape then lands on the grid.
 #
 # The metal fill runs twice. The first run lays Metal1 fill as bars of the
@@ -53,7 +54,12 @@ work = output.parent
 # the small fill's step, into gaps between wires that the first lattice
 # missed, mostly in the dense logic where Metal2 and Metal3 were below 25 %
 # in one window. It reads the first run's fill, from which the kit's script
-# keeps its fill distance.
+# keeps its fill distance. A third run lets the kit's fill choose an origin
+# for each free area of its own (multi_origin): with the spares among the
+# logic, one 800 um window of Metal2 in the centre came to 24.75 % after the
+# first two runs (run-9), 24.85 % with two more lattices shifted across and
+# up alone, and 25.45 % with this run. The origins that it chooses land on
+# the 5 nm grid, as the grid check confirms.
 def kit_script(path):
     text = ElementTree.parse(path).getroot().findtext("text")
     if not text:
@@ -82,6 +88,9 @@ def metal_script(origin, row=None):
                           r"\1.dim(width_m1_\2, height_m1_\2)", text, 2, "Metal1 fill footprint")
         metal1_origin = (origin[0], row["gap_bottom"])
     for layer in range(1, 6):
+        if origin is None:
+            text = substitute(rf"(\.fill(?:_with_left)?\(pattern_m{layer}_.*)\)[ \t]*$", r"\1, multi_origin)", text, 2, f"Metal{layer} fill origin")
+            continue
         x, y = metal1_origin if layer == 1 else origin
         text = substitute(rf"(\.fill(?:_with_left)?\(pattern_m{layer}_.*)\)[ \t]*$", rf"\1, origin({x}, {y}))", text, 2, f"Metal{layer} fill origin")
     return text
@@ -200,6 +209,7 @@ def merge(fill_gds, name):
 
 run_fill(metal_script((0.0, 0.0), row), "metal")
 run_fill(metal_script((half_step, half_step)), "metal_shifted")
+run_fill(metal_script(None), "metal_multi")
 run_fill(top_metal, "top_metal")
 top.shapes(macro_area).clear()
 if not counts:
