@@ -27,4 +27,9 @@ run-7    aab9fc7  sign-off, PASS   1.180   0    0.115   3 / 1     0    973,175  
                   (empty build)                                                 fill; density passes
 release  e58661e  sign-off and     1.180   0    0.115   3 / 1     0    973,175  release 1.0 (tag v1.0); equal
 1.0               release, PASS                                                 to run-7 in every figure
+run-8    9af16c1  trial builds     0.885   0    0.076   0 / 0     0    990,062  spare count floor, spare flop
+         to                                                                     resets, revision wiring made
+         b5487ae                                                                regular, obstructions; record
+run-9    781ebe6  sign-off PASS,   0.885   0    0.076   0 / 0     0    990,062  Metal2 window at 24.754 %:
+                  density FAIL                                                  a third fill pass
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
