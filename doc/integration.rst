@@ -11,7 +11,9 @@ Outline and pins
 ----------------
 
 The outline is a die of aspect 1.5:1 with its long edge south, sized at 52 % utilization by the formula in
-the design plan, section Floorplan and power. Its area was fixed at RTL freeze. The die is 2,233.92 x
+the design plan, section Floorplan and power. Its area was fixed at RTL freeze. Release 1.1 keeps the
+outline and the pins of release 1.0, and with its spares and revision code it is placed at 52.0 %
+utilization (53.9 % in the final layout, with the clock tree and repair; run-10). The die is 2,233.92 x
 1,489.32 um (3,327,022 um2, aspect 1.49996) around a core of 2,210.88 x 1,466.64 um (4,606 sites by 388
 rows). The die edge lies 11.52 um outside the core on the west and east and 11.34 um on the south and
 north, rounded up to the 0.48 um site and the 3.78 um row. The outline frozen with the RTL had a 1.5:1 core

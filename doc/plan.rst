@@ -655,7 +655,10 @@ timeout pause (the bench run ``backpressure``, section Reorder rules), and the r
 clocked through a clock gate instead of a load-enable mux, so that the read data reach them with no
 logic between, as section Memories asks (the capture check of run-4, commit 75d797f), and the flush
 hold (review case C9: arrivals on both channels could hold off a timeout or settle flush until a ring
-filled). None changes the outline.
+filled), and the ``REVISION`` register with the revision code's tie and buffer cells (release 1.1, so that
+a metal revision can be told from the base layers, section Revision code). None changes the outline. With
+the spares and the revision code the placed utilization is 52.0 % at placement and 53.9 % in the final
+layout (run-10), against 51.3 % at placement in run-7.
 
 Macros. Each SRAM is found by its wrapper's instance name and turned so that its pin edge faces the logic,
 not rotated by 90 degrees, because the Metal4 supply pins must be crossed by horizontal Metal5 straps.
@@ -815,6 +818,17 @@ taps, along the south edge among the egress logic, and beside the port buffers a
 flanks carry only the clusters that their few cells need. The clk_egr flops are counted by the area that
 they must cover: the stage puts one in the cluster nearest to the farthest clk_egr register still beyond
 130 um from such a flop, until none is and there are at least 6.
+
+==========================================  ==============================================
+figure                                      run-10
+==========================================  ==============================================
+clusters                                    98
+spare cells                                 1,183 (1,176 in clusters, 7 clk_egr flops)
+ties of the spares                          301, at most 8 pins each
+reach, logic cell to a cluster              125.3 um at placement, 130.7 um final
+reach, clk_core register to a spare flop    125.4 um at placement, 126.8 um final
+reach, clk_egr register to a spare flop     111.2 um at placement and final
+==========================================  ==============================================
 
 Ties, timing and names. Inputs are tied low through the kit's ``sg13g2_tielo``, at most 8 pins to a tie
 (the Liberty fanout limit), and outputs are left open. The spare gates, their ties and the tie nets are

@@ -284,9 +284,9 @@ xcheck            pass    four-state, not a sign-off run
 ================  ======  ========================================
 
 With the ``REVISION`` register in the RTL and its checks in the management run, all twelve runs pass
-with seed 1 in ``signoff run signoff/rxe.toml --only bench -j 4 --out /var/cache/rxe/benchrev/bench``
-(15 s, ``cycles_per_block`` 11.00, ``latency_cycles`` 20). Seeds 2 to 7 and the four-state run were
-not repeated on that RTL.
+with seed 1 in the sign-off of run-9 and run-10 (bench 16 of 16, ``cycles_per_block`` 11.00,
+``latency_cycles`` 20), and on the final netlist (gatesim 24 of 24). The four-state run passes
+(``make fourstate`` in both runs). Seeds 2 to 7 were not repeated on that RTL.
 
 Mutants
 -------
@@ -369,15 +369,17 @@ On the RTL with the flush hold both proofs pass again, in 190 s (reorder unit, 1
 (ring port, 24 cycles), and the three changes that show fail at steps 2, 4 and 6.
 Neither target is part of CI or of the sign-off.
 
-We ran the mutant and coverage checks again with the ``REVISION`` register in the RTL
-(``signoff run signoff/rxe.toml --only coverage,mutants -j 4 --out /var/cache/rxe/benchrev/mut``,
-201 s for the mutants). The runs catch 28 of 30 and 18 of 20, against bars of 26 and 14. The three
+With the ``REVISION`` register in the RTL, the mutant check of run-9's and run-10's sign-off catches 28
+of 30 and 18 of 20, against bars of 26 and 14. The three
 survivors above stand as numbers 19, 94 and 101. The fourth, number 11, is in the new register. It holds
 the input of the driver of bit 1 of the metal revision field at 0, and that input is the output of a
 tie-low cell, so nothing changes. The management run reads ``REVISION`` as 0x00001100 with the mutant on
 both channels (seeds 1 to 3). The proof cannot show this because it cuts out the tie cell and leaves its
-output free. No test at the ports can catch the mutant, so it stays listed. The same run covers 1,700 of
-1,730 lines (98.3 %) and 863 of 880 branches (98.1 %).
+output free. No test at the ports can catch the mutant, so it stays listed. A bench build that sets
+another code would need the parameter set from the bench, which the simulator refuses at that depth and
+the sign-off bench rules forbid; a metal revision's own sign-off, whose patch sets the code, is where the
+1 bits get their test. The same runs cover 1,700 of 1,730 lines (98.27 %) and 863 of 880 branches
+(98.07 %).
 
 Each new check was seen to fail. The latency limit failed on the three early path mutants above, and each
 other new case failed on the mutant that it answers. The reclaim check failed on a copy of the run
@@ -395,8 +397,9 @@ Layout checks of the spares and the revision code
 Two checks of release 1.1 judge the layout, not the bench, and each was seen to fail once:
 
 - The floorplan check counts the spares by type and measures their reach (design plan, Spare cells). It
-  failed on the final DEF of run-8's first build with cluster 40 removed by
-  ``tests/cases/spare_cluster_removed.tcl``: 95 clusters and every per-type count below the plan's.
+  failed on run-9's final DEF with cluster 40 removed by ``tests/cases/spare_cluster_removed.tcl``: 97
+  clusters against 98, every per-type count below the plan's, and a logic cell 166.2 um from the nearest
+  cluster.
 - ``check-revision`` traces each of the nine one-layer edits of every revision bit on the final GDS. It
   failed on bit 0's Metal3 edit with that jumper widened over its cut by ``tests/cases/revision_uncut.py``
   (``Metal3 FAILS 7 of 8 bits``).

@@ -32,4 +32,6 @@ run-8    9af16c1  trial builds     0.885   0    0.076   0 / 0     0    990,062  
          b5487ae                                                                regular, obstructions; record
 run-9    781ebe6  sign-off PASS,   0.885   0    0.076   0 / 0     0    990,062  Metal2 window at 24.754 %:
                   density FAIL                                                  a third fill pass
+run-10   93ee746  sign-off, PASS   0.885   0    0.076   0 / 0     0    990,062  release 1.1 signed off; run-9's
+                  (empty build)                                                 layout with the third fill pass
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

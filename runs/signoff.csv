@@ -1,17 +1,17 @@
 name,figure,value
 rxe,bench_cycles_per_block,11
 rxe,bench_latency_cycles,20
-rxe,cell_area_um2,981757
+rxe,cell_area_um2,996528
 rxe,core_area_um2,3.24257e+06
 rxe,die_area_um2,3.32702e+06
 rxe,die_aspect,1.49996
 rxe,excepted_endpoints,358
 rxe,exceptions,20
-rxe,hold_slack_ns,0.132522
+rxe,hold_slack_ns,0.132978
 rxe,max_delays_ns,12
 rxe,period_ns,8.333
-rxe,power_mw,50.8886
-rxe,setup_slack_ns,1.24319
-rxe,synth_cells,45114
-rxe,timed_endpoints,41732
-rxe,wire_length_um,3.47159e+06
+rxe,power_mw,50.2374
+rxe,setup_slack_ns,1.05474
+rxe,synth_cells,45395
+rxe,timed_endpoints,41942
+rxe,wire_length_um,3.52911e+06
