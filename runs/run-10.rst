@@ -5,7 +5,7 @@ Commit 93ee746, ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` from an empty
 stage, the scan shift simulation, both equivalence jobs and every own check run again. Its sign-off
 verdict line reads ``SIGNOFF PASS rxe: 30 passed; not applicable: frozen, levels, faults, record``, with
 rebuilt 8 of 8 against the committed views and DRC 0 markers. The own checks run after sign-off; their
-results follow under Own checks.
+results follow below.
 
 What changed against run-7 (release 1.0):
 
@@ -69,8 +69,8 @@ TopMetal1  34.40 %   34.40 %
 =========  ========  ========
 
 No 800 um window is under 25 % in run-10. The window at (800, 400) to (1600, 1200), where run-9 had
-24.754 % of Metal2, has 25.447 % (measured on the same fill of run-9's layout). Activ (31.39 %) and
-TopMetal2 are the chip's and not judged.
+24.754 % of Metal2, has 25.447 % (measured on the same fill of run-9's layout before run-10). Activ
+(31.39 %) and TopMetal2 are the chip's and not judged.
 
 Before and after:
 
@@ -88,7 +88,23 @@ IR drop                0.051 %   0.052 %   0.052 %   sign-off ir
 Metal2 window M2Fil.h  passed    24.754 %  25.447 %  check-density
 =====================  ========  ========  ========  =============================================
 
-Own checks. Run after sign-off by ``make signoff``; their results are added here when they end.
+Own checks, as ``make signoff`` ran them after sign-off (status 0, 64 minutes for the whole run)::
+
+    CHECK floorplan_place PASS          utilization 52.0 %, 98 clusters, reach 125.3 um, 0 of 170 pins moved
+    CHECK clock_tree_cts PASS
+    CHECK rc_correlation PASS           signal nets R +1.7 %, C -0.2 %; worst layer C -3.0 % (Metal5)
+    CHECK wns_prediction PASS           place -0.086, cts +0.143, route_global -0.135
+    CHECK clock_tree_route PASS         SRAM lead 0.407 to 0.555 ns at the slow corner
+    CHECK floorplan_final PASS          8 chains of 978 to 981, 7845 of 7845 scan flops, reach 130.7 um
+    CHECK capture_final PASS            worst 144.5 um (u_buf0_a), key store 136.6, rings 86.4
+    CHECK view_correlation PASS         largest difference 4.3 ps of 10 ps, five models
+    revision_edits: every bit flips with an edit of any one layer
+    CHECK density PASS                  Metal1 46.49, Metal2 35.84, Metal3 38.73, Metal4 42.66,
+                                        Metal5 47.90, TopMetal1 34.40 %; no window under 25 %
+    chain 0 to 7: pattern out after exactly the chain length (981 flops, chain 7 978)
+    Verdict: EQUIVALENT (exit 0)        placed netlist against the RTL (make equiv)
+    Verdict: EQUIVALENT (exit 0)        final netlist against the RTL (make equiv-final)
+    FOURSTATE PASS
 
 Not checked in this run: ATPG coverage, the views at the chip level beyond the correlation check, and
 the nine edited revision layouts under the kit's DRC deck.

@@ -34,4 +34,6 @@ run-9    781ebe6  sign-off PASS,   0.885   0    0.076   0 / 0     0    990,062  
                   density FAIL                                                  a third fill pass
 run-10   93ee746  sign-off, PASS   0.885   0    0.076   0 / 0     0    990,062  release 1.1 signed off; run-9's
                   (empty build)                                                 layout with the third fill pass
+release  fdef796  sign-off and     0.885   0    0.076   0 / 0     0    990,062  release 1.1 (tag v1.1); equal
+1.1               release, PASS                                                 to run-10 in every figure
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

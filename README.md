@@ -18,19 +18,45 @@ logic and a metal-programmable revision code (design plan, sections Spare cells 
 | release | commit | tag | signing run | release run | what |
 |---|---|---|---|---|---|
 | 1.0 | e58661e | `v1.0` | run-7 (aab9fc7) | runs/release-1.0.rst | first release |
-| 1.1 | the commit tagged `v1.1` | `v1.1` | run-10 (93ee746) | to follow | spares, REVISION register, revision code layout |
+| 1.1 | fdef796 | `v1.1` | run-10 (93ee746) | runs/release-1.1.rst | spares, REVISION register, revision code layout |
 
 Release 1.0 stays buildable from its tag: `git clone --branch v1.0 REPOSITORY rxe-1.0`, link its `build`
 to an empty cache folder, and run `make signoff THREADS=12` (its make defaults to 4 threads, and its
-layout was built at 12). Its README and runs/release-1.0.rst give what it was signed off with.
+layout was built at 12). Its README and runs/release-1.0.rst give what it was signed off with. It has
+not been rebuilt since its own release run.
+
+## Release 1.1
+
+**Release 1.1 is commit fdef796, tagged `v1.1`**, signed off by run-10 (commit 93ee746, `--record`,
+empty build). The release run rebuilt it from a clean clone with an empty build folder: `make signoff`
+at its default of 12 threads, without `--record`, gave `SIGNOFF PASS rxe: 31 passed; not applicable:
+frozen, levels, faults`, with the record check holding every figure to run-10's, and every own check
+passed (status 0). `signoff run signoff/rxe.toml --release` on the same build gave `SIGNOFF PASS rxe: 31 passed; not applicable: frozen, levels,
+faults`, with nothing open. Its record is runs/release-1.1.rst. CI (`make ci`, 6 steps) passed at
+fdef796 in a clean clone with an empty HOME in 4 minutes 18 seconds.
+
+What changed from release 1.0:
+
+- RTL: the read-only `REVISION` register at 0x04 (0x00001100), whose metal revision field is a
+  thermometer code that a change to any one of Metal1 to Metal5 or Via1 to Via4 can advance
+  (interface specification, Registers; design plan, Revision code). This is the one RTL change since
+  release 1.0, made for this release.
+- Layout: 98 clusters of spare gates and flops (1,183 cells and 301 ties) within 150 um of every logic
+  cell and register; the revision code's block with its jumpers; a third metal fill run. The outline and
+  the pins are release 1.0's; utilization rose from 51.3 % to 52.0 % at placement.
+- Views and flow: the spare list and the base-layer digest join the committed views; the final netlist's
+  equivalence proof joins the own checks; make defaults to 12 threads; the flow notes describe how a
+  metal-only ECO will be made on this base.
+
+What stays open is listed under the table below, each with its figure and cause.
 
 ## Targets and measured results
 
 The block is **signed off at run-10**: commit 93ee746, `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
 from an empty build folder, with every stage, the scan shift simulation, the equivalence jobs and every
 own check run again. Its sign-off verdict line reads `SIGNOFF PASS rxe: 30 passed; not applicable:
-frozen, levels, faults, record`; the own checks are recorded in runs/run-10.rst. The layout is run-9's,
-whose own checks all passed but density, which the third fill run answers. Times are in ns.
+frozen, levels, faults, record`, and every own check passed (`make signoff` status 0). The layout is
+run-9's, with the third fill run that answers run-9's density miss. Times are in ns.
 
 | target (requirements) | limit | measured | source, run |
 |---|---|---|---|
