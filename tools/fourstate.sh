@@ -1,9 +1,10 @@
 #!/bin/sh
-# Usage: tools/fourstate.sh [RTL_DIR]
+# Usage: tools/fourstate.sh [RTL_DIR [BENCH_DIR]]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
+bench=${2:-$root}
 work=${FOURSTATE_WORK:-/var/cache/rxe/fourstate}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
@@ -26,8 +27,8 @@ list=$work/files.f
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   ls "$rtl"/*.sv
-  echo "$root/model/rxe_model_pkg.sv"
-  echo "$root/tb/rxe_tb.sv"
+  echo "$bench/model/rxe_model_pkg.sv"
+  echo "$bench/tb/rxe_tb.sv"
 } > "$list" || fail "cannot write $list"
 for file in $(grep -v '^+' "$list"); do
   [ -f "$file" ] || fail "missing $file"
