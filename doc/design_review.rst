@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each worked concrete cases through it and reported the faults it could show.
 A second review of the plan added cases S1 to S5. After the design had changed the plan (its deviations
 table), a reviewer with no part in the design and only the requirements and the changed plan worked cases
-through it again: rows C1 to C9. A review of the later changes added rows D1 to D6, and one of the
-spares and the revision code for release 1.1 rows E1 to E13. The table keeps
+through it again: rows C1 to C9. A review of the later changes added rows D1 to D6, one of the
+spares and the revision code for release 1.1 rows E1 to E13, and one of metal revision 1 rows M1 to M16. The table keeps
 each finding, the change it made or the reason for none, and the bench run, model or run record that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -220,6 +220,91 @@ E12    minor     The spares' area and the utilization that         The plan deri
 E13    moderate  A second ECO had no stated base: comparing it     ECO n starts from ECO n-1, with patches applied   flow notes, Metal-only ECO (not yet run)
                  with release 1.1 misses the masks of revision 1.  in order and its [frozen] start at the previous
                                                                    revision's final DEF.
+=====  ========  ================================================  ================================================  ==========================================
+
+
+Review of metal revision 1
+--------------------------
+
+Metal revision 1 changes the ingress units' held management register after release 1.1 and is made as a
+metal-only ECO. The finding that started it is row M1. A reviewer with no part in the fix or the ECO plan,
+given the requirements, the interface specification, the plan and the ECO plan, worked cases through
+them (a close in the cycle the header is taken, cut and one-word frames, back-to-back frames, both
+channels at once, a busy configuration unit, resets, the choice's figures, the masks, fill and routing
+of only the changed nets, and the revision edit): rows M2 to M16.
+
+=====  ========  ================================================  ================================================  ==========================================
+id     severity  failing case                                      fix, or reason for none                           covered by
+=====  ========  ================================================  ================================================  ==========================================
+M1     serious   Release 1.1 executes management frames in the     Metal revision 1 offers a header at the edge      ``management`` order cases 1 and 2 (fail
+                 order in which their second word reaches the      after it is loaded; a close after the header was  on release 1.1, pass on metal revision 1);
+                 configuration unit: with a gap after channel 0's  taken ends the frame with a zero word. Metal-     runs/eco-rev1
+                 header, channel 1's later TIMEOUT write goes      only ECO on 17 spares.
+                 first and TIMEOUT ends at 0x111 (case 1), and a
+                 SETTLE read overtakes an earlier write (case 2).
+M2     serious   A close and free term could fire twice: a start   No change: close exists only in the writer's      ``management`` closing cases at 1 to 3
+                 word that waits at the head while the header is   management mode, and the close itself returns     edges, idle and busy (one response and one
+                 offered would raise closing again when the        the writer to idle, so it lasts one cycle; a cut  count each)
+                 header is taken.                                  or one-word frame leaves that mode at its load.
+M3     serious   The close with free transition was not worked at  No change: the held register does not load on a   design plan, Metal revision 1;
+                 register level: a start word could load into the  close (the close and the load exclude each other  ``management`` closing cases; equivalence
+                 held register in the same edge, or be offered     in management mode), and a management header is   of the ECO netlist to the patched RTL
+                 while closing is high.                            not loaded while closing is high. The plan
+                                                                   states it.
+M4     moderate  A close now sets the end flag of a header that    No change: the configuration unit reads the end   ``management`` closing cases with the unit
+                 is offered and not yet taken, a change of the     flag only in the cycle in which it takes the      busy
+                 word while valid is high.                         header, so the header is taken with its end.
+M5     moderate  The statement of which orders stay old was        Arrival is the transfer at the pins; the          interface specification, Management;
+                 vague: arrival at the pins undefined, the         interface specification states both cases and     ``management`` cases 3a and 3b
+                 windows not observable at the ports, and the      that the other channel's later header can go
+                 ordering table not qualified.                     first there. The bench tests each case where its
+                                                                   outcome is fixed.
+M6     moderate  A header left open on one channel now holds the   No change: that is the order the specification    integration notes, Management;
+                 other channel's management frames, and the data   asks for; the integration notes state the         ``management`` case 2 (channel 1 waits for
+                 behind them, until it is closed.                  coupling.                                         channel 0's gap)
+M7     moderate  hold_management rises one cycle after a header    No change: the specification pauses the count     ``reorder``, ``loss`` and ``management``
+                 is loaded even when the channel has nothing more  while a channel is held off by a waiting          at seeds 1 to 7 on the patched RTL
+                 to send, so timeouts pause in more cycles.        management frame, which such a header is; the
+                                                                   bound of section Reorder still holds from the
+                                                                   count.
+M8     moderate  Cut and short headers (length 0 to 2, no end)     No change: a header of length 0 or 1 without      equivalence of the ECO netlist to the
+                 were not worked under the new rule.               end is the frame's last word at its load, is      patched RTL. No bench case sends a cut
+                                                                   offered as before and closes through the          management frame: open
+                                                                   existing closing path; offer acts only on a
+                                                                   header held as waiting.
+M9     minor     The arrival-record figures were low: up to four   The plan states at least three headers per        design plan, Metal revision 1
+                 headers per channel, so a queue of eight channel  channel and a queue of six, at least five flops,
+                 bits, at least seven flops.                       against two spare flops within the 150 um reach;
+                                                                   either count gives the same choice.
+M10    moderate  Destroying whole nets that change pins would      A net that only gains a pin keeps its wiring and  eco/rev1.tcl; check rev1-check-masks;
+                 remove their Metal4 and Metal5 wiring and change  gets a branch; a net that loses a pin is drawn    runs/eco-rev1
+                 masks the ECO does not list.                      anew and the script fails if its wiring leaves
+                                                                   Metal1 to Metal3; Via3 is obstructed round the
+                                                                   spares.
+M11    minor     Other nets could be moved by the router within    Every net but the changed ones and those within   sign-off frozen (nets_rerouted); runs/eco-
+                 Metal2 and Metal3 unseen by the mask comparison.  3 um of a used spare is held as special wiring,   rev1
+                                                                   and only the listed nets' entries are taken from
+                                                                   the ECO route; sign-off's nets_rerouted counts
+                                                                   the rest.
+M12    moderate  Editing only the shapes of revision bit 0 leaves  The edit moves the buffer input to the tie-high   check rev1-check-revision (bit 0 reads 1);
+                 the buffer on the tie-low net in the netlist,     net and makes both nets fixed regular wiring,     sign-off lvs; ``management`` REVISION read
+                 and the tie-high net as special wiring that       checked shape by shape.                           on the ECO netlist
+                 extraction does not read.
+M13    minor     The random comparison cannot show that unchanged  No change to the ECO: the sign-off equivalence    sign-off equiv and rtl; rev1-equiv,
+                 registers are unchanged, and misses the REVISION  check and the own equivalence jobs prove the ECO  rev1-equiv-synth
+                 read bit behind its decode.                       netlist equal to the patched RTL; the comparison
+                                                                   only finds the points to change.
+M14    minor     Fill must be laid again only on the changed       The new fill is kept on Metal2 and Metal3 alone;  rev1-check-masks;
+                 layers, and the unchanged layers compared with    every other layer takes the release's fill, and   views/rev1/rxe_digest.txt
+                 the release's masks, not a rebuild's counts.      the GDS comparison checks every layer, fill
+                                                                   included, against the rebuilt release, which
+                                                                   sign-off's digest holds to the released one.
+M15    minor     Release 1.1's scan capture patterns differ on     No change: the integration notes state it; ATPG   integration notes, Test
+                 the six changed flops, so test patterns must be   is not part of this flow.
+                 regenerated; sign-off runs only the shift test.
+M16    minor     The new paths' timing was not estimated; spares   Sign-off times the ECO at every corner; the run   sign-off timing; runs/eco-rev1
+                 are size 1 and the ECO cannot resize.             record compares the slack with release 1.1 by
+                                                                   mode and corner.
 =====  ========  ================================================  ================================================  ==========================================
 
 Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan

@@ -243,6 +243,24 @@ Management frames from the two channels are executed one at a time, in order of 
 channels present a management header in the same cycle, channel 0 goes first. While a management frame
 waits for the one before it, or for its response to leave, its channel's ``ready`` is low.
 
+The order differs between the metal revisions on release 1.1's base layers:
+
+- Metal revision 0 (release 1.1) passes a header on only once its next word has arrived, so a management
+  frame whose second word comes later than the header of a frame on the other channel is executed after
+  that frame. This is a fault of release 1.1 against the order above.
+- Metal revision 1 (release 1.2) passes a header on at once. A header that arrives while its channel has
+  nothing of an earlier frame left to finish is executed in order of arrival, channel 0 first in one
+  cycle. Two cases keep the order of metal revision 0: a header that arrives while its channel still
+  writes or pads an earlier data frame (a header that follows an early end word at once is accepted
+  and waits for the padding), and a header that arrives while its channel's previous management frame is
+  still waiting for the configuration unit. Such a header is passed on when the earlier frame is done,
+  and a management header of the other channel that arrives after it, but before then, can be executed
+  first.
+
+A start word that closes an open management frame makes that frame malformed. It gets exactly one
+response, with the frame-error status, bits 63:32 zero and bits 31:0 zero if only the header had come,
+and counts once in ``FRAME_ERRS`` and in ``MGMT``. The start word then begins a frame of its own.
+
 Registers
 ---------
 
@@ -259,7 +277,8 @@ address  name         access  reset       meaning
 0x03     FLOW_RESET   WO      0           a write makes flow bits 5:0 unseeded and discards its
                                           expected number; reads 0
 0x04     REVISION     RO      0x00001100  bits 15:8, release of the base layers (0x11); bits 7:0,
-                                          metal revision (0x00); bits 31:16 read 0
+                                          metal revision (0x00, 0x01 at metal revision 1); bits 31:16
+                                          read 0
 0x10     FRAMES0      RO      0           data frames accepted on channel 0 (not those discarded
                                           for their length)
 0x11     FRAMES1      RO      0           data frames accepted on channel 1

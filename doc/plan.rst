@@ -911,6 +911,71 @@ clears none, and so edits each bit at most once, on whichever layer it changes a
 edit to a copy of the layout and traces the connectivity: every edit must connect the buffer input to the
 other tie and not to the value tie, and the unedited layout must connect the value tie.
 
+Metal revision 1
+----------------
+
+Release 1.1 executes management frames from the two channels in the order in which their second word
+reaches the configuration unit, not in the order of their headers at the pins (interface specification,
+sections Management and Ordering where requests meet). The held management register of each ingress unit
+keeps a word until the next word shows whether it ends the frame, and the configuration unit sees only
+offered headers, so a gap after a header on one channel lets a later header of the other channel go
+first. Metal revision 1 (release 1.2) fixes this by a metal-only ECO on release 1.1's database.
+
+Change. A header in the held register is offered at the edge after it is loaded, whether or not its next
+word has come, so headers reach the configuration unit in the order in which they entered their channels'
+held registers, which for an idle channel is the order of arrival at the pins. The configuration unit's
+own record of which offered header came first is unchanged. A start word that closes the frame after the
+configuration unit has taken the header must not offer that header again, since the frame would then get
+two error responses and count twice. In that case the held register empties and raises ``closing``, and
+the existing closing path offers a zero word with the end flag, which the configuration unit takes as the
+frame's last word and answers once as malformed. While the held register still holds the header, the
+close sets its end flag, as in release 1.1. For ingress unit u, with old_* the data inputs of release 1.1:
+
+========================  ==========================================================================
+register                  data input at metal revision 1
+========================  ==========================================================================
+``held_state[0]``         old_0 and not offer, where offer is ``held_state`` WAITING with
+                          ``management_start``
+``held_state[1]``         (old_1 or offer) and not (close and free)
+``management_closing``    old_closing or (close and free)
+========================  ==========================================================================
+
+Here close is the unit's closing start word in management mode and free is its held register empty or
+being taken. Both exist as nets in the released netlist, so the change costs 8 gates in each unit (9 in
+u_ing0, whose free is only present inverted) and no register.
+
+Choice. The review estimate for the full fix adds an arrival-order record in the configuration unit of
+about 4 registers and 15 gates, so that a header that waits behind an earlier frame of its own channel
+keeps its place too. The record is larger than that estimate: each channel can hold up to three
+management headers that the configuration unit has not taken (one in the held register and two in the
+skid buffer, for frames of one word), so the order of up to six headers must be kept, a queue of six
+channel bits and its count. Its registers would stand beside the channel select (``u_cfg.channel1_older``
+at 1562.9, 578.3 um), and within the spare reach of 150 um of it the base layers hold two spare flops
+(clusters 63 at 71 um and 7 at 138 um; the fourth is 191 um away). The spares within reach therefore do
+not carry the record, and metal revision 1 makes the first part alone. The interface specification,
+section Management, states the cases that keep release 1.1's order at metal revision 1, and the bench's
+management run tests that statement.
+
+==============================  =============================================================
+figure                          metal revision 1
+==============================  =============================================================
+gates                           17 spares in 2 clusters, no flop
+u_ing0                          cluster 87, 27 um from its held register's flops
+u_ing1                          cluster 63, 43 um from its held register's flops
+registers changed               6 (``held_state[1:0]`` and ``management_closing`` of each unit)
+==============================  =============================================================
+
+ECO. The change is made as the flow notes, section Metal-only ECO, set out. The patched RTL is
+synthesized and compared with the released netlist on random patterns, which finds the six registers; the
+ECO script checks that its gate list changes exactly those. The close and free conditions are found on
+the released netlist by their function. Each unit takes the nearest cluster that holds its whole gate
+list. Used inputs leave their ties, unused inputs stay tied, and the flops' data pins move to the new
+gates' outputs. Only the nets whose pins change are routed, on Metal2 and Metal3 with Via1 and Via2,
+while every other net's wiring is held. Nets whose wiring lies within those layers and within 3 um of a
+used spare may make way. Bit 0 of the revision code is set on Via1. The masks that change are found by
+comparing the ECO's GDS with the release's, and the ECO may change Metal1, Via1, Metal2, Via2 and Metal3
+at most.
+
 Technology set-up and margins
 -----------------------------
 
