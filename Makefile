@@ -26,7 +26,7 @@ RELEASED_VIEWS = rxe.lef $(foreach model,$(VIEW_MODELS),rxe_$(model).lib) rxe_sp
 .PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views release-views pin-list picture signoff own-checks fourstate clean FORCE
 .DELETE_ON_ERROR:
 
-all: views
+all: views rev1
 
 synth: $(BUILD)/synth/rxe.v
 floorplan: $(BUILD)/floorplan/rxe.odb
@@ -47,10 +47,14 @@ picture: $(BUILD)/final/rxe.png
 # target fails if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: all picture
+# Release 1.1 and its metal revision 1 are both signed off, each with its
+# own checks.
+signoff: all picture rev1-picture
 	@status=0; \
 	signoff run signoff/rxe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rxe_eco_rev1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k rev1-own-checks || status=1; \
 	exit $$status
 
 own-checks: checks check-floorplan-final check-density scan-shift equiv equiv-final fourstate
@@ -189,4 +193,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place cts route eco gds final views)
 
 include checks/checks.mk
-include tools/equiv.mk tools/scan_shift.mk model/model.mk tests/formal/formal.mk ci.mk
+include eco/eco.mk tools/equiv.mk tools/scan_shift.mk model/model.mk tests/formal/formal.mk ci.mk

@@ -660,6 +660,32 @@ run_check floorplan_$stage {
         return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
 
+    # After a metal-only ECO the spare list names the spares it uses, whose
+    # inputs carry logic and whose outputs drive it.
+    set used_spares [dict create]
+    if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+        set channel [open $::env(SPARE_LIST)]
+        set number 0
+        foreach line [split [string trim [read $channel]] "\n"] {
+            incr number
+            if {[string match "#*" $line] || [string match "instance,*" $line]} {
+                continue
+            }
+            set fields [split $line ,]
+            if {[llength $fields] != 6} {
+                error "unparsed line $number in $::env(SPARE_LIST)"
+            }
+            if {[lindex $fields 5] ne ""} {
+                dict set used_spares [lindex $fields 0] [lindex $fields 5]
+            }
+        }
+        close $channel
+        if {![dict size $used_spares]} {
+            error "$::env(SPARE_LIST) marks no spare as used"
+        }
+    }
+    set unused_output {}
+
     set spare_kinds [dict create]
     set wrong_cell {}
     set untied {}
@@ -705,6 +731,15 @@ run_check floorplan_$stage {
                 lappend badly_clocked $name
             }
         }
+        if {[dict exists $used_spares $name]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+                    lappend unused_output "$name/[[$iterm getMTerm] getName]"
+                }
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {[$iterm getSigType] in {POWER GROUND} || $pin eq "CLK"} {
@@ -743,6 +778,13 @@ run_check floorplan_$stage {
     table_row "spare cells" $spare_total "" ""
     table_row "spares of the planned cells" "[llength $wrong_cell] wrong" 0 \
         [judge [expr {![llength $wrong_cell]}] [lindex $wrong_cell 0]]
+    if {[dict size $used_spares]} {
+        set missing [lmap name [dict keys $used_spares] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+        table_row "used by the ECO, as its spare list says" [dict size $used_spares] "[llength $missing] missing" \
+            [judge [expr {![llength $missing]}] "used spare [lindex $missing 0] is not in the layout"]
+        table_row "used spares driving their logic" "[llength $unused_output] not" 0 \
+            [judge [expr {![llength $unused_output]}] "used spare output [lindex $unused_output 0] drives nothing"]
+    }
     table_row "inputs on a tie" "[llength $untied] not" 0 \
         [judge [expr {![llength $untied]}] "spare input [lindex $untied 0] is not on a tie"]
     table_row "outputs open" "[llength $unopen] connected" 0 \

@@ -27,6 +27,16 @@ def_file = Path(globals().get("def", ""))
 if not gds.is_file() or not def_file.is_file():
     fail("run as klayout -b -r checks/revision_edits.py -rd gds=GDS -rd def=DEF")
 
+# A bit set in code must read 1 from u_high, and its edits are not tried,
+# since each edit is drawn on the unedited wiring of its bit.
+try:
+    code = int(str(globals().get("code", "0")), 0)
+except ValueError:
+    fail(f"code {globals().get('code')} is not a number")
+if not 0 <= code < 1 << BITS:
+    fail(f"code {code:#x} does not fit {BITS} bits")
+required = [bit for bit in range(BITS) if not code >> bit & 1]
+
 # CELL PLACES FROM THE DEF
 text = def_file.read_text()
 units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -146,6 +156,11 @@ for bit in range(BITS):
         fail(f"bit {bit}: the buffer input joins {len(value)} ties")
     value = value[0]
     other = "low" if value == "high" else "high"
+    if bit not in required:
+        print(f"revision_edits: bit {bit} reads {1 if value == 'high' else 0} from u_{value}")
+        if value != "high":
+            fail(f"bit {bit} reads 0, but code {code:#04x} sets it")
+        continue
     opposite = connected(shapes, points[other])
     p = {n: last_via(found, n, local) for n in VIAS}
     q = {n: last_via(opposite, n, local) for n in VIAS}
@@ -166,9 +181,12 @@ for bit in range(BITS):
 failed = False
 for name in order:
     bits = flipped[name]
-    status = "flips" if len(bits) == BITS else "FAILS"
-    print(f"revision_edits: {name:7s} {status} {len(bits)} of {BITS} bits")
-    failed = failed or len(bits) != BITS
+    status = "flips" if len(bits) == len(required) else "FAILS"
+    print(f"revision_edits: {name:7s} {status} {len(bits)} of {len(required)} bits")
+    failed = failed or len(bits) != len(required)
 if failed:
     fail("an edit of one layer leaves a bit unchanged")
-print("revision_edits: every bit flips with an edit of any one layer")
+if code:
+    print(f"revision_edits: code {code:#04x} read, and every other bit flips with an edit of any one layer")
+else:
+    print("revision_edits: every bit flips with an edit of any one layer")

@@ -16,29 +16,31 @@ The layout stages run in the router and save ``rxe.odb``, ``rxe.def`` and ``rxe.
 The checks, the pictures and the GDS merge read the DEF, because the router's database does not load in
 OpenROAD.
 
-=========  ==================  ==========================  ================================================
-stage      target              script                      writes in ``build/``
-=========  ==================  ==========================  ================================================
-tech       with synth          ``flow/tech.py``            ``tech/kit.tcl``, ``layout.json``,
-                                                           ``tracks.tcl``, two cell lists
-synth      ``make synth``      ``tools/synth.tcl``         ``synth/rxe.v``
-floorplan  ``make floorplan``  ``flow/floorplan.tcl``      database, ``core_size.txt``, ``pins.txt``
-scan       ``make scan``       ``flow/scan.tcl``           database
-pdn        ``make pdn``        ``flow/pdn.tcl``,           database, grid reports
+=========  ==================  ============================  ====================================================
+stage      target              script                        writes in ``build/``
+=========  ==================  ============================  ====================================================
+tech       with synth          ``flow/tech.py``              ``tech/kit.tcl``, ``layout.json``, ``tracks.tcl``,
+                                                             two cell lists
+synth      ``make synth``      ``tools/synth.tcl``           ``synth/rxe.v``
+floorplan  ``make floorplan``  ``flow/floorplan.tcl``        database, ``core_size.txt``, ``pins.txt``
+scan       ``make scan``       ``flow/scan.tcl``             database
+pdn        ``make pdn``        ``flow/pdn.tcl``,             database, grid reports
                                ``flow/revision.tcl``
-place      ``make place``      ``flow/place.tcl``,         database, ``scan_chains.txt``,
-                               ``flow/check.tcl``          ``summary.txt``, ``check_func.rpt``,
-                                                           ``check_shift.rpt``
-cts        ``make cts``        ``flow/cts.tcl``            database, ``summary.txt``, ``sram_clocks.txt``
-route      ``make route``      ``flow/route.tcl``          database, ``global.def`` and its SPEF,
-                                                           summaries, router and antenna reports
-eco        ``make eco``        ``flow/eco.tcl``,           database, ``summary.txt``
+place      ``make place``      ``flow/place.tcl``,           database, ``scan_chains.txt``, ``summary.txt``,
+                               ``flow/check.tcl``            ``check_func.rpt``, ``check_shift.rpt``
+cts        ``make cts``        ``flow/cts.tcl``              database, ``summary.txt``, ``sram_clocks.txt``
+route      ``make route``      ``flow/route.tcl``            database, ``global.def`` and its SPEF, summaries,
+                                                             router and antenna reports
+eco        ``make eco``        ``flow/eco.tcl``,             database, ``summary.txt``
                                ``flow/revision_wires.tcl``
-gds        ``make gds``        ``flow/stream.py``          ``gds/rxe.gds``
-final      ``make fill``       ``flow/fill.py``,           ``final/rxe.gds`` (filled), the eco database
-                               ``flow/grid_check.py``      copied beside it
-views      ``make views``      ``flow/views.tcl``          ``views/``
-=========  ==================  ==========================  ================================================
+gds        ``make gds``        ``flow/stream.py``            ``gds/rxe.gds``
+final      ``make fill``       ``flow/fill.py``,             ``final/rxe.gds`` (filled),
+                               ``flow/grid_check.py``        the eco database copied beside it
+views      ``make views``      ``flow/views.tcl``            ``views/``
+rev1       ``make rev1``       ``eco/eco.mk`` and the        ``rev1/``: patched tree, netlist, comparison, route,
+                               scripts of ``eco/``           spliced and final layout,
+                                                             views (section Metal-only ECO)
+=========  ==================  ============================  ====================================================
 
 The technology set-up has no target of its own, and ``make synth`` builds it first.
 
@@ -268,65 +270,88 @@ Metal-only ECO
 
 Release 1.1 carries spare cells and a metal-programmable revision code in its base layers (design plan,
 sections Spare cells and Revision code). A logic fix found after tape-out is made on this base by a
-metal-only ECO, in the way the requirements set for ECOs. No such ECO has been made yet, and this section
-states how it will be done.
+metal-only ECO. Metal revision 1 (design plan, section Metal revision 1) is the first, and this section
+states how it is built. ``make`` builds release 1.1 in ``build`` and metal revision 1 in ``build/rev1``
+from the same tree.
 
-Base. The first ECO starts from the release's commit (tag ``v1.1``), whose RTL, scripts and settings stay
-as they are. ``make`` at the default 12 threads rebuilds the released database from it. The release
-commits ``views/rxe_base_layers.txt`` with the SHA-256 of every instance's name, cell, place, orientation
-and status in the final database (fillers included), the SHA-256 of the final DEF's wiring (special and
-regular nets, every wire and via) and the fill's shape count on each layer. Sign-off's rebuilt check holds
-it equal to the build, so a rebuild that places a cell or routes a wire otherwise than release 1.1 fails
-sign-off before any change is made on it, and the ECO's ``[frozen]`` table compares the ECO only with that
-rebuilt start. ECO ``n`` starts from ECO ``n-1``: its patches are applied in order and its ``[frozen]``
-start is the previous revision's final DEF, so that it is judged against the masks that are in production.
+Base. The ECO starts from release 1.1's final database, which ``make`` rebuilds at the default 12 threads
+from the release's scripts and settings, unchanged since the tag ``v1.1``. The release commits
+``views/rxe_base_layers.txt`` with the SHA-256 of every instance's name, cell, place, orientation and
+status in the final database (fillers included), the SHA-256 of the final DEF's wiring and the fill's
+shape count on each layer. The release's sign-off holds it equal to the build, so a rebuild that places a
+cell or routes a wire otherwise than release 1.1 fails before the ECO is judged against it, and the ECO's
+``[frozen]`` table compares the ECO with that rebuilt start. ECO ``n`` starts from ECO ``n-1``: its patches
+are applied in order and its ``[frozen]`` start is the previous revision's final DEF, so that it is judged
+against the masks that are in production.
 
 Change. The ECO is kept apart from the base:
 
-- ``eco/NAME.patch`` holds the RTL change and the bench change that tests it, and sets ``CODE`` of
-  ``rxe_revision`` to the revision's thermometer code (interface specification, section Registers). Make
-  applies it to a copy of the tree under the build folder and synthesizes the copy, and the patched bench
-  runs on that copy. The base's files are never edited.
-- ``eco/NAME.tcl`` is the ECO script. It opens the released final database, finds the spares by name
-  (``views/rxe_spares.csv`` lists them), and maps the patched logic onto them: the fan-in cones of the
-  registers that the patch changes are compared with the base netlist, and each changed gate becomes a
-  spare of its function, with a spare flop for a new register and the ``buf_4`` spares for long wires.
-  It disconnects each used input from its tie, connects the logic, and leaves unused inputs tied. Every
-  cell stays where it is: no placement, resizing or buffering runs, since any of them changes the base
-  layers.
-- A spare flop that the ECO takes is renamed to the patched RTL's register, so that the constraints, the
-  crossing check and the equivalence check find it by its RTL name, and ``[frozen]`` lists the renamed
-  cells under ``except`` with that reason. The flop joins a chain of its own clock: its ``SCD`` takes the
-  chain's element before it, and the element after it takes the flop's ``Q``. A ``clk_egr`` flop joins
-  chain 7 ahead of the lockup latch. The chain list and the shift simulation follow.
-- The revision bit that the revision sets is edited as the plan describes, on a layer that the ECO
-  changes anyway.
-- Only the changed nets are routed again: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on
-  each net whose pins changed, ``global_route -end_incremental`` and ``detailed_route``, with the routing
-  layers set to those the ECO may change. The revision code's wiring is fixed wiring under routing
-  obstructions, which the router does not touch, so the script edits its shapes directly.
-- ``signoff/rxe_eco_NAME.toml`` is the ECO's own sign-off configuration. It includes the same limits file,
-  names the ECO's files (``synth`` is the patched RTL's netlist), sets the ECO's own targets, and has a
-  ``[frozen]`` table whose ``start`` is the rebuilt base's final DEF.
+- ``eco/rev1.patch`` holds the RTL change, the bench change that tests it and the model's ``REVISION``
+  value, and sets ``CODE`` of ``rxe_revision`` to the revision's thermometer code. Make applies it to a
+  copy of the RTL, bench and model in ``build/rev1/tree`` and writes a design description that names the
+  copy. The base's files are never edited. ``make rev1-bench-on-base`` runs the patched bench on the
+  release's RTL and netlists, where it must fail.
+- The patched RTL is synthesized with the release's script in ``build/rev1/synth``. ``eco/compare.py``
+  evaluates that netlist and the released one on the same random patterns, keyed by register and port
+  name, and lists the registers whose next state differs. Patterns with few or many ones reach decoded
+  conditions, but the comparison is not a proof: the REVISION read bit behind its register decode is
+  not found, and the ECO's equivalence checks are what prove the result.
+- ``eco/rev1_nets.py`` finds the nets of the released netlist that carry the signals the fix reuses, by
+  their function written from the RTL's registers, since synthesis left them no name.
+- ``eco/rev1.tcl`` reads the released DEF, checks that its gate list changes exactly the registers that the
+  comparison found, and maps the gates onto the nearest spare cluster that holds all of them, found by the
+  spares' names. An inverter may be a spare inverter or a NAND2 or NOR2 with both inputs on one net. Each
+  used input leaves its tie, unused inputs stay tied, the flops' data pins move to the new gates, and no
+  cell is added, moved, resized or removed. No placement, repair or buffering runs.
+- A spare flop that an ECO takes is renamed to the patched RTL's register and joins a chain of its own
+  clock (its ``SCD`` takes the chain's element before it, the element after it takes its ``Q``; a clk_egr
+  flop joins chain 7 ahead of the lockup latch), and the chain list and the shift simulation follow.
+  Metal revision 1 takes no flop.
+- The revision bit that the revision sets is edited on a layer that the ECO changes anyway
+  (``eco/revision_bit.tcl``, bit 0 on Via1): the buffer input joins the other tie's net, and both nets
+  become fixed regular wiring, checked shape by shape against the edit, so that extraction reads them.
 
-Layers. The ECO may change Metal1 to Metal5 and Via1 to Via4, the signal layers. The base layers (wells,
+Route. Only the nets whose pins change are routed, from the DEF, since holding nets as special wiring
+fails on the database:
+
+- Every other net is held as special wiring of its own shapes, so that the router neither moves nor
+  crosses it. Nets whose wiring lies on Metal1 to Metal3 within 3 um of a used spare may make way, since
+  the spares' pins otherwise have no access point.
+- A net that only gains a pin keeps its wiring and gets a branch. A net that loses a pin is drawn anew,
+  because its old wire still lands on that pin, and the script fails if its wiring leaves Metal1 to
+  Metal3.
+- Global routing uses Metal2 and Metal3. The detailed router keeps its top layer at Metal5, because it
+  routes anew any net with wire above its top layer, which would move the Metal4 and Metal5 wiring of the
+  nets that gain a pin. Via3 is obstructed within 20 um of the used spares, apart from a window round
+  every existing Via3 cut, so that no branch drops onto those nets' Metal4 wires.
+- ``eco/splice.py`` puts the routed nets' entries into the released DEF. Every other line stays as
+  released.
+
+Layers. The ECO may change Metal1 to Metal5 and Via1 to Via4, the signal layers; the base layers (wells,
 active, poly, implants and contacts), TopVia1 and TopMetal1, which carry the supply straps and the block's
 supply pins, and TopMetal2, which is the chip's, stay as released. Spare pins are on Metal1 and only their
-ties are wired, so a fix that uses a spare changes at least Via1 and Metal2. An ECO keeps to as few masks
-as its fix allows and lists them in ``layers`` of ``[frozen]``. The list is not taken on trust: the ECO's
-GDS is compared layer by layer with the base's, and a difference on a layer outside the list fails the
-ECO. Every revision bit can be set on any one of the layers.
+ties are wired, so a fix that uses a spare changes at least Via1 and Metal2. An ECO keeps to as few masks as
+its fix allows. Metal revision 1 changes Via1, Metal2, Via2 and Metal3. ``layers`` of ``[frozen]`` lists
+the layers that the ECO must leave unchanged, by their names in the technology LEF: every layer of the
+database but the changed masks. The list is not taken on trust either: ``checks/gds_compare.py`` compares
+the ECO's GDS with the release's, every layer and datatype and every cell, fill included, and fails on a
+difference on any layer that the ECO does not list as changed. Every revision bit can be set on any one
+of the layers.
 
-Fill. The metal fill of the layers that the ECO changes is removed from the base's GDS and laid again by
-the flow's fill script on those layers only, around the new wires, and the grid check runs on the result.
-The fill of every other layer stays as it was, so the GDS outside the changed masks is the base's.
+Fill. The flow's fill script runs on the ECO's streamed GDS as it does for the release, and
+``eco/fill_layers.py`` keeps its fill on the changed metal layers alone (Metal2 and Metal3): every other
+layer takes the release's fill shape for shape. The grid check runs on the result.
 
 Comparison with the base. ``[frozen]`` keeps ``base_layers`` (the same cells in the same places, fill
-too), ``pins``, ``pin_order`` and ``outline``, and reports the cells added (none), moved (none) and the nets
-rerouted. The equivalence and RTL checks compare the ECO's netlist with the patched RTL, the bench runs
-on the patched RTL and on the ECO's netlist and reads the new revision code, and timing, DRC, LVS and
-density are judged on the ECO's layout with the release's limits. The ECO's record in ``runs/`` gives the
-spares used, the nets rerouted, the layers changed and the slack against the base.
+too), ``pins``, ``pin_order`` and ``outline``, lists the unchanged layers in ``layers``, and reports the
+cells added, removed, resized and moved and the nets rerouted, which the ECO's goals bound. The ECO's
+digest (``eco/digest.py``: every instance's cell, place, orientation and status, and the fill of every
+layer outside the changed masks) must equal the same digest written from the rebuilt release. The
+equivalence and RTL checks compare the ECO's netlist with the patched RTL, the bench runs on the patched
+RTL and on the ECO's netlists and reads the new revision code, and timing, DRC, LVS and density are
+judged on the ECO's layout with the release's limits. ``signoff/rxe_eco_rev1.toml`` is the ECO's
+configuration; it carries the old order as a fault that the management run must catch. The ECO's record
+in ``runs/`` gives the spares used, the nets rerouted, the masks changed and the slack against the base.
 
 Views and tools
 ---------------
