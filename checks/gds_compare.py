@@ -278,6 +278,41 @@ def main(report, arguments):
                     total.box += trans * entry.box[side]
         total.area += (entry.region[0] ^ entry.region[1]).area() * count * dbu * dbu
 
+    # MASKS
+    # Two files can hold the same mask in different shapes: a wire drawn as two
+    # overlapping pieces, or a via cell whose Metal1 pad lies inside a pin.
+    # Round every difference of a top cell the merged layer of both files is
+    # compared, flat, and a layer whose merged XOR is empty there is the same
+    # mask. A difference inside any other cell always counts.
+    tops = set(cell.name for layout in layouts for cell in layout.top_cells())
+    margin = int(round(1.0 / dbu))
+    for key, total in layers.items():
+        total.mask_area = 0.0
+        total.same_mask = False
+        if total.cells - tops or total.texts:
+            total.mask_area = None
+            continue
+        windows = pya.Region()
+        for cell_name in total.cells:
+            entry = changes[(cell_name, key)]
+            windows += (entry.region[0] + entry.region[1]).sized(margin)
+        windows.merge()
+        if windows.is_empty() and (total.shapes or total.instances):
+            total.mask_area = None
+            continue
+        for window in windows.each():
+            box = window.bbox()
+            flat = []
+            for layout in layouts:
+                index = layout.find_layer(*key)
+                region = pya.Region()
+                if index is not None:
+                    for top in layout.top_cells():
+                        region += pya.Region(top.begin_shapes_rec_overlapping(index, box))
+                flat.append((region & pya.Region(window)).merged())
+            total.mask_area += (flat[0] ^ flat[1]).area() * dbu * dbu
+        total.same_mask = total.mask_area == 0.0
+
     # VERDICT PER PAIR
     pairs = set((info.layer, info.datatype) for layout in layouts for info in layout.layer_infos())
     outside = []
@@ -290,6 +325,10 @@ def main(report, arguments):
             continue
         total = layers[key]
         permitted = key in names and names[key][0] in allowed
+        if total.same_mask:
+            report.line(f"{name:<{width}}  {number:<7}  same mask: {total.shapes} shapes and {total.instances} "
+                        f"instances drawn otherwise, merged XOR empty")
+            continue
         if not permitted:
             outside.append(f"{name} {number}" if key in names else number)
         box = total.box.to_dtype(dbu)
@@ -297,13 +336,16 @@ def main(report, arguments):
         report.line(f"{name:<{width}}  {number:<7}  differs, {'allowed' if permitted else 'NOT ALLOWED'}: "
                     f"{total.shapes} shapes, {total.texts} texts, {total.instances} instances, "
                     f"xor area {total.area:.4f} um2, "
+                    f"mask xor {'not measured' if total.mask_area is None else f'{total.mask_area:.4f} um2'}, "
                     f"box ({box.left:.3f}, {box.bottom:.3f}; {box.right:.3f}, {box.top:.3f}) um, "
                     f"cells {', '.join(cells[:5])}{' and more' if len(cells) > 5 else ''}")
-    report.line(f"{len(pairs)} layer/datatype pairs: {len(pairs) - len(layers)} equal, "
-                f"{len(layers) - len(outside)} differing on allowed layers, {len(outside)} differing elsewhere")
+    same = sum(1 for total in layers.values() if total.same_mask)
+    differing = len(layers) - same
+    report.line(f"{len(pairs)} layer/datatype pairs: {len(pairs) - len(layers)} equal, {same} the same mask drawn "
+                f"otherwise, {differing - len(outside)} differing on allowed layers, {len(outside)} differing elsewhere")
     if outside:
         return f"gds_compare: FAIL: differences outside {','.join(allowed)} on {', '.join(outside)}"
-    return f"gds_compare: PASS: {len(layers)} pairs differ, all on {','.join(allowed)}"
+    return f"gds_compare: PASS: {differing} pairs differ, all on {','.join(allowed)}"
 
 
 arguments = {name: globals().get(name) for name in ("base", "new", "layers", "map", "report")}

@@ -139,6 +139,9 @@ each way.
 - The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
 - The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.
 - The SRAMs are not scanned, and their BIST ports are tied off inside the block.
+- Metal revision 1 keeps the chains and their order, but it changes the next state of six flops (the
+  held management registers of both ingress units), so capture patterns generated for release 1.1 must
+  be generated again for metal revision 1.
 
 Hand-off views
 --------------
@@ -215,6 +218,24 @@ of Metal1 to Metal5 or Via1 to Via4. A metal revision is made as the flow notes,
 describe, and ``views/rxe_base_layers.txt`` ties a rebuild of the base to the released layout: the
 SHA-256 of every instance's cell, place and orientation and of the final wiring, and the fill's shape
 count on each layer.
+
+Metal revision 1
+----------------
+
+Metal revision 1 (release 1.2) is release 1.1's base layers with new masks for Via1, Metal2, Via2 and
+Metal3 alone, made by a metal-only ECO (flow notes, section Metal-only ECO). ``REVISION`` reads
+0x00001101. The outline, pins, abstract and the supply grid are release 1.1's, and every other mask is
+unchanged, fill included. ``make rev1`` builds its views in ``build/rev1/views``, with the same files and
+sources as the table above, and the abstract, the timing models, the spare list with the used spares
+marked and the digest of what the ECO keeps are committed in ``views/rev1/``.
+
+- Management frames are executed in order of their arrival at the pins, apart from the two cases that
+  the interface specification, section Management, lists. A management header that waits on one channel
+  for its next word now holds the other channel's management frames, and the data frames behind them,
+  until it is complete or closed, as the order requires. A channel that stops in the middle of a
+  management frame therefore stops the other channel's management traffic too.
+- The timing models of metal revision 1 replace release 1.1's for a chip built with its masks. The
+  spares used (17 gates in two clusters) and their wiring lie inside the block.
 
 Traffic limits
 --------------

@@ -391,6 +391,36 @@ failed in the management run (seed 1) of a bench built with the model's ``REVISI
 same run on the RTL with ``REVISION``, because its read of 04 is answered with 0x00001100 and no error
 and ``FRAME_ERRS`` then reads 12.
 
+Metal revision 1
+----------------
+
+Metal revision 1's bench is release 1.1's with the cases of the fix added to the management run, in
+``eco/rev1.patch``, so the run count stays at twelve. Each case sends its words on fixed edges, with a
+gap on one channel only, checks that the planned edges were reached, and prints its own ``ERROR`` line:
+
+- order case 1 and case 2 of the fault (interface specification, section Management), each checking the
+  order of the responses and the register's final value;
+- case 3a, a header behind the padding of a data frame, and case 3b, a header behind an earlier
+  management frame of its own channel, where metal revision 1 keeps the older order and the bench checks
+  that order;
+- a TIMEOUT write closed by the start of an ID read 1, 2 or 3 edges after the header, with only the
+  header sent or with the command word before the start, once with the configuration unit idle and five
+  times busy (30 cases), each with exactly one error response, ``FRAME_ERRS`` up by one, ``MGMT`` up by
+  the frames answered and ``TIMEOUT`` unchanged;
+- ``REVISION`` read as 0x00001101 (the model's value).
+
+On release 1.1's RTL and netlists the management run fails on cases 1, 2 and 3b and on the ``REVISION``
+read, and passes cases 3a and the closing cases (runs/rev1-test-on-release-1.1.rst). On the patched RTL
+all twelve runs pass at seeds 1 to 7 in the simulator. The ECO's sign-off (run-11) passes bench 16 of
+16, gatesim 24 of 24 on the patched netlist and the ECO's final netlist, coverage, and mutants with the
+same four survivors as release 1.1 (11, 19, 94 and 101), none in the changed logic. The old order, planted
+by putting release 1.1's ingress unit into the patched tree, fails the management run (sign-off faults).
+
+Weak points. Case 3b's expected order rests on a margin of one cycle that the ports do not show, and the
+closing cases find busy only by the timing of the other channel's frame. No case sends a cut management
+frame (length reached without end), and the new cases draw nothing at random. The three-edge close needs
+an idle edge before the command word, because ``ready`` is low on that edge.
+
 Layout checks of the spares and the revision code
 -------------------------------------------------
 

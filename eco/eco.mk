@@ -46,6 +46,11 @@ $(eval $(call stamp,rev1/eco,eco/rev1_final.tcl eco/revision_bit.tcl eco/splice.
 $(eval $(call stamp,rev1/gds,flow/stream.py $(BUILD)/tech/layout.json $(ECO_BUILD)/eco/rxe.def))
 $(eval $(call stamp,rev1/final,flow/fill.py flow/grid_check.py eco/fill_layers.py $(ECO_BUILD)/gds/rxe.gds $(BUILD)/final/rxe.gds,$(ECO_FILL_LAYERS)))
 
+# The release's final DEF and netlist come with its filled GDS, and the ECO
+# stage's DEF and netlist with its database.
+$(BUILD)/final/rxe.def $(BUILD)/final/rxe.v: $(BUILD)/final/rxe.gds ;
+$(ECO_BUILD)/eco/rxe.def $(ECO_BUILD)/eco/rxe.v: $(ECO_BUILD)/eco/rxe.odb ;
+
 # PATCHED TREE
 # The RTL, bench and model of the release with the ECO's patch, and a design
 # description that names them, for the ECO's sign-off

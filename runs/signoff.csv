@@ -15,3 +15,19 @@ rxe,setup_slack_ns,1.05474
 rxe,synth_cells,45395
 rxe,timed_endpoints,41942
 rxe,wire_length_um,3.52911e+06
+rxe_eco_rev1,bench_cycles_per_block,11
+rxe_eco_rev1,bench_latency_cycles,20
+rxe_eco_rev1,cell_area_um2,996528
+rxe_eco_rev1,core_area_um2,3.24257e+06
+rxe_eco_rev1,die_area_um2,3.32702e+06
+rxe_eco_rev1,die_aspect,1.49996
+rxe_eco_rev1,excepted_endpoints,358
+rxe_eco_rev1,exceptions,20
+rxe_eco_rev1,hold_slack_ns,0.132978
+rxe_eco_rev1,max_delays_ns,12
+rxe_eco_rev1,period_ns,8.333
+rxe_eco_rev1,power_mw,50.2379
+rxe_eco_rev1,setup_slack_ns,1.0547
+rxe_eco_rev1,synth_cells,45543
+rxe_eco_rev1,timed_endpoints,41942
+rxe_eco_rev1,wire_length_um,3.53009e+06
