@@ -36,4 +36,7 @@ run-10   93ee746  sign-off, PASS   0.885   0    0.076   0 / 0     0    990,062  
                   (empty build)                                                 layout with the third fill pass
 release  fdef796  sign-off and     0.885   0    0.076   0 / 0     0    990,062  release 1.1 (tag v1.1); equal
 1.1               release, PASS                                                 to run-10 in every figure
+run-11   3bdb0e8  metal revision   0.885   0    0.076   0 / 0     0    990,062  metal revision 1 on run-10's
+                  1 sign-off,                                                   build: 17 spares, masks Via1 to
+                  PASS                                                          Metal3, slack as release 1.1
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
