@@ -39,4 +39,7 @@ release  fdef796  sign-off and     0.885   0    0.076   0 / 0     0    990,062  
 run-11   3bdb0e8  metal revision   0.885   0    0.076   0 / 0     0    990,062  metal revision 1 on run-10's
                   1 sign-off,                                                   build: 17 spares, masks Via1 to
                   PASS                                                          Metal3, slack as release 1.1
+release  f2f95ed  sign-off and     0.885   0    0.076   0 / 0     0    990,062  release 1.2 (tag v1.2): release
+1.2               release, both                                                 1.1 and metal revision 1 from
+                  PASS                                                          one clone; equal to run-10, -11
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
