@@ -602,6 +602,12 @@ module rxe_ingress #(
         management_end     <= head_tag.last && !head_tag.cut;
       end else if (management_confirm) begin
         held_state <= HELD_OFFERED;
+      end else if (management_close && management_free) begin
+        // The header has gone, so the frame ends with a zero word of its own
+        // rather than with the header offered again.
+        held_state         <= HELD_EMPTY;
+        management_closing <= 1'b1;
+        management_end     <= 1'b1;
       end else if (management_close) begin
         held_state     <= HELD_OFFERED;
         management_end <= 1'b1;
@@ -612,6 +618,12 @@ module rxe_ingress #(
         management_end     <= 1'b1;
       end else if (management_free) begin
         held_state <= HELD_EMPTY;
+      end
+
+      // A header is offered in the cycle after it is loaded, whether or not its
+      // next word has come, so that headers meet in order of arrival.
+      if ((held_state == HELD_WAITING) && management_start) begin
+        held_state <= HELD_OFFERED;
       end
     end
   end
