@@ -1,6 +1,10 @@
-# The release is built at 12 threads, and the layout repeats exactly only at
+# The release is built at 8 threads, and the layout repeats exactly only at
 # the thread count that built it.
-THREADS ?= 12
+THREADS ?= 8
+# The layout is built and closed at the 140 MHz grade's core period; sign-off
+# judges it at 120 MHz and at 140 MHz, each configuration setting the period
+# for its modes.
+CORE_PERIOD ?= 7.143
 BUILD ?= build
 SYNTH_EFFORT ?= medium
 CORE_SIZE ?=
@@ -10,7 +14,7 @@ SDC_SHIFT ?= constraints/rxe_shift.sdc
 PICTURE_WIDTH ?= 480
 
 export BUILD_DIR := $(abspath $(BUILD))
-export THREADS SYNTH_EFFORT CORE_SIZE RTL_FILES SDC_FUNC SDC_SHIFT
+export THREADS SYNTH_EFFORT CORE_SIZE RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD
 
 include tools/tools.mk
 
@@ -26,7 +30,7 @@ RELEASED_VIEWS = rxe.lef $(foreach model,$(VIEW_MODELS),rxe_$(model).lib) rxe_sp
 .PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views release-views pin-list picture signoff own-checks fourstate clean FORCE
 .DELETE_ON_ERROR:
 
-all: views rev1
+all: views
 
 synth: $(BUILD)/synth/rxe.v
 floorplan: $(BUILD)/floorplan/rxe.odb
@@ -47,14 +51,13 @@ picture: $(BUILD)/final/rxe.png
 # target fails if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# Release 1.1 and its metal revision 1 are both signed off, each with its
-# own checks.
-signoff: all picture rev1-picture
+# One layout, signed off at the specification's 120 MHz (signoff/rxe.toml)
+# and at the 140 MHz grade (signoff/rxe_140.toml), each with its own folder.
+signoff: all picture
 	@status=0; \
 	signoff run signoff/rxe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rxe_eco_rev1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rxe_140.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k rev1-own-checks || status=1; \
 	exit $$status
 
 own-checks: checks check-floorplan-final check-density scan-shift equiv equiv-final fourstate
@@ -77,17 +80,17 @@ TECH_FILES = $(addprefix $(BUILD)/tech/,kit.tcl layout.json tracks.tcl dont_use_
 LAYOUT_COMMON = flow/settings.tcl $(BUILD)/tech/kit.tcl
 
 $(eval $(call stamp,tech,flow/tech.py,$(PDK_ROOT)))
-$(eval $(call stamp,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(TECH_FILES),$(SYNTH_EFFORT)))
+$(eval $(call stamp,synth,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(TECH_FILES),$(SYNTH_EFFORT) $(CORE_PERIOD)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_COMMON) $(BUILD)/tech/tracks.tcl $(BUILD)/synth/rxe.v,$(CORE_SIZE)))
 $(eval $(call stamp,scan,flow/scan.tcl $(LAYOUT_COMMON) $(BUILD)/floorplan/rxe.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/revision.tcl $(LAYOUT_COMMON) $(BUILD)/scan/rxe.odb))
-$(eval $(call stamp,place,flow/place.tcl flow/check.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/pdn/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
-$(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/place/rxe.odb $(BUILD)/tech/dont_use_repair.txt))
-$(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/cts/rxe.odb))
-$(eval $(call stamp,eco,flow/eco.tcl flow/revision_wires.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/route/rxe.odb))
+$(eval $(call stamp,place,flow/place.tcl flow/check.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/pdn/rxe.odb $(BUILD)/tech/dont_use_repair.txt,$(CORE_PERIOD)))
+$(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/place/rxe.odb $(BUILD)/tech/dont_use_repair.txt,$(CORE_PERIOD)))
+$(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(BUILD)/cts/rxe.odb,$(CORE_PERIOD)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/revision_wires.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/route/rxe.odb,$(CORE_PERIOD)))
 $(eval $(call stamp,gds,flow/stream.py $(BUILD)/tech/layout.json $(BUILD)/eco/rxe.odb))
 $(eval $(call stamp,final,flow/fill.py flow/grid_check.py $(BUILD)/tech/layout.json $(BUILD)/gds/rxe.gds $(BUILD)/eco/rxe.odb))
-$(eval $(call stamp,views,flow/views.tcl flow/base_layers.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/rxe.gds))
+$(eval $(call stamp,views,flow/views.tcl flow/base_layers.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/rxe.gds,$(CORE_PERIOD)))
 
 # TECHNOLOGY
 $(TECH_FILES) &: $(BUILD)/tech/inputs.md5
@@ -193,4 +196,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place cts route eco gds final views)
 
 include checks/checks.mk
-include eco/eco.mk tools/equiv.mk tools/scan_shift.mk model/model.mk tests/formal/formal.mk ci.mk
+include tools/equiv.mk tools/scan_shift.mk model/model.mk tests/formal/formal.mk ci.mk

@@ -7,7 +7,7 @@ CI_THREADS = 8
 # Mutants joined the function checks with the first landing whose bench
 # passed, and coverage at RTL freeze.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = function function-rev1 place equiv early check-floorplan scan-shift
+CI_STEPS = function function-140 place equiv early check-floorplan scan-shift
 CI_LOG = $(BUILD)/ci/steps.txt
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -40,9 +40,9 @@ endef
 ci-function:
 	$(call ci_step,function,signoff run signoff/rxe.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-function)
 
-# Metal revision 1's patched tree, with the same function checks
-ci-function-rev1:
-	$(call ci_step,function-rev1,$(MAKE) --no-print-directory rev1-tree && signoff run signoff/rxe_eco_rev1.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-function-rev1)
+# The same function checks at the 140 MHz grade's core period
+ci-function-140:
+	$(call ci_step,function-140,signoff run signoff/rxe_140.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-function-140)
 
 ci-place:
 	$(call ci_step,place,$(MAKE) --no-print-directory place)

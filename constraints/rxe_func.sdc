@@ -1,6 +1,17 @@
 # CLOCKS
 
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+# The core period comes from the mode variable CORE_PERIOD, as a Tcl or an
+# environment variable: 8.333 ns is the specification's 120 MHz, 7.143 ns the
+# 140 MHz grade at which the layout is built and closed. The file stops where
+# neither is set, so that no run takes a period by default.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    error "CORE_PERIOD is not set"
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_egr -period 8.0 [get_ports clk_egr]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -87,16 +98,17 @@ set core_registers [all_registers -clock clk_core]
 set egress_registers [all_registers -clock clk_egr]
 
 # The Gray write pointer and the core side's handshake bits enter the egress
-# domain. The bound keeps the skew between pointer bits under half a period,
+# domain. The bound keeps the skew between pointer bits under half the shorter
+# period (3.57 ns at the 140 MHz grade's 7.143 ns),
 # so a synchronizer never samples two pointer steps in flight, and it keeps a
 # pointer within one period of the handshake bit that moves with it at a
 # reset. Hold has no meaning across asynchronous clocks.
-set_max_delay 4.0 -ignore_clock_latency -from $core_registers -to $first_stages
+set_max_delay 3.5 -ignore_clock_latency -from $core_registers -to $first_stages
 set_false_path -hold -from $core_registers -to $first_stages
 
 # The Gray read pointer and the egress side's handshake bits enter the core
 # domain, bounded for the same reasons.
-set_max_delay 4.0 -ignore_clock_latency -from $egress_registers -to $first_stages
+set_max_delay 3.5 -ignore_clock_latency -from $egress_registers -to $first_stages
 set_false_path -hold -from $egress_registers -to $first_stages
 
 # A FIFO word and its FCS flag are written no later than the edge that
