@@ -60,7 +60,7 @@ signoff: all picture
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks check-floorplan-final check-density scan-shift equiv equiv-final fourstate
+own-checks: checks check-floorplan-final check-density check-revision-drc scan-shift equiv equiv-final fourstate
 
 fourstate:
 	tools/fourstate.sh

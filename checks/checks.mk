@@ -53,6 +53,23 @@ check-revision: $(BUILD)/final/rxe.gds
 		-rd def=$(abspath $(BUILD)/final/rxe.def) > $(BUILD)/checks/revision.rpt 2>&1; status=$$?; \
 	cat $(BUILD)/checks/revision.rpt; exit $$status
 
+# The kit's DRC deck, without its density rules, on a window round the
+# revision block of the final layout, unedited and with each layer's edit
+.PHONY: check-revision-drc
+check-revision-drc: $(BUILD)/final/rxe.gds
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/revision_drc.rpt
+	@$(or $(PYTHON_EXE),python3) checks/revision_drc.py $(abspath $(BUILD)/final/rxe.gds) $(abspath $(BUILD)/final/rxe.def) \
+		$(abspath $(BUILD)/checks/revision_drc) $(THREADS) > $(BUILD)/checks/revision_drc.log 2>&1; status=$$?; \
+	if grep -q '^CHECK revision_drc ' $(BUILD)/checks/revision_drc.rpt 2> /dev/null; then \
+		cat $(BUILD)/checks/revision_drc.rpt; \
+	else \
+		tail -n 20 $(BUILD)/checks/revision_drc.log; \
+		echo "CHECK revision_drc FAIL: the check stopped, see $(BUILD)/checks/revision_drc.log"; \
+		status=1; \
+	fi; \
+	exit $$status
+
 # Wire R and C before extraction against extraction, on the routed layout
 check-rc-correlation: $(BUILD)/$(ROUTED_STAGE)/rxe.odb
 	$(call check,checks/rc_correlation.tcl,rc_correlation,$(ROUTED_STAGE))
