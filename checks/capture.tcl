@@ -13,8 +13,8 @@ run_check capture_$stage {
     # TARGETS
     # Each SRAM read data pin drives its capture register directly, or
     # through the buffers that repair puts at the pin, and the register lies
-    # within 300 um of the pin (design plan, Memories).
-    set distance_limit 300.0
+    # within 200 um of the pin (design plan, Speed grade 140 MHz).
+    set distance_limit 200.0
     set pass_through {^sg13g2_(buf|inv)_}
     set register {^sg13g2_s?df}
 

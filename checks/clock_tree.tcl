@@ -45,9 +45,10 @@ run_check clock_tree_$stage {
     source flow/settings.tcl
 
     # TARGETS
-    # The plan takes each SRAM clock pin about 0.5 ns ahead of the mean
-    # arrival at the registers, at the slow corner.
-    set lead_least 0.3
+    # The plan takes each SRAM clock pin 0.55 ns ahead of the mean arrival
+    # at the registers, at the slow corner; the floor is that of the 140 MHz
+    # grade (design plan, Speed grade 140 MHz).
+    set lead_least 0.45
     set lead_most 0.7
     set srams_planned 7
 
@@ -108,12 +109,12 @@ run_check clock_tree_$stage {
         if {[info exists sram_arrival(fast,$pin)]} {
             set fast_lead [format %.3f [expr {$register_mean(fast) - $sram_arrival(fast,$pin)}]]
         }
-        table_row $pin [format %.3f $sram_arrival(slow,$pin)] [format %.3f $lead] $fast_lead "0.3 to 0.7 ns" \
+        table_row $pin [format %.3f $sram_arrival(slow,$pin)] [format %.3f $lead] $fast_lead "0.45 to 0.7 ns" \
             [judge [expr {$lead >= $lead_least && $lead <= $lead_most}] [format "%s leads by %.3f ns" $pin $lead]]
     }
     set lead [expr {$register_mean(slow) - $sram_mean(slow)}]
     table_row "mean of $count" [format %.3f $sram_mean(slow)] [format %.3f $lead] \
-        [format %.3f [expr {$register_mean(fast) - $sram_mean(fast)}]] "0.3 to 0.7 ns" \
+        [format %.3f [expr {$register_mean(fast) - $sram_mean(fast)}]] "0.45 to 0.7 ns" \
         [judge [expr {$lead >= $lead_least && $lead <= $lead_most}] [format "SRAM clocks lead by %.3f ns on the mean" $lead]]
     say ""
     say "arrivals are late rising arrivals from the clock port, in ns; skew is the latest register less the earliest"

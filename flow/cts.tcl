@@ -206,9 +206,44 @@ foreach inst $srams {
     set arrival [late_arrival [get_pins [$inst getName]/A_CLK]]
     if {abs($arrival - $tap_target) > [lindex $best($inst) 0]} {
         move_tap $inst [lindex $best($inst) 1]
+        set chosen($inst) [lindex $best($inst) 1]
     }
 }
 estimate_parasitics -placement
+
+# An SRAM that still misses the lead tries the six taps within reach whose
+# arrival best fits, each measured in place, and keeps the best. The rounds
+# above can settle on a late tap, because a choice made with one tap's delay
+# moves the other SRAMs' delays too.
+foreach inst $srams {
+    set pin [get_pins [$inst getName]/A_CLK]
+    set best_miss [expr {abs([late_arrival $pin] - $tap_target)}]
+    if {$best_miss <= $sram_lead_tolerance} {
+        continue
+    }
+    lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        if {abs($tap_x - [microns $x]) + abs($tap_y - [microns $y]) <= $sram_tap_reach} {
+            lappend candidates [list [expr {abs($arrival + $sram_tap_delay - $tap_target)}] $tap]
+        }
+    }
+    set best_tap $chosen($inst)
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+        move_tap $inst [lindex $candidate 1]
+        estimate_parasitics -placement
+        set miss [expr {abs([late_arrival $pin] - $tap_target)}]
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best_tap [lindex $candidate 1]
+        }
+    }
+    move_tap $inst $best_tap
+    set chosen($inst) $best_tap
+    estimate_parasitics -placement
+    puts "cts: [$inst getName] misses the lead by [format %.3f $best_miss] ns after the search"
+}
 
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that the port

@@ -139,12 +139,14 @@ set clock_tap_cell sg13g2_buf_4
 # Designed skew of the SRAM clock pins ahead of the registers' mean arrival,
 # with the delay expected of the buffer beside each SRAM, the weight of the
 # tap's distance in choosing it (ns per um), the tolerance on the lead and the
-# most rounds of choosing again.
-set sram_clock_lead 0.5
+# most rounds of choosing again. At 7.143 ns the lead's floor is 0.28 ns
+# (design plan, Speed grade 140 MHz), and the clock-tree check holds 0.45.
+set sram_clock_lead 0.55
 set sram_tap_delay 0.15
 set sram_tap_cost_per_um 0.0002
 set sram_lead_tolerance 0.05
 set sram_tap_rounds 4
+set sram_tap_reach 300
 
 # ROUTING
 # Signals stay on Metal2 to Metal5. TopMetal1 holds the supply pins and
