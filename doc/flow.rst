@@ -37,9 +37,6 @@ gds        ``make gds``        ``flow/stream.py``            ``gds/rxe.gds``
 final      ``make fill``       ``flow/fill.py``,             ``final/rxe.gds`` (filled),
                                ``flow/grid_check.py``        the eco database copied beside it
 views      ``make views``      ``flow/views.tcl``            ``views/``
-rev1       ``make rev1``       ``eco/eco.mk`` and the        ``rev1/``: patched tree, netlist, comparison, route,
-                               scripts of ``eco/``           spliced and final layout,
-                                                             views (section Metal-only ECO)
 =========  ==================  ============================  ====================================================
 
 The technology set-up has no target of its own, and ``make synth`` builds it first.
@@ -268,18 +265,20 @@ the core, the core rounded to sites and rows and the margins rounded up to them.
 Metal-only ECO
 --------------
 
-Release 1.1 carries spare cells and a metal-programmable revision code in its base layers (design plan,
-sections Spare cells and Revision code). A logic fix found after tape-out is made on this base by a
-metal-only ECO. Metal revision 1 (design plan, section Metal revision 1) is the first, and this section
-states how it is built. ``make`` builds release 1.1 in ``build`` and metal revision 1 in ``build/rev1``
-from the same tree.
+The base layers carry spare cells and a metal-programmable revision code (design plan, sections Spare cells
+and Revision code). A logic fix found after tape-out is made on the base by a metal-only ECO. Metal revision 1
+of release 1.1 was the first, and it is the worked example of this section: its patch, scripts, make targets
+and sign-off configuration are in the tree at the tag ``v1.2``, where ``make`` builds release 1.1 in
+``build`` and metal revision 1 in ``build/rev1``. Release 2.0 took that fix into its base layers, so the
+ECO's files left the tree, and a metal revision of release 2.0 starts from release 2.0's final database in
+the same way. The file names below are those of ``v1.2``.
 
-Base. The ECO starts from release 1.1's final database, which ``make`` rebuilds at the default 12 threads
-from the release's scripts and settings, unchanged since the tag ``v1.1``. The release commits
+Base. The ECO starts from the release's final database, which ``make`` rebuilds at the release's thread
+count from the release's scripts and settings. The release commits
 ``views/rxe_base_layers.txt`` with the SHA-256 of every instance's name, cell, place, orientation and
 status in the final database (fillers included), the SHA-256 of the final DEF's wiring and the fill's
 shape count on each layer. The release's sign-off holds it equal to the build, so a rebuild that places a
-cell or routes a wire otherwise than release 1.1 fails before the ECO is judged against it, and the ECO's
+cell or routes a wire otherwise than the release fails before the ECO is judged against it, and the ECO's
 ``[frozen]`` table compares the ECO with that rebuilt start. ECO ``n`` starts from ECO ``n-1``: its patches
 are applied in order and its ``[frozen]`` start is the previous revision's final DEF, so that it is judged
 against the masks that are in production.

@@ -243,19 +243,16 @@ Management frames from the two channels are executed one at a time, in order of 
 channels present a management header in the same cycle, channel 0 goes first. While a management frame
 waits for the one before it, or for its response to leave, its channel's ``ready`` is low.
 
-The order differs between the metal revisions on release 1.1's base layers:
-
-- Metal revision 0 (release 1.1) passes a header on only once its next word has arrived, so a management
-  frame whose second word comes later than the header of a frame on the other channel is executed after
-  that frame. This is a fault of release 1.1 against the order above.
-- Metal revision 1 (release 1.2) passes a header on at once. A header that arrives while its channel has
-  nothing of an earlier frame left to finish is executed in order of arrival, channel 0 first in one
-  cycle. Two cases keep the order of metal revision 0: a header that arrives while its channel still
-  writes or pads an earlier data frame (a header that follows an early end word at once is accepted
-  and waits for the padding), and a header that arrives while its channel's previous management frame is
-  still waiting for the configuration unit. Such a header is passed on when the earlier frame is done,
-  and a management header of the other channel that arrives after it, but before then, can be executed
-  first.
+A header is passed on as soon as it is loaded. A header that arrives while its channel has nothing of an
+earlier frame left to finish is executed in order of arrival, channel 0 first in one cycle. Two cases
+keep a later order: a header that arrives while its channel still writes or pads an earlier data frame
+(a header that follows an early end word at once is accepted and waits for the padding), and a header
+that arrives while its channel's previous management frame is still waiting for the configuration unit.
+Such a header is passed on when the earlier frame is done, and a management header of the other channel
+that arrives after it, but before then, can be executed first. This is the order of release 1.2 (metal
+revision 1 of release 1.1), which release 2.0 takes into its base layers. Release 1.1 passed a header on
+only once its next word had arrived, so a management frame whose second word came later than the header
+of a frame on the other channel was executed after that frame.
 
 A start word that closes an open management frame makes that frame malformed. It gets exactly one
 response, with the frame-error status, bits 63:32 zero and bits 31:0 zero if only the header had come,
@@ -276,9 +273,9 @@ address  name         access  reset       meaning
 0x02     SETTLE       RW      0x00000400  bits 23:0, settle time of an unseeded flow in core cycles
 0x03     FLOW_RESET   WO      0           a write makes flow bits 5:0 unseeded and discards its
                                           expected number; reads 0
-0x04     REVISION     RO      0x00001100  bits 15:8, release of the base layers (0x11); bits 7:0,
-                                          metal revision (0x00, 0x01 at metal revision 1); bits 31:16
-                                          read 0
+0x04     REVISION     RO      0x00002000  bits 15:8, release of the base layers (0x20 for release
+                                          2.0; 0x11 for releases 1.1 and 1.2); bits 7:0, metal
+                                          revision (0x00); bits 31:16 read 0
 0x10     FRAMES0      RO      0           data frames accepted on channel 0 (not those discarded
                                           for their length)
 0x11     FRAMES1      RO      0           data frames accepted on channel 1
@@ -293,7 +290,7 @@ address  name         access  reset       meaning
 
 ``REVISION`` tells software which masks the chip was made with. Its base release field is part of the
 RTL and changes only with new base layers. The metal revision field counts the metal revisions on these
-base layers in a thermometer code: it is 0x00 on the base layers of release 1.1, and metal revision ``n``
+base layers in a thermometer code: it is 0x00 on new base layers (release 2.0 reads 0x00002000), and metal revision ``n``
 sets bits 0 to ``n-1`` (0x01 for the first, 0x03 for the second, up to 0xFF for the eighth). Each
 revision so sets one bit more and clears none. Each bit can be set by a change to any one of Metal1 to
 Metal5 or of the vias between them, so a metal revision that changes only some of the masks still sets

@@ -976,6 +976,294 @@ used spare may make way. Bit 0 of the revision code is set on Via1. The masks th
 comparing the ECO's GDS with the release's, and the ECO may change Metal1, Via1, Metal2, Via2 and Metal3
 at most.
 
+Speed grade 140 MHz
+-------------------
+
+Release 2.0 closes the block with ``clk_core`` at 7.143 ns (140 MHz) in place of 8.333 ns. The egress clock
+stays at 8.0 ns, and the port budgets (ingress input delay 3.7 ns, egress output delay 3.6 ns), the
+uncertainties (0.25 ns setup, 0.05 ns hold) and the 5 % derates on cells and nets are those of the
+specification. The constraints take the core period from the mode variable ``CORE_PERIOD``.
+
+The figures in this section come from run-12, the first full build at 7.143 ns. It was timed in func with
+OpenRCX extraction at the route stage and on the ECO stage's database, setup at the slow corner and hold at
+the fast corner unless a table says otherwise. The ECO stage saves its database after its shift pass, so its
+figures here (setup 0.102 ns, fast hold 0.127 ns, 60,782 cells) differ from those of its func pass (0.107
+ns, 0.118 ns, 59,906 cells).
+
+Budget by path family
+~~~~~~~~~~~~~~~~~~~~~
+
+Arrival is the timer's data arrival from the clock edge at the port, so it includes the launch clock's
+insertion delay (2.19 ns on average). The cells column counts the cells on the data path, repair buffers
+included.
+
+========================  =============================================  =======  =====  =====  =====  ===================
+family                    worst endpoint (ECO stage)                     arrival  route  ECO    cells  limited by
+========================  =============================================  =======  =====  =====  =====  ===================
+SRAM read, ``u_buf0_a``   ``u_realign.g_capture[0].captured[37]``        8.459    0.287  0.289  0      memory
+SRAM read, ``u_buf0_b``   ``u_realign.g_capture[1].captured[18]``        8.452    0.255  0.259  0      memory
+SRAM read, ``u_buf1_a``   ``u_realign.g_capture[2].captured[10]``        8.501    0.325  0.325  0      memory
+SRAM read, ``u_buf1_b``   ``u_realign.g_capture[3].captured[55]``        8.613    0.102  0.102  0      memory and its lead
+SRAM read, ``u_keys``     ``u_aes.next_key_high[46]``                    7.155    1.397  1.400  0      memory
+SRAM read, ``u_ring0``    ``u_reorder.u_ring_port0.capture_data[3]``     7.169    1.540  1.540  0      memory
+SRAM read, ``u_ring1``    ``u_reorder.u_ring_port1.capture_data[10]``    7.168    1.534  1.534  0      memory
+SRAM address              ``u_buf1_a`` ``A_ADDR[7]``                     3.576    5.536  5.539  1      distance, 987 um
+SRAM write data           ``u_buf0_a`` ``A_DIN[12]``                     3.733    5.546  5.542  1      distance, 755 um
+SRAM enables and masks    ``u_ring1`` ``A_MEN``                          3.526    4.516  4.517  2      distance, 1,469 um
+AES round                 ``u_aes.state[99]``                            8.287    0.408  0.405  20     logic depth
+AES key expansion         ``u_aes.round_key[99]``                        8.011    0.733  0.728  19     logic depth
+reorder, expected number  ``u_reorder.context_expected[7][9]``           8.228    0.322  0.321  35     logic depth
+reorder, queues           ``u_reorder.queue_head[1][0][4]``              8.333    0.252  0.252  37     logic depth
+reorder, any register     ``u_reorder.u_ring_port0.done[8]``             8.335    0.227  0.227  39     logic depth, 789 um
+ingress inputs            ``u_ing1.port_data[4]``                        6.735    1.895  1.764  5      distance, 665 um
+``ing*_ready`` outputs    ``ing0_ready``                                 3.543    1.872  1.872  1      distance, 1,071 um
+``egr_ready`` (clk_egr)   ``u_egr.egr_data[22]``                         7.247    1.405  1.406  13     logic depth
+egress outputs (clk_egr)  ``egr_data[16]``                               2.987    2.548  2.547  1      distance, 799 um
+``scan_out``              ``scan_out[1]``                                3.470    1.824  1.824  2      distance, 1,605 um
+FIFO write side           ``u_egr.u_fifo.g_entry[0].stored[70]``         6.627           1.989         logic depth
+crossings, 3.5 ns bound   ``u_egr.u_fifo.g_read_sync[0].u_sync.stage1``  0.569    2.517  2.517  0      the bound
+FIFO words, 8.0 ns bound  ``u_egr.egr_end``                              1.262    6.395  6.397  5      the bound
+========================  =============================================  =======  =====  =====  =====  ===================
+
+Slack is in ns at the route stage and at the ECO stage. The FIFO write side was read on the ECO database
+only.
+
+- The read paths have no cell between the macro's pin and its capture register. Their slack is the lead less
+  the floor derived below, so repair cannot help them. 180 of the routed design's 200 worst endpoints are
+  bank capture registers, and all 64 of ``u_buf1_b`` lie below 0.2 ns.
+- The macro inputs come from their registers over long wires, up to 1,615 um from the reorder unit's ring
+  port to ``u_ring1``, and still keep over 4.5 ns.
+- The AES round keeps its one cycle. The worst path runs from ``u_aes.round_key[105]`` through the key S-box
+  and AddRoundKey into ``u_aes.state[99]``, 5.64 ns in cells.
+- The reorder paths start at ``u_reorder.held_valid[1]``. The path that the release runs noted (45 levels,
+  7.28 ns, to ``context_expected[4]``) has 36 cells in run-12, an arrival of 7.924 ns and 0.652 ns of slack.
+  The worst reorder endpoints are now the queue heads and the ring port's done bitmap.
+- The ingress inputs use 0.81 ns of the 3.19 ns left inside the block after uncertainty, from the south pins
+  to the port register, and keep 0.184 ns of hold at the fast corner.
+
+Where the margin is thin. The block's setup margin is set by the read of ``u_buf1_b``, with 0.027 ns after
+the clock tree (cts stage, placement estimates) and 0.102 ns routed and after the ECO. Its clock tap missed
+the designed lead of 0.5 ns by 0.144 ns (0.356 ns at the cts stage, 0.382 ns routed), outside the tap
+search's tolerance of 0.05 ns, and the clock-tree check passed it because its floor is 0.3 ns. Next come the
+reorder unit (0.227 ns over 39 cells), the AES round (0.405 ns) and hold into the SRAM inputs, which had
+0.073 ns at the route stage (``u_buf0_b`` ``A_DIN``) and 0.135 ns after the ECO stage's 1,175 func hold
+buffers (``u_ring0`` ``A_WEN``).
+
+Setup margins at 7.143 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared each stage's slack with the routed slack as the prediction check does, over the routed design's
+200 worst setup endpoints (route stage, extracted, slow, func), which lie at 0.102 to 0.315 ns. The 8.333 ns
+column is the run of the margin table in the section Technology set-up and margins.
+
+============  ============  ========  ========  =========  =========  ========  =================
+stage         setup margin  WNS diff  WNS diff  mean diff  mean abs.  largest   largest optimism,
+============  ============  ========  ========  =========  =========  ========  =================
+                            8.333 ns  run-12    run-12     run-12     optimism  bank captures
+placement     0.40 ns       +0.113    +0.146    +0.097     0.112      +0.712    +0.173
+clock tree    0.25 ns       -0.052    -0.075    -0.002     0.067      +0.527    -0.002
+global route  0.05 ns       -0.071    -0.009    +0.002     0.012      +0.025    +0.025
+============  ============  ========  ========  =========  =========  ========  =================
+
+The stage WNS over the set was 0.249 ns at placement, 0.027 ns after the tree and 0.094 ns on the global
+routes, against 0.102 ns routed.
+
+- The WNS difference and the mean absolute difference stay within the specification's 0.3 ns at every stage,
+  so the prediction check passes at 7.143 ns. It holds only those two figures, and the largest optimism at a
+  single endpoint is far above 0.3 ns at placement.
+- That optimism sits on 20 reorder endpoints (queue heads and sequence numbers, the done bitmap and
+  ``u_reorder.context_flow[7][0]``). The route stage's repair rebuilt their paths while they still had room,
+  taking out 284 buffers and putting in 136. Between the tree and the global routes ``context_flow[7][0]``
+  went from 0.831 to 0.225 ns, lost three inverters, gained a buffer and took a new start
+  (``u_reorder.held_valid[1]`` in place of ``u_ing1.arrival_valid``).
+- On the 180 bank capture endpoints, whose paths no stage changes, the largest optimism is 0.173 ns at
+  placement and none after the tree.
+- The tree stage cannot reach its margin on the reads, whose slack is set by the lead. It ended at 0.027 ns
+  with 79 endpoints under 0.25 ns, and its setup repair was undone because it left the design worse.
+
+By this plan's rule (largest optimism rounded up to 0.05 ns) run-12 alone would set 0.75 ns at placement,
+0.55 ns at the tree and 0.05 ns at routing. The rule asks for three routed runs, and most of run-12's
+optimism comes from repair reshaping paths that had slack to spare rather than from the estimates, so we
+keep 0.40, 0.25 and 0.05 ns until two more builds at 7.143 ns are in.
+
+SRAM clock lead at 7.143 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead of a macro is the registers' mean clock arrival less the macro's clock arrival, both late, at the
+slow corner. Its read closes when the lead is at least:
+
+    floor = access x 1.05 + wire + capture setup + 0.25 ns - 7.143 ns + capture offset
+
+where the access is the Liberty clock-to-output at the macro's own ``A_CLK`` slew and ``A_DOUT`` load, and
+the capture offset is the registers' mean arrival less the capture register's early arrival and less the
+credit for the common clock path. The read data wire adds 0.001 to 0.003 ns. The figures are from each
+macro's worst read path in run-12 (ECO stage, extracted, slow), and the floor equals the routed lead less
+the read slack.
+
+============  =====  ====  ======  =======  =====  =======  ======  =====  ======
+macro         clock  load  access  derated  setup  capture  floor   lead,  lead,
+============  =====  ====  ======  =======  =====  =======  ======  =====  ======
+              slew   (fF)                          offset           cts    routed
+``u_buf0_a``  0.059  18    6.476   6.800    0.331  +0.003   0.242   0.561  0.531
+``u_buf0_b``  0.059  15    6.470   6.793    0.323  +0.048   0.272   0.561  0.531
+``u_buf1_a``  0.059  16    6.472   6.796    0.324  -0.069   0.160   0.459  0.485
+``u_buf1_b``  0.059  20    6.481   6.805    0.333  +0.033   0.280   0.356  0.382
+``u_keys``    0.066  25    5.238   5.500    0.336  +0.192   -0.863  0.507  0.537
+``u_ring0``   0.059  14    5.186   5.445    0.329  +0.043   -1.074  0.453  0.466
+``u_ring1``   0.060  14    5.188   5.447    0.329  +0.050   -1.065  0.472  0.469
+============  =====  ====  ======  =======  =====  =======  ======  =====  ======
+
+Times are in ns. The cts lead is the flow's own record of the tree stage (placement estimates), and the
+routed lead is read on the ECO database (the route stage differs by 0.012 ns at most). Their means are 0.481
+and 0.486 ns. With the registers' mean at 2.189 ns, the routed clock arrivals at the macros are 1.652 to
+1.807 ns.
+
+- At the corner of the Liberty table (0.595 ns clock slew, 64 fF) the 512 x 64 access is 6.73 ns, 7.06 ns
+  with derate, and the banks' floor rises to 0.42 to 0.54 ns. This corner is what the lead of 0.5 ns in the
+  timing constraints, section SRAM read path, covers.
+- With the 0.06 ns slew of the buffer beside each macro and loads of 20 fF or less, the banks need 0.16 to
+  0.28 ns, and the rings and the key store need no lead for their reads.
+- The capture registers' setup at the slow corner is 0.32 to 0.34 ns, above the 0.20 ns that the timing
+  constraints assumed.
+
+Check band and design lead. The clock-tree check holds each of the seven pins and their mean at 0.45 to 0.70
+ns at the slow corner, in place of 0.3 to 0.7 ns. The lower bound is the largest bank floor (0.28 ns) with
+the route margin (0.05 ns) and the spread of the capture offset between the banks (0.12 ns) above it. The
+designed lead rises from 0.5 to 0.55 ns, so that the tap search's tolerance of 0.05 ns and the drift of
+about 0.03 ns from the tree stage to the routed database stay inside the band. The upper bound is not a
+timing limit, as the next table shows, and only catches a wrong tap. Run-12 fails the band at ``u_buf1_b``
+(0.381 ns on its final layout), which is the check's failing case.
+
+Tap search. ``u_buf1_b`` missed because the rounds of choosing again settled on a late tap, since each
+choice is made with the delay that the previous tap gave, and the other macros' moves change that delay.
+The tree stage now tries, for every macro still outside the tolerance, the six taps within 300 um whose
+arrival fits best, each measured in place, and keeps the best one. In run-13 every macro's lead lies at
+0.515 to 0.554 ns at the tree stage and 0.459 to 0.558 ns routed, and the routed setup WNS rose from 0.102
+to 0.206 ns.
+
+Capture distance. The capture check holds 200 um in place of 300 um between a read data pin and its register. Each 100 um
+of read data wire adds about 15 fF, which adds about 0.035 ns to the 512 x 64 access with derate, so a
+register at 300 um could take 0.06 ns of a bank read that has 0.10 ns in run-12. The capture fences already
+keep every register within 158 um (158 um at ``u_keys``, 113 to 137 um at the banks, 99 um at the rings), so
+the tighter limit costs nothing.
+
+What a larger lead takes. At the slow corner the lead moves time from the macro's input paths to its read
+path one for one. At the fast corner the tree runs 0.44 times as long (register mean 0.967 ns against 2.189
+ns), and each 0.1 ns of slow lead gives about 0.044 ns of fast lead. Hold into the inputs gains that, and
+hold on the read data loses it. Worst paths per macro in run-12 (ECO stage):
+
+============  ============  =========  ===========  ==========  =====
+macro         input setup,  at         input hold,  read hold,  lead,
+============  ============  =========  ===========  ==========  =====
+              slow                     fast         fast        fast
+``u_buf0_a``  4.535         ``A_BM``   0.150        1.985       0.231
+``u_buf0_b``  4.542         ``A_BM``   0.160        1.998       0.231
+``u_buf1_a``  4.594         ``A_BM``   0.160        1.963       0.228
+``u_buf1_b``  4.623         ``A_BM``   0.137        2.010       0.183
+``u_keys``    5.034         ``A_MEN``  0.170        1.529       0.212
+``u_ring0``   5.251         ``A_MEN``  0.135        1.582       0.200
+``u_ring1``   4.517         ``A_MEN``  0.149        1.580       0.198
+============  ============  =========  ===========  ==========  =====
+
+Times are in ns. The inputs are the address, data, enables and masks, and hold includes the 0.05 ns
+uncertainty.
+
+- A lead of 0.80 ns takes at most 0.42 ns more (from ``u_buf1_b``'s 0.38 ns) out of input setup slacks of
+  4.5 ns and over.
+- Hold into the inputs keeps 0.135 to 0.170 ns at the fast corner, above the 0.10 ns hold margin, and would
+  gain 0.12 to 0.18 ns at a lead of 0.80 ns. 1,594 of the block's 3,510 hold buffers stand in front of SRAM
+  inputs (1,140 on data, 373 on masks, 69 on addresses, 12 on enables).
+- The read data keep 1.53 ns of hold or more at the fast corner, which a lead of 0.80 ns would cut by 0.12
+  to 0.18 ns.
+
+Ceiling set by the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slowest read at its real slew and load is that of ``u_buf1_b``, with a floor of 0.28 ns at 7.143 ns. At
+a period T it needs a lead of 0.28 + (7.143 - T) ns. Its inputs allow a lead up to 0.38 + 4.62 - (7.143 - T)
+ns, and its read hold at the fast corner over 4 ns, so neither binds first. The tree does. The earliest tap,
+the output of the first tree buffer at 0.19 ns, with the buffer beside the macro (0.14 ns), gives at most
+about 1.86 ns of lead.
+
+===================================  =================  =======  ================
+case                                 shortest period    lead     input setup left
+===================================  =================  =======  ================
+this build's slew and load           5.56 ns (180 MHz)  1.86 ns  1.56 ns
+Liberty table's worst slew and load  5.81 ns (172 MHz)  1.86 ns  1.81 ns
+free lead, inputs binding            4.78 ns (209 MHz)  2.64 ns  0
+===================================  =================  =======  ================
+
+The macros' Liberty states no minimum period, only a 0.4 ns minimum pulse width on ``A_CLK``, so the timer
+checks none. A period shorter than the access itself (6.48 ns here, 6.80 ns with derate) would start an
+access before the previous one has delivered its data, which the model does not show to work. Without the
+maker's cycle time we take 6.80 ns (147 MHz) as the practical ceiling of the memories. The logic is close
+behind it, since the reorder unit's worst path needs 6.92 ns and the AES round 6.74 ns as they stand.
+
+Clock tree at 7.143 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ===============================================================
+figure (run-12, ECO stage, extracted)             value
+================================================  ===============================================================
+insertion delay, slow, registers of ``clk_core``  mean 2.189 ns, 1.652 to 2.363 ns
+insertion delay, fast                             mean 0.967 ns
+tree depth (cts stage)                            13 to 15 buffers, 1,340 buffers on ``clk_core``
+read of ``u_buf1_b``, launch                      11 tree buffers and the tap buffer
+read of ``u_buf1_b``, capture                     11 tree buffers, the clock gate and 3 buffers of the gated tree
+read of ``u_buf1_b``, shared                      first 8 buffers (common-path credit 0.134 ns)
+worst reorder path, each side                     14 buffers, the first 5 shared (to 0.775 ns)
+================================================  ===============================================================
+
+Derate. We timed the ECO database again with the clock paths' derates at 1.0 and compared the slack (ns,
+slow corner).
+
+=======================  =======  =============  =====
+path                     derated  clocks at 1.0  cost
+=======================  =======  =============  =====
+read of ``u_buf1_b``     0.102    0.178          0.076
+read of ``u_buf0_b``     0.259    0.299          0.040
+read of ``u_keys``       1.400    1.520          0.120
+AES round                0.405    0.442          0.037
+reorder, any register    0.227    0.360          0.133
+``egr_ready`` (clk_egr)  1.406    1.542          0.136
+ingress inputs           1.764    1.968          0.204
+=======================  =======  =============  =====
+
+The 5 % on the unshared parts of launch and capture costs about a tenth of the unshared insertion delay. It
+takes 0.13 ns (1.9 % of the period) from the reorder paths, whose clocks part after 5 of 14 buffers, and
+0.04 to 0.08 ns from the bank reads, which share 8. On the bank reads the derate of the access itself weighs
+more, 0.32 ns. A tree of 1.6 ns, as the trial with 400 um spacing gave, would save about 0.04 ns on the
+reorder paths and less on the reads. That is below the run-to-run spread of about 0.1 ns, and the lead buys
+the reads time one for one with no area, so a shallower tree is not worth a rebuild.
+
+Added area
+~~~~~~~~~~
+
+======================================  ================  ========================
+figure                                  run-10, 8.333 ns  run-12, 7.143 ns
+======================================  ================  ========================
+synthesized cells                       45,395            45,187 (7,845 registers)
+utilization, placed                     52.0 %            52.2 %
+standard-cell area, routed              990,062 um2       981,318 um2
+standard-cell area after the ECO stage  990,062 um2       999,727 um2
+cells, final                            60,802            60,782
+utilization, final                      53.9 %            54.0 %
+hold buffers added by the ECO stage     none              2,051 (18,409 um2)
+======================================  ================  ========================
+
+Run-10's figures are those of its record and of the run table, and its ECO stage changed nothing. Run-12's
+come from its synthesis log and stage summaries. Its final utilization applies the floorplan check's formula
+to the ECO database, and run-10's is the final floorplan check's. The final cell counts come from different
+counters (sign-off's for run-10, the ECO stage's for run-12).
+
+- At placement, repair left 5,118 buffers (49,275 um2) and 2,104 inverters (16,504 um2), and timing-driven
+  placement grew the cell area by 6.8 %. The run-10 record has no such breakdown.
+- Before the ECO the block routed 0.9 % smaller in cell area than run-10. The ECO stage then added 1,175
+  hold buffers in func, for 39 endpoints under the 0.10 ns hold margin, and 876 in shift, for 4 endpoints
+  (the worst at -0.008 ns on ``u_core_reset.stage1``). Of the block's 3,510 hold buffers, 1,474 now stand in
+  front of scan inputs.
+- Placed utilization is 52.2 %, inside the 52 +/- 2 % of the specification's outline.
+
 Technology set-up and margins
 -----------------------------
 

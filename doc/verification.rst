@@ -466,3 +466,58 @@ Not checked
   checked by the assertion in every run, but no run reaches it, because the RTL's realigner takes longer
   to let a frame leave than the write-back takes (see the design plan, Protocol models, and Assertions
   above). It is kept as a model mutant.
+
+Speed grade
+-----------
+
+Release 2.0 closes ``clk_core`` at 7.143 ns (140 MHz) and keeps ``clk_egr`` at 8.0 ns. The bench is
+release 1.2's without a change, and the model differs from it only in the ``REVISION`` value.
+``design_140.json`` lists the same twelve runs. Sign-off appends ``+period_ns=7.143`` to each, and the
+latency run carries ``+period_ns=8.333`` ahead of it, which the simulator takes as the first match.
+Note that the half periods round to the 1 ps precision, so the core clock runs at 7.144 ns and 8.334 ns.
+
+The latency run counts core edges in a zero-delay simulation of an idle block. The path from the
+header to the first FIFO write is in the core domain, and with the FIFO empty nothing on it waits for the
+egress side, so the count does not depend on the period. A monitor of the FIFO write in a build of our
+own counted 20 for all 640 frames of the runs below. The run does not show that the path meets 7.143 ns,
+which rests on the timing checks, nor the latency in time (142.9 ns at 140 MHz).
+
+At 7.143 ns the bench's estimate (see Figures) is one too high whenever the synchronizer's first stage
+comes more than one core period after the publishing edge, because a later core edge then lies between
+them. At 8.333 ns that gap is always below the 8.0 ns egress period. Latency runs at commit f2390b4:
+
+========  ========  ==================  =================  =======================
+period    seeds     ``latency_cycles``  frames read as 21  gap of those frames
+========  ========  ==================  =================  =======================
+7.143 ns  1 to 20   21 in 18 seeds      42 of 320          7.168 to 7.968 ns
+8.333 ns  1 to 20   20 in every seed    0 of 320
+========  ========  ==================  =================  =======================
+
+The reset_core run fails at 7.143 ns, and the fault is in the bench. It fails an aborted packet whose
+first beat it took after the core reset was asserted unless ``rst_core_n`` is still low when the aborted
+beat leaves. The interface specification (section Resets) limits the beats ahead of the aborted beat,
+not its time. That beat leaves on the fifth egress edge after the assertion, 32 to 40 ns later, plus
+one period for each low ``egr_ready``, and the bench's shortest pulse lasts 5 core cycles and 1.4 ns
+(37.12 ns at 7.143 ns, 43.07 ns at 8.333 ns). Sign-off's run, seed 1, with a pulse of 8 cycles:
+
+==========  ================================================================
+ns          event
+==========  ================================================================
+9123.100    the packet's first beat is read from the FIFO into the port
+9127.760    ``rst_core_n`` asserted
+9131.100    first beat leaves (``egr_start``)
+9139.100    egress side sees the reset
+9155.100    aborted beat loaded, then ``egr_ready`` low for three edges
+9186.312    ``rst_core_n`` released
+9187.100    aborted beat leaves, ``aborted status without a core reset``
+==========  ================================================================
+
+Reset_core runs at commit f2390b4, seeds 1 to 200, fail at 7.143 ns with seeds 1, 12 and 142 (seed 12
+with no stall) and at 8.333 ns with seed 175 (one stall). The run stays in the 140 MHz sign-off as a
+failing item and is listed as an open item.
+
+A port-level test outside ``tb/`` could check the rule itself. It would cut one long packet with core
+resets of 2 to 9 cycles at each egress phase from three beats before its first beat, holding
+``egr_ready`` low for 0 to 12 edges, at both periods. It would accept the aborted beat after at most
+three beats from the assertion, whatever ``rst_core_n`` is then, and expect nothing more until a new
+``egr_start``. It is not written, and must first be seen to fail on an egress that passes a fourth beat.
