@@ -27,7 +27,7 @@ VIEW_FILES = $(addprefix $(BUILD)/views/,rxe.gds rxe.lef rxe.v rxe_func.sdc rxe_
 	$(foreach model,$(VIEW_MODELS),$(BUILD)/views/rxe_$(model).lib)
 RELEASED_VIEWS = rxe.lef $(foreach model,$(VIEW_MODELS),rxe_$(model).lib) rxe_spares.csv rxe_base_layers.txt
 
-.PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views release-views pin-list picture signoff own-checks fourstate clean FORCE
+.PHONY: all synth floorplan scan pdn place pictures cts route eco gds fill views release-views pin-list picture region-pictures signoff own-checks fourstate clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -53,7 +53,7 @@ picture: $(BUILD)/final/rxe.png
 SIGNOFF_FLAGS ?=
 # One layout, signed off at the specification's 120 MHz (signoff/rxe.toml)
 # and at the 140 MHz grade (signoff/rxe_140.toml), each with its own folder.
-signoff: all picture
+signoff: all picture region-pictures
 	@status=0; \
 	signoff run signoff/rxe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rxe_140.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -191,6 +191,15 @@ $(BUILD)/%/rxe.png: $(BUILD)/%/rxe.odb
 # A small picture of the routed block for the README
 $(BUILD)/final/rxe.png: $(BUILD)/final/rxe.gds
 	PICTURE_WIDTH=$(PICTURE_WIDTH) $(call picture,$(BUILD)/final/rxe.def,$@)
+
+# Pictures of regions that a run record is about, such as the revision block
+REGION_revision = u_cfg.u_revision*
+MARGIN_revision = 15
+region-pictures: $(BUILD)/final/rxe_revision.png
+
+$(BUILD)/final/rxe_%.png: $(BUILD)/final/rxe.gds
+	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_CELLS='$(REGION_$*)' PICTURE_MARGIN=$(MARGIN_$*) \
+		$(call picture,$(BUILD)/final/rxe.def,$@)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place cts route eco gds final views)
