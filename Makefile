@@ -52,15 +52,22 @@ picture: $(BUILD)/final/rxe.png
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 # One layout, signed off at the specification's 120 MHz (signoff/rxe.toml)
-# and at the 140 MHz grade (signoff/rxe_140.toml), each with its own folder.
+# and at the 140 MHz grade (signoff/rxe_140.toml). The two runs go side by
+# side, since most of each is a single-threaded DRC deck, and each prints
+# its log when it ends.
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
 signoff: all picture region-pictures
-	@status=0; \
-	signoff run signoff/rxe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rxe_140.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	for name in rxe rxe_140; do \
+		signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$name.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(BUILD)/signoff/rxe.log $(BUILD)/signoff/rxe_140.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks check-floorplan-final check-density check-revision-drc scan-shift equiv equiv-final fourstate
+own-checks: checks check-floorplan-final check-density check-revision-drc scan-shift reset-abort equiv equiv-final fourstate
 
 fourstate:
 	tools/fourstate.sh
@@ -205,4 +212,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place cts route eco gds final views)
 
 include checks/checks.mk
-include tools/equiv.mk tools/scan_shift.mk model/model.mk tests/formal/formal.mk ci.mk
+include tools/equiv.mk tools/scan_shift.mk tools/reset_abort.mk model/model.mk tests/formal/formal.mk ci.mk

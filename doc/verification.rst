@@ -516,8 +516,48 @@ Reset_core runs at commit f2390b4, seeds 1 to 200, fail at 7.143 ns with seeds 1
 with no stall) and at 8.333 ns with seed 175 (one stall). The run stays in the 140 MHz sign-off as a
 failing item and is listed as an open item.
 
-A port-level test outside ``tb/`` could check the rule itself. It would cut one long packet with core
-resets of 2 to 9 cycles at each egress phase from three beats before its first beat, holding
-``egr_ready`` low for 0 to 12 edges, at both periods. It would accept the aborted beat after at most
-three beats from the assertion, whatever ``rst_core_n`` is then, and expect nothing more until a new
-``egr_start``. It is not written, and must first be seen to fail on an egress that passes a fourth beat.
+The rule itself is checked by our own port-level test, ``tests/reset_abort_tb.sv`` (``make
+reset-abort``), which runs outside the sign-off at both periods. It drives ``rxe`` with one data frame
+that holds a single packet of 400 bytes (50 beats), built with the reference model, and cuts that packet
+with a core reset in every case. ``SETTLE`` is written to 4 after each reset, so the next case starts
+within a few hundred nanoseconds. The cases cover:
+
+- the assertion 0.1, 2.7, 5.3 or 7.9 ns after an egress edge, from 6 edges before the packet's first
+  beat to 16 edges after it;
+- pulses of 2 to 9 core cycles;
+- ``egr_ready`` low for 0 to 12 edges, starting between two edges before and two edges after the first
+  egress edge that follows the assertion.
+
+Every combination runs twice. In the open mode ``egr_ready`` is high when the packet arrives, so the
+FIFO holds one or two beats. In the held mode the first beat waits at the port until the FIFO is full,
+and this is where the three-beat limit is reached. The test accepts the aborted beat after at most three
+beats taken after the assertion, whatever ``rst_core_n`` is by then. After it, any beat without
+``egr_start`` fails. Every beat and response is compared field by field, and a packet left open fails
+the case. The run ends with ``RESET ABORT PASS`` or ``RESET ABORT FAIL``.
+
+Results of ``make reset-abort`` on the RTL of commit b972a4f (both periods side by side, 33 s):
+
+========  ======  ===============  =======  ======================  ============  ======
+period    cases   no beat left     aborted  aborted beat after the  three beats   result
+                                            release of the reset    before abort
+========  ======  ===============  =======  ======================  ============  ======
+8.333 ns  19,136  1,248            17,888   12,597                  922           pass
+7.143 ns  19,136  1,051            18,085   14,123                  1,307         pass
+========  ======  ===============  =======  ======================  ============  ======
+
+All the three-beat cases are in the held mode. The same test built with Verilator gave the same counts
+at both periods. ``make reset-abort-fail`` runs the test on copies of the RTL with the two patches
+``tests/cases/reset_abort_fourth_beat.patch`` (the egress side sees the reset one edge late) and
+``tests/cases/reset_abort_no_abort.patch`` (no aborted beat), and fails unless both periods of each
+copy fail. Both did. The first copy failed in the held mode with "beat 4 after the core reset is not
+the aborted beat", and the second failed in the open mode with "packet left open after 1 beats".
+
+The test has these limits:
+
+- One flow on channel 0, and no management response in the FIFO at the reset.
+- In the open mode the FIFO never holds more than two beats, so a fourth beat shows only in the held
+  mode.
+- Registers start at 0. In four states the ring ports' done marks stay unknown until the first core
+  reset, because they are shifted by index registers without a reset, and the reorder unit's assertion
+  then fails. Unknown control outputs after reset are left to the four-state run (``+test=xcheck``).
+- The bench's reset_core run still fails at 7.143 ns and stays an open item.
