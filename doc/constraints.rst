@@ -1,11 +1,12 @@
 RXE timing constraints
 ======================
 
-RXE has two clocks and two sign-off modes. The core clock ``clk_core`` runs at 120 MHz and the egress clock
-``clk_egr`` at 125 MHz, with no phase relation between them. The only logic between the two domains is the
-egress FIFO and its reset handshake. The constraints are written for each mode in ``constraints/rxe_func.sdc``
-and ``constraints/rxe_shift.sdc``, arranged by clock and interface. The numbers below come from the kit's
-slow-corner Liberty (1.08 V, 125 C) and stay estimates until the first routed run replaces them.
+RXE has two clocks and two sign-off modes. The core clock ``clk_core`` runs at the specification's 120 MHz
+or at the 140 MHz grade of release 2.0, and the egress clock ``clk_egr`` at 125 MHz, with no phase relation
+between them. The only logic between the two domains is the egress FIFO and its reset handshake. The
+constraints are written for each mode in ``constraints/rxe_func.sdc`` and ``constraints/rxe_shift.sdc``,
+arranged by clock and interface. The numbers below come from the kit's slow-corner Liberty (1.08 V, 125 C),
+and those that name a run from its routed layout.
 
 Modes
 -----
@@ -13,11 +14,16 @@ Modes
 ========  ==========================  ==================  ==================================================
 mode      clocks                      case analysis       use
 ========  ==========================  ==================  ==================================================
-func      clk_core 8.333 ns,          test_mode = 0,      normal operation, both clocks asynchronous
-          clk_egr 8.0 ns              scan_en = 0
+func      clk_core from               test_mode = 0,      normal operation, both clocks asynchronous
+          ``CORE_PERIOD``,            scan_en = 0
+          clk_egr 8.0 ns
 shift     both 40.0 ns                test_mode = 1,      scan shift at 25 MHz from one tester clock
                                       scan_en = 1
 ========  ==========================  ==================  ==================================================
+
+``CORE_PERIOD`` is a mode variable, read as a Tcl or an environment variable, and the constraints stop when
+it is not set. It is 8.333 ns for the specification's 120 MHz and 7.143 ns for the 140 MHz grade, at which
+the layout is built. Sign-off times the block at both, in a configuration for each.
 
 Both modes use a setup uncertainty of 0.25 ns and a hold uncertainty of 0.05 ns, and derate every cell and net
 delay by 5 % (0.95 early, 1.05 late). The clocks are ideal until the clock tree is built. The flow then sets
@@ -32,25 +38,28 @@ ordinary shift path.
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the registers. Every input goes straight into a register and
-every output comes from one, so each budget leaves the port path most of the period.
+Port delays count from the mean clock arrival at the registers. Every input goes straight into a register,
+apart from ``egr_ready``, which reaches the egress output register through its load enable, and every output
+comes from one, so each budget leaves the port path most of the period.
 
-==========================  ==========  ==========  ===========  ============  ===========  ==========
-ports                       clock       input max   output max   driver        load         time left
-==========================  ==========  ==========  ===========  ============  ===========  ==========
-``ing*`` inputs             clk_core    3.7 ns                   sg13g2_buf_2               4.38 ns
-``ing*_ready``              clk_core                3.6 ns                     20 fF        4.48 ns
-``egr_ready``               clk_egr     3.7 ns                   sg13g2_buf_2               4.05 ns
-``egr*`` outputs            clk_egr                 3.6 ns                     20 fF        4.15 ns
-``scan_in[6:0]``            clk_core    3.7 ns                   sg13g2_buf_4               4.38 ns
-``scan_in[7]``              clk_egr     3.7 ns                   sg13g2_buf_4               4.05 ns
-``scan_out``                clk_core                3.6 ns                     10 fF        4.48 ns
+==========================  ==========  ==========  ===========  ============  ===========  ==========  ==========
+ports                       clock       input max   output max   driver        load         time left,  time left,
+                                                                                            8.333 ns    7.143 ns
+==========================  ==========  ==========  ===========  ============  ===========  ==========  ==========
+``ing*`` inputs             clk_core    3.7 ns                   sg13g2_buf_2               4.38 ns     3.19 ns
+``ing*_ready``              clk_core                3.6 ns                     20 fF        4.48 ns     3.29 ns
+``egr_ready``               clk_egr     3.7 ns                   sg13g2_buf_2               4.05 ns     4.05 ns
+``egr*`` outputs            clk_egr                 3.6 ns                     20 fF        4.15 ns     4.15 ns
+``scan_in[6:0]``            clk_core    3.7 ns                   sg13g2_buf_4               4.38 ns     3.19 ns
+``scan_in[7]``              clk_egr     3.7 ns                   sg13g2_buf_4               4.05 ns     4.05 ns
+``scan_out``                clk_core                3.6 ns                     10 fF        4.48 ns     3.29 ns
 clocks, resets, controls                                         sg13g2_buf_4
-==========================  ==========  ==========  ===========  ============  ===========  ==========
+==========================  ==========  ==========  ===========  ============  ===========  ==========  ==========
 
-The time left is the period less the outside delay and the setup uncertainty. It has to hold the register's
-setup time (0.13 to 0.20 ns) or its clock-to-output delay (about 0.35 ns), the pin wire, and the register's own
-clock offset from the mean, which the sign-off also bounds. Every minimum delay is 0 ns, so an input
+The time left is the period less the outside delay and the setup uncertainty, with the ``clk_core`` period
+as the column heads give it. It has to hold the register's setup time (0.31 to 0.38 ns for the scan flops,
+by data slew) or its clock-to-output delay (about 0.35 ns), the pin wire, and the register's own clock
+offset from the mean, which the sign-off also bounds. Every minimum delay is 0 ns, so an input
 needs a little more delay than the register's hold time. Hold repair adds it at the fast corner.
 
 In ``shift`` every port gets 10 ns of the 40 ns period each way, against the clock of its domain. Each scan port
@@ -74,8 +83,8 @@ mode   from                                   to                                
 both   ``test_mode``, ``scan_en``             (case analysis)                         0 / 1   static in each mode
 func   ``rst_core_n``, ``rst_egr_n``          (every path)                            4.0 ns  asynchronous inputs that reach only their
                                                                                               own reset synchronizer's clear pins
-both   ``clk_core`` registers                 first stage of every ``rxe_sync``       4.0 ns  Gray write pointer and core handshake bits
-both   ``clk_egr`` registers                  first stage of every ``rxe_sync``       4.0 ns  Gray read pointer and egress handshake bits
+both   ``clk_core`` registers                 first stage of every ``rxe_sync``       3.5 ns  Gray write pointer and core handshake bits
+both   ``clk_egr`` registers                  first stage of every ``rxe_sync``       3.5 ns  Gray read pointer and egress handshake bits
 both   FIFO entries and FCS flags             ``clk_egr`` registers                   8.0 ns  held data, read three egress edges or more
                                                                                               after the pointer that announces it
 func   lockup latch output                    ``clk_core`` registers                  8.0 ns  scan path that no capture selects while
@@ -84,11 +93,13 @@ func   lockup latch output                    ``clk_core`` registers            
 
 Each ``set_max_delay`` comes with a ``set_false_path -hold`` on the same paths. The bounds are derived as follows.
 
-- Synchronizer inputs, 4.0 ns. A Gray pointer changes at most once a source period (8.0 or 8.333 ns). Keeping
-  every bit's path under half the shorter period keeps the skew between bits below one period, so a synchronizer
-  never samples two pointer steps in flight. The FIFO's reset handshake also relies on a pointer and the
-  handshake bit that moves with it at a reset arriving within one destination period of each other. Both paths
-  are under 4.0 ns, so that holds.
+- Synchronizer inputs, 3.5 ns. A Gray pointer changes at most once a source period (8.0 ns, and 8.333 or
+  7.143 ns on the core side). Keeping every bit's path under half the shorter period (3.571 ns at 7.143 ns)
+  keeps the skew between bits below one period, so a synchronizer never samples two pointer steps in flight.
+  The FIFO's reset handshake also relies on a pointer and the handshake bit that moves with it at a reset
+  arriving within one destination period of each other. Both paths are under 3.5 ns, so that holds. In
+  run-13 the worst of them (``u_egr.u_fifo.u_core_down_sync.stage1``) arrives 0.61 ns after its launching
+  clock pin and keeps 2.52 ns.
 - FIFO words, 8.0 ns. A word and its FCS flag are written no later than the core edge that publishes the write
   pointer. The pointer then passes two synchronizer stages and one more register before the egress side reads
   the word, which is at least 24 ns later. A bound of one egress period leaves two thirds of that unused.
@@ -110,28 +121,32 @@ register is ``stage1``. The FIFO storage is ``u_egr.u_fifo.g_entry[*].stored`` a
 SRAM read path
 --------------
 
-The read data of every macro goes straight into a capture register at the macro's pin edge.
+The read data of every macro goes straight into a capture register at the macro's pin edge. At 7.143 ns:
 
 =================  ==========================  ===============  ================
 macro              clock to read data, slow    with 5 % derate  room to capture
 =================  ==========================  ===============  ================
-512 x 64 buffers   6.42 to 6.73 ns             6.74 to 7.06 ns  1.32 to 1.65 ns
-256 x 32 rings     5.13 to 5.44 ns             5.38 to 5.71 ns  2.68 to 3.00 ns
-64 x 64 key store  5.15 to 5.46 ns             5.41 to 5.74 ns  2.65 to 2.97 ns
+512 x 64 buffers   6.42 to 6.73 ns             6.74 to 7.06 ns  0.04 to 0.38 ns
+256 x 32 rings     5.13 to 5.44 ns             5.38 to 5.71 ns  1.39 to 1.74 ns
+64 x 64 key store  5.15 to 5.46 ns             5.41 to 5.74 ns  1.36 to 1.71 ns
 =================  ==========================  ===============  ================
 
-The access ranges over the read data load (up to the pin's 64 fF) and the clock slew. The room to capture is
-8.333 ns plus the 0.5 ns clock offset below, less the setup uncertainty (0.25 ns), the capture register's setup
-time (0.20 ns) and the derated access. It has to hold the read data wire and the clock tree's on-chip variation
-between the macro's clock pin and the register's, about 0.15 ns. For the 512 x 64 banks that leaves about 1 ns
-of wire, which is why the capture registers sit within 300 um of the pins.
+The access ranges over the read data load (up to the pin's 64 fF) and the clock slew (up to the Liberty
+table's 0.595 ns). The room to capture is 7.143 ns plus the 0.55 ns clock lead below, less the setup
+uncertainty (0.25 ns), the capture register's setup time (0.32 to 0.34 ns, run-12) and the derated access.
+It has to hold the read data wire and the clock tree's variation between the macro's clock pin and the
+register's. At the table's worst slew and load the banks have almost none left, and their capture setup
+rises to about 0.37 ns, so the lead does not cover that corner. The bank reads close at the layout's own
+slew and load: the buffer beside each macro drives ``A_CLK`` at about 0.06 ns, and the capture registers
+sit within 200 um of the pins, which keeps the read data nets at about 33 fF or less (13 to 28 fF in
+run-13). There the banks need a lead of 0.16 to 0.28 ns (design plan, section Speed grade 140 MHz).
 
-Each macro's clock pin is taken from the tree about 0.5 ns ahead of its registers. This is a designed skew that
-the clock tree builds, not an SDC latency. It adds 0.5 ns to every read path, and it takes 0.5 ns off the hold
-that the macro inputs need (up to 1.05 ns for ``A_DIN`` and 0.85 ns for ``A_ADDR`` at the slow corner). The
-inputs' setup times are negative for data and address and 0.5 ns for the enables, so the inputs keep over 5 ns of
-slack after losing the 0.5 ns. Timing sees the offset through the propagated clocks, and the project's skew
-script checks it against this value.
+Each macro's clock pin is taken from the tree about 0.55 ns ahead of its registers. This is a designed skew
+that the clock tree builds, not an SDC latency. It adds 0.55 ns to every read path, and it takes 0.55 ns off
+the hold that the macro inputs need (up to 1.06 ns for ``A_DIN`` and ``A_BM`` and 0.85 ns for ``A_ADDR`` at
+the slow corner). The inputs' setup times are negative for data and address and 0.5 ns for the enables, so
+the inputs keep over 4.5 ns of slack at 7.143 ns (run-12). Timing sees the offset through the propagated
+clocks, and the clock-tree check holds every macro's lead and their mean to 0.45 to 0.70 ns.
 
 AES round
 ---------
@@ -142,19 +157,24 @@ next state must be set up for the following edge:
 ==================================  ==========
 item                                time
 ==================================  ==========
-period                              8.333 ns
+period                              7.143 ns
 setup uncertainty                   -0.25 ns
-setup time                          -0.20 ns
+setup time                          -0.37 ns
 clock to output, derated            -0.37 ns
-clock tree variation, about         -0.10 ns
-logic and wires, derated            7.41 ns
-logic and wires, before derate      7.06 ns
+clock skew less common path         -0.01 ns
+logic and wires, derated            6.13 ns
+logic and wires, before derate      5.84 ns
 ==================================  ==========
+
+The setup, clock-to-output and skew figures are those of the worst round path in run-13 (ECO stage,
+extracted), whose launch and capture registers share the round's clock gate. That path runs from
+``u_aes.round_key[105]`` through 19 cells into ``u_aes.state[99]`` in 5.43 ns and keeps 0.71 ns. Run-12 kept
+0.405 ns on the same endpoint.
 
 The longest path starts at the round key: the key S-box on the last key word, the round constant, the chain
 of XORs that forms words 1 to 3, and AddRoundKey into the state. The state's own path has the input mux, the
 S-box, MixColumns (two XOR levels) and AddRoundKey. Both have an S-box followed by four or five XOR levels. At
 the slow corner an XOR takes 0.2 to 0.45 ns with its fanout, so the XORs use about 2 ns and the S-box may take up
-to about 4.5 ns with its wires. Synthesis with ideal clocks and no wires puts the longest round path at 4.8 ns,
+to about 3.2 ns with its wires. Synthesis with ideal clocks and no wires puts the longest round path at 4.8 ns,
 derated. If placed timing misses, the round key can be computed one cycle ahead, since the key step depends
 only on the key register, and the key S-box then leaves the round path.

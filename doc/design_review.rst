@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the
-requirements and the plan. Each worked concrete cases through it and reported the faults it could show.
-A second review of the plan added cases S1 to S5. After the design had changed the plan (its deviations
-table), a reviewer with no part in the design and only the requirements and the changed plan worked cases
-through it again: rows C1 to C9. A review of the later changes added rows D1 to D6, one of the
-spares and the revision code for release 1.1 rows E1 to E13, and one of metal revision 1 rows M1 to M16. The table keeps
-each finding, the change it made or the reason for none, and the bench run, model or run record that
-covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements
+and the plan. Each worked concrete cases through it and reported the faults it could show. A second review
+of the plan added cases S1 to S5. After the design had changed the plan (its deviations table), a reviewer
+with no part in the design and only the requirements and the changed plan worked cases through it again:
+rows C1 to C9. A review of the later changes added rows D1 to D6, one of the spares and the revision code
+for release 1.1 rows E1 to E13, one of metal revision 1 rows M1 to M16, and one of the 140 MHz grade rows G1
+to G13. The table keeps each finding, the change it made or the reason for none, and the bench run, model or
+run record that covers it. Bench runs are named by their ``+test`` argument.
 
 =====  ========  ================================================  ================================================  ==========================================
 id     severity  failing case                                      fix                                               covered by
@@ -306,6 +306,105 @@ M16    minor     The new paths' timing was not estimated; spares   Sign-off time
                  are size 1 and the ECO cannot resize.             record compares the slack with release 1.1 by
                                                                    mode and corner.
 =====  ========  ================================================  ================================================  ==========================================
+
+Review of the 140 MHz grade
+---------------------------
+
+Release 2.0 closes the block at a core period of 7.143 ns, and the design plan's section Speed grade 140
+MHz sets out its budgets by path family, setup margins, SRAM clock lead and ceiling. A reviewer with no part
+in the plan, given only the requirements, the interface specification and the plan, recomputed them by hand
+from the plan's run-12 figures and the slow and fast Liberty tables, without a timing run: rows G1 to G13.
+The run-13 figures in the table were read on run-13's database afterwards.
+
+=====  ========  ================================================  ================================================  ==========================================
+id     severity  failing case                                      fix, or reason for none                           covered by
+=====  ========  ================================================  ================================================  ==========================================
+G1     moderate  The plan gave a designed SRAM clock lead of 0.5   The plan states 0.55 ns and 0.45 to 0.70 ns       clock-tree check at the cts and route
+                 ns and a band of 0.45 to 0.80 ns, with the lower  throughout, the placement latency included, and   stages, run-13 (0.515 to 0.554 ns, 0.459
+                 bound taken as 0.5 ns less the tap tolerance,     derives the lower bound from the largest bank     to 0.558 ns); run-12's u_buf1_b at 0.381
+                 while the flow takes 0.55 ns and the clock-tree   floor, the route margin and the spread of the     ns is its failing case
+                 check 0.45 to 0.70 ns.                            capture offset.
+G2     serious   At the Liberty table's corner (0.595 ns A_CLK     The plan and the timing constraints state that    run-13 route stage: A_CLK slew 0.058 to
+                 slew, 64 fF) the capture setup is about 0.37 ns   the designed lead does not cover that corner,     0.062 ns, A_DOUT loads 13 to 28 fF;
+                 and the bank floor 0.47 to 0.59 ns, so the worst  and that the band rests on the layout's real      capture check. The timing run at the
+                 bank misses by 0.14 ns at a lead of 0.45 ns and   slew and load, set by the buffer beside each      forced corner was not made
+                 by 0.04 ns at 0.55 ns. The plan said the lead     macro and the capture check's 200 um. The
+                 covered that corner, and the timing constraints   constraints use the measured setup of 0.32 to
+                 assumed 0.20 ns of setup.                         0.34 ns.
+G3     moderate  Nothing bounds the A_CLK slew or the A_DOUT load  The capture check holds each macro's A_CLK slew   ``make check-capture``; run-13 reads 0.058
+                 on which the floor rests: 0.18 to 0.30 ns at      to 0.10 ns and each A_DOUT net's load to 35 fF    to 0.062 ns and 13.4 to 28.3 fF; a detour on
+                 0.059 ns and 20 fF, 0.34 ns at the capture limit  at the slow corner, where the 512 x 64 read       a clock or read pin fails it
+                 (about 33 fF), 0.37 ns at 0.10 ns and 35 fF.      needs 0.37 ns, under the band's 0.45 ns.          (tests/cases/sram_net_detour.tcl)
+G4     moderate  The capture clock passes a clock gate             The timer checks every gate's enable setup,       run-13 clock-gating report (ECO stage) and
+                 (sg13g2_slgcp_1, 0.26 to 0.33 ns slow) and three  which keeps 3.96 to 5.34 ns on the eight capture  clock arrivals at every capture register
+                 buffers, while the band checks only the           gates in run-13. Each capture register's early    (route stage)
+                 registers' mean. The capture offset is covered    clock comes 0.26 to 0.35 ns after its macro's
+                 by a 0.12 ns allowance from one run, and no row   late clock. Open: the clock-tree check still
+                 covers the clock gate's own setup check.          holds the mean only, and the 0.12 ns allowance
+                                                                   rests on run-12 alone.
+G5     serious   A tree level is about 0.15 ns, coarser than the   The tree stage tries, for each macro still        clock-tree check, cts stage, run-13 (every
+                 0.05 ns tolerance, and the rounds of choosing     outside the tolerance, the six best-fitting taps  lead 0.515 to 0.554 ns); routed setup WNS
+                 again settled on a late tap, so u_buf1_b missed   within 300 um, each measured in place, and keeps  0.102 ns (run-12) and 0.206 ns (run-13)
+                 the lead by 0.144 ns. The plan changed nothing    the best.
+                 in the search.
+G6     moderate  At a lead of 0.45 ns the fast hold into           The plan states the fast view and the figures at  min-delay reports into every SRAM input,
+                 u_buf0_a's inputs would fall to 0.114 ns, 0.014   the band's bounds. Hold repair works at both      slow and fast, run-13 route and ECO stages
+                 ns above the hold margin. Slow-corner hold into   corners: in run-13 the SRAM inputs keep 0.148 to
+                 A_DIN and A_BM (Liberty hold 0.96 to 1.06 ns)     0.168 ns fast and 0.270 to 0.404 ns slow after
+                 has no budget, and the plan did not say which     the ECO stage, from 0.03 and 0.05 ns at the
+                 SRAM view the fast corner uses (only 1.32 V, -55  route stage. Open: the inputs rest on hold
+                 C exists).                                        repair, with no budget of their own.
+G7     moderate  The plan said the ingress inputs use 0.81 of      The plan gives the breakdown and the reference    clock-expanded report from ing1_data[4],
+                 3.19 ns, but with 1.764 ns of slack 0.62 ns is    (the register nearest the mean clock arrival).    run-13 route stage: 2.004 ns (setup 0.313
+                 not accounted for (port register setup, derate,   The timing constraints give every port's budget   ns, clock 0.270 ns early, pin to register
+                 capture clock offset). The launch reference and   at both periods and the minimum input delay of 0  0.606 ns); hold 0.475 ns slow
+                 the budgets of the minimum input delay,           ns.
+                 ing*_ready and egr_ready were not stated.
+G8     minor     The AES round needs 6.738 ns with 5.64 ns in      No change. The round keeps 0.405 ns (run-12) and  run-13 AES round path, ECO stage,
+                 cells, and the plan gave no fallback. A round of  0.706 ns (run-13), and the timing constraints,    extracted; the fallback has not been tried
+                 two cycles would give 30 cycles of latency        section AES round, give the fallback: the round
+                 against 20.                                       key computed a cycle ahead, which takes the key
+                                                                   S-box off the worst path.
+G9     moderate  Edges 1 to 20 are 19 periods after the header     The plan states the count as the bench makes it:  ``latency`` (latency_cycles); the
+                 transfer, 20 only when the header's own cycle     the edge that takes the header is edge 1, and     late-release case is missing
+                 counts, and the plan did not define the count     the figure is the edge that writes the first
+                 behind FIGURE latency_cycles. The buffer-read     packet beat. Open: no directed case has the
+                 chain keeps its spare edge only when the release  release 3 cycles late.
+                 comes within 2 cycles of the arrival.
+G10    moderate  An older part of the plan bounded the handshake   The plan and the timing constraints state 3.5 ns  set_max_delay 3.5 in the constraints;
+                 flags and pointer bits at 4.0 ns, against 3.5 ns  and its reason. The arrival column says that the  report on the synchronizers' first stages,
+                 in the constraints, which holds against half the  two bounded rows start at the launching           run-13 route stage (worst 0.610 ns, 2.519
+                 shorter period (3.571 ns) by 0.071 ns. The        register's clock pin, since their bounds ignore   ns of slack)
+                 family table's arrival column was said to         clock latency.
+                 include the 2.19 ns insertion, which rows with
+                 arrivals of 0.569 and 1.262 ns cannot.
+G11    serious   By the plan's rule (largest optimism over three   The plan states the rule's figures, that the      wns-prediction check, run-12 and run-13
+                 runs, rounded up) run-12 alone gives 0.75, 0.55   flow keeps 0.40, 0.25 and 0.05 ns and why, and    (largest optimism 0.115 ns, none and 0.044
+                 and 0.05 ns, and more runs can only raise a       the 0.55 ns placement latency. Open: the margins  ns in run-13); three runs at 7.143 ns are
+                 maximum, so keeping 0.40 and 0.25 ns until two    depart from the plan's margin rule.               not yet in
+                 more builds contradicts the rule. On the bank
+                 reads the lead less the floor is 0.17 to 0.27
+                 ns, so repair cannot reach the placement or tree
+                 margin there. The placement latency still said
+                 0.5 ns.
+G12    minor     The reorder logic needs 6.92 ns, more than the    The plan names the reorder logic as the           none (text)
+                 memories' 6.80 ns, so it sets the ceiling (144.5  practical ceiling, gives the table corner's
+                 MHz). At the table corner the derated access is   access, and drops the table.
+                 7.06 ns, 0.08 ns below 7.143 ns. The ceiling
+                 table's rows at 5.56, 5.81 and 4.78 ns lay below
+                 the stated ceiling, with a 1.86 ns lead outside
+                 any band.
+G13    minor     The plan said that egr_ready passes one gate,     The path was read: the port buffer, the load      report from egr_ready, run-13 route stage
+                 while the family table shows 13 cells to          gate, the word select and the last two levels of  (13 cells, 1.641 ns of slack)
+                 u_egr.egr_data[22], limited by logic depth.       the read multiplexer, five gates with six repair
+                                                                   buffers. One gate holds only in the RTL, and the
+                                                                   plan, its deviations table and the integration
+                                                                   notes say so.
+=====  ========  ================================================  ================================================  ==========================================
+
+Row G11 stays open, and G4, G6 and G9 stay open in part. The clock-tree check holds only the mean lead, the SRAM inputs rest on hold repair without
+a budget of their own, no bench case has a late release, and the setup margins depart from the plan's
+margin rule. The timing run at the Liberty table's corner (G2) was not made.
 
 Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan
 chains cost more than a designed skew, and split frames with a completeness bitmap (R1), because that still

@@ -10,15 +10,14 @@ connect, power and test the block.
 Outline and pins
 ----------------
 
-The outline is a die of aspect 1.5:1 with its long edge south, sized at 52 % utilization by the formula in
-the design plan, section Floorplan and power. Its area was fixed at RTL freeze. Release 1.1 keeps the
-outline and the pins of release 1.0, and with its spares and revision code it is placed at 52.0 %
-utilization (53.9 % in the final layout, with the clock tree and repair; run-10). The die is 2,233.92 x
-1,489.32 um (3,327,022 um2, aspect 1.49996) around a core of 2,210.88 x 1,466.64 um (4,606 sites by 388
-rows). The die edge lies 11.52 um outside the core on the west and east and 11.34 um on the south and
-north, rounded up to the 0.48 um site and the 3.78 um row. The outline frozen with the RTL had a 1.5:1 core
-and a 1.491:1 die (2,226.24 x 1,493.10 um), and was corrected to a 1.5:1 die of the same area, within the
-rounding to sites and rows.
+The outline is a die of aspect 1.5:1 with its long edge south, sized at 52 % utilization by the formula in the
+design plan, section Floorplan and power. Its area was fixed at RTL freeze. Release 2.0 keeps the outline and
+the pins of release 1.0, and is placed at 52.2 % utilization (53.7 % in the final layout, with the clock tree
+and repair; run-13). The die is 2,233.92 x 1,489.32 um (3,327,022 um2, aspect 1.49996) around a core of
+2,210.88 x 1,466.64 um (4,606 sites by 388 rows). The die edge lies 11.52 um outside the core on the west and
+east and 11.34 um on the south and north, rounded up to the 0.48 um site and the 3.78 um row. The outline
+frozen with the RTL had a 1.5:1 core and a 1.491:1 die (2,226.24 x 1,493.10 um), and was corrected to a 1.5:1
+die of the same area, within the rounding to sites and rows.
 
 The pin order is the rule below. The pins are spread evenly over their span of the edge, each on a track of
 its layer, and their coordinates follow from the frozen outline.
@@ -47,8 +46,8 @@ Ports and clocks
 ----------------
 
 The ports are listed with their clocks in the interface specification, section Ports. The ingress and
-egress signals are registered at the block boundary, except that ``egr_ready`` reaches the load enable of
-the egress output register through one gate.
+egress signals are registered at the block boundary, except that ``egr_ready`` drives the load enable of
+the egress output register, which synthesis merges into the read multiplexer in front of each output flop.
 
 =======================  ========  ===============================================
 ports                    clock     driven or taken by
@@ -64,17 +63,19 @@ ports                    clock     driven or taken by
 ``scan_en``              none      static in each mode
 =======================  ========  ===============================================
 
-- ``clk_core`` runs at 120 MHz and ``clk_egr`` at 125 MHz. The block assumes no relation between them, and
-  its only crossing is the egress FIFO.
+- Release 2.0 is built for ``clk_core`` at 140 MHz (7.143 ns), and sign-off times it at both that period
+  and the specification's 120 MHz (8.333 ns). ``clk_egr`` runs at 125 MHz. The block assumes no relation
+  between the two, and its only crossing is the egress FIFO.
 - ``clk_core`` is the clock of the ingress neighbours and ``clk_egr`` that of the switch. Where the chip
   divides a clock for a neighbour, the block's pin gets that divided clock or its phase.
 - The port budgets are in the timing constraints, section Port budgets. A neighbour may take up to 3.7 ns
   after the clock edge to bring an input to the pin, and must capture an output in 3.6 ns from the pin.
   Both count from the mean clock arrival at the block's registers.
 - The chip must therefore balance its neighbours' clocks against the block's insertion delay, which the
-  block's Liberty models carry. In run-7 and the release 1.0 run the routed ``clk_core`` tree had a mean
-  insertion delay of 1.893 ns at the slow corner and 0.861 ns at the fast corner, ``clk_egr`` 1.151 ns
-  and 0.537 ns.
+  block's Liberty models carry. In run-13 the routed ``clk_core`` tree had a mean insertion delay of
+  2.105 ns at the slow corner and 0.950 ns at the fast corner, ``clk_egr`` 1.311 ns and 0.601 ns (clock-tree
+  check at the route stage, extracted). The release 1.0 run gave 1.893 ns and 0.861 ns on ``clk_core``,
+  1.151 ns and 0.537 ns on ``clk_egr``.
 - In shift both clock pins carry one tester clock at 25 MHz.
 
 Resets
@@ -124,7 +125,7 @@ The block is signed off in two modes:
 =====  =============  ===========  ==============================================================
 mode   ``test_mode``  ``scan_en``  clocks
 =====  =============  ===========  ==============================================================
-func   0              0            ``clk_core`` 120 MHz, ``clk_egr`` 125 MHz, asynchronous
+func   0              0            ``clk_core`` 140 or 120 MHz, ``clk_egr`` 125 MHz, asynchronous
 shift  1              1            both pins from one tester clock at 25 MHz
 =====  =============  ===========  ==============================================================
 
@@ -134,14 +135,13 @@ each way.
 - Scan runs in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core flops. Chain 7
   begins with the ``clk_egr`` flops and passes a lockup latch into core flops, which is why ``scan_in[7]``
   is on ``clk_egr``.
-- Chain lengths lie within 10 % of each other. Run-7 gave 978 to 981 flops a chain (7,845 flops), with
+- Chain lengths lie within 10 % of each other. Run-13 gave 979 to 981 flops a chain (7,845 flops), with
   the lockup latch on chain 7.
 - The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
 - The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.
 - The SRAMs are not scanned, and their BIST ports are tied off inside the block.
-- Metal revision 1 keeps the chains and their order, but it changes the next state of six flops (the
-  held management registers of both ingress units), so capture patterns generated for release 1.1 must
-  be generated again for metal revision 1.
+- Release 2.0 has new base layers and chains of its own, so test patterns of release 1.x do not apply to
+  it.
 
 Hand-off views
 --------------
@@ -196,10 +196,10 @@ floorplan check holds every placed pin to this list, so a moved pin fails CI.
 
 Metal fill covers Metal1 to Metal5 and TopMetal1; TopMetal2, Activ and GatPoly fill are left to the chip.
 ``make check-density`` runs the kit's density rules on the block's GDS and judges Metal1 to Metal5 and
-TopMetal1; it is among the checks of ``make signoff``. The release 1.0 run measured Metal1 46.50 %,
-Metal2 35.70 %, Metal3 37.80 %, Metal4 42.65 %, Metal5 47.08 % and TopMetal1 34.40 %, with no 800 um
-window under 25 %. Activ came to 31.38 % against the kit's 35 %, and TopMetal2 holds no fill, so the
-chip's own density check must still include the block, for Activ, GatPoly and TopMetal2.
+TopMetal1; it is among the checks of ``make signoff``. On release 2.0's layout (run-13) it measured Metal1
+46.49 %, Metal2 35.95 %, Metal3 39.12 %, Metal4 42.46 %, Metal5 48.15 % and TopMetal1 34.40 %, and passed.
+Release 1.0's run measured Activ at 31.38 % against the kit's 35 %, and TopMetal2 holds no fill, so the chip's own density check must
+still include the block, for Activ, GatPoly and TopMetal2.
 
 Spares and revision
 -------------------
@@ -212,30 +212,30 @@ cell has a cluster within 150 um and every register a spare flop of its own cloc
 a fix can be planned without the database. The spare flops are clocked from the tree and are on their
 clock's reset and on ``scan_en``, and stay outside the scan chains.
 
-``REVISION`` (interface specification, section Registers) reads 0x00001100 on release 1.1. Its metal
-revision field is a thermometer code, and each metal revision sets one more bit by a change to any one
-of Metal1 to Metal5 or Via1 to Via4. A metal revision is made as the flow notes, section Metal-only ECO,
+``REVISION`` (interface specification, section Registers) reads 0x00002000 on release 2.0: base release
+0x20 and metal revision 0. Releases 1.1 and 1.2 read 0x00001100 and 0x00001101. The metal revision field
+is a thermometer code, and each metal revision sets one more bit by a change to any one of Metal1 to
+Metal5 or Via1 to Via4. A metal revision is made as the flow notes, section Metal-only ECO,
 describe, and ``views/rxe_base_layers.txt`` ties a rebuild of the base to the released layout: the
 SHA-256 of every instance's cell, place and orientation and of the final wiring, and the fill's shape
 count on each layer.
 
-Metal revision 1
-----------------
+Management
+----------
 
-Metal revision 1 (release 1.2) is release 1.1's base layers with new masks for Via1, Metal2, Via2 and
-Metal3 alone, made by a metal-only ECO (flow notes, section Metal-only ECO). ``REVISION`` reads
-0x00001101. The outline, pins, abstract and the supply grid are release 1.1's, and every other mask is
-unchanged, fill included. ``make rev1`` builds its views in ``build/rev1/views``, with the same files and
-sources as the table above, and the abstract, the timing models, the spare list with the used spares
-marked and the digest of what the ECO keeps are committed in ``views/rev1/``.
+Release 2.0 executes management frames in order of their arrival at the pins, apart from the two cases
+that the interface specification, section Management, lists. This is the order of release 1.2, which
+release 2.0 takes into its base layers. A management header that waits on one channel for its next word
+holds the other channel's management frames, and the data frames behind them, until it is complete or
+closed, as the order requires. A channel that stops in the middle of a management frame therefore stops
+the other channel's management traffic too.
 
-- Management frames are executed in order of their arrival at the pins, apart from the two cases that
-  the interface specification, section Management, lists. A management header that waits on one channel
-  for its next word now holds the other channel's management frames, and the data frames behind them,
-  until it is complete or closed, as the order requires. A channel that stops in the middle of a
-  management frame therefore stops the other channel's management traffic too.
-- The timing models of metal revision 1 replace release 1.1's for a chip built with its masks. The
-  spares used (17 gates in two clusters) and their wiring lie inside the block.
+Release 1.2
+-----------
+
+Release 1.2 is metal revision 1 of release 1.1, made by a metal-only ECO. It is built from its tag
+``v1.2``, which holds its ECO, views and sign-off configuration, and its timing models apply only to a chip
+built with its masks.
 
 Traffic limits
 --------------

@@ -210,7 +210,7 @@ has a down flag and an isolated flag, and each flag reaches the other side throu
   side isolated.
 - A side leaves isolation one cycle after its down flag falls, so it reads the remote pointer no earlier
   than two cycles after the remote isolated flag arrives. Both flags and the pointer bits are bounded to
-  4.0 ns into their synchronizers, so the pointer is captured at most one edge after the flag, and its
+  3.5 ns into their synchronizers, so the pointer is captured at most one edge after the flag, and its
   extra register brings it through in time.
 - A running side that sees the other side down isolates itself and clears its pointer. It runs again
   once the other side is no longer down.
@@ -242,11 +242,13 @@ A clock or gated branch that the tree builder leaves unbuffered gets one ``sg13g
 register is then clocked through a tree buffer.
 
 SRAM clocks. The SRAM clock pins are left out while the trees are built. Each is then connected to the
-ungated core tree net whose arrival, plus an ``sg13g2_buf_4`` beside the SRAM, comes nearest 0.5 ns ahead
+ungated core tree net whose arrival, plus an ``sg13g2_buf_4`` beside the SRAM, comes nearest 0.55 ns ahead
 of the registers' mean arrival, with a small weight on distance. Where the first choice misses by more than
-0.05 ns, the tap is chosen again with the delay that the first one gave. The 0.5 ns lead is a designed
-skew. It gives the read paths 0.5 ns and saves most of the hold buffers at the SRAM inputs, as the timing
-constraints derive in section SRAM read path.
+0.05 ns, the tap is chosen again with the delay that the first one gave, and a macro that still misses
+then tries the best-fitting taps measured in place (section Speed grade 140 MHz). The 0.55 ns lead is a
+designed skew. It gives the read paths that much time and saves most of the hold buffers at the SRAM
+inputs, as the timing constraints derive in section SRAM read path. The clock-tree check holds every
+macro's lead and their mean to 0.45 to 0.70 ns at the slow corner.
 
 Memories
 --------
@@ -264,7 +266,7 @@ The seven macros take 749,876 um2. The access ranges over the read data load and
 timing constraints derive the room left to capture it.
 
 - Each read data pin goes straight into a capture register at the macro's pin edge, with no logic in
-  between, within 300 um of the pin, because ``A_DOUT`` may drive at most 64 fF. The realigner has one
+  between, within 200 um of the pin, because ``A_DOUT`` may drive at most 64 fF. The realigner has one
   gated capture register per bank, and the AES unit's next-key register is the key store's capture
   register pair. Bank select and everything else happen in the cycles after.
 - Each macro input comes from a register: the ingress units' bank command and write data registers, the
@@ -367,7 +369,9 @@ error, response) and an FCS flag per entry.
 - A beat crosses in 40 to 48 ns from its write edge to its transfer on the egress port.
 - The FIFO moves 0.8 to 0.9 beats a core cycle, because a pointer round trip takes about 10 cycles against
   8 entries. The stream needs about 0.2.
-- ``egr_ready`` drives only the load enable of about 80 output and read-pointer flops, through one gate.
+- ``egr_ready`` drives only the load enable of about 80 output and read-pointer flops, one gate in the
+  RTL. Synthesis folds the enable into the read multiplexer in front of each output flop (section Speed
+  grade 140 MHz).
 - The aborted end beat has ``egr_start`` = 0.
 
 Configuration (``u_cfg``). One management frame at a time, both channels served in order of arrival.
@@ -549,10 +553,12 @@ edge  event
 20    first packet beat written into the FIFO
 ====  =====================================================================================
 
-That is 20 of the 20 cycles allowed. The first budget counted 19, with the aggregation header and the first
-packet beat leaving the XOR together. The plain stream is 64 bits wide, so the block's two beats leave on
-consecutive edges. The CRC runs beside the FIFO write and its flag is written into the end beat's entry one
-cycle later. The bench's uncontended latency run (``FIGURE latency_cycles``) measures the figure.
+That is 20 of the 20 cycles allowed. The count starts at 1 with the edge that takes the header from the
+pins and ends with the edge that writes the first packet beat, so edge 20 lies 19 periods after the
+header's edge. The first budget counted 19, with the aggregation header and the first packet beat leaving
+the XOR together. The plain stream is 64 bits wide, so the block's two beats leave on consecutive edges.
+The CRC runs beside the FIFO write and its flag is written into the end beat's entry one cycle later. The
+bench's uncontended latency run (``FIGURE latency_cycles``) counts the same way and measures the figure.
 
 Sizing.
 
@@ -783,20 +789,20 @@ Spare cells
 The base layers carry spare gates and flops, so that a logic fix found after tape-out can be made by a
 metal-only change. A cluster holds what a fix of a few gates and one register needs:
 
-===========  ==================  =================  ==========================================================
-cells        cell                in every cluster   inputs
-===========  ==================  =================  ==========================================================
-NAND2        ``sg13g2_nand2_1``  2                  tied low
-NOR2         ``sg13g2_nor2_1``   2                  tied low
-inverter     ``sg13g2_inv_1``    2                  tied low
-A21OI        ``sg13g2_a21oi_1``  1                  tied low
-O21AI        ``sg13g2_o21ai_1``  1                  tied low
-2:1 mux      ``sg13g2_mux2_1``   1                  tied low
-XOR2         ``sg13g2_xor2_1``   1                  tied low
-buffer       ``sg13g2_buf_4``    1                  tied low
-flop         ``sg13g2_sdfrbp_1`` 1 on ``clk_core``  ``D`` and ``SCD`` tied low, ``RESET_B`` on the clock's reset,
-                                                    ``SCE`` on the scan enable, ``CLK`` on the clock tree
-===========  ==================  =================  ==========================================================
+===========  ===================  =================  ==========================================================
+cells        cell                 in every cluster   inputs
+===========  ===================  =================  ==========================================================
+NAND2        ``sg13g2_nand2_1``   2                  tied low
+NOR2         ``sg13g2_nor2_1``    2                  tied low
+inverter     ``sg13g2_inv_1``     2                  tied low
+A21OI        ``sg13g2_a21oi_1``   1                  tied low
+O21AI        ``sg13g2_o21ai_1``   1                  tied low
+2:1 mux      ``sg13g2_mux2_1``    1                  tied low
+XOR2         ``sg13g2_xor2_1``    1                  tied low
+buffer       ``sg13g2_buf_4``     1                  tied low
+flop         ``sg13g2_sdfrbp_1``  1 on ``clk_core``  ``D`` and ``SCD`` tied low, ``RESET_B`` on the clock's reset,
+                                                     ``SCE`` on the scan enable, ``CLK`` on the clock tree
+===========  ===================  =================  ==========================================================
 
 Sizing. Run-7 placed 58,631 standard cells, and 2 % of that is 1,173 cells, or 98 clusters of 12. The
 gates take the smallest size, since a fix joins cells next to each other, and the buffer of drive 4 takes
@@ -993,9 +999,11 @@ ns, 0.118 ns, 59,906 cells).
 Budget by path family
 ~~~~~~~~~~~~~~~~~~~~~
 
-Arrival is the timer's data arrival from the clock edge at the port, so it includes the launch clock's
-insertion delay (2.19 ns on average). The cells column counts the cells on the data path, repair buffers
-included.
+Arrival is the timer's data arrival time. It includes the launch clock's insertion delay (2.19 ns on
+average on ``clk_core``), and on the inputs the input delay, which counts from the register nearest the
+mean arrival. The two bounded rows (crossings and FIFO words) start at the launching register's clock pin,
+because their bounds ignore clock latency. The cells column counts the cells on the data path, repair
+buffers included.
 
 ========================  =============================================  =======  =====  =====  =====  ===================
 family                    worst endpoint (ECO stage)                     arrival  route  ECO    cells  limited by
@@ -1017,7 +1025,7 @@ reorder, queues           ``u_reorder.queue_head[1][0][4]``              8.333  
 reorder, any register     ``u_reorder.u_ring_port0.done[8]``             8.335    0.227  0.227  39     logic depth, 789 um
 ingress inputs            ``u_ing1.port_data[4]``                        6.735    1.895  1.764  5      distance, 665 um
 ``ing*_ready`` outputs    ``ing0_ready``                                 3.543    1.872  1.872  1      distance, 1,071 um
-``egr_ready`` (clk_egr)   ``u_egr.egr_data[22]``                         7.247    1.405  1.406  13     logic depth
+``egr_ready`` (clk_egr)   ``u_egr.egr_data[22]``                         7.247    1.405  1.406  13     enable fan-out
 egress outputs (clk_egr)  ``egr_data[16]``                               2.987    2.548  2.547  1      distance, 799 um
 ``scan_out``              ``scan_out[1]``                                3.470    1.824  1.824  2      distance, 1,605 um
 FIFO write side           ``u_egr.u_fifo.g_entry[0].stored[70]``         6.627           1.989         logic depth
@@ -1038,12 +1046,19 @@ only.
 - The reorder paths start at ``u_reorder.held_valid[1]``. The path that the release runs noted (45 levels,
   7.28 ns, to ``context_expected[4]``) has 36 cells in run-12, an arrival of 7.924 ns and 0.652 ns of slack.
   The worst reorder endpoints are now the queue heads and the ring port's done bitmap.
-- The ingress inputs use 0.81 ns of the 3.19 ns left inside the block after uncertainty, from the south pins
-  to the port register, and keep 0.184 ns of hold at the fast corner.
+- The ingress inputs have 3.19 ns after the input delay and the uncertainty. The port register's setup
+  (0.31 to 0.33 ns) and its clock, which comes earlier than that of the reference register, take about
+  0.6 ns of it, and the wire from the south pins to the port register uses 0.81 ns, which leaves 1.764
+  ns. In run-13 ``ing1_data[4]`` keeps 2.004 ns (route stage): 0.313 ns of setup, a clock 0.270 ns
+  early and 0.606 ns from the pin. The fast hold is 0.184 ns in run-12, and every minimum input delay is
+  0 ns (timing constraints, section Port budgets).
+- ``egr_ready`` passes the port buffer, the load gate, the word select and the last two levels of the
+  8-entry read multiplexer, with six repair buffers that spread it over the output flops. Its depth is the
+  enable's fan-out. In run-13 the path has 13 cells and 1.641 ns of slack (route stage).
 
 Where the margin is thin. The block's setup margin is set by the read of ``u_buf1_b``, with 0.027 ns after
 the clock tree (cts stage, placement estimates) and 0.102 ns routed and after the ECO. Its clock tap missed
-the designed lead of 0.5 ns by 0.144 ns (0.356 ns at the cts stage, 0.382 ns routed), outside the tap
+the designed lead, then 0.5 ns, by 0.144 ns (0.356 ns at the cts stage, 0.382 ns routed), outside the tap
 search's tolerance of 0.05 ns, and the clock-tree check passed it because its floor is 0.3 ns. Next come the
 reorder unit (0.227 ns over 39 cells), the AES round (0.405 ns) and hold into the SRAM inputs, which had
 0.073 ns at the route stage (``u_buf0_b`` ``A_DIN``) and 0.135 ns after the ECO stage's 1,175 func hold
@@ -1081,10 +1096,15 @@ routes, against 0.102 ns routed.
 - The tree stage cannot reach its margin on the reads, whose slack is set by the lead. It ended at 0.027 ns
   with 79 endpoints under 0.25 ns, and its setup repair was undone because it left the design worse.
 
-By this plan's rule (largest optimism rounded up to 0.05 ns) run-12 alone would set 0.75 ns at placement,
-0.55 ns at the tree and 0.05 ns at routing. The rule asks for three routed runs, and most of run-12's
-optimism comes from repair reshaping paths that had slack to spare rather than from the estimates, so we
-keep 0.40, 0.25 and 0.05 ns until two more builds at 7.143 ns are in.
+The margin rule that the flow applies to the specification's requirement on correlation and margins (section
+Technology set-up and margins: largest optimism over three routed runs, rounded up to 0.05 ns) gives 0.75 ns
+at placement, 0.55 ns at the tree and 0.05 ns at routing on run-12 alone, and more runs can only raise a
+maximum. The flow keeps 0.40, 0.25 and 0.05 ns, because most of run-12's optimism comes from repair reshaping
+reorder paths that still had room, not from the estimates, and because no margin can be reached on the bank
+reads: the worst bank keeps the lead less its floor, 0.17 ns at the band's lower bound and 0.27 ns at the
+designed lead. In run-13, whose 200 worst endpoints are bank captures, the largest optimism was 0.115 ns at
+placement, none after the tree and 0.044 ns on the global routes. The margins therefore depart from the rule,
+which is an open item (design review, row G11).
 
 SRAM clock lead at 7.143 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1118,13 +1138,16 @@ routed lead is read on the ECO database (the route stage differs by 0.012 ns at 
 and 0.486 ns. With the registers' mean at 2.189 ns, the routed clock arrivals at the macros are 1.652 to
 1.807 ns.
 
-- At the corner of the Liberty table (0.595 ns clock slew, 64 fF) the 512 x 64 access is 6.73 ns, 7.06 ns
-  with derate, and the banks' floor rises to 0.42 to 0.54 ns. This corner is what the lead of 0.5 ns in the
-  timing constraints, section SRAM read path, covers.
 - With the 0.06 ns slew of the buffer beside each macro and loads of 20 fF or less, the banks need 0.16 to
-  0.28 ns, and the rings and the key store need no lead for their reads.
-- The capture registers' setup at the slow corner is 0.32 to 0.34 ns, above the 0.20 ns that the timing
-  constraints assumed.
+  0.28 ns, and the rings and the key store need no lead for their reads. The capture registers' setup is
+  0.32 to 0.34 ns at these slews.
+- At the corner of the Liberty table (0.595 ns clock slew, 64 fF) the 512 x 64 access is 6.73 ns, 7.06 ns
+  with derate, and the read data slew of 0.234 ns raises the capture setup to about 0.37 ns. The banks'
+  floor is then 0.47 to 0.59 ns, and the worst bank would miss by 0.14 ns at a lead of 0.45 ns and by 0.04
+  ns at 0.55 ns. The designed lead does not cover this corner.
+- The band therefore rests on the layout's real slew and load. The buffer beside each macro drives
+  ``A_CLK`` (0.058 to 0.062 ns in run-13), and the capture check's 200 um keeps each ``A_DOUT`` net near
+  33 fF or less (13 to 28 fF in run-13). No check bounds the clock slew itself (design review, row G3).
 
 Check band and design lead. The clock-tree check holds each of the seven pins and their mean at 0.45 to 0.70
 ns at the slow corner, in place of 0.3 to 0.7 ns. The lower bound is the largest bank floor (0.28 ns) with
@@ -1141,11 +1164,11 @@ arrival fits best, each measured in place, and keeps the best one. In run-13 eve
 0.515 to 0.554 ns at the tree stage and 0.459 to 0.558 ns routed, and the routed setup WNS rose from 0.102
 to 0.206 ns.
 
-Capture distance. The capture check holds 200 um in place of 300 um between a read data pin and its register. Each 100 um
-of read data wire adds about 15 fF, which adds about 0.035 ns to the 512 x 64 access with derate, so a
-register at 300 um could take 0.06 ns of a bank read that has 0.10 ns in run-12. The capture fences already
-keep every register within 158 um (158 um at ``u_keys``, 113 to 137 um at the banks, 99 um at the rings), so
-the tighter limit costs nothing.
+Capture distance. The capture check holds 200 um in place of 300 um between a read data pin and its
+register. Each 100 um of read data wire adds about 15 fF, which adds about 0.035 ns to the 512 x 64 access
+with derate, so a register at 300 um could take 0.06 ns of a bank read that has 0.10 ns in run-12. The
+capture fences already keep every register within 158 um (158 um at ``u_keys``, 113 to 137 um at the
+banks, 99 um at the rings), so the tighter limit costs nothing.
 
 What a larger lead takes. At the slow corner the lead moves time from the macro's input paths to its read
 path one for one. At the fast corner the tree runs 0.44 times as long (register mean 0.967 ns against 2.189
@@ -1168,36 +1191,30 @@ macro         input setup,  at         input hold,  read hold,  lead,
 Times are in ns. The inputs are the address, data, enables and masks, and hold includes the 0.05 ns
 uncertainty.
 
-- A lead of 0.80 ns takes at most 0.42 ns more (from ``u_buf1_b``'s 0.38 ns) out of input setup slacks of
-  4.5 ns and over.
-- Hold into the inputs keeps 0.135 to 0.170 ns at the fast corner, above the 0.10 ns hold margin, and would
-  gain 0.12 to 0.18 ns at a lead of 0.80 ns. 1,594 of the block's 3,510 hold buffers stand in front of SRAM
-  inputs (1,140 on data, 373 on masks, 69 on addresses, 12 on enables).
-- The read data keep 1.53 ns of hold or more at the fast corner, which a lead of 0.80 ns would cut by 0.12
-  to 0.18 ns.
+- A lead of 0.70 ns takes at most 0.32 ns more (from ``u_buf1_b``'s 0.38 ns) out of input setup slacks of
+  4.5 ns and over, and ``u_ring1`` keeps 4.29 ns.
+- Hold into the inputs keeps 0.135 to 0.170 ns at the fast corner, above the 0.10 ns hold margin. It would
+  gain 0.07 to 0.14 ns at a lead of 0.70 ns, and at the band's lower bound of 0.45 ns ``u_buf0_a`` would
+  keep 0.114 ns. 1,594 of the block's 3,510 hold buffers stand in front of SRAM inputs (1,140 on data, 373
+  on masks, 69 on addresses, 12 on enables). In run-13 after the ECO stage the inputs keep 0.148 to 0.168
+  ns of hold at the fast corner and 0.270 to 0.404 ns at the slow corner, where their Liberty hold is
+  largest (0.96 to 1.06 ns on ``A_DIN`` and ``A_BM``).
+- The fast corner takes the macros' only fast view, 1.32 V and -55 C, beside the cells' -40 C.
+- The read data keep 1.53 ns of hold or more at the fast corner, which a lead of 0.70 ns would cut by 0.07
+  to 0.14 ns.
 
-Ceiling set by the memories
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ceiling
+~~~~~~~
 
-The slowest read at its real slew and load is that of ``u_buf1_b``, with a floor of 0.28 ns at 7.143 ns. At
-a period T it needs a lead of 0.28 + (7.143 - T) ns. Its inputs allow a lead up to 0.38 + 4.62 - (7.143 - T)
-ns, and its read hold at the fast corner over 4 ns, so neither binds first. The tree does. The earliest tap,
-the output of the first tree buffer at 0.19 ns, with the buffer beside the macro (0.14 ns), gives at most
-about 1.86 ns of lead.
-
-===================================  =================  =======  ================
-case                                 shortest period    lead     input setup left
-===================================  =================  =======  ================
-this build's slew and load           5.56 ns (180 MHz)  1.86 ns  1.56 ns
-Liberty table's worst slew and load  5.81 ns (172 MHz)  1.86 ns  1.81 ns
-free lead, inputs binding            4.78 ns (209 MHz)  2.64 ns  0
-===================================  =================  =======  ================
-
-The macros' Liberty states no minimum period, only a 0.4 ns minimum pulse width on ``A_CLK``, so the timer
-checks none. A period shorter than the access itself (6.48 ns here, 6.80 ns with derate) would start an
-access before the previous one has delivered its data, which the model does not show to work. Without the
-maker's cycle time we take 6.80 ns (147 MHz) as the practical ceiling of the memories. The logic is close
-behind it, since the reorder unit's worst path needs 6.92 ns and the AES round 6.74 ns as they stand.
+The logic sets the practical ceiling. The reorder unit's worst path needs 6.92 ns (144.5 MHz) and the AES
+round 6.74 ns as they stand in run-12. The memories come next. Their Liberty states no minimum period,
+only a 0.4 ns minimum pulse width on ``A_CLK``, so the timer checks none. A period shorter than the access
+itself (6.48 ns at the layout's slew and load, 6.80 ns with derate) would start an access before the
+previous one has delivered its data, which the model does not show to work, so without the maker's cycle
+time we take 6.80 ns (147 MHz) as the memories' limit. At the Liberty table's worst slew and load the
+derated access is 7.06 ns, only 0.08 ns below 7.143 ns. The read of ``u_buf1_b`` (floor 0.28 ns) needs a
+lead of 0.28 + (7.143 - T) ns at a period T, which the band's lower bound of 0.45 ns covers down to 6.97
+ns.
 
 Clock tree at 7.143 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1287,7 +1304,7 @@ that set less the routed WNS over the same set. The mean absolute difference per
 a second figure, held to the same limit. Each stage is timed as the flow sees it:
 
 - Placement has ideal clocks and placement estimates. The SRAM clock pins take the designed lead of
-  0.5 ns as a latency of their own, which is removed once the tree is built.
+  0.55 ns as a latency of their own, which is removed once the tree is built.
 - The clock tree stage has the propagated tree and placement estimates.
 - The routing row is the route stage's layout as routed globally after its repair, with the router's own
   estimates from the global routes. The detailed router takes this layout.
@@ -1343,7 +1360,7 @@ planned                                          as built                       
 ===============================================  ===============================================  ====================================================
 every input goes straight into one flop          ``egr_ready`` drives the load enable of the      a full-rate valid/ready output cannot take ready
                                                  egress output register and read pointer          into one flop without a skid stage, and the 3.7 ns
-                                                 through one gate                                 input budget leaves 4.3 ns for the gate and enable
+                                                 through one gate of the RTL                      input budget leaves 4.3 ns for the gate and enable
 Metal5 straps over the SRAMs and across the      Metal5 straps over the SRAMs only, TopMetal1     straps parallel to the rails block the rails' via
 core                                             straps reach the rails directly                  stacks, which the grid generator cannot repair
 bank select in two steps, then realignment       channel select and 32-bit shift in one step      saves an edge of latency
