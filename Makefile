@@ -55,13 +55,15 @@ SIGNOFF_FLAGS ?=
 # and at the 140 MHz grade (signoff/rxe_140.toml). The two runs go side by
 # side, since most of each is a single-threaded DRC deck, and each prints
 # its log when it ends.
+# RELEASE_FLAGS is given to the 120 MHz configuration alone, since a release
+# run allows nothing open, and the 140 MHz configuration keeps open items.
 SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+RELEASE_FLAGS ?=
 
 signoff: all picture region-pictures
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	for name in rxe rxe_140; do \
-		signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$name.log 2>&1 & \
-	done; \
+	signoff run signoff/rxe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) > $(BUILD)/signoff/rxe.log 2>&1 & \
+	signoff run signoff/rxe_140.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/rxe_140.log 2>&1 & \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	cat $(BUILD)/signoff/rxe.log $(BUILD)/signoff/rxe_140.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
