@@ -42,4 +42,11 @@ run-11   3bdb0e8  metal revision   0.885   0    0.076   0 / 0     0    990,062  
 release  f2f95ed  sign-off and     0.885   0    0.076   0 / 0     0    990,062  release 1.2 (tag v1.2): release
 1.2               release, both                                                 1.1 and metal revision 1 from
                   PASS                                                          one clone; equal to run-10, -11
+run-12   f2390b4  sign-off at      0.102   0    0.073   52 / 2    0    981,318  first build at 7.143 ns; 140 MHz
+                  both periods,                                                 met (0.1195) on u_buf1_b's late
+                  bench fault                                                   SRAM tap; reset_core bench fault
+                  at 140                                                        at 7.143 ns
+run-13   d819449  sign-off at      0.206   0    0.033   52 / 2    0    976,289  measured SRAM tap search, lead
+                  both periods                                                  0.55 ns: 140 MHz slack 0.229;
+                  (--record)                                                    rxe_140 OPEN on the bench fault
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================
