@@ -62,9 +62,10 @@ RELEASE_FLAGS ?=
 
 signoff: all picture region-pictures
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/rxe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) > $(BUILD)/signoff/rxe.log 2>&1 & \
-	signoff run signoff/rxe_140.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/rxe_140.log 2>&1 & \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	signoff run signoff/rxe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) > $(BUILD)/signoff/rxe.log 2>&1 & main=$$!; \
+	signoff run signoff/rxe_140.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/rxe_140.log 2>&1 & grade=$$!; \
+	wait $$main || status=1; \
+	wait $$grade || status=1; \
 	cat $(BUILD)/signoff/rxe.log $(BUILD)/signoff/rxe_140.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
