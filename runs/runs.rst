@@ -49,4 +49,7 @@ run-12   f2390b4  sign-off at      0.102   0    0.073   52 / 2    0    981,318  
 run-13   d819449  sign-off at      0.206   0    0.033   52 / 2    0    976,289  measured SRAM tap search, lead
                   both periods                                                  0.55 ns: 140 MHz slack 0.229;
                   (--record)                                                    rxe_140 OPEN on the bench fault
+release  5a951f4  release run:     0.206   0    0.033   52 / 2    0    976,289  release 2.0 (tag v2.0): rxe PASS
+2.0               rxe PASS,                                                     with --release, rxe_140 OPEN on
+                  rxe_140 OPEN                                                  the bench fault; equal to run-13
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

@@ -23,7 +23,7 @@ and Revision code). The revision block, laid afresh in release 2.0, is drawn in 
 | 1.0 | e58661e | `v1.0` | run-7 (aab9fc7) | runs/release-1.0.rst | first release |
 | 1.1 | fdef796 | `v1.1` | run-10 (93ee746) | runs/release-1.1.rst | spares, REVISION register, revision code layout |
 | 1.2 | f2f95ed | `v1.2` | run-11 (3bdb0e8) | runs/release-1.2.rst | metal revision 1 on release 1.1's base layers: management frames in order of arrival; masks Via1, Metal2, Via2, Metal3 |
-| 2.0 | the commit tagged `v2.0` | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000 |
+| 2.0 | 5a951f4 | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000 |
 
 Earlier releases are built from their tags. Release 1.2 is metal revision 1 on release 1.1's base layers,
 and its ECO needs that base, so this tree no longer builds it: `git clone --branch v1.2 REPOSITORY
@@ -34,11 +34,18 @@ threads, and its layout was built at 12). Neither has been rebuilt since its own
 
 ## Release 2.0
 
-**Release 2.0 is the commit tagged `v2.0`**: the block closed again on all layers for a 140 MHz
+**Release 2.0 is commit 5a951f4, tagged `v2.0`**: the block closed again on all layers for a 140 MHz
 speed grade, as a drop-in for release 1.2 with the same outline, pins and pin order, memories, egress
 clock and port budgets. It is signed off at the specification's 120 MHz and is met in timing at 140 MHz,
-where sign-off stays open on a fault of the locked bench. Its release run, from a clean clone with an empty build folder, is
-recorded in runs/release-2.0.rst.
+where sign-off stays open on a fault of the locked bench. The release run rebuilt it from a clean clone with
+an empty build folder at the default of 8 threads and ran `make signoff RELEASE_FLAGS=--release`:
+`signoff/rxe.toml` with `--release` gave `SIGNOFF PASS rxe: 31 passed; not applicable: frozen, levels,
+faults`, with the record check holding every figure to run-13's, `signoff/rxe_140.toml` gave
+`SIGNOFF OPEN rxe_140 (not signed off): 27 passed; open: bench, coverage,
+mutants, gatesim`, all four on the bench fault listed in tb/pending, and every own check passed. `make signoff`
+did not wait for the two runs at that commit, so their verdicts are read from their logs; the recipe is
+fixed in 5aea72d (runs/release-2.0.rst). CI (`make ci`, 7 steps, with the function checks of both
+configurations) passed at 5a951f4 in a clean clone with an empty HOME in 7 minutes 36 seconds.
 
 What changed from release 1.2:
 
@@ -61,7 +68,8 @@ What changed from release 1.2:
 
 ## Targets and measured results
 
-Release 2.0's figures come from **run-13** (commit d819449 for the layout; its records are committed with the release):
+Release 2.0's figures come from **run-13** (commit d819449 for the layout; records and figures in 5a951f4), with sign-off verdicts from the
+release run of 5a951f4 (runs/release-2.0.rst):
 one layout, built with the core clock at 7.143 ns and signed off with `--record` by signoff/rxe.toml at
 the specification's 8.333 ns and by signoff/rxe_140.toml at 7.143 ns (runs/run-13.rst). Release 1.2's
 column is run-10's and run-11's, as its release recorded them. Times are in ns.
@@ -99,9 +107,9 @@ column is run-10's and run-11's, as its release recorded them. Times are in ns.
 | equivalence, netlist against RTL | proved | proved (placed, final) | proved (placed, final); sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles, not a proof) | equiv 6 of 6, rtl 7 of 7 | make equiv, equiv-final, sign-off |
 | coverage, mutants, gate-level simulation | pass | pass | coverage 3 of 3; mutants 2 of 2 items (four survivors, as at release 1.1); gatesim 24 of 24 (run-13's first rxe run) | open: each needs every bench run to pass (tb/pending) | sign-off |
 | four-state reset check | no unknown control output | pass | pass | same RTL | make fourstate |
-| DRC, LVS | clean | DRC 0, LVS 12 of 12 | LVS 12 of 12 (run-13's first rxe run); DRC in the release run | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
+| DRC, LVS | clean | DRC 0, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 (release run) | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
 | period goal of the grade | period_ns <= 7.143 | not applicable | not applicable | 7.143; goals 7 of 7 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | every check passed that run-13 reached; the release run gives the verdict | SIGNOFF OPEN (bench fault at 7.143 ns) | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, with `--release` (release run) | SIGNOFF OPEN (bench fault at 7.143 ns) | sign-off |
 
 Closed: every row above but the ones marked open. Open, with their reasons in the documents:
 
