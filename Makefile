@@ -215,4 +215,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,tech synth floorplan scan pdn place cts route eco gds final views)
 
 include checks/checks.mk
-include tools/equiv.mk tools/scan_shift.mk tools/reset_abort.mk model/model.mk tests/formal/formal.mk ci.mk
+include tools/equiv.mk tools/scan_shift.mk tools/reset_abort.mk tools/fourstate.mk model/model.mk tests/formal/formal.mk tests/bench.mk ci.mk

@@ -8,6 +8,7 @@ module rxe_tb;
 
   localparam real EGRESS_PERIOD_NS = 8.0;
   localparam real EGRESS_PHASE_NS  = 3.1;     // first egress edge; the core clock rises first at half a period
+  localparam int  LATENCY_PHASES   = 15;      // the latency run's egress period is 15/16 of the core period
   localparam real SAMPLE_AHEAD_NS  = 0.02;    // outputs are sampled this far ahead of each rising edge
   localparam real DRIVE_DELAY_NS   = 1.0;     // inputs change this far after each rising edge
   localparam int  FIFO_DEPTH       = 8;
@@ -54,6 +55,9 @@ module rxe_tb;
   int egress_reset_epoch;
   longint beats_taken;
   longint beats_at_core_reset;
+  realtime core_reset_time;
+  real egress_period_ns;
+  realtime egress_first_edge;
   bit reset_checks;
 
   // PORTS
@@ -372,6 +376,7 @@ module rxe_tb;
     bit            drop_allowed [64];
     expected_frame delivered_order[$];
     model_packet   flushed_packets[$];
+    bit            flushed_taken[$];     // the packet's header was taken before the core reset
     int            resolved_frame_errors;
     int            resolved_fcs_errors;
     int            resolved_packets;
@@ -587,12 +592,16 @@ module rxe_tb;
       return "";
     endfunction
 
-    // the beats before an abort beat are the start of a packet that was expected
+    // the beats before an abort beat are the start of a packet that was expected, in a frame whose
+    // header was taken before the last core reset's assertion
     function void abort(received_packet got);
       /*verilator no_inline_task*/
       expected_frame frame;
       foreach (flushed_packets[i])
         if (prefix_matches(flushed_packets[i], got)) begin
+          if (!flushed_taken[i])
+            bench_log::fail({"aborted packet of a frame whose header was not taken before the core reset: ",
+                             packet_text(got)});
           aborted_packets++;
           return;
         end
@@ -602,6 +611,9 @@ module rxe_tb;
           foreach (frame.alternatives[a])
             if (frame.viable[a] && frame.alternatives[a].packets.size() > frame.consumed
                 && prefix_matches(frame.alternatives[a].packets[frame.consumed], got)) begin
+              if (!frame.sent || frame.header_time > core_reset_time)
+                bench_log::fail($sformatf("aborted packet of %s, whose header was taken at %0.3f ns, after the core reset's assertion at %0.3f ns",
+                                          frame.name, frame.header_time, core_reset_time));
               aborted_packets++;
               resolve(frame, -1);
               void'(flows[f].frames.pop_front());
@@ -616,12 +628,15 @@ module rxe_tb;
       /*verilator no_inline_task*/
       expected_frame frame;
       flushed_packets.delete();
+      flushed_taken.delete();
       for (int f = 0; f < 64; f++) begin
         foreach (flows[f].frames[i]) begin
           frame = flows[f].frames[i];
           foreach (frame.alternatives[a])
-            if (frame.viable[a] && frame.alternatives[a].packets.size() > frame.consumed)
+            if (frame.viable[a] && frame.alternatives[a].packets.size() > frame.consumed) begin
               flushed_packets.push_back(frame.alternatives[a].packets[frame.consumed]);
+              flushed_taken.push_back(frame.sent && frame.header_time < core_reset_time);
+            end
         end
         flows[f].frames.delete();
       end
@@ -719,6 +734,7 @@ module rxe_tb;
   received_packet current_packet;
   realtime        last_beat_time;
   int             data_beats_taken;
+  longint         beats_ahead_of_abort;
 
   // egress ready policy
   bit egress_hold;
@@ -762,10 +778,12 @@ module rxe_tb;
     in_packet = 1'b0;
     current_packet.status = status_sample;
     if (status_sample == STATUS_ABORTED) begin
-      if (current_packet.core_epoch == core_reset_epoch && rst_core_n)
+      if (core_reset_time < 0)
         fail("aborted status without a core reset");
       else if (beats_taken - 1 - beats_at_core_reset > OLD_BEATS)
-        fail($sformatf("%0d beats of the cut packet left after the core reset", beats_taken - 1 - beats_at_core_reset));
+        fail($sformatf("%0d beats taken between the core reset's assertion at %0.3f ns and the aborted beat",
+                       beats_taken - 1 - beats_at_core_reset, core_reset_time));
+      beats_ahead_of_abort = beats_taken - 1 - beats_at_core_reset;
       if (start_sample || bytes_sample != 4'd8 || data_sample != 64'd0)
         fail($sformatf("abort beat has egr_start %0b, egr_bytes %0d, data %016h", start_sample, bytes_sample, data_sample));
       board.abort(current_packet);
@@ -853,10 +871,21 @@ module rxe_tb;
     end
   end
 
+  // The latency run's egress period is 15/16 of the core period, so that at most one core edge falls
+  // between two egress edges, and its edges lie halfway between the phases that the core edges take.
+  // Each edge is placed from the first by whole periods, so rounding to the time step never adds up.
   initial begin
+    string test;
     egress_cycle = 0;
-    #(EGRESS_PHASE_NS - SAMPLE_AHEAD_NS);
+    egress_period_ns = EGRESS_PERIOD_NS;
+    egress_first_edge = EGRESS_PHASE_NS;
+    if ($value$plusargs("test=%s", test) && test == "latency") begin
+      wait (core_cycle == 2);
+      egress_period_ns = (core_edge_history[2] - core_edge_history[1]) * LATENCY_PHASES / (LATENCY_PHASES + 1.0);
+      egress_first_edge = core_edge_history[2] + egress_period_ns / (2.0 * LATENCY_PHASES);
+    end
     forever begin
+      #(egress_first_edge + egress_cycle * egress_period_ns - SAMPLE_AHEAD_NS - $realtime);
       sample_egress();
       #(SAMPLE_AHEAD_NS);
       clk_egr = 1'b1;
@@ -868,9 +897,8 @@ module rxe_tb;
         take_beat();
       #(DRIVE_DELAY_NS);
       update_egress_ready();
-      #(EGRESS_PERIOD_NS / 2.0 - DRIVE_DELAY_NS);
+      #(egress_period_ns / 2.0 - DRIVE_DELAY_NS);
       clk_egr = 1'b0;
-      #(EGRESS_PERIOD_NS / 2.0 - SAMPLE_AHEAD_NS);
     end
   end
 
@@ -1284,6 +1312,8 @@ module rxe_tb;
       reset_checks = 1'b0;
       rst_core_n = 1'b0;
       rst_egr_n = 1'b0;
+      core_reset_time = $realtime;
+      beats_at_core_reset = beats_taken;
       core_reset_epoch++;
       egress_reset_epoch++;
       data_headers = '{0, 0};
@@ -1305,9 +1335,12 @@ module rxe_tb;
       @(posedge clk_core);
       #(1.3);
       rst_core_n = 1'b0;
+      core_reset_time = $realtime;
       core_reset_epoch++;
       data_headers = '{0, 0};
       beats_at_core_reset = beats_taken;
+      board.flushed_packets.delete();
+      board.flushed_taken.delete();
       #(0.1);
       if (ing_ready != 2'b00)
         fail("ingress ready does not fall at core reset assertion");
@@ -1457,7 +1490,7 @@ module rxe_tb;
       /*verilator no_inline_task*/
       realtime first_stage;
       longint publish;
-      first_stage = frame.first_valid_time - (CROSSING_EGRESS_STAGES - 1) * EGRESS_PERIOD_NS;
+      first_stage = frame.first_valid_time - (CROSSING_EGRESS_STAGES - 1) * egress_period_ns;
       publish = core_cycle;
       while (publish > core_cycle - 1000 && core_edge_history[publish % 1024] >= first_stage - 0.001)
         publish--;
@@ -1467,9 +1500,18 @@ module rxe_tb;
     static task run_latency();
       /*verilator no_inline_task*/
       expected_frame frame;
+      wire_request request;
       int worst;
       int latency;
       int links [4];
+      int channel;
+      int step;
+      int lead;
+      longint queued;
+      realtime phase;
+      realtime phases [2][$];
+      realtime largest;
+      realtime gap;
       start_run(4000, 32);
       load_keys(4, 7, 0);
       set_egress(0, 1);
@@ -1480,21 +1522,46 @@ module rxe_tb;
         seed_flow(links[i], 1, 100, i % 2);
       wait_quiet(20000);
 
-      // both channels, at phases of the egress clock spread by the changing gap
-      for (int round = 0; round < 16; round++) begin
-        core_cycles(200 + 3 * round);
+      // each channel at each phase of the header's edge against the egress clock
+      lead = 1;
+      for (int round = 0; round < 2 * LATENCY_PHASES; round++) begin
+        channel = round % 2;
+        step = round / 2;
+        core_cycles(200);
+        core_cycles((step - int'((core_cycle + lead - 2) % LATENCY_PHASES) + LATENCY_PHASES) % LATENCY_PHASES);
+        queued = core_cycle;
         frame = factory.next_frame(links[round % 4], 1, 1, 40 + 4 * round, 64 + 4 * round);
         board.expect_frame(frame);
-        send_frame(round % 2, frame);
+        request = queue_frame(channel, frame);
+        wait_request(request);
+        lead = int'(frame.header_cycle - queued);
         wait_done(frame, 5000);
         latency = latency_estimate(frame);
-        $display("latency: channel %0d, header at %0.3f ns, first valid at %0.3f ns, FIFO write at core edge %0d",
-                 round % 2, frame.header_time, frame.first_valid_time, latency);
+        phase = frame.header_time - egress_first_edge;
+        phase -= egress_period_ns * $floor(phase / egress_period_ns);
+        phases[channel].push_back(phase);
+        $display("latency: channel %0d, header at %0.3f ns (%0.3f ns after an egress edge), first valid at %0.3f ns, FIFO write at core edge %0d",
+                 channel, frame.header_time, phase, frame.first_valid_time, latency);
         if (latency > LATENCY_LIMIT)
           fail($sformatf("channel %0d: first FIFO write at core edge %0d after the header, the limit is %0d",
-                         round % 2, latency, LATENCY_LIMIT));
+                         channel, latency, LATENCY_LIMIT));
         if (latency > worst)
           worst = latency;
+      end
+
+      // no step between the phases covered longer than an eighth of the egress period
+      for (int c = 0; c < 2; c++) begin
+        phases[c].sort();
+        largest = phases[c][0] + egress_period_ns - phases[c][phases[c].size() - 1];
+        for (int i = 1; i < phases[c].size(); i++) begin
+          gap = phases[c][i] - phases[c][i - 1];
+          if (gap > largest)
+            largest = gap;
+        end
+        $display("latency: channel %0d, %0d headers, egress period %0.3f ns, largest phase step %0.3f ns",
+                 c, phases[c].size(), egress_period_ns, largest);
+        if (largest > egress_period_ns / 8.0)
+          fail($sformatf("channel %0d: the headers leave a phase step of %0.3f ns against the egress clock", c, largest));
       end
       $display("FIGURE latency_cycles %0d", worst);
     endtask
@@ -3545,6 +3612,34 @@ module rxe_tb;
       if (board.aborted_packets != aborted + 1)
         fail($sformatf("%0d aborted packets, expected 1", board.aborted_packets - aborted));
 
+      // core reset with a beat at the port, more than three in the FIFO and egr_ready high, so that
+      // a fourth beat ahead of the aborted beat would show
+      for (int round = 0; round < 4; round++) begin
+        configure(2000, 32);
+        aborted = board.aborted_packets;
+        long_frame = factory.next_frame(3, 0, 1, 600, 600);
+        board.expect_frame(long_frame);
+        egress_hold = 1'b1;
+        send_frame(0, long_frame);
+        core_cycles(100);
+        if (!valid_sample)
+          fail("no beat waits at the egress port before the core reset");
+        egress_hold = 1'b0;
+        wait (egr_ready);
+        core_cycles(round);
+        core_reset_pulse(5);
+        core_cycles(2);
+        board.flush();
+        responses.delete();
+        core_cycles(40);
+        if (in_packet)
+          fail("the cut packet was not closed");
+        if (board.aborted_packets != aborted + 1)
+          fail($sformatf("%0d aborted packets, expected 1", board.aborted_packets - aborted));
+        $display("core reset with the FIFO filled, round %0d: %0d beats ahead of the aborted beat", round,
+                 beats_ahead_of_abort);
+      end
+
       // and the block works again
       configure(2000, 32);
       factory.next_sequence[flow_of(3, 0)] = 5;
@@ -3710,6 +3805,12 @@ module rxe_tb;
 
     static task run_xcheck();
       /*verilator no_inline_task*/
+      expected_frame frames [2];
+      bit traffic_done;
+      int cycle;
+      int scan_first;
+      int scan_last;
+
       board = new();
       factory = new(rng);
       idle_inputs(0);
@@ -3717,16 +3818,56 @@ module rxe_tb;
       set_egress(0, 1);
       egress_hold = 1'b1;
       reset_both();
-      for (int cycle = 0; cycle < 40; cycle++) begin
-        @(posedge clk_core);
-        #(DRIVE_DELAY_NS);
-        if ($isunknown(ing_ready) || $isunknown(egr_valid) || $isunknown(egr_start) || $isunknown(egr_end)
-            || $isunknown(egr_bytes) || $isunknown(egr_status) || $isunknown(scan_out))
-          fail($sformatf("control output unknown after reset: ing_ready %b egr_valid %b egr_start %b egr_end %b egr_bytes %b egr_status %b scan_out %b",
-                         ing_ready, egr_valid, egr_start, egr_end, egr_bytes, egr_status, scan_out));
-        if (cycle == 20)
-          egress_hold = 1'b0;
-      end
+      traffic_done = !$test$plusargs("frames");
+      scan_first = -1;
+      scan_last = -1;
+      fork
+        begin
+          cycle = 0;
+          while (cycle < 40 || !traffic_done) begin
+            @(posedge clk_core);
+            #(DRIVE_DELAY_NS);
+            if ($isunknown(ing_ready) || $isunknown(egr_valid) || $isunknown(egr_start) || $isunknown(egr_end)
+                || $isunknown(egr_bytes) || $isunknown(egr_status))
+              fail($sformatf("control output unknown %0d cycles after reset: ing_ready %b egr_valid %b egr_start %b egr_end %b egr_bytes %b egr_status %b",
+                             cycle, ing_ready, egr_valid, egr_start, egr_end, egr_bytes, egr_status));
+            if ($isunknown(scan_out)) begin
+              if (scan_first < 0)
+                $display("scan_out %b %0d cycles after reset", scan_out, cycle);
+              scan_first = (scan_first < 0) ? cycle : scan_first;
+              scan_last = cycle;
+            end
+            if (cycle == 20)
+              egress_hold = 1'b0;
+            cycle++;
+          end
+        end
+
+        // with +frames, one data frame on each channel once the egress port is released
+        begin
+          core_cycles(40);
+          if (!traffic_done) begin
+            load_keys(6, 7, 0);
+            for (int channel = 0; channel < 2; channel++) begin
+              factory.next_sequence[flow_of(6 + channel, 1)] = 100;
+              frames[channel] = factory.next_frame(6 + channel, 1, 1, 20, 40);
+              board.expect_frame(frames[channel]);
+            end
+            fork
+              send_frame(0, frames[0]);
+              send_frame(1, frames[1]);
+            join
+            wait_done(frames[0], 20000);
+            wait_done(frames[1], 20000);
+            wait_quiet(20000);
+            traffic_done = 1'b1;
+          end
+        end
+      join
+
+      // scan_out is reported once, so that the run goes on to check the other outputs
+      if (scan_first >= 0)
+        fail($sformatf("scan_out unknown from %0d to %0d cycles after reset", scan_first, scan_last));
     endtask
 
   endclass
@@ -3758,6 +3899,8 @@ module rxe_tb;
     last_beat_time = 0;
     beats_taken = 0;
     beats_at_core_reset = -1000;
+    core_reset_time = -1.0;
+    beats_ahead_of_abort = -1;
     data_beats_taken = 0;
     driver_active[0] = 1'b0;
     driver_active[1] = 1'b0;
