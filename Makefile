@@ -55,15 +55,14 @@ SIGNOFF_FLAGS ?=
 # and at the 140 MHz grade (signoff/rxe_140.toml). The two runs go side by
 # side, since most of each is a single-threaded DRC deck, and each prints
 # its log when it ends.
-# RELEASE_FLAGS is given to the 120 MHz configuration alone, since a release
-# run allows nothing open, and the 140 MHz configuration keeps open items.
+# RELEASE_FLAGS=--release makes both a release run, which allows nothing open.
 SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 RELEASE_FLAGS ?=
 
 signoff: all picture region-pictures
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/rxe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) > $(BUILD)/signoff/rxe.log 2>&1 & main=$$!; \
-	signoff run signoff/rxe_140.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/rxe_140.log 2>&1 & grade=$$!; \
+	signoff run signoff/rxe_140.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) > $(BUILD)/signoff/rxe_140.log 2>&1 & grade=$$!; \
 	wait $$main || status=1; \
 	wait $$grade || status=1; \
 	cat $(BUILD)/signoff/rxe.log $(BUILD)/signoff/rxe_140.log; \
