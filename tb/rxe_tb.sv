@@ -561,6 +561,19 @@ module rxe_tb;
 
     function void data(received_packet got);
       /*verilator no_inline_task*/
+      expected_frame head;
+
+      // Packets of 4 bytes or less are random bytes that another flow's packet can repeat. A
+      // flow's head frame takes the packet first, before a flow that must skip a frame for it.
+      for (int f = 0; f < 64; f++)
+        if (flows[f].frames.size() > 0) begin
+          head = flows[f].frames[0];
+          if (alternative_at(head, got, head.consumed) >= 0) begin
+            drop_allowed[f] = 1'b0;
+            take(head, got, head.consumed);
+            return;
+          end
+        end
       for (int f = 0; f < 64; f++)
         if (try_flow(f, got))
           return;
