@@ -3779,6 +3779,17 @@ module rxe_tb;
         idle_reset_traffic(k);
       end
 
+      // egress resets of 3.3 ns, asserted just after a core edge and released shortly ahead of an
+      // egress edge, which leaves the core side the least time to clear its pointer before the
+      // egress side reads it
+      for (int k = 0; k < 8; k++) begin
+        wait_quiet(20000);
+        egress_reset_pulse(short_reset_time(0.1 + 0.2 * (k % 2), 0.5 * (k / 2), 0.5 * (k / 2) + 0.5), 0);
+        board.forbid_drops();
+        core_cycles(30);
+        idle_reset_traffic(k);
+      end
+
       // core resets while the egress side is idle, then traffic
       for (int k = 0; k < 4; k++) begin
         wait_quiet(20000);
@@ -3791,6 +3802,26 @@ module rxe_tb;
       end
       expect_counters(0, 0, 0);
     endtask
+
+    // the first core edge plus after_edge from which a 3.3 ns pulse ends ahead_min to ahead_max ahead
+    // of an egress edge
+    static function realtime short_reset_time(realtime after_edge, realtime ahead_min, realtime ahead_max);
+      /*verilator no_inline_task*/
+      realtime period;
+      realtime at;
+      realtime since;
+      realtime ahead;
+      period = core_edge_history[core_cycle % 1024] - core_edge_history[(core_cycle - 1) % 1024];
+      for (int n = 1; n < 1000; n++) begin
+        at = core_edge_time + n * period + after_edge;
+        since = at + 3.3 - egress_first_edge;
+        ahead = egress_period_ns - (since - egress_period_ns * $floor(since / egress_period_ns));
+        if (ahead > ahead_min && ahead <= ahead_max)
+          return at;
+      end
+      fail("no core edge gives the short egress reset's phase");
+      return core_edge_time + period + after_edge;
+    endfunction
 
     // two frames on each channel after a reset at rest, and a management read
     static task idle_reset_traffic(int round);
