@@ -1588,6 +1588,12 @@ module rxe_tb;
       expected_frame list1[$];
       expected_frame previous;
       expected_frame pair [2];
+      bit channel0_first;
+      bit exact;
+      bit late_exact;
+      bit early_exact;
+      int late_latency;
+      int early_latency;
 
       start_run(3000, 48);
       load_keys(2, 6, 0);
@@ -1716,9 +1722,94 @@ module rxe_tb;
         wait_quiet(5000);
       end
 
+      // late release: when channel 1 has the turn, the expected frame on channel 0 waits a cycle in
+      // the holding register and is released 3 cycles after its arrival instead of 2, which leaves
+      // the buffer reads no spare edge
+      set_egress(0, 1);
+
+      // find the turn, two flows leave in merge order
+      channel0_first = 1'b0;
+      for (int attempt = 0; attempt < 2 && !channel0_first; attempt++)
+        turn_pair(channel0_first);
+      if (!channel0_first)
+        fail("arrivals in one cycle do not take turns");
+
+      // channel 1 first, then channel 0 first, again while an estimate is in doubt
+      exact = 1'b0;
+      for (int attempt = 0; attempt < 8 && !exact; attempt++) begin
+        pair_latency(attempt, late_latency, late_exact);
+        pair_latency(attempt, early_latency, early_exact);
+        exact = late_exact && early_exact;
+      end
+      turn_pair(channel0_first);
+      if (channel0_first)
+        fail("arrivals in one cycle do not take turns");
+      $display("late release: first FIFO write at core edge %0d with the arrival held a cycle, %0d without",
+               late_latency, early_latency);
+      if (!exact)
+        fail("no pair of latency estimates without doubt in 8 attempts");
+      set_egress(10, 3);
+
       expect_counters(0, 0, 0);
       expect_register(REG_FRAME_ERRS, 0, "FRAME_ERRS");
     endtask
+
+    // flows (2, 2) on channel 0 and (3, 2) on channel 1, headers in one cycle
+    static task turn_pair(output bit channel0_first);
+      /*verilator no_inline_task*/
+      expected_frame first;
+      expected_frame second;
+      first = expected_next(2, 2);
+      second = expected_next(3, 2);
+      send_pair(0, first, second);
+      wait_all('{first, second});
+      channel0_first = first.first_beat_time < second.first_beat_time;
+    endtask
+
+    // the expected frame of flow (2, 2) on channel 0 and the flow's next frame on channel 1, headers in
+    // one cycle; the expected frame's first FIFO write edge as the latency run counts it
+    static task pair_latency(int attempt, output int latency, output bit exact);
+      /*verilator no_inline_task*/
+      expected_frame expected;
+      expected_frame behind;
+      realtime period;
+      realtime offset;
+      realtime distance;
+      expected = factory.next_frame(2, 2, 1, 40, 64);
+      board.expect_frame(expected);
+      behind = expected_next(2, 2);
+
+      // The headers are taken 3 edges after send_pair starts. Starting where the first synchronizer
+      // stage falls mid-period after the publishing edge of a 20-edge latency keeps latencies 3 edges
+      // either side clear of doubt, and each retry moves the target a quarter period on.
+      period = core_edge_history[core_cycle % 1024] - core_edge_history[(core_cycle - 1) % 1024];
+      do begin
+        @(posedge clk_core);
+        offset = core_edge_time + (3 + LATENCY_LIMIT) * period - egress_edge_time;
+        distance = egress_period_ns - (offset - egress_period_ns * $floor(offset / egress_period_ns))
+                   - egress_period_ns * (0.5 + 0.25 * attempt);
+        distance = distance - egress_period_ns * $floor(distance / egress_period_ns + 0.5);
+      end while (distance > 0.5 || distance < -0.5);
+      send_pair(0, expected, behind);
+      wait_all('{expected, behind});
+      latency = latency_estimate(expected);
+      exact = estimate_exact(expected);
+    endtask
+
+    // With a core period below the egress period, two core edges can precede the first synchronizer
+    // stage by less than an egress period, and the estimate then cannot tell which one published.
+    static function bit estimate_exact(expected_frame frame);
+      /*verilator no_inline_task*/
+      realtime first_stage;
+      realtime period;
+      longint publish;
+      first_stage = frame.first_valid_time - (CROSSING_EGRESS_STAGES - 1) * egress_period_ns;
+      publish = core_cycle;
+      while (publish > core_cycle - 1000 && core_edge_history[publish % 1024] >= first_stage - 0.001)
+        publish--;
+      period = core_edge_history[publish % 1024] - core_edge_history[(publish - 1) % 1024];
+      return first_stage - core_edge_history[publish % 1024] > egress_period_ns - period;
+    endfunction
 
     // two headers that must be taken in one cycle
     static task send_pair(int channel, expected_frame first, expected_frame second);
