@@ -365,11 +365,11 @@ G8     minor     The AES round needs 6.738 ns with 5.64 ns in      No change. Th
                  two cycles would give 30 cycles of latency        section AES round, give the fallback: the round
                  against 20.                                       key computed a cycle ahead, which takes the key
                                                                    S-box off the worst path.
-G9     moderate  Edges 1 to 20 are 19 periods after the header     The plan states the count as the bench makes it:  ``latency`` (latency_cycles); the
-                 transfer, 20 only when the header's own cycle     the edge that takes the header is edge 1, and     late-release case is missing
-                 counts, and the plan did not define the count     the figure is the edge that writes the first
-                 behind FIGURE latency_cycles. The buffer-read     packet beat. Open: no directed case has the
-                 chain keeps its spare edge only when the release  release 3 cycles late.
+G9     moderate  Edges 1 to 20 are 19 periods after the header     The plan states the count as the bench makes it:  ``latency`` (latency_cycles) at each
+                 transfer, 20 only when the header's own cycle     the edge that takes the header is edge 1, and     configuration's period; the reorder
+                 counts, and the plan did not define the count     the figure is the edge that writes the first      run's late-release case (release 2.0.1),
+                 behind FIGURE latency_cycles. The buffer-read     packet beat. Release 2.0.1 adds a directed case   first FIFO write at edge 20 with the
+                 chain keeps its spare edge only when the release  with the release 3 cycles after the arrival.      release 3 cycles late, at both periods
                  comes within 2 cycles of the arrival.
 G10    moderate  An older part of the plan bounded the handshake   The plan and the timing constraints state 3.5 ns  set_max_delay 3.5 in the constraints;
                  flags and pointer bits at 4.0 ns, against 3.5 ns  and its reason. The arrival column says that the  report on the synchronizers' first stages,
@@ -402,9 +402,17 @@ G13    minor     The plan said that egr_ready passes one gate,     The path was 
                                                                    notes say so.
 =====  ========  ================================================  ================================================  ==========================================
 
-Row G11 stays open, and G4, G6 and G9 stay open in part. The clock-tree check holds only the mean lead, the SRAM inputs rest on hold repair without
-a budget of their own, no bench case has a late release, and the setup margins depart from the plan's
-margin rule. The timing run at the Liberty table's corner (G2) was not made.
+Row G11 stays open, and G4 and G6 stay open in part. The clock-tree check holds only the mean lead, the SRAM inputs rest on hold repair without
+a budget of their own, and the setup margins depart from the plan's margin rule. The timing run at the
+Liberty table's corner (G2) was not made. G4 needs new base layers and waits for the next release that
+lays the block out again, since run-13's smallest routed lead is 9 ps above the floor.
+
+G9 was closed in release 2.0.1. A probe of the RTL outside the bench, at both periods, put the arrival on
+edge 3 and the release on edge 6 in the late case, against edge 5 without the wait, and the first FIFO
+write on edge 20 in both. The spare edge is larger than the row assumed: payload beat 1 reaches the
+realigner on edge 16 for a release on edge 6 or 7, and only a release on edge 8 moves the FIFO write to
+21. The edge lost at edge 6 comes from a bank conflict, in which the buffer read of the frame's third
+offset waits a cycle while the ingress writes the same bank.
 
 Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan
 chains cost more than a designed skew, and split frames with a completeness bitmap (R1), because that still

@@ -139,6 +139,10 @@ each way.
   the lockup latch on chain 7.
 - The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
 - The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.
+- In functional mode each ``scan_out`` pin follows the last flop of its chain. Chains 4 to 7 end on flops
+  without a reset, so ``scan_out[7:4]`` is unknown after reset until traffic loads those flops (1,128
+  core cycles in the four-state run of the final netlist, verification notes, section Four-state start).
+  The chip must not use ``scan_out`` in functional mode.
 - The SRAMs are not scanned, and their BIST ports are tied off inside the block.
 - Release 2.0 has new base layers and chains of its own, so test patterns of release 1.x do not apply to
   it.

@@ -51,8 +51,9 @@ Testbench
 
 Clocks and sampling. ``clk_core`` takes its period from the ``+period_ns`` plusarg (8.333 ns by default)
 and ``clk_egr`` runs at 8.0 ns with its first rising edge at 3.1 ns, so the two drift through every phase.
-The bench samples the outputs 20 ps before each rising edge of their clock and changes its inputs 1 ns
-after it, so no result depends on the order of events within a time step.
+The latency run alone drives ``clk_egr`` at 15/16 of the core period (see Figures). The bench samples the
+outputs 20 ps before each rising edge of their clock and changes its inputs 1 ns after it, so no result
+depends on the order of events within a time step.
 
 Stimulus. One driver a channel sends frames in the order the test queues them, with random idle cycles
 between words, and drives random data, ``start`` and ``end`` while ``valid`` is low. A frame may wait for
@@ -91,7 +92,13 @@ follows from the one it saw:
 - After an egress reset, each flow may lose the packets up to its first packet delivered after the
   reset, and none after it.
 - After a core reset, at most three beats that the egress side already held may still leave, and a packet
-  left open ends with one aborted beat whose prefix must be the start of an expected packet.
+  left open ends with one aborted beat whose prefix must be the start of an expected packet. The aborted
+  beat fails when no core reset was asserted, when more than three beats were taken at the port between
+  the last core reset's assertion and the aborted beat, or when its packet belongs to a frame whose
+  header was taken after that assertion. The rule is counted in beats, so it holds for every core
+  period, ``egr_ready`` pattern and pulse length, and it does not ask that the packet had begun at the
+  port before the assertion, because the egress side may present the packet's first beat on the edge
+  where it sees the reset.
 - A data header that does not fit in the buffer may still pass the pins, with the words that fill the
   port, and wait there with ``ready`` low. The bench checks that the rest of the frame is held off until
   the space returns, not that the header word stays on the pins.
@@ -108,16 +115,23 @@ run               what it covers                                                
 workload          150 frames of six flows on both channels, each flow in sequence order       R2
                   across the channels, ingress nearly saturated, light egress stalls.
                   Figure ``cycles_per_block``, frame and packet counters.
-latency           16 frames on seeded flows with an idle block, alternating channels, so      R5, case 5
-                  that the early key and nonce path runs on both. Figure
-                  ``latency_cycles``, and the run fails above the limit of 20 core cycles.
-reorder           channel 1 running 150 cycles ahead of channel 0; alternating channels       R1, R2, R3
+latency           30 frames on seeded flows with an idle block, one on each channel at each   R5, case 5, G9
+                  of 15 phases of the header's edge against ``clk_egr``, so that the early
+                  key and nonce path runs on both. Figure ``latency_cycles``, and the run
+                  fails above the limit of 20 core cycles or with a phase step above an
+                  eighth of the egress period.
+reorder           channel 1 running 150 cycles ahead of channel 0; alternating channels       R1, R2, R3, G9
                   with the second header 0 to 23 cycles after the first; two flows
                   interleaved over both channels; 40 back-to-back frames of 7 and 8 words;
                   a flow through the 4095 to 0 wrap; headers on both channels in one cycle
                   for one flow without a context, one flow with a frame held, a flow that
                   hits its context beside one that misses, two that hit and two that miss,
-                  each with 0 to 6 other contexts taken by waiting flows.
+                  each with 0 to 6 other contexts taken by waiting flows. A late release: a
+                  seeded flow's expected frame on channel 0 and its next frame on channel 1
+                  in one cycle while channel 1 holds the merge turn, so the expected frame
+                  is released 3 cycles after its arrival (G9), and the same pair with
+                  channel 0 first for reference. Both first FIFO write edges are printed
+                  (``late release:``), apart from the latency figure.
 loss              a lost frame with no traffic after it, a register read behind it (answered  R9, R14, C9,
                   at once, LOST 0) and the timeout within TIMEOUT to TIMEOUT + 150 cycles; a  case 2
                   gap of four numbers; both buffers full of frames behind a lost one;
@@ -183,7 +197,9 @@ errors            FCS errors, packets of 1 to 5 bytes, frames of 6 words, 1,024 
 reset_core        core reset in mid-traffic; a management frame and a data header waiting     case 1
                   on the pins as the reset ends; reset values of TIMEOUT and SETTLE;
                   counters cleared and keys kept; core reset with the egress port inside a
-                  packet; core reset with a frame held, after which two formerly seeded
+                  packet; four core resets with a beat at the port, the FIFO filled behind
+                  it and ``egr_ready`` high, where a fourth beat ahead of the aborted beat
+                  would show; core reset with a frame held, after which two formerly seeded
                   flows settle afresh, one with its old expected number, one with numbers
                   behind it.
 reset_egr         egress reset with the FIFO full and the core side stalled on it, asserted   case 1
@@ -199,9 +215,12 @@ physical and are covered by layout runs, not by the bench.
 
 The run ``+test=xcheck`` is not a sign-off run. It releases both resets and checks for 40 core cycles that
 no control output (``ing0_ready``, ``ing1_ready``, ``egr_valid``, ``egr_start``, ``egr_end``,
-``egr_bytes``, ``egr_status``, ``scan_out``) is unknown. ``tools/fourstate.sh`` runs it in the four-state
-simulator and fails unless the run ends with ``BENCH PASS``. It was seen to fail on a copy of the RTL
-whose core reset synchronizer had its input tied high.
+``egr_bytes``, ``egr_status``, ``scan_out``) is unknown. With ``+frames`` it also sends a data frame on
+each channel and checks every cycle until both have left. An unknown ``scan_out`` is reported once, with
+the cycles it lasted, so that the run goes on to check the other outputs. ``tools/fourstate.sh`` runs
+the RTL without ``+frames`` in the four-state simulator and fails unless the run ends with ``BENCH PASS``.
+It was seen to fail on a copy of the RTL whose core reset synchronizer had its input tied high. The run
+on the final netlist is a record (see Four-state start).
 
 Protocol models
 ---------------
@@ -245,7 +264,7 @@ block measures 11.00. The egress clock adds at most one egress period at each en
 
 ``FIGURE latency_cycles`` (latency run) is the number of core edges from the header beat on the pins to
 the first decrypted packet beat written into the egress FIFO, counted with the header's edge as 1, the
-largest of 16 uncontended frames on seeded flows. A frame above the specification's limit of 20 fails the
+largest of 30 uncontended frames on seeded flows. A frame above the specification's limit of 20 fails the
 run. The bench sees only the ports, so it measures up to
 the first ``egr_valid`` of the packet and subtracts the FIFO crossing that the plan states:
 
@@ -256,8 +275,16 @@ the first ``egr_valid`` of the packet and subtracts the FIFO crossing that the p
 
 The bench takes the egress edge on which ``egr_valid`` rose, goes back three egress periods to the
 synchronizer's first stage, finds the last core edge before it (the publishing edge) and subtracts one
-core cycle. The result is exact when the RTL matches that structure, and it is an estimate from the
-ports: a crossing that differs by a register moves the figure by one.
+core cycle. The last core edge before the first stage is the publishing edge only when no other core
+edge lies between them, so the latency run drives ``clk_egr`` at 15/16 of the measured core period (7.81
+ns at 8.333 ns, 6.70 ns at 7.143 ns). At most one core edge then falls between two egress edges. The
+core edges take 15 phases against ``clk_egr``, 1/15 of its period apart, and the egress edges lie halfway
+between them, so no two edges are closer than 1/30 of the egress period (0.22 ns at 7.143 ns). Each egress
+edge is placed from the first by whole periods, so rounding to the 1 ps step does not add up over the
+run. The run sends one header on each channel at each phase, checks that no step between the phases
+covered exceeds an eighth of the egress period, and prints each frame's phase and count. The result is
+exact when the RTL matches the stated crossing, and a crossing that differs by a register moves the
+figure by one.
 
 Results
 -------
@@ -288,6 +315,47 @@ with seed 1 in the sign-off of run-9 and run-10 (bench 16 of 16, ``cycles_per_bl
 ``latency_cycles`` 20), and on the final netlist (gatesim 24 of 24). The four-state run passes
 (``make fourstate`` in both runs). Seeds 2 to 7 were not repeated on that RTL.
 
+Release 2.0.1's bench (commit 6d559f8, RTL unchanged since release 2.0) was run at seeds 1 to 20 at both
+core periods with ``make bench-seeds`` (the simulator's own build, outside CI and sign-off): all 480 runs
+pass. Before the scoreboard correction of commit 346dfb6 the backpressure run failed at 7.143 ns with
+seeds 2 and 11 and at 8.333 ns with seeds 9 and 13 (10 and 5 of seeds 1 to 50), because a packet of 1 to
+4 random bytes of another flow was credited to the held frame of flow F, and that flow's next frame was
+then failed as out of order. The reorder unit released every frame in order (probe of the RTL outside
+the bench). Figures of the 480 runs:
+
+=================================================  =====================  =====================
+figure                                             8.333 ns               7.143 ns
+=================================================  =====================  =====================
+``latency_cycles``                                 20 in every seed       20 in every seed
+latency run, first FIFO write edge of each header  20 for all 600         20 for all 600
+largest phase step of the headers (each channel)   0.521 ns of 7.813 ns   0.447 ns of 6.697 ns
+``cycles_per_block``                               11.00 in every seed    11.00 in every seed
+late release, held and reference pair              20 and 20, every seed  20 and 20, every seed
+beats ahead of the aborted beat, filled FIFO       3 in all 80 resets     3 in all 80 resets
+=================================================  =====================  =====================
+
+``make bench-seeds BENCH_TESTS=reset_core BENCH_SEEDS="1 ... 200"`` passes all 400 runs, seeds 1, 12 and
+142 at 7.143 ns and seed 175 at 8.333 ns among them, and every one of the 1,600 resets with a filled FIFO
+gave 3 beats ahead of the aborted beat.
+
+``make bench-fail`` builds the bench on copies of the RTL with five patches in ``tests/cases`` and runs
+the named run at seed 1 at both periods. Each must fail at both, and the late FIFO write must read 21 at
+all 30 headers. At commit 6d559f8 every copy failed at both periods with these first errors:
+
+====================================  ==========  =============================================================
+patch                                 run         first error (both periods)
+====================================  ==========  =============================================================
+``reset_abort_no_abort``              reset_core  ``egr_start inside a packet``
+``reset_abort_fourth_beat``           reset_core  ``4 beats taken between the core reset's assertion ... and the
+                                                  aborted beat`` (in the new case with the FIFO filled)
+``bench_abort_no_reset``              reset_core  ``10 beats`` (8.333 ns) and ``22 beats`` (7.143 ns) taken after
+                                                  the assertion of the run's first reset
+``bench_abort_after_reset``           reset_core  ``aborted packet of flow 8 seq 906, whose header was taken ...
+                                                  after the core reset's assertion``
+``bench_latency_late_write``          latency     ``first FIFO write at core edge 21``; 21 at all 30 headers and
+                                                  ``FIGURE latency_cycles 21``
+====================================  ==========  =============================================================
+
 Mutants
 -------
 
@@ -304,6 +372,10 @@ seen by the egress side stuck at 1             idle. The egress side leaves the 
                                                before the core side has cleared its pointer,
                                                and old FIFO entries leave as beats without
                                                ``egr_start``.
+egress FIFO, first stage of the same           Survived the 140 MHz check only. Egress resets  reset_egr
+synchronizer stuck at 1 (number 14)            of 3.3 ns asserted just after a core edge and
+                                               released 0 to 2 ns ahead of an egress edge,
+                                               where the core side clears its pointer last.
 reorder unit, flow table expected numbers      Not visible, bounded proof (below).             none
 never reset
 reorder unit, bit 4 of a channel 1 queue's     Headers on both channels in one cycle with      reorder
@@ -381,6 +453,18 @@ the sign-off bench rules forbid; a metal revision's own sign-off, whose patch se
 1 bits get their test. The same runs cover 1,700 of 1,730 lines (98.27 %) and 863 of 880 branches
 (98.07 %).
 
+Release 2.0.1's bench (commit 6d559f8) in the mutant check of both configurations catches 28 of 30 and 19
+of 20, against bars of 26 and 14, with the same draw at 8.333 and 7.143 ns. Survivors 11, 19 and 101 stand
+as above. With release 2.0's bench the 140 MHz check also left number 14, the first stage of the
+synchronizer of the core side's isolated flag stuck at 1, which the 120 MHz check catches; the reset_egr
+run now catches it at both periods (table above). Number 94, the round-robin, is now caught by the reorder
+run's late-release case, which fails with "arrivals in one cycle do not take turns". That case needs the
+plan's alternation of same-cycle arrivals to place the held arrival, so it holds the design to its own
+arbiter there, which the interface specification leaves free. A design with another arbiter would fail
+the case without breaking the specification, and the case would then need a new way to place its
+condition. Coverage in both configurations is 1,722 of 1,736 lines (99.19 %) and 873 of 883 branches
+(98.87 %).
+
 Each new check was seen to fail. The latency limit failed on the three early path mutants above, and each
 other new case failed on the mutant that it answers. The reclaim check failed on a copy of the run
 that sent six frames instead of seven, after which the eighth frame fits. The settle checks of the
@@ -445,7 +529,8 @@ Not checked
   bound under the padded stream of the loss run, which is checked against the idle flush point with a
   slack of up to 8 cycles. Flows that reach their limit together are not checked. The pause rules are
   checked through their outcome, no loss.
-- ``test_mode`` high, scan shift and ``scan_out`` beyond being known after reset.
+- ``test_mode`` high, scan shift and ``scan_out`` beyond being known after reset in the RTL. On the final
+  netlist ``scan_out`` is not known after reset (see Four-state start).
 - The absolute value of ``MGMT`` (only its step of one). The specification does not fix it.
 - Which of two arrivals in one cycle the reorder unit takes first, and so which of two new flows keeps
   the last free context. The specification leaves the choice free (see Mutants).
@@ -457,6 +542,10 @@ Not checked
   counter read in the cycle in which it counts.
 - Words with ``valid`` high outside a frame (without a ``start`` before them).
 - Netlists, which the sign-off runs with the same bench.
+- A release one or two cycles later than the RTL's, or a first payload read one cycle later. The spare
+  edges of the buffer-read chain absorb them, so neither the latency run nor the late-release case
+  moves (scratch copies of the RTL, seeds 1 to 20 at both periods); a release three cycles late or a
+  payload read two cycles late fails the late-release case.
 - That a change to any one of Metal1 to Metal5 or their vias can invert each bit of the metal revision
   field, in simulation. The bench sees only the value 0x00001100. The layout check ``check-revision``
   traces each layer's edit of every bit on the final GDS (design plan, Revision code), and was seen to
@@ -470,53 +559,28 @@ Not checked
 Speed grade
 -----------
 
-Release 2.0 closes ``clk_core`` at 7.143 ns (140 MHz) and keeps ``clk_egr`` at 8.0 ns. The bench is
-release 1.2's without a change, and the model differs from it only in the ``REVISION`` value.
-``design_140.json`` lists the same twelve runs. Sign-off appends ``+period_ns=7.143`` to each, and the
-latency run carries ``+period_ns=8.333`` ahead of it, which the simulator takes as the first match.
-Note that the half periods round to the 1 ps precision, so the core clock runs at 7.144 ns and 8.334 ns.
+Release 2.0 closes ``clk_core`` at 7.143 ns (140 MHz) and keeps ``clk_egr`` at 8.0 ns. ``design_140.json``
+lists the same twelve runs as ``design.json`` and differs from it in the core clock alone. Sign-off
+appends ``+period_ns=7.143`` to each run. Note that the half periods round to the 1 ps precision, so the
+core clock runs at 7.144 ns and 8.334 ns.
 
-The latency run counts core edges in a zero-delay simulation of an idle block. The path from the
-header to the first FIFO write is in the core domain, and with the FIFO empty nothing on it waits for the
-egress side, so the count does not depend on the period. A monitor of the FIFO write in a build of our
-own counted 20 for all 640 frames of the runs below. The run does not show that the path meets 7.143 ns,
-which rests on the timing checks, nor the latency in time (142.9 ns at 140 MHz).
+Release 2.0's bench had two faults that showed at 7.143 ns. Release 2.0.1 corrects both and changes
+nothing else in the design.
 
-At 7.143 ns the bench's estimate (see Figures) is one too high whenever the synchronizer's first stage
-comes more than one core period after the publishing edge, because a later core edge then lies between
-them. At 8.333 ns that gap is always below the 8.0 ns egress period. Latency runs at commit f2390b4:
+- The latency estimate read one too high whenever a second core edge fell between the publishing edge
+  and the synchronizer's first stage, which an 8.0 ns egress period allows at 7.143 ns. At commit
+  f2390b4, seeds 1 to 20 read 21 for 42 of 320 frames at 7.143 ns and for none at 8.333 ns, so release
+  2.0 counted the 140 MHz latency at 8.333 ns. The latency run now sets the egress period below the core
+  period (see Figures) and measures at the configuration's own period.
+- The reset_core run failed an aborted packet whose first beat was taken after the core reset's
+  assertion unless ``rst_core_n`` was still low when the aborted beat left. The interface specification
+  (section Resets) bounds the beats ahead of the aborted beat, not its time. That beat leaves on the
+  fifth egress edge after the assertion or later, and the bench's shortest pulse lasts 37.12 ns at
+  7.143 ns. Sign-off's run at seed 1 failed at 9187.100 ns, 0.8 ns after the release. At commit f2390b4
+  reset_core failed at 7.143 ns with seeds 1, 12 and 142 and at 8.333 ns with seed 175 (one stall). The
+  check now states the rule in beats (see Testbench).
 
-========  ========  ==================  =================  =======================
-period    seeds     ``latency_cycles``  frames read as 21  gap of those frames
-========  ========  ==================  =================  =======================
-7.143 ns  1 to 20   21 in 18 seeds      42 of 320          7.168 to 7.968 ns
-8.333 ns  1 to 20   20 in every seed    0 of 320
-========  ========  ==================  =================  =======================
-
-The reset_core run fails at 7.143 ns, and the fault is in the bench. It fails an aborted packet whose
-first beat it took after the core reset was asserted unless ``rst_core_n`` is still low when the aborted
-beat leaves. The interface specification (section Resets) limits the beats ahead of the aborted beat,
-not its time. That beat leaves on the fifth egress edge after the assertion, 32 to 40 ns later, plus
-one period for each low ``egr_ready``, and the bench's shortest pulse lasts 5 core cycles and 1.4 ns
-(37.12 ns at 7.143 ns, 43.07 ns at 8.333 ns). Sign-off's run, seed 1, with a pulse of 8 cycles:
-
-==========  ================================================================
-ns          event
-==========  ================================================================
-9123.100    the packet's first beat is read from the FIFO into the port
-9127.760    ``rst_core_n`` asserted
-9131.100    first beat leaves (``egr_start``)
-9139.100    egress side sees the reset
-9155.100    aborted beat loaded, then ``egr_ready`` low for three edges
-9186.312    ``rst_core_n`` released
-9187.100    aborted beat leaves, ``aborted status without a core reset``
-==========  ================================================================
-
-Reset_core runs at commit f2390b4, seeds 1 to 200, fail at 7.143 ns with seeds 1, 12 and 142 (seed 12
-with no stall) and at 8.333 ns with seed 175 (one stall). The run stays in the 140 MHz sign-off as a
-failing item and is listed as an open item.
-
-The rule itself is checked by our own port-level test, ``tests/reset_abort_tb.sv`` (``make
+The rule is also checked by our own port-level test, ``tests/reset_abort_tb.sv`` (``make
 reset-abort``), which runs outside the sign-off at both periods. It drives ``rxe`` with one data frame
 that holds a single packet of 400 bytes (50 beats), built with the reference model, and cuts that packet
 with a core reset in every case. ``SETTLE`` is written to 4 after each reset, so the next case starts
@@ -559,5 +623,38 @@ The test has these limits:
   mode.
 - Registers start at 0. In four states the ring ports' done marks stay unknown until the first core
   reset, because they are shifted by index registers without a reset, and the reorder unit's assertion
-  then fails. Unknown control outputs after reset are left to the four-state run (``+test=xcheck``).
-- The bench's reset_core run still fails at 7.143 ns and stays an open item.
+  then fails (see Four-state start). Unknown control outputs after reset are left to the four-state run
+  (``+test=xcheck``).
+
+Four-state start
+----------------
+
+In four-state simulation of the RTL from unknown registers, the ring ports' done marks go unknown on the
+first core edge after reset. Each mark is written as ``{255'd0, valid} << index``, and the index
+registers have no reset, so the simulator shifts by an unknown amount and makes every bit unknown, even
+where ``valid`` is 0. The unknowns then reach the reclaim logic and the free space of both rings (first
+arrival), and the reclaim assertion fails. In gates the same shift is a decoder ANDed with ``valid``,
+which stays 0.
+
+``make fourstate-final`` runs the bench's xcheck case with ``+frames`` on the final netlist with the kit's
+cell models, every flop and SRAM word unknown at the start, both resets and a data frame on each
+channel. It is a record, not part of the sign-off or the own checks. On release 2.0's final netlist:
+
+- ``ing0_ready``, ``ing1_ready``, ``egr_valid``, ``egr_start``, ``egr_end``, ``egr_bytes`` and
+  ``egr_status`` were known in every cycle, and both frames left whole and in order.
+- ``scan_out[7:4]`` was unknown from reset until core cycle 1,128, so the run ends with ``BENCH FAIL``.
+  The last flop of each of chains 4 to 7 has no reset (``u_aes.next_key_high[57]``,
+  ``u_realign.g_buffer[1].entry_data[37]``, ``u_ing0.bank_a_address[3]`` and
+  ``u_reorder.u_ring_port0.capture_data[29]``), and in functional mode the stitched ``scan_out`` follows
+  that flop, where the RTL drives 0. This comes from the scan stitching, not from the RTL.
+- A probe outside the bench, which counted unknown bits each core cycle, found the done marks, the
+  reclaim pointers, the oldest-entry and used counts and the ingress free space known throughout. Only
+  the realigner's index register (``left_index``, no reset) was unknown until the first frame loaded it.
+
+The same case on the RTL ends with ``BENCH PASS`` from the bench's own checks, but the reclaim assertion
+fails 2,068 times, so the simulator exits 1. The RTL's unknowns therefore come from the simulator's shift
+by an unknown amount, and do not reach a control output or the reclaim logic of the final netlist. The
+unknown ``scan_out`` is a finding against releases 2.0 and 2.0.1 for the next layout: ending each chain
+on a flop with a reset, or holding ``scan_out`` at 0 in functional mode, would make it known after
+reset. ``tools/fourstate_netlist.sh`` was seen to fail on a netlist with the reset of the ``egr_valid``
+flop tied off (``egr_valid`` unknown), on a netlist cut in half, on a missing file and on a time-out.

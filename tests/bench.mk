@@ -30,11 +30,13 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 	$(BENCH_MODELS) $(2) $(BENCH_SOURCES) > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 endef
 
+BENCH_SEEDS_DIR ?= $(BENCH_DIR)/seeds
+
 bench-seeds:
-	@rm -rf $(BENCH_DIR)/seeds
-	@mkdir -p $(BENCH_DIR)/seeds
-	$(call bench_build,$(BENCH_DIR)/seeds,$(RTL_FILES))
-	tests/bench_runs.sh $(BENCH_DIR)/seeds/obj/bench $(BENCH_DIR)/seeds "$(BENCH_TESTS)" "$(BENCH_SEEDS)" \
+	@rm -rf $(BENCH_SEEDS_DIR)
+	@mkdir -p $(BENCH_SEEDS_DIR)
+	$(call bench_build,$(BENCH_SEEDS_DIR),$(RTL_FILES))
+	tests/bench_runs.sh $(BENCH_SEEDS_DIR)/obj/bench $(BENCH_SEEDS_DIR) "$(BENCH_TESTS)" "$(BENCH_SEEDS)" \
 		"$(BENCH_PERIODS)" $(BENCH_JOBS)
 
 bench-fail: $(foreach case,$(BENCH_FAIL_CASES),$(BENCH_DIR)/fail/$(word 1,$(subst :, ,$(case)))/failed.txt)

@@ -23,44 +23,66 @@ and Revision code). The revision block, laid afresh in release 2.0, is drawn in 
 | 1.0 | e58661e | `v1.0` | run-7 (aab9fc7) | runs/release-1.0.rst | first release |
 | 1.1 | fdef796 | `v1.1` | run-10 (93ee746) | runs/release-1.1.rst | spares, REVISION register, revision code layout |
 | 1.2 | f2f95ed | `v1.2` | run-11 (3bdb0e8) | runs/release-1.2.rst | metal revision 1 on release 1.1's base layers: management frames in order of arrival; masks Via1, Metal2, Via2, Metal3 |
-| 2.0 | 5a951f4 | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000 |
+| 2.0 | 5a951f4 | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000; signed off at 120 MHz only |
+| 2.0.1 | the commit tagged `v2.0.1` | `v2.0.1` | the release run of 2.0.1 on run-13's layout | runs/release-2.0.1.rst | release 2.0's layout with the bench corrected; signed off at 120 MHz and at 140 MHz |
 
-Earlier releases are built from their tags. Release 1.2 is metal revision 1 on release 1.1's base layers,
-and its ECO needs that base, so this tree no longer builds it: `git clone --branch v1.2 REPOSITORY
-rxe-1.2`, link its `build` to an empty cache folder and run `make signoff` (12 threads, its default),
-which builds release 1.1 and metal revision 1 and signs off both; runs/release-1.2.rst gives the result.
-Release 1.0 is built the same way from `v1.0` with `make signoff THREADS=12` (its make defaults to 4
-threads, and its layout was built at 12). Neither has been rebuilt since its own release run.
+Earlier releases are built from their tags. `v2.0`'s `make signoff` does not wait for its two sign-off
+runs, so its exit status does not carry their verdicts: read them from `build/signoff/rxe.log` and
+`rxe_140.log`, or build `v2.0.1`, which has the same layout. Release 1.2 is metal revision 1 on release
+1.1's base layers, and its ECO needs that base, so this tree no longer builds it: `git clone --branch v1.2
+REPOSITORY rxe-1.2`, link its `build` to an empty cache folder and run `make signoff` (12 threads, its
+default), which builds release 1.1 and metal revision 1 and signs off both; runs/release-1.2.rst gives the
+result. Release 1.0 is built the same way from `v1.0` with `make signoff THREADS=12` (its make defaults to
+4 threads, and its layout was built at 12). Neither has been rebuilt since its own release run.
+
+## Release 2.0.1
+
+**Release 2.0.1 is the commit tagged `v2.0.1`**: release 2.0's layout, unchanged, signed off at the
+specification's 120 MHz and at the 140 MHz speed grade. The RTL, the model, the constraints and the flow
+are release 2.0's, `REVISION` still reads 0x00002000, and sign-off's rebuilt check holds the base-layer
+digest, the spare list and the views to release 2.0's. What changed is the bench, in the two checks that
+failed at 7.143 ns and in three cases added with them, and `make signoff`, which now waits for both
+sign-off runs and returns their verdicts. The release run is made on the tagged commit from a clean clone,
+and runs/release-2.0.1.rst, committed after the tag, gives its result.
+
+What changed from release 2.0 (verification notes, sections Testbench, Speed grade and Results):
+
+- Aborted beat. The reset_core run's check states the interface specification's rule in beats taken at
+  the port: the aborted beat fails with no core reset, with more than three beats between the last core
+  reset's assertion and it, or on a packet of a frame whose header was taken after that assertion. It no
+  longer asks that `rst_core_n` is still low. The run gains four core resets with a beat at the port, a
+  filled FIFO and `egr_ready` high, where a fourth beat would show.
+- Latency. The latency run drives `clk_egr` at 15/16 of the core period, so that the first `egr_valid`
+  gives the FIFO write edge exactly, and sends a header on each channel at each of 15 phases against the
+  egress clock. It reads 20 at every header at both periods, and `design_140.json` differs from
+  `design.json` in the core clock alone.
+- New cases: a reorder release three cycles after the arrival (design review, G9) in the reorder run,
+  and short egress resets placed where the core side clears its pointer last in the reset_egr run, which
+  catch a mutant that survived the 140 MHz check. The scoreboard gives a short packet to a flow's head
+  frame first, which removes a bench fault that failed backpressure at some seeds.
+- Checks outside sign-off: `make bench-seeds` (every run at seeds 1 to 20 at both periods), `make
+  bench-fail` (the bench failing on five broken RTL copies) and `make fourstate-final` (the final netlist
+  from an unknown start, a record).
+- tb/pending is gone: nothing fails under any row. The bench is no longer locked; only the limits are.
 
 ## Release 2.0
 
-**Release 2.0 is commit 5a951f4, tagged `v2.0`**: the block closed again on all layers for a 140 MHz
-speed grade, as a drop-in for release 1.2 with the same outline, pins and pin order, memories, egress
-clock and port budgets. It is signed off at the specification's 120 MHz and is met in timing at 140 MHz,
-where sign-off stays open on a fault of the locked bench. The release run rebuilt it from a clean clone with
-an empty build folder at the default of 8 threads and ran `make signoff RELEASE_FLAGS=--release`:
-`signoff/rxe.toml` with `--release` gave `SIGNOFF PASS rxe: 31 passed; not applicable: frozen, levels,
-faults`, with the record check holding every figure to run-13's, `signoff/rxe_140.toml` gave
-`SIGNOFF OPEN rxe_140 (not signed off): 27 passed; open: bench, coverage,
-mutants, gatesim`, all four on the bench fault listed in tb/pending, and every own check passed. `make signoff`
-did not wait for the two runs at that commit, so their verdicts are read from their logs; the recipe is
-fixed in 5aea72d (runs/release-2.0.rst). CI (`make ci`, 7 steps, with the function checks of both
-configurations) passed at 5a951f4 in a clean clone with an empty HOME in 7 minutes 36 seconds.
-
-What changed from release 1.2:
+Release 2.0 (commit 5a951f4) closed the block again on all layers for a 140 MHz speed grade, as a drop-in
+for release 1.2 with the same outline, pins and pin order, memories, egress clock and port budgets. Its
+release run gave `SIGNOFF PASS` for signoff/rxe.toml with `--release` and `SIGNOFF OPEN` for
+signoff/rxe_140.toml on the two bench faults that release 2.0.1 corrects (runs/release-2.0.rst). From
+release 1.2 it changed:
 
 - Function: release 1.2's management order (metal revision 1) is in the base RTL, so a management header
   is offered as soon as it is loaded (interface specification, Management). `REVISION` reads 0x00002000:
-  base release 0x20, metal revision 0. The bench is release 1.2's, unchanged and now locked; the model
-  differs from release 1.2's only in `REVISION_VALUE`.
+  base release 0x20, metal revision 0. The model differs from release 1.2's only in `REVISION_VALUE`.
 - Timing: the layout is built with the core period at 7.143 ns (`CORE_PERIOD`). No RTL change was needed
-  for it: the placed timing met at 7.143 ns, and the margin sat on the SRAM reads. The tree stage now
-  measures the best SRAM clock taps in place, the designed lead is 0.55 ns, and the clock-tree and capture
-  checks are tightened to the grade (design plan, Speed grade 140 MHz; runs/run-12.rst, run-13.rst).
-  The crossings' bound is 3.5 ns, under half the shorter period.
+  for it: the placed timing met at 7.143 ns, and the margin sat on the SRAM reads. The tree stage measures
+  the best SRAM clock taps in place, the designed lead is 0.55 ns, and the clock-tree and capture checks
+  are tightened to the grade (design plan, Speed grade 140 MHz; runs/run-12.rst, run-13.rst). The
+  crossings' bound is 3.5 ns, under half the shorter period.
 - Sign-off: signoff/rxe.toml judges the layout at 8.333 ns and signoff/rxe_140.toml at 7.143 ns, with its
-  own design file, a goal of `period_ns` at most 7.143, and the latency run at 8.333 ns. Open items are in
-  tb/pending.
+  own design file and a goal of `period_ns` at most 7.143.
 - Own checks: the kit's DRC deck on the nine edited revision windows, the SRAM clock slew and read-data
   load at the capture check, and a core-reset abort test at both periods.
 - Tree: metal revision 1's ECO files, configuration and views left the tree; they are at `v1.2`, and the
@@ -68,13 +90,13 @@ What changed from release 1.2:
 
 ## Targets and measured results
 
-Release 2.0's figures come from **run-13** (commit d819449 for the layout; records and figures in 5a951f4), with sign-off verdicts from the
-release run of 5a951f4 (runs/release-2.0.rst):
-one layout, built with the core clock at 7.143 ns and signed off with `--record` by signoff/rxe.toml at
-the specification's 8.333 ns and by signoff/rxe_140.toml at 7.143 ns (runs/run-13.rst). Release 1.2's
-column is run-10's and run-11's, as its release recorded them. Times are in ns.
+Release 2.0.1's layout is run-13's (commit d819449), rebuilt from a clean clone with the same base-layer
+digest, so the layout figures below are run-13's as sign-off recorded them with `--record` (runs/run-13.rst),
+and the release run of 2.0.1 (runs/release-2.0.1.rst) holds every main figure to that record. The bench
+rows come from the sign-off function checks of commit 6d559f8 at both periods and from the release run.
+Release 1.2's column is run-10's and run-11's, as its release recorded them. Times are in ns.
 
-| target (requirements) | limit | release 1.2 (run-10, -11) | 2.0 at 120 MHz (run-13) | 2.0 at 140 MHz (run-13) | source |
+| target (requirements) | limit | release 1.2 (run-10, -11) | 2.0.1 at 120 MHz (run-13 layout, release 2.0.1 run) | 2.0.1 at 140 MHz (run-13 layout, release 2.0.1 run) | source |
 |---|---|---|---|---|---|
 | core clock, slow corner, OCV 5 %, 0.25 ns uncertainty | setup slack >= 0 | 1.055 (func), 3.056 (shift) at 8.333 | 1.419 (func, `u_buf0_b` read), 3.011 (shift) at 8.333 (func) | 0.229 (func, `u_buf0_b` read), 3.011 (shift) at 7.143 | sign-off slack |
 | hold at the fast corner, 0.05 ns uncertainty | >= 0 | 0.133 | 0.126 (func and shift) | 0.126 (func and shift) | sign-off slack |
@@ -82,8 +104,8 @@ column is run-10's and run-11's, as its release recorded them. Times are in ns.
 | scan shift 25 MHz | met | 3.056 setup, 0.133 hold | met | 3.011 setup, 0.126 hold | sign-off slack (shift) |
 | port budgets 3.7 ns in, 3.6 ns out | as locked | 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | sign-off sdc |
 | decryption, cycles per 128-bit block | <= 11.0 | 11.00 | 11.00 | 11.00 | bench workload |
-| latency, header to first decrypted beat in the FIFO | <= 20 cycles | 20 | 20 | 20, counted at 8.333 ns (verification notes, Speed grade) | bench latency |
-| bench at the configuration's period | pass | 16 of 16 | 16 of 16 | 15 of 16: reset_core fails by a bench fault (open, tb/pending); the core-reset abort test passes 19,136 cases at each period | sign-off bench, make reset-abort |
+| latency, header to first decrypted beat in the FIFO | <= 20 cycles | 20 | 20, at all 30 headers | 20, at all 30 headers, measured at 7.143 | bench latency |
+| bench at the configuration's period | pass | 16 of 16 | 16 of 16; seeds 1 to 20, 240 of 240 | 16 of 16; seeds 1 to 20, 240 of 240 | sign-off bench, make bench-seeds |
 | modes | func, shift | timed at slow, typical, fast | timed at slow, typical, fast | timed at slow, typical, fast | sign-off corners |
 | full scan, 8 chains, within 10 % | 8, within 10 % | 978 to 981 flops | 979 to 981 flops, all 7,845 flops; shift simulation passes | same layout | check-floorplan-final, scan-shift |
 | clock gating on wide registers | present | 33 gates | 33 gates | same layout | synthesis |
@@ -105,47 +127,44 @@ column is run-10's and run-11's, as its release recorded them. Times are in ns.
 | metal density, kit's rules | 35 to 60 % (TopMetal1 25 to 70) | M1 46.49 ... TopMetal1 34.40 % | Metal1 46.49, Metal2 35.95, Metal3 39.12, Metal4 42.46, Metal5 48.15, TopMetal1 34.40 % | same layout | check-density |
 | hand-off views | models within 10 ps; committed views rebuilt | 4.3 ps; rebuilt 8 of 8 | 3.1 ps; rebuilt 8 of 8 | rebuilt 8 of 8 | check-view-correlation, sign-off rebuilt |
 | equivalence, netlist against RTL | proved | proved (placed, final) | proved (placed, final); sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles, not a proof) | equiv 6 of 6, rtl 7 of 7 | make equiv, equiv-final, sign-off |
-| coverage, mutants, gate-level simulation | pass | pass | coverage 3 of 3; mutants 2 of 2 items (four survivors, as at release 1.1); gatesim 24 of 24 (run-13's first rxe run) | open: each needs every bench run to pass (tb/pending) | sign-off |
-| four-state reset check | no unknown control output | pass | pass | same RTL | make fourstate |
-| DRC, LVS | clean | DRC 0, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 (release run) | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
-| period goal of the grade | period_ns <= 7.143 | not applicable | not applicable | 7.143; goals 7 of 7 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, with `--release` (release run) | SIGNOFF OPEN (bench fault at 7.143 ns) | sign-off |
+| coverage | 90 % lines and branches | pass | 99.19 % lines, 98.87 % branches | the same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20; survivors 11, 19, 101 | the same draw and survivors | sign-off mutants |
+| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
+| four-state reset check | no unknown control output | pass | pass (RTL) | same RTL | make fourstate |
+| DRC, LVS | clean | DRC 0, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
+| period goal of the grade | period_ns <= 7.143 | not applicable | not applicable | 7.143 | sign-off goals |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | release run after the tag (runs/release-2.0.1.rst) | release run after the tag (runs/release-2.0.1.rst) | sign-off |
 
-Closed: every row above but the ones marked open. Open, with their reasons in the documents:
+Closed: every row above. Open, with their reasons in the documents:
 
-- **140 MHz is met in timing but not signed off.** The locked bench's reset_core run fails at 7.143 ns:
-  it wants `rst_core_n` still low when the aborted beat leaves the egress port, which the interface
-  specification does not ask and the bench's shortest reset pulse covers at 8.333 ns (43.07 ns) but not at
-  7.143 ns (37.12 ns). The design is correct there (verification notes, section Speed grade), and the
-  core-reset abort test passes every case at both periods, but the bench is locked, so rxe_140 stays
-  SIGNOFF OPEN with five rows in tb/pending (bench, the two gate-level runs, coverage, mutants).
-- The bench's latency run cannot measure at 7.143 ns: it reports 21 for about one frame phase in nine on
-  a design whose latency is 20. The 140 MHz configuration runs it at 8.333 ns, where it counts the same
-  core cycles; the latency at 7.143 ns is not measured by a run in time units.
-- The release 1.2 bench can fail reset_core at 8.333 ns too, at seeds that sign-off does not run (seed 175
-  of 200).
 - Setup margins at 7.143 ns depart from requirement 4's rule, which gives 0.75, 0.55 and 0.05 ns on
   run-12; the flow keeps 0.40, 0.25 and 0.05 ns, because the optimism comes from repair rebuilding paths
   that had room (design plan, Speed grade 140 MHz; design review, G11).
 - The SRAM clock lead at 0.55 ns does not cover the Liberty table's worst corner (0.595 ns clock slew,
   64 fF), where the banks need 0.47 to 0.59 ns; the band rests on the layout's slew and load, which the
-  capture check now bounds. The clock-tree check holds the lead against the registers' mean, not each
-  capture register's own clock (design review, G2, G4).
-- Hold into the SRAM inputs rests on hold repair with no budget of its own (design review, G6); no bench
-  case has a reorder release three cycles late (G9).
+  capture check bounds. The clock-tree check holds the lead against the registers' mean, not each capture
+  register's own clock (design review, G2, G4); run-13's smallest routed lead is 9 ps above the floor, so
+  G4 waits for the next release that lays the block out again.
+- Hold into the SRAM inputs rests on hold repair with no budget of its own (design review, G6).
+- `scan_out[7:4]` is unknown after reset on the final netlist from an unknown start, for 1,128 core
+  cycles, because chains 4 to 7 end on flops without a reset. The control outputs stay known and the
+  reclaim logic stays known, so the RTL's four-state unknowns come from the simulator's shift by an unknown
+  amount (verification notes, Four-state start). This is a finding against releases 2.0 and 2.0.1 for the
+  next layout; `make fourstate-final` fails on it, and the integration notes say not to use `scan_out` in
+  functional mode.
+- The late-release case places its condition by the plan's alternation of same-cycle arrivals, so it
+  holds the design to its own arbiter (and now catches mutant 94); a release one or two cycles later than
+  the RTL's shows in no run (verification notes, Mutants and Not checked).
 - Size: 45,180 synthesized cells against the requirements' estimate of about 32,000 (plan corrected to
   about 45,000).
-- Four mutants survive the 120 MHz sign-off mutant check, as at release 1.1 (verification notes,
-  Mutants); the reclaim assertion never fires in the bench; crossed flows over both channels (review C1)
-  still lose a frame by timeout; the C9 flush bound is 15 to 18 cycles against the specified 11.
-- Under plain four-state simulation from an unknown start, the ring ports' done marks go unknown through
-  index registers without a reset, and the reclaim assertion fires in the first data frame; the four-state
-  reset check, which starts from reset, passes (verification notes).
+- Three mutants survive in both configurations (verification notes, Mutants); the reclaim assertion never
+  fires in the bench; crossed flows over both channels (review C1) still lose a frame by timeout; the C9
+  flush bound is 15 to 18 cycles against the specified 11.
 - The full management order fix (the arrival-order record that case 3 needs) stays out of this release,
-  since the locked bench asserts metal revision 1's order in cases 3a and 3b. Case 3b's expected order
-  rests on a one-cycle margin; no case sends a cut management frame.
-- Not checked: ATPG coverage (patterns must be made for release 2.0's new base layers), and the views at
-  the chip level beyond the correlation check.
+  since the bench asserts metal revision 1's order in cases 3a and 3b. Case 3b's expected order rests on a
+  one-cycle margin; no case sends a cut management frame.
+- Not checked: ATPG coverage (patterns must be made for release 2.0's base layers), the timing run at the
+  Liberty table's corner (G2), and the views at the chip level beyond the correlation check.
 
 ## RTL freeze
 
@@ -166,8 +185,9 @@ frozen area at commit f4ebf2a: die 2,233.92 x 1,489.32 um, core 2,210.88 x 1,466
 ```
 rtl/          SystemVerilog, one module per file
 model/        reference model and the reorder protocol models
-tb/           self-checking testbench (locked) and the list of open items
-tests/        scan shift and core-reset abort testbenches, formal proofs of mutants, test inputs
+tb/           self-checking testbench
+tests/        scan shift and core-reset abort testbenches, bench seed and broken-copy runs, formal proofs
+              of mutants, test inputs
 constraints/  SDC by mode (func, shift)
 flow/         technology set-up and one script per layout stage
 checks/       the project's own checks of floorplan, correlation and clock tree
@@ -190,9 +210,9 @@ runs/         run table and records
   layout checks (the spares' counts and reach, the SRAM clock lead and capture, and the revision code's
   one-layer edits among them), the kit's DRC deck on the nine edited revision windows, the density
   check, the view correlation, the scan shift simulation, the core-reset abort test, both equivalence
-  jobs (placed and final netlists against the RTL) and the four-state run. It fails if any of them fails,
-  but not on an open item listed in tb/pending. Make runs at 8 threads unless `THREADS` says otherwise,
-  the count at which release 2.0 was built.
+  jobs (placed and final netlists against the RTL) and the four-state run. It waits for both sign-off
+  runs and fails if either of them or any own check fails. `RELEASE_FLAGS=--release` makes both a release
+  run. Make runs at 8 threads unless `THREADS` says otherwise, the count at which release 2.0 was built.
 - `make release-views` copies the built abstract, timing models, spare list and base-layer digest into
   views/, where sign-off holds them equal to the next build; `make pin-list` writes the placed pins to
   views/rxe_pins.csv, which the floorplan check holds every later placement to.
@@ -200,6 +220,11 @@ runs/         run table and records
   dropped (outside CI; needs Debian's rumur). `make formal` runs the bounded proofs of two surviving
   mutants and `make formal-fail` shows their miters finding changes that do show (outside CI).
   `make reset-abort-fail` shows the core-reset abort test failing on its two broken RTL copies.
+- `make bench-seeds` runs every bench run at seeds 1 to 20 (`BENCH_SEEDS`) at both core periods, and
+  `make bench-fail` shows the bench failing at both periods on the five broken RTL copies
+  `tests/cases/reset_abort_*.patch` and `bench_*.patch` (outside CI, a few minutes each).
+  `make fourstate-final` runs the final netlist four-state from an unknown start with a data frame on
+  each channel; it is a record, not an own check, and fails on release 2.0.1 (see the open items).
 - The test command, which CI runs, is `make ci`.
 
 ## Tools
