@@ -52,4 +52,8 @@ run-13   d819449  sign-off at      0.206   0    0.033   52 / 2    0    976,289  
 release  5a951f4  release run:     0.206   0    0.033   52 / 2    0    976,289  release 2.0 (tag v2.0): rxe PASS
 2.0               rxe PASS,                                                     with --release, rxe_140 OPEN on
                   rxe_140 OPEN                                                  the bench fault; equal to run-13
+release  1f7c730  release run:     0.206   0    0.033   52 / 2    0    976,289  release 2.0.1 (tag v2.0.1): both
+2.0.1             rxe PASS,                                                     configurations PASS with
+                  rxe_140 PASS                                                  --release on run-13's layout,
+                                                                                corrected bench; equal to run-13
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

@@ -24,7 +24,7 @@ and Revision code). The revision block, laid afresh in release 2.0, is drawn in 
 | 1.1 | fdef796 | `v1.1` | run-10 (93ee746) | runs/release-1.1.rst | spares, REVISION register, revision code layout |
 | 1.2 | f2f95ed | `v1.2` | run-11 (3bdb0e8) | runs/release-1.2.rst | metal revision 1 on release 1.1's base layers: management frames in order of arrival; masks Via1, Metal2, Via2, Metal3 |
 | 2.0 | 5a951f4 | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000; signed off at 120 MHz only |
-| 2.0.1 | the commit tagged `v2.0.1` | `v2.0.1` | the release run of 2.0.1 on run-13's layout | runs/release-2.0.1.rst | release 2.0's layout with the bench corrected; signed off at 120 MHz and at 140 MHz |
+| 2.0.1 | 1f7c730 | `v2.0.1` | release run of 1f7c730 on run-13's layout (d819449) | runs/release-2.0.1.rst | release 2.0's layout with the bench corrected; signed off at 120 MHz and at 140 MHz |
 
 Earlier releases are built from their tags. `v2.0`'s `make signoff` does not wait for its two sign-off
 runs, so its exit status does not carry their verdicts: read them from `build/signoff/rxe.log` and
@@ -37,13 +37,21 @@ result. Release 1.0 is built the same way from `v1.0` with `make signoff THREADS
 
 ## Release 2.0.1
 
-**Release 2.0.1 is the commit tagged `v2.0.1`**: release 2.0's layout, unchanged, signed off at the
+**Release 2.0.1 is commit 1f7c730, tagged `v2.0.1`**: release 2.0's layout, unchanged, signed off at the
 specification's 120 MHz and at the 140 MHz speed grade. The RTL, the model, the constraints and the flow
 are release 2.0's, `REVISION` still reads 0x00002000, and sign-off's rebuilt check holds the base-layer
 digest, the spare list and the views to release 2.0's. What changed is the bench, in the two checks that
 failed at 7.143 ns and in three cases added with them, and `make signoff`, which now waits for both
-sign-off runs and returns their verdicts. The release run is made on the tagged commit from a clean clone,
-and runs/release-2.0.1.rst, committed after the tag, gives its result.
+sign-off runs and returns their verdicts.
+
+The release run rebuilt the block from a clean clone with an empty build folder at the default of 8
+threads, with a base-layer digest, spare list, abstract and timing models equal to release 2.0's, and ran
+`make signoff RELEASE_FLAGS=--release`, which ended with status 0: `SIGNOFF PASS rxe: 30 passed` and
+`SIGNOFF PASS rxe_140: 30 passed` (not applicable: lock, frozen, levels, faults), the record checks
+holding all 18 figures of each to run-13's, and every own check passed (runs/release-2.0.1.rst). The same
+`make signoff` at the release commit with `SIGNOFF_FLAGS="--only goals"`, where both configurations end
+`SIGNOFF FAIL`, returned a failing status. CI (`make ci`, 7 steps) passed at 1f7c730 in a clean clone with
+an empty HOME in 12 minutes 24 seconds, beside the release run.
 
 What changed from release 2.0 (verification notes, sections Testbench, Speed grade and Results):
 
@@ -132,8 +140,8 @@ Release 1.2's column is run-10's and run-11's, as its release recorded them. Tim
 | gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
 | four-state reset check | no unknown control output | pass | pass (RTL) | same RTL | make fourstate |
 | DRC, LVS | clean | DRC 0, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
-| period goal of the grade | period_ns <= 7.143 | not applicable | not applicable | 7.143 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | release run after the tag (runs/release-2.0.1.rst) | release run after the tag (runs/release-2.0.1.rst) | sign-off |
+| period goal of the grade | period_ns <= 7.143 | not applicable | not applicable | 7.143; goals 7 of 7 | sign-off goals |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--release` (release 2.0.1 run) | sign-off |
 
 Closed: every row above. Open, with their reasons in the documents:
 
