@@ -101,13 +101,36 @@ foreach clock {clk_core clk_egr} {
 puts "cts: $unbuffered clock nets drove registers without a buffer"
 
 # SRAM CLOCK TAPS
-# Each SRAM clock pin is taken from the core tree ahead of the registers'
-# mean arrival by the designed skew sram_clock_lead: the read data gain that
-# time, and the SRAM inputs need far fewer hold buffers. The tap is the
-# nearest ungated tree net whose arrival, plus a buffer beside the SRAM, is
-# closest to that time.
+# Each SRAM clock pin is taken from the core tree ahead of the earliest
+# clock of its capture registers by the designed skew sram_clock_lead: the
+# read data gain that time, and the SRAM inputs need far fewer hold buffers.
+# The tap is the nearest ungated tree net whose arrival, plus a buffer beside
+# the SRAM, is closest to that time.
 proc late_arrival {pin} {
     return [get_property $pin arrival_max_rise]
+}
+
+# Clock pins of the registers that take an SRAM's read data
+proc capture_clock_pins {inst} {
+    set pins {}
+    foreach output [get_pins [$inst getName]/A_DOUT*] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set clock [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+            if {[llength $clock]} {
+                lappend pins $clock
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "[$inst getName] has no capture register"
+    }
+    return $pins
+}
+
+proc tap_target {inst} {
+    global capture_pins sram_clock_lead
+    set earliest [tcl::mathfunc::min {*}[lmap pin $capture_pins($inst) {late_arrival $pin}]]
+    return [expr {$earliest - $sram_clock_lead}]
 }
 
 proc register_mean {} {
@@ -120,7 +143,9 @@ proc register_mean {} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set tap_target [expr {[register_mean] - $sram_clock_lead}]
+foreach inst $srams {
+    set capture_pins($inst) [capture_clock_pins $inst]
+}
 
 set taps {}
 foreach entry [clock_nets [[$block findBTerm clk_core] getNet] 0 0] {
@@ -136,8 +161,8 @@ foreach entry [clock_nets [[$block findBTerm clk_core] getNet] 0 0] {
 
 # The nearest tap, by distance and by the error in time that it gives with
 # the expected delay from the tap to the SRAM pin
-proc choose_tap {x y delay} {
-    global taps tap_target sram_tap_cost_per_um
+proc choose_tap {x y delay tap_target} {
+    global taps sram_tap_cost_per_um
     set best {}
     set best_cost 1e9
     foreach tap $taps {
@@ -155,7 +180,7 @@ proc choose_tap {x y delay} {
 foreach inst $srams {
     set pin [$inst findITerm A_CLK]
     lassign [$pin getAvgXY] found x y
-    set tap [choose_tap [microns $x] [microns $y] $sram_tap_delay]
+    set tap [choose_tap [microns $x] [microns $y] $sram_tap_delay [tap_target $inst]]
     $pin connect [lindex $tap 0]
     set name [string map {.u_macro {}} [$inst getName]]_clock
     insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [$inst getName]/A_CLK] \
@@ -184,6 +209,7 @@ for {set round 0} {$round < $sram_tap_rounds} {incr round} {
     set moved 0
     foreach inst $srams {
         set arrival [late_arrival [get_pins [$inst getName]/A_CLK]]
+        set tap_target [tap_target $inst]
         set miss [expr {abs($arrival - $tap_target)}]
         if {$miss < [lindex $best($inst) 0]} {
             set best($inst) [list $miss $chosen($inst)]
@@ -193,7 +219,7 @@ for {set round 0} {$round < $sram_tap_rounds} {incr round} {
         }
         lassign [[$inst findITerm A_CLK] getAvgXY] found x y
         set delay [expr {$arrival - [lindex $chosen($inst) 1]}]
-        set chosen($inst) [choose_tap [microns $x] [microns $y] $delay]
+        set chosen($inst) [choose_tap [microns $x] [microns $y] $delay $tap_target]
         move_tap $inst $chosen($inst)
         incr moved
     }
@@ -204,7 +230,7 @@ for {set round 0} {$round < $sram_tap_rounds} {incr round} {
 }
 foreach inst $srams {
     set arrival [late_arrival [get_pins [$inst getName]/A_CLK]]
-    if {abs($arrival - $tap_target) > [lindex $best($inst) 0]} {
+    if {abs($arrival - [tap_target $inst]) > [lindex $best($inst) 0]} {
         move_tap $inst [lindex $best($inst) 1]
         set chosen($inst) [lindex $best($inst) 1]
     }
@@ -217,6 +243,7 @@ estimate_parasitics -placement
 # moves the other SRAMs' delays too.
 foreach inst $srams {
     set pin [get_pins [$inst getName]/A_CLK]
+    set tap_target [tap_target $inst]
     set best_miss [expr {abs([late_arrival $pin] - $tap_target)}]
     if {$best_miss <= $sram_lead_tolerance} {
         continue
@@ -233,7 +260,7 @@ foreach inst $srams {
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
         move_tap $inst [lindex $candidate 1]
         estimate_parasitics -placement
-        set miss [expr {abs([late_arrival $pin] - $tap_target)}]
+        set miss [expr {abs([late_arrival $pin] - [tap_target $inst])}]
         if {$miss < $best_miss} {
             set best_miss $miss
             set best_tap [lindex $candidate 1]
@@ -291,7 +318,8 @@ set report [open $build/cts/sram_clocks.txt w]
 puts $report "register_mean_ns [format %.3f $register_mean]"
 foreach inst $srams {
     set arrival [late_arrival [get_pins [$inst getName]/A_CLK]]
-    puts $report "[$inst getName] arrival_ns [format %.3f $arrival] lead_ns [format %.3f [expr {$register_mean - $arrival}]]"
+    set capture_lead [expr {[tap_target $inst] + $sram_clock_lead - $arrival}]
+    puts $report "[$inst getName] arrival_ns [format %.3f $arrival] lead_ns [format %.3f [expr {$register_mean - $arrival}]] capture_lead_ns [format %.3f $capture_lead]"
 }
 close $report
 

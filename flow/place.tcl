@@ -21,7 +21,8 @@ global_placement -density $place_density
 # SCAN CHAINS
 # Flops are stitched by location: chains of equal length follow a serpentine
 # through bands of rows. Chain 7 takes the clk_egr flops first, then a lockup
-# latch, then core flops. No chain ends on a synchronizer's first stage.
+# latch, then core flops. Every chain ends on a flop with a reset that is not
+# a synchronizer's first stage.
 proc net_of {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
@@ -137,13 +138,36 @@ $tie setLocation $x $y
 $lockup setPlacementStatus PLACED
 $tie setPlacementStatus PLACED
 
+# A chain ends on a flop with a reset of its own, so that scan_out is known
+# once the resets are released, and not on a synchronizer's first stage.
+# Without a reset the flop's RESET_B is held by a tie cell.
+proc reset_flop {flop} {
+    set net [net_of $flop RESET_B]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc chain_end {flop} {
+    global lockup
+    return [expr {$flop ne $lockup && [reset_flop $flop] && ![first_stage $flop]}]
+}
+
 set report [open $build/place/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order $members($chain)
-    if {[first_stage [lindex $order end]]} {
+    if {![chain_end [lindex $order end]]} {
         set position [expr {[llength $order] - 2}]
-        while {[lindex $order $position] eq $lockup || [first_stage [lindex $order $position]]} {
+        while {$position >= 0 && ![chain_end [lindex $order $position]]} {
             incr position -1
+        }
+        if {$position < 0} {
+            error "scan chain $chain has no flop with a reset to end on"
         }
         set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
     }

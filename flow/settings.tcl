@@ -136,12 +136,14 @@ set cts_buffer_distance 400.0
 set cts_max_skew 0.15
 set clock_tap_cell sg13g2_buf_4
 
-# Designed skew of the SRAM clock pins ahead of the registers' mean arrival,
-# with the delay expected of the buffer beside each SRAM, the weight of the
-# tap's distance in choosing it (ns per um), the tolerance on the lead and the
-# most rounds of choosing again. At 7.143 ns the lead's floor is 0.28 ns
-# (design plan, Speed grade 140 MHz), and the clock-tree check holds 0.45.
-set sram_clock_lead 0.55
+# Designed skew of each SRAM clock pin ahead of the earliest clock of its
+# capture registers, with the delay expected of the buffer beside each SRAM,
+# the weight of the tap's distance in choosing it (ns per um), the tolerance
+# on the lead and the most rounds of choosing again. At 7.143 ns the banks'
+# floor is 0.33 ns over each capture register's own clock, and the lead
+# keeps the tree stage's setup margin above it (design plan, SRAM clock lead
+# per capture register). Placement takes the same lead as a latency.
+set sram_clock_lead 0.65
 set sram_tap_delay 0.15
 set sram_tap_cost_per_um 0.0002
 set sram_lead_tolerance 0.05
