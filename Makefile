@@ -69,7 +69,8 @@ signoff: all picture region-pictures
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks check-floorplan-final check-density check-revision-drc scan-shift reset-abort equiv equiv-final fourstate
+own-checks: checks check-floorplan-final check-density check-revision-drc scan-shift reset-abort equiv equiv-final fourstate \
+	fourstate-final
 
 fourstate:
 	tools/fourstate.sh
