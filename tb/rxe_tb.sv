@@ -2024,6 +2024,7 @@ module rxe_tb;
         fail($sformatf("the missing frame came past the flush bound at only %0d of %0d skews", checked, PADDED_SKEWS));
       expect_counters(lost, late, 0);
       expect_register(REG_FRAME_ERRS, board.resolved_frame_errors, "FRAME_ERRS");
+      management_wait(lost, late);
     endtask
 
     // an odd key under which a padded frame's aggregation header lists one packet of 5 bytes or more,
@@ -2194,6 +2195,174 @@ module rxe_tb;
         fail($sformatf("unseeded frame left %0.1f cycles before its settle time", -settle_delay));
       if (first_hold < 0)
         fail("the padded stream ended before a channel was held off beyond padding");
+    endtask
+
+    // Flow F fills channel 0's buffer behind a lost number, and a data header D of flow G that ends at
+    // its header waits there for room, with the register read M0 taken behind it. Channel 1's read M1
+    // comes next and must be answered before F's timeout. Held off behind M0 it would pause F's count,
+    // and only that timeout frees the room that D, and so M0, waits for.
+    static task management_wait(inout int lost, input int late);
+      /*verilator no_inline_task*/
+      string what;
+      expected_frame held[$];
+      expected_frame frame;
+      expected_frame padded;
+      wire_plan plan;
+      wire_request second;
+      words_t read_lost;
+      received_packet answer [2];
+      logic [31:0] value;
+      logic [31:0] start_value [4];
+      int counter_address [4];
+      string counter_name [4];
+      int added [4];
+      longint origin;
+      longint deadline;
+      int timeout_cycles;
+      int packets_before;
+      int fcs_before;
+      real waited;
+
+      what = "management wait case";
+      timeout_cycles = 4000;
+      gap_percent = 0;
+      register_write(0, REG_TIMEOUT, timeout_cycles, timeout_cycles);
+      seed_flow(8, 2, 100, 0);
+      seed_flow(9, 2, 200, 1);
+      counter_address = '{REG_FRAMES0, REG_FRAMES1, REG_PACKETS, REG_FCS_ERRS};
+      counter_name = '{"FRAMES0", "FRAMES1", "PACKETS", "FCS_ERRS"};
+      foreach (counter_address[i])
+        register_read(0, counter_address[i], start_value[i]);
+      packets_before = board.resolved_packets;
+      fcs_before = board.resolved_fcs_errors;
+
+      // F's frames from 102 on fill the buffer exactly
+      factory.next_sequence[flow_of(8, 2)] = 102;
+      for (int n = 0; n < BUFFER_WORDS / buffer_words(128); n++) begin
+        frame = factory.next_filled(8, 2, 128, 2);
+        board.expect_frame(frame);
+        held.push_back(frame);
+        void'(queue_frame(0, frame));
+      end
+
+      // D, then M0's header on the next edge
+      padded = padded_frame(9, 2);
+      padded.name = "D of the management wait case";
+      board.expect_frame(padded);
+      read_lost = register_read_frame(REG_LOST);
+      plan = new();
+      plan.add(padded.words, -1, 0, 1'b1);
+      plan.add(read_lost, -1, 0, 1'b1);
+      void'(queue_plan(0, plan, padded));
+      deadline = core_cycle + 10000;
+      while (plan.request.taken.size() < 2) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("%s: headers of D and M0 not taken on channel 0", what));
+          board.dump_pending();
+          bench_log::finish();
+          return;
+        end
+      end
+      origin = held[0].header_cycle;
+      if (plan.request.taken[1] != plan.request.taken[0] + 1)
+        fail($sformatf("%s: M0's header taken %0d edges after D's, planned 1", what,
+                       plan.request.taken[1] - plan.request.taken[0]));
+
+      // M1 must not wait for M0
+      second = queue_words(1, read_lost);
+      deadline = origin + timeout_cycles;
+      while (responses.size() == 0) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("%s: M1 on channel 1 not answered by TIMEOUT (%0d cycles) after F's first held header, with M0 waiting behind D on channel 0",
+                         what, timeout_cycles));
+          board.dump_pending();
+          bench_log::finish();
+          return;
+        end
+      end
+      answer[1] = responses.pop_front();
+      check_response(answer[1], read_lost[1], 1'b1, lost, 1'b0, {what, ": M1"});
+      if (second.taken.size() == 0 || second.taken[0] <= plan.request.taken[1])
+        fail($sformatf("%s: M1's header was not taken after M0's", what));
+      if (plan.request.taken.size() != 2)
+        fail($sformatf("%s: M0's command word was taken before M1 was answered", what));
+      if (held[0].consumed != 0)
+        fail($sformatf("%s: F's frame %0d left before M1 was answered", what, held[0].sequence_number));
+      $display("loss: %s: F's %0d frames on channel 0 from cycle 0, D's header on cycle %0d, M0's on %0d, M1's on %0d",
+               what, held.size(), plan.request.taken[0] - origin, plan.request.taken[1] - origin,
+               second.taken[0] - origin);
+      $display("loss: %s: M1 answered on cycle %0.1f with LOST %0d, while M0 waits on channel 0",
+               what, (answer[1].first_time - held[0].header_time) / core_period_ns, response_value(answer[1]));
+
+      // F's timeout frees the room that D waits for
+      deadline = origin + timeout_cycles + CROSSED_RELEASE + 1000;
+      while (held[0].consumed == 0) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("%s: F's frame %0d not delivered %0d cycles after its header, TIMEOUT is %0d", what,
+                         held[0].sequence_number, core_cycle - origin, timeout_cycles));
+          board.dump_pending();
+          bench_log::finish();
+          return;
+        end
+      end
+      waited = (held[0].first_beat_time - held[0].header_time) / core_period_ns;
+      $display("loss: %s: F's timeout taken, frame %0d left %0.1f cycles after its header (TIMEOUT %0d)",
+               what, held[0].sequence_number, waited, timeout_cycles);
+      if (waited < timeout_cycles || waited > timeout_cycles + CROSSED_RELEASE)
+        fail($sformatf("%s: F's frame %0d left %0.1f cycles after its header, TIMEOUT is %0d", what,
+                       held[0].sequence_number, waited, timeout_cycles));
+
+      // then D goes in and M0 is executed
+      deadline = core_cycle + RESPONSE_LIMIT;
+      while (responses.size() == 0) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("%s: M0 not answered %0d cycles after F's timeout", what, RESPONSE_LIMIT));
+          board.dump_pending();
+          bench_log::finish();
+          return;
+        end
+      end
+      answer[0] = responses.pop_front();
+      check_response(answer[0], read_lost[1], 1'b1, lost + 1, 1'b0, {what, ": M0"});
+      if (plan.request.taken.size() < 4 || plan.request.taken[2] < origin + timeout_cycles)
+        fail($sformatf("%s: M0's command word was taken before F's count could reach TIMEOUT", what));
+      deadline = core_cycle + 20000;
+      while (!padded.done || !held[held.size() - 1].done) begin
+        @(posedge clk_core);
+        if (core_cycle > deadline) begin
+          fail($sformatf("%s: D or F's frames not delivered after M0's response", what));
+          board.dump_pending();
+          bench_log::finish();
+          return;
+        end
+      end
+      if (padded.first_beat_time < held[0].first_beat_time)
+        fail($sformatf("%s: D left before F's timeout freed room for it", what));
+      $display("loss: %s: M0's command word taken on cycle %0d, M0 answered on cycle %0.1f with LOST %0d, D delivered on cycle %0.1f with status %04b, F's last frame on cycle %0.1f",
+               what, plan.request.taken[2] - origin, (answer[0].first_time - held[0].header_time) / core_period_ns,
+               response_value(answer[0]), (padded.first_beat_time - held[0].header_time) / core_period_ns,
+               padded.alternatives[padded.resolved].packets[0].status,
+               (held[held.size() - 1].first_beat_time - held[0].header_time) / core_period_ns);
+
+      // counters
+      wait_quiet(20000);
+      lost++;
+      expect_register(REG_LOST, lost, {what, ": LOST"});
+      expect_register(REG_LATE, late, {what, ": LATE"});
+      expect_register(REG_DROPPED, 0, {what, ": DROPPED"});
+      expect_register(REG_FRAME_ERRS, board.resolved_frame_errors, {what, ": FRAME_ERRS"});
+      added = '{held.size() + 1, 0, board.resolved_packets - packets_before, board.resolved_fcs_errors - fcs_before};
+      foreach (counter_address[i]) begin
+        register_read(0, counter_address[i], value);
+        if (value !== start_value[i] + added[i])
+          fail($sformatf("%s: %s rose by %0d, expected %0d", what, counter_name[i], value - start_value[i], added[i]));
+      end
+      $display("loss: %s: LOST %0d, LATE %0d, DROPPED 0, FRAME_ERRS %0d; FRAMES0 up %0d, FRAMES1 up %0d, PACKETS up %0d, FCS_ERRS up %0d",
+               what, lost, late, board.resolved_frame_errors, added[0], added[1], added[2], added[3]);
     endtask
 
     // LATE AND DUPLICATE FRAMES
