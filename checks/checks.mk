@@ -74,7 +74,11 @@ check-revision-drc: $(BUILD)/final/rxe.gds
 check-rc-correlation: $(BUILD)/$(ROUTED_STAGE)/rxe.odb
 	$(call check,checks/rc_correlation.tcl,rc_correlation,$(ROUTED_STAGE))
 
-# Slack predicted at place, cts and global route against the routed slack
+# Slack predicted at place, cts and global route against the routed slack,
+# and each stage's setup margin against its optimism on the paths that later
+# stages left unchanged. CHECK_SETTINGS='FILE ...' sources each FILE after
+# the flow's settings in every session, for a build made with other settings
+# or to judge other margins.
 check-wns-prediction: $(BUILD)/place/rxe.odb $(BUILD)/cts/rxe.odb $(BUILD)/$(ROUTED_STAGE)/rxe.odb
 	$(call check,checks/wns_prediction.tcl,wns_prediction,$(ROUTED_STAGE))
 

@@ -126,8 +126,9 @@ check                        reads                holds
                                                   mean arrival at the slow corner
 ``check-clock-tree-routed``  route, extracted     the same
 ``check-rc-correlation``     route, extracted     wire R and C before extraction, below
-``check-wns-prediction``     place, cts, global   each stage's slack against the routed slack, below
-                             route, route
+``check-wns-prediction``     place, cts, global   each stage's slack against the routed slack, and its
+                             route, route         setup margin against its optimism on unchanged paths,
+                                                  below
 ``check-density``            final GDS            the kit's density rules on Metal1 to Metal5 and TopMetal1
 ``check-view-correlation``   views, final         each timing model's port setup, hold and clock-to-output
                              netlist and SPEF     against the netlist and SPEF of its corner, within 10 ps
@@ -221,10 +222,17 @@ A next block starts from these values and refits them once it routes:
 - ``make check-wns-prediction`` times the routed design's 200 worst setup endpoints (slow, func) as
   placement (ideal clocks with the SRAM lead), the clock tree and the global routes see them. The WNS
   difference over the set and the mean absolute difference per endpoint must each stay within 0.3 ns.
-- Each setup margin is the stage's largest optimism (its slack above the routed slack at one endpoint)
-  over three routed builds, rounded up to 0.05 ns. The report's largest difference is the largest of
-  either sign, so a negative one sends us to the per-endpoint slacks in
-  ``build/checks/wns_prediction_STAGE.txt`` for the optimism.
+- The same check holds each stage's setup margin. At every endpoint of the set it asks whether the
+  routed worst path was already present at the stage, with the same cells by instance name from startpoint
+  to endpoint, each driving the next. A resized cell keeps the path, while an added or removed buffer or
+  another startpoint changes it. The largest optimism (the stage's slack above the routed slack) at the
+  endpoints whose path is unchanged must not exceed the stage's ``setup_margin``, and a changed path
+  counts at the stage that built it. The report gives the count of changed paths, the largest optimism
+  over the whole set and over the unchanged paths, and that optimism rounded up to 0.05 ns.
+- ``build/checks/wns_prediction_STAGE.txt`` holds one row per endpoint: the cells on its worst path, a
+  checksum of their instance names in order, whether the routed path is present, and the slack.
+  ``CHECK_SETTINGS`` names files that are read after the flow's settings, such as the SRAM clock lead that
+  an older build was placed with.
 
 What carries over
 -----------------
