@@ -6,10 +6,11 @@ CHECKER = openroad -no_splash -exit
 ROUTED_STAGE ?= route
 
 .PHONY: checks check-floorplan check-floorplan-final check-rc-correlation check-wns-prediction \
-	check-clock-tree check-clock-tree-routed check-capture check-density check-view-correlation check-revision
+	check-clock-tree check-clock-tree-routed check-capture check-sram-hold check-density check-view-correlation \
+	check-revision record-sram-corner
 
 checks: check-floorplan check-clock-tree check-rc-correlation check-wns-prediction check-clock-tree-routed \
-	check-floorplan-final check-capture check-view-correlation check-revision
+	check-floorplan-final check-capture check-sram-hold check-view-correlation check-revision
 
 # $(call check,SCRIPT,NAME,STAGE): a check that ends without its verdict
 # line fails with the end of its log.
@@ -38,6 +39,33 @@ check-floorplan-final: $(BUILD)/final/rxe.gds
 # SRAM read data into their capture registers, on the final layout
 check-capture: $(BUILD)/final/rxe.gds
 	$(call check,checks/capture.tcl,capture_final,final)
+
+# Hold into every SRAM input by group at both corners on the final layout,
+# with the routed layout's figures beside them
+check-sram-hold: $(BUILD)/final/rxe.gds $(BUILD)/route/rxe.odb
+	$(call check,checks/sram_hold.tcl,sram_hold_final,final)
+
+# $(call record,SCRIPT,NAME,STAGE): a record judges nothing, but one that ends
+# without its last line fails as a check does.
+define record
+@mkdir -p $(BUILD)/checks
+@rm -f $(BUILD)/checks/$(2).rpt
+@CHECK_STAGE=$(3) $(CHECKER) -log $(BUILD)/checks/$(2).log $(1) > /dev/null; status=$$?; \
+if grep -q '^RECORD $(2) ' $(BUILD)/checks/$(2).rpt 2> /dev/null; then \
+	cat $(BUILD)/checks/$(2).rpt; \
+else \
+	tail -n 20 $(BUILD)/checks/$(2).log; \
+	echo "RECORD $(2) FAIL: the record stopped, see $(BUILD)/checks/$(2).log"; \
+	status=1; \
+fi; \
+exit $$status
+endef
+
+# SRAM reads on the final layout at both core periods, as laid out, at the
+# capture check's limits and at the SRAM Liberty table's largest clock slew
+# and read data load
+record-sram-corner: $(BUILD)/final/rxe.gds
+	$(call record,checks/sram_corner.tcl,sram_corner_final,final)
 
 # Metal density of the filled GDS by the kit's density rules, which the
 # sign-off run leaves out

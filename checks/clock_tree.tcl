@@ -6,8 +6,12 @@ if {[info exists ::env(CHECK_STAGE)]} {
 }
 
 # CORNER SESSION
-# Late clock arrival at every register clock pin of both domains and at
-# each SRAM clock pin, with the tree built, in func at one corner.
+# Late clock arrival at every register clock pin of both domains, at each
+# SRAM clock pin and at the clock pin of every register that captures an
+# SRAM's read data, with the tree built, in func at one corner. A capture
+# register takes an A_DOUT net on its D pin, directly or through the buffers
+# and inverters that repair puts at the pin. Its arrival includes the clock
+# gate and the buffers of its gated branch.
 if {[info exists ::env(SESSION)]} {
     source flow/settings.tcl
     set corner $::env(SESSION)
@@ -21,13 +25,37 @@ if {[info exists ::env(SESSION)]} {
     set rows $::env(SESSION_ROWS)
     load_parasitics $stage [file rootname $rows].spef
 
+    proc capture_registers {sram} {
+        set registers {}
+        set nets [get_nets -quiet -of_objects [get_pins $sram/A_DOUT*]]
+        while {[llength $nets]} {
+            set next {}
+            foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+                    lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } elseif {[get_property $load lib_pin_name] eq "D" && [llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+                    lappend registers [get_full_name $cell]
+                }
+            }
+            set nets $next
+        }
+        return [lsort -unique $registers]
+    }
+
     set channel [open $rows w]
     set srams {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend srams [$inst getName]
-            set pin [get_pins [$inst getName]/A_CLK]
+            set sram [$inst getName]
+            lappend srams $sram
+            set pin [get_pins $sram/A_CLK]
             puts $channel "sram clk_core [get_full_name $pin] [get_property $pin arrival_max_rise]"
+            foreach register [capture_registers $sram] {
+                set clock_pin [get_pins $register/CLK]
+                puts $channel [list capture [get_full_name $pin] [get_full_name $clock_pin] \
+                    [get_property $clock_pin arrival_max_rise]]
+            }
         }
     }
     foreach clock {clk_core clk_egr} {
@@ -45,11 +73,20 @@ run_check clock_tree_$stage {
     source flow/settings.tcl
 
     # TARGETS
-    # The plan takes each SRAM clock pin 0.55 ns ahead of the mean arrival
-    # at the registers, at the slow corner; the floor is that of the 140 MHz
-    # grade (design plan, Speed grade 140 MHz).
-    set lead_least 0.45
-    set lead_most 0.7
+    # Each SRAM clock pin leads every one of its capture registers' own clock
+    # by at least the macro's floor at the slow corner, the read path's need at
+    # 7.143 ns (design plan, SRAM clock lead per capture register). The upper
+    # bound is no timing limit and only catches a wrong tap.
+    set floors {
+        u_buf0_a.u_macro 0.32
+        u_buf0_b.u_macro 0.33
+        u_buf1_a.u_macro 0.33
+        u_buf1_b.u_macro 0.33
+        u_keys.u_macro   -0.94
+        u_ring0.u_macro  -1.02
+        u_ring1.u_macro  -1.01
+    }
+    set lead_most 0.90
     set srams_planned 7
 
     proc mean {values} {
@@ -65,11 +102,18 @@ run_check clock_tree_$stage {
         set pins(clk_egr) {}
         foreach row [run_session checks/clock_tree.tcl $corner $build/checks/clock_tree_${stage}_$corner.txt 4] {
             lassign $row kind clock pin arrival
-            lappend arrivals($kind,$clock) $arrival
-            if {$kind eq "sram"} {
-                set sram_arrival($corner,$pin) $arrival
-            } else {
-                lappend pins($clock) [list $pin $arrival]
+            switch $kind {
+                sram {
+                    lappend arrivals(sram,clk_core) $arrival
+                    set sram_arrival($corner,$pin) $arrival
+                }
+                capture {
+                    lappend capture($corner,$clock) [list $pin $arrival]
+                }
+                default {
+                    lappend arrivals(register,$clock) $arrival
+                    lappend pins($clock) [list $pin $arrival]
+                }
             }
         }
         foreach clock {clk_core clk_egr} {
@@ -92,10 +136,11 @@ run_check clock_tree_$stage {
     }
 
     # SRAM CLOCK LEAD
-    # Lead is the registers' mean arrival less the SRAM pin's arrival. The
-    # mean of the seven and each one are held to the band at the slow
-    # corner; the fast corner is shown.
-    table {"SRAM clock pin" 30 "slow arrival" 13 "slow lead" 10 "fast lead" 10 target 14 result 6}
+    # The lead over a capture register is that register's late clock arrival
+    # less the SRAM pin's. Every capture register of a macro is held to the
+    # floor and the bound at the slow corner; the fast corner is shown.
+    table {macro 17 registers 10 "slow arrival" 13 "least lead" 11 "at register" 48 "largest lead" 13 \
+        "fast least" 11 floor 6 bound 6 result 6}
     set count [llength $sram_pins(slow)]
     if {$count != $srams_planned} {
         fault "$count SRAM clock pins, planned $srams_planned"
@@ -104,19 +149,41 @@ run_check clock_tree_$stage {
         error "no SRAM clock pin"
     }
     foreach pin $sram_pins(slow) {
-        set lead [expr {$register_mean(slow) - $sram_arrival(slow,$pin)}]
-        set fast_lead -
-        if {[info exists sram_arrival(fast,$pin)]} {
-            set fast_lead [format %.3f [expr {$register_mean(fast) - $sram_arrival(fast,$pin)}]]
+        set macro [file dirname $pin]
+        if {![dict exists $floors $macro]} {
+            error "no floor for $macro"
         }
-        table_row $pin [format %.3f $sram_arrival(slow,$pin)] [format %.3f $lead] $fast_lead "0.45 to 0.7 ns" \
-            [judge [expr {$lead >= $lead_least && $lead <= $lead_most}] [format "%s leads by %.3f ns" $pin $lead]]
+        set floor [dict get $floors $macro]
+        if {![info exists capture(slow,$pin)]} {
+            table_row $macro 0 [format %.3f $sram_arrival(slow,$pin)] - - - - $floor $lead_most \
+                [judge 0 "$macro has no capture register"]
+            continue
+        }
+        set leads [lsort -real -index 1 [lmap entry $capture(slow,$pin) {
+            list [file dirname [lindex $entry 0]] [expr {[lindex $entry 1] - $sram_arrival(slow,$pin)}]
+        }]]
+        lassign [lindex $leads 0] least_register least
+        set largest [lindex $leads end 1]
+        set fast_least -
+        if {[info exists capture(fast,$pin)] && [info exists sram_arrival(fast,$pin)]} {
+            set fast_least [format %.3f [expr {[tcl::mathfunc::min {*}[lmap entry $capture(fast,$pin) {lindex $entry 1}]] \
+                - $sram_arrival(fast,$pin)}]]
+        }
+        set reasons {}
+        if {$least < $floor} {
+            lappend reasons [format "leads %s by %.3f ns, below its floor of %.2f ns" $least_register $least $floor]
+        }
+        if {$largest > $lead_most} {
+            lappend reasons [format "leads %s by %.3f ns, above %.2f ns" [lindex $leads end 0] $largest $lead_most]
+        }
+        table_row $macro [llength $leads] [format %.3f $sram_arrival(slow,$pin)] [format %.3f $least] $least_register \
+            [format %.3f $largest] $fast_least [format %.2f $floor] [format %.2f $lead_most] \
+            [judge [expr {![llength $reasons]}] "$macro [join $reasons {, }]"]
     }
-    set lead [expr {$register_mean(slow) - $sram_mean(slow)}]
-    table_row "mean of $count" [format %.3f $sram_mean(slow)] [format %.3f $lead] \
-        [format %.3f [expr {$register_mean(fast) - $sram_mean(fast)}]] "0.45 to 0.7 ns" \
-        [judge [expr {$lead >= $lead_least && $lead <= $lead_most}] [format "SRAM clocks lead by %.3f ns on the mean" $lead]]
     say ""
     say "arrivals are late rising arrivals from the clock port, in ns; skew is the latest register less the earliest"
+    say "a lead is a capture register's arrival less its SRAM clock pin's, held to the floor and bound at the slow corner"
     say [format "register mean on clk_core: slow %.3f ns, fast %.3f ns" $register_mean(slow) $register_mean(fast)]
+    say [format "mean lead of the %d SRAM clock pins over the register mean (not judged): slow %.3f ns, fast %.3f ns" \
+        $count [expr {$register_mean(slow) - $sram_mean(slow)}] [expr {$register_mean(fast) - $sram_mean(fast)}]]
 }

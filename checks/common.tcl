@@ -29,6 +29,23 @@ proc run_check {name body} {
     exit 1
 }
 
+# A record prints its tables and judges nothing. It fails as a check does
+# when it stops on an error.
+proc run_record {name body} {
+    global check_report
+    file mkdir $::env(BUILD_DIR)/checks
+    set check_report [open $::env(BUILD_DIR)/checks/$name.rpt w]
+    if {[catch {uplevel #0 $body} message]} {
+        say ""
+        say "RECORD $name FAIL: cannot run: $message"
+        close $check_report
+        exit 1
+    }
+    say "RECORD $name DONE"
+    close $check_report
+    exit 0
+}
+
 proc say {line} {
     global check_report
     puts $line

@@ -122,9 +122,13 @@ check                        reads                holds
 ``check-capture``            final DEF            SRAM read data reach registers through buffers and
                                                   inverters only, within 300 um
 ``check-clock-tree``         cts DEF              insertion delay and skew (shown); each of the 7 SRAM clock
-                                                  pins and their mean 0.3 to 0.7 ns ahead of the registers'
-                                                  mean arrival at the slow corner
+                                                  pins ahead of every one of its capture registers by at
+                                                  least the macro's floor and at most 0.90 ns at the slow
+                                                  corner, the fast corner and the mean lead shown
 ``check-clock-tree-routed``  route, extracted     the same
+``check-sram-hold``          final and route,     hold slack of every SRAM input group at the fast and slow
+                             extracted            corners, at least 0.10 ns on the final layout, the routed
+                                                  figures shown
 ``check-rc-correlation``     route, extracted     wire R and C before extraction, below
 ``check-wns-prediction``     place, cts, global   each stage's slack against the routed slack, and its
                              route, route         setup margin against its optimism on unchanged paths,
@@ -136,6 +140,11 @@ check                        reads                holds
 ``equiv``                    place netlist, RTL   equivalence in func
 ``fourstate``                RTL, testbench       no control output unknown after reset
 ===========================  ===================  ==========================================================
+
+``make record-sram-corner`` is a record outside the checks. It times every SRAM read on the final layout
+at both core periods: with the layout's own clock slew and read data loads, at the capture check's limits
+(0.10 ns on ``A_CLK``, 35 fF on each ``A_DOUT`` net) and at the last entry of the SRAM Liberty tables
+(0.595 ns, 64 fF). It ends with ``RECORD NAME DONE``, or ``RECORD NAME FAIL: reason`` when it cannot run.
 
 ``ROUTED_STAGE`` (default ``route``) names the routed layout of the correlation, prediction and routed
 clock checks, which therefore judge the layout before the ECO stage unless it is set to ``eco``.
