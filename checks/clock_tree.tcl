@@ -74,18 +74,22 @@ run_check clock_tree_$stage {
 
     # TARGETS
     # Each SRAM clock pin leads every one of its capture registers' own clock
-    # by at least the macro's floor at the slow corner, the read path's need at
-    # 7.143 ns (design plan, SRAM clock lead per capture register). The upper
+    # at the slow corner by at least its band's lower bound: the macro's floor,
+    # the read path's need at 7.143 ns, with the tree stage's setup margin
+    # above it, and no less than the lead that the SRAM inputs' hold budget
+    # rests on (design plan, SRAM clock lead per capture register). The upper
     # bound is no timing limit and only catches a wrong tap.
     set floors {
-        u_buf0_a.u_macro 0.32
-        u_buf0_b.u_macro 0.33
+        u_buf0_a.u_macro 0.34
+        u_buf0_b.u_macro 0.35
         u_buf1_a.u_macro 0.33
-        u_buf1_b.u_macro 0.33
-        u_keys.u_macro   -0.94
-        u_ring0.u_macro  -1.02
+        u_buf1_b.u_macro 0.34
+        u_keys.u_macro   -0.95
+        u_ring0.u_macro  -1.01
         u_ring1.u_macro  -1.01
     }
+    set floor_margin 0.25
+    set lead_hold 0.55
     set lead_most 0.90
     set srams_planned 7
 
@@ -138,9 +142,9 @@ run_check clock_tree_$stage {
     # SRAM CLOCK LEAD
     # The lead over a capture register is that register's late clock arrival
     # less the SRAM pin's. Every capture register of a macro is held to the
-    # floor and the bound at the slow corner; the fast corner is shown.
+    # band at the slow corner; the fast corner is shown.
     table {macro 17 registers 10 "slow arrival" 13 "least lead" 11 "at register" 48 "largest lead" 13 \
-        "fast least" 11 floor 6 bound 6 result 6}
+        "fast least" 11 floor 6 band 12 result 6}
     set count [llength $sram_pins(slow)]
     if {$count != $srams_planned} {
         fault "$count SRAM clock pins, planned $srams_planned"
@@ -154,8 +158,10 @@ run_check clock_tree_$stage {
             error "no floor for $macro"
         }
         set floor [dict get $floors $macro]
+        set lead_least [expr {max($floor + $floor_margin, $lead_hold)}]
+        set band [format "%.2f to %.2f" $lead_least $lead_most]
         if {![info exists capture(slow,$pin)]} {
-            table_row $macro 0 [format %.3f $sram_arrival(slow,$pin)] - - - - $floor $lead_most \
+            table_row $macro 0 [format %.3f $sram_arrival(slow,$pin)] - - - - $floor $band \
                 [judge 0 "$macro has no capture register"]
             continue
         }
@@ -170,19 +176,21 @@ run_check clock_tree_$stage {
                 - $sram_arrival(fast,$pin)}]]
         }
         set reasons {}
-        if {$least < $floor} {
-            lappend reasons [format "leads %s by %.3f ns, below its floor of %.2f ns" $least_register $least $floor]
+        if {$least < $lead_least} {
+            lappend reasons [format "leads %s by %.3f ns, below its band's %.2f ns (floor %.2f ns)" \
+                $least_register $least $lead_least $floor]
         }
         if {$largest > $lead_most} {
             lappend reasons [format "leads %s by %.3f ns, above %.2f ns" [lindex $leads end 0] $largest $lead_most]
         }
         table_row $macro [llength $leads] [format %.3f $sram_arrival(slow,$pin)] [format %.3f $least] $least_register \
-            [format %.3f $largest] $fast_least [format %.2f $floor] [format %.2f $lead_most] \
+            [format %.3f $largest] $fast_least [format %.2f $floor] $band \
             [judge [expr {![llength $reasons]}] "$macro [join $reasons {, }]"]
     }
     say ""
     say "arrivals are late rising arrivals from the clock port, in ns; skew is the latest register less the earliest"
-    say "a lead is a capture register's arrival less its SRAM clock pin's, held to the floor and bound at the slow corner"
+    say "a lead is a capture register's arrival less its SRAM clock pin's, held to the band at the slow corner:"
+    say "from the floor plus $floor_margin ns, and at least $lead_hold ns, to $lead_most ns"
     say [format "register mean on clk_core: slow %.3f ns, fast %.3f ns" $register_mean(slow) $register_mean(fast)]
     say [format "mean lead of the %d SRAM clock pins over the register mean (not judged): slow %.3f ns, fast %.3f ns" \
         $count [expr {$register_mean(slow) - $sram_mean(slow)}] [expr {$register_mean(fast) - $sram_mean(fast)}]]
