@@ -100,6 +100,63 @@ foreach clock {clk_core clk_egr} {
 }
 puts "cts: $unbuffered clock nets drove registers without a buffer"
 
+# SPARE REACH
+# The spare clusters were set from the placed logic, and the tree builder
+# can put a buffer where no logic was. A cell farther than spare_aim from
+# every cluster's centre moves toward the nearest one, to 5 um inside the
+# aim, and is legalized with the SRAM clock taps below.
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+        lappend cluster_members($cluster) [cell_centre $inst]
+    }
+}
+set cluster_centres {}
+foreach cluster [array names cluster_members] {
+    set members $cluster_members($cluster)
+    lappend cluster_centres [list [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]]
+}
+if {![llength $cluster_centres]} {
+    error "no spare cluster"
+}
+set aim [expr {$spare_aim * $dbu}]
+set moved_for_reach 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [cell_centre $inst] x y
+    set nearest 1e12
+    foreach centre $cluster_centres {
+        lassign $centre centre_x centre_y
+        set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set target $centre
+        }
+    }
+    if {$nearest <= $aim} {
+        continue
+    }
+    lassign $target centre_x centre_y
+    set scale [expr {($aim - 5.0 * $dbu) / $nearest}]
+    set box [$inst getBBox]
+    set new_x [expr {round($centre_x + ($x - $centre_x) * $scale - [$box getDX] / 2.0)}]
+    set new_y [expr {round($centre_y + ($y - $centre_y) * $scale - [$box getDY] / 2.0)}]
+    puts [format "cts: %s moved %.1f um toward a spare cluster, %.1f um from it" [$inst getName] \
+        [microns [expr {$nearest - $aim + 5.0 * $dbu}]] [microns $nearest]]
+    $inst setLocation $new_x $new_y
+    $inst setPlacementStatus PLACED
+    incr moved_for_reach
+}
+puts "cts: $moved_for_reach cells moved within reach of a spare cluster"
+
 # SRAM CLOCK TAPS
 # Each SRAM clock pin is taken from the core tree ahead of the earliest
 # clock of its capture registers by the designed skew sram_clock_lead: the

@@ -116,10 +116,12 @@ set spare_bin 20.0
 set spare_rounds 12
 
 # Setup slack in ns that repair aims for at each stage. Each covers the
-# stage's largest optimism against the routed slack at the routed design's
-# 200 worst endpoints, over three routed runs, rounded up to 0.05 ns.
-# Placement misses the skew and derate of the tree, and estimates before
-# global routing miss a wire's detour round an SRAM.
+# stage's largest optimism against the routed slack, rounded up to 0.05 ns,
+# over the runs at 7.143 ns, at those of the routed design's 200 worst
+# endpoints whose routed path was already present at the stage; a path that
+# a later stage builds counts at that stage (design plan, Technology set-up
+# and margins). Placement misses the skew and derate of the tree, and
+# estimates before global routing miss a wire's detour round an SRAM.
 set setup_margin(place) 0.40
 set setup_margin(cts) 0.25
 set setup_margin(route) 0.05
@@ -140,10 +142,11 @@ set clock_tap_cell sg13g2_buf_4
 # capture registers, with the delay expected of the buffer beside each SRAM,
 # the weight of the tap's distance in choosing it (ns per um), the tolerance
 # on the lead and the most rounds of choosing again. At 7.143 ns the banks'
-# floor is 0.33 ns over each capture register's own clock, and the lead
-# keeps the tree stage's setup margin above it (design plan, SRAM clock lead
-# per capture register). Placement takes the same lead as a latency.
-set sram_clock_lead 0.65
+# floor is 0.33 to 0.35 ns over each capture register's own clock, and at the
+# tolerance's lower edge the lead keeps the tree stage's setup margin and the
+# drift to the routed layout above it (design plan, SRAM clock lead per
+# capture register). Placement takes the same lead as a latency.
+set sram_clock_lead 0.70
 set sram_tap_delay 0.15
 set sram_tap_cost_per_um 0.0002
 set sram_lead_tolerance 0.05
