@@ -142,11 +142,11 @@ set clock_tap_cell sg13g2_buf_4
 # capture registers, with the delay expected of the buffer beside each SRAM,
 # the weight of the tap's distance in choosing it (ns per um), the tolerance
 # on the lead and the most rounds of choosing again. At 7.143 ns the banks'
-# floor is 0.33 to 0.35 ns over each capture register's own clock, and at the
-# tolerance's lower edge the lead keeps the tree stage's setup margin and the
-# drift to the routed layout above it (design plan, SRAM clock lead per
-# capture register). Placement takes the same lead as a latency.
-set sram_clock_lead 0.70
+# floor is 0.33 to 0.35 ns over each capture register's own clock, and the
+# lead keeps the tree stage's setup margin above it (design plan, SRAM clock
+# lead per capture register). At 0.70 ns the tap search missed by up to
+# 0.22 ns (run-15). Placement takes the same lead as a latency.
+set sram_clock_lead 0.65
 set sram_tap_delay 0.15
 set sram_tap_cost_per_um 0.0002
 set sram_lead_tolerance 0.05
