@@ -84,7 +84,7 @@ run_check clock_tree_$stage {
         u_buf0_b.u_macro 0.35
         u_buf1_a.u_macro 0.33
         u_buf1_b.u_macro 0.34
-        u_keys.u_macro   -0.95
+        u_keys.u_macro   -0.94
         u_ring0.u_macro  -1.01
         u_ring1.u_macro  -1.01
     }

@@ -153,6 +153,13 @@ run_check wns_prediction {
     set endpoints 200
     set tolerance 0.3
     set margin_step 0.05
+    # The SRAM reads have no cell between the macro and its capture register,
+    # so repair cannot act on them and their slack is made by the tree's lead.
+    # Their margin at every stage is the lead's excess over the floor that
+    # the clock-tree check holds (design plan, Setup margins at 7.143 ns).
+    if {![info exists sram_read_margin]} {
+        set sram_read_margin 0.25
+    }
 
     # Endpoint to {cells signature present slack}. An endpoint that two path
     # groups reach keeps its worse row.
@@ -192,8 +199,11 @@ run_check wns_prediction {
         set largest 0.0
         set largest_at ""
         set optimism -1e9
-        set kept_optimism -1e9
-        set kept_at ""
+        foreach family {logic sram} {
+            set kept_optimism($family) -1e9
+            set kept_at($family) ""
+            set kept_count($family) 0
+        }
         set changed 0
         set other 0
         set sum 0.0
@@ -225,9 +235,11 @@ run_check wns_prediction {
             if {$signature ne [lindex [dict get $routed_paths $endpoint] 1]} {
                 incr other
             }
-            if {$difference > $kept_optimism} {
-                set kept_optimism $difference
-                set kept_at $endpoint
+            set family [expr {[lindex [dict get $routed_paths $endpoint] 0] == 0 ? "sram" : "logic"}]
+            incr kept_count($family)
+            if {$difference > $kept_optimism($family)} {
+                set kept_optimism($family) $difference
+                set kept_at($family) $endpoint
             }
         }
         if {[llength $missing]} {
@@ -236,7 +248,7 @@ run_check wns_prediction {
         set compared [expr {[llength $worst] - [llength $missing]}]
         if {$compared == 0} {
             table_row $stage 0 - - - - - - - - FAIL
-            lappend margin_rows [list $stage - - - - - - [format %.2f $setup_margin($margin_stage)] FAIL]
+            lappend margin_rows [list $stage - - - - - - - - [format %.2f $setup_margin($margin_stage)] FAIL]
             continue
         }
         set stage_all [tcl::mathfunc::min {*}[lmap path [dict values $predicted] {lindex $path 3}]]
@@ -250,18 +262,28 @@ run_check wns_prediction {
                 $stage $wns_difference $mean_absolute]]
 
         # A path that a later stage built is held by that stage's own margin.
-        set margin $setup_margin($margin_stage)
+        # Logic paths are held to the stage's setup margin, SRAM reads to the
+        # lead's margin over their floor.
         if {$changed == $compared} {
-            lappend margin_rows [list $stage $changed $other [format %+.3f $optimism] - - - [format %.2f $margin] \
+            lappend margin_rows [list $stage $changed $other [format %+.3f $optimism] - - - - - \
+                [format %.2f $setup_margin($margin_stage)] \
                 [judge 0 "$stage: every routed path of the set was built after it, nothing to hold its margin to"]]
             continue
         }
-        set rule [expr {$kept_optimism > 0 ? $margin_step * ceil($kept_optimism / $margin_step - 1e-6) : 0.0}]
-        lappend margin_rows [list $stage $changed $other [format %+.3f $optimism] [format %+.3f $kept_optimism] $kept_at \
-            [format %.2f $rule] [format %.2f $margin] \
-            [judge [expr {$kept_optimism <= $margin && ![llength $missing]}] \
-                [format "%s optimism %+.3f ns on an unchanged path over its setup margin of %.2f ns" \
-                    $stage $kept_optimism $margin]]]
+        foreach family {logic sram} margin [list $setup_margin($margin_stage) $sram_read_margin] {
+            if {!$kept_count($family)} {
+                lappend margin_rows [list $stage $changed $other [format %+.3f $optimism] $family 0 - - - \
+                    [format %.2f $margin] "none"]
+                continue
+            }
+            set kept $kept_optimism($family)
+            set rule [expr {$kept > 0 ? $margin_step * ceil($kept / $margin_step - 1e-6) : 0.0}]
+            lappend margin_rows [list $stage $changed $other [format %+.3f $optimism] $family $kept_count($family) \
+                [format %+.3f $kept] $kept_at($family) [format %.2f $rule] [format %.2f $margin] \
+                [judge [expr {$kept <= $margin && ![llength $missing]}] \
+                    [format "%s optimism %+.3f ns on an unchanged %s path over its margin of %.2f ns" \
+                        $stage $kept $family $margin]]]
+        }
     }
     say ""
     say "set: the routed design's $endpoints worst endpoints; WNS all: the stage's worst endpoint anywhere"
@@ -269,14 +291,16 @@ run_check wns_prediction {
     say "WNS diff and mean |diff| are each held to $tolerance ns"
 
     # MARGINS
-    table {stage 14 changed 8 "other worst" 12 "optimism all" 13 "optimism kept" 14 "at endpoint" 52 rule 5 \
-        margin 7 result 6}
+    table {stage 14 changed 8 "other worst" 12 "optimism all" 13 family 7 kept 5 "optimism kept" 14 \
+        "at endpoint" 52 rule 5 margin 7 result 6}
     foreach row $margin_rows {
         table_row {*}$row
     }
     say ""
     say "changed: routed worst paths of the set not present at the stage (a cell added, removed or renamed, or another start)"
     say "other worst: unchanged paths where the stage's own worst path to the endpoint is another one"
-    say "optimism: the largest diff over the set, and over the endpoints with unchanged paths (kept)"
-    say "rule: the kept optimism rounded up to $margin_step ns; margin: the stage's setup margin, which must cover the kept optimism"
+    say "optimism: the largest diff over the set, and over the endpoints with unchanged paths (kept) of each family"
+    say "family: sram, SRAM reads with no cell on the path; logic, the rest; kept: unchanged paths of the family"
+    say "rule: the kept optimism rounded up to $margin_step ns; margin: the stage's setup margin for logic paths,"
+    say "and the SRAM lead's margin over its floor ($sram_read_margin ns) for SRAM reads, which must cover the kept optimism"
 }

@@ -5,3 +5,4 @@
 set setup_margin(place) 0.00
 set setup_margin(cts) 0.00
 set setup_margin(route) 0.00
+set sram_read_margin 0.00
