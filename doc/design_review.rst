@@ -6,9 +6,10 @@ and the plan. Each worked concrete cases through it and reported the faults it c
 of the plan added cases S1 to S5. After the design had changed the plan (its deviations table), a reviewer
 with no part in the design and only the requirements and the changed plan worked cases through it again:
 rows C1 to C9. A review of the later changes added rows D1 to D6, one of the spares and the revision code
-for release 1.1 rows E1 to E13, one of metal revision 1 rows M1 to M16, and one of the 140 MHz grade rows G1
-to G13. The table keeps each finding, the change it made or the reason for none, and the bench run, model or
-run record that covers it. Bench runs are named by their ``+test`` argument.
+for release 1.1 rows E1 to E13, one of metal revision 1 rows M1 to M16, one of the 140 MHz grade rows G1 to
+G13, and one of release 2.1's changes rows H2 to H13. Row H14 comes from run-16, and row H1 is the
+management case that release 2.1 adds to the bench. The table keeps each finding, the change it made or the reason for none,
+and the bench run, model or run record that covers it. Bench runs are named by their ``+test`` argument.
 
 =====  ========  ================================================  ================================================  ==========================================
 id     severity  failing case                                      fix                                               covered by
@@ -400,12 +401,91 @@ G13    minor     The plan said that egr_ready passes one gate,     The path was 
                                                                    buffers. One gate holds only in the RTL, and the
                                                                    plan, its deviations table and the integration
                                                                    notes say so.
+H1     serious   With management frames executed in strict order   No change: the interface specification keeps the  ``loss`` (management wait case, both
+                 of arrival across channels: channel 0 full of     later order for a header behind its channel's     periods, seeds 1 to 20); fails on a copy
+                 flow F's frames behind a lost number, a data      data frame, so M1 is executed at once, F's count  where channel 1's management header waits
+                 header D waiting there for room with management   runs, and its timeout returns the room that D     for channel 0's
+                 header M0 taken behind it, then management        needs, after which M0 is passed on. Strict order  (tests/cases/bench_management_wait.patch)
+                 header M1 on channel 1. M1 waits for M0, channel  would need the count to ignore management
+                 1 is held off by a waiting management frame,      hold-offs, which the pause rules need.
+                 which pauses F's count, so F never times out, D
+                 never gets room and M0 is never passed on.
+H2     serious   A chain that ends on a reset flop is known only   The plan says that the rule does not trace the D  ``make fourstate-final`` on run-14's and
+                 while the reset is applied. At the first edge     input, and the four-state run of the final        run-16's final netlists
+                 after release it loads its D input, and a D that  netlist, an own check from release 2.1, checks
+                 samples a register without a reset (wide data,    scan_out at every core cycle after reset with
+                 capture registers, SRAM data) makes scan_out      traffic.
+                 unknown again.
+H3     minor     The rule did not say on which clock and reset     Every chain ends in core flops by construction    scan chain order of run-14 (all eight ends
+                 the end flop is. A clk_egr flop with a reset, or  (chain 7 takes the egress flops first), so the    are core control flops with a reset)
+                 a second synchronizer stage, would qualify and    end flop is on clk_core and the core reset; the
+                 follow the other domain.                          plan says so. A second stage is not excluded by
+                                                                   the rule.
+H4     serious   The change test excludes run-12's 20 reorder      The plan marks run-12's exclusion as resting on   wns-prediction check, run-13 and run-14
+                 endpoints, 0.712 ns optimistic at placement and   its record and states the resizing gap. Run-13
+                 0.527 ns at the tree, on the strength of its      and run-14 are measured by the prediction check.
+                 record alone, since its databases are gone. A     Open: the test does not time the stage's own
+                 resized cell counts as the same path, so          netlist with routed parasitics.
+                 upsizing by a later stage can hide optimism.
+H5     serious   The rule reads only the 200 worst routed          The plan states it. Open: beyond the set the      wns-prediction rows of run-14 and run-16
+                 endpoints. In run-13 an unchanged AES round path  margins are not met in run-16 either, where an    (build/checks), read to the 1,000 worst
+                 (u_aes.state[112]) at about 0.3 ns routed slack   unchanged reorder path
+                 was 0.357 ns optimistic at the tree and 0.285 ns  (u_reorder.flow_expected[49][11], 0.733 ns
+                 on the global routes, above both margins.         routed) was 0.430 ns optimistic at the tree and
+                                                                   0.366 ns on the global routes; the cause is not
+                                                                   found, and the rule keeps its count of 200.
+H6     serious   A band whose lower bound is the floor passes a    The clock-tree check's lower bound is the floor   clock-tree check, cts and routed, run-14
+                 late tap like run-12's on u_buf1_b (0.36 ns       plus the tree stage's 0.25 ns setup margin, and   and run-16; run-13 as the failing case
+                 against a floor of 0.34 ns, 0.02 ns of read       at least 0.55 ns (0.58 to 0.60 ns on the banks).
+                 slack that no repair can raise), and sets no      Run-13's routed layout fails it on three banks
+                 bound on the rings and the key store, whose       and the key store; run-14 passes.
+                 floors are near -1 ns although their input hold
+                 rests on the lead.
+H7     moderate  The floor table did not reproduce from its        The figure was the credit less the uncertainty.   design plan, SRAM clock lead per capture
+                 columns with the stated common-path credit        The plan now gives the credit (0.159 to 0.163     register
+                 (0.088 to 0.092 ns gives 0.40 ns for u_buf0_a     ns) and the formula with the uncertainty in it.
+                 against 0.334 ns).
+H8     moderate  At the tap tolerance's lower edge (0.60 ns) a     The plan says so. Run-15 designed 0.70 ns and     clock-tree check, run-14 and run-16;
+                 bank keeps only 0.25 to 0.27 ns over its floor,   the tap search missed four banks by 0.05 to 0.22  run-15's tree stage record
+                 the tree margin with nothing for the drift to     ns, so the lead stays at 0.65 ns. Open: a finer
+                 the routed layout, so the bank reads meet the     tap search, then 0.70 ns. Run-14's and run-16's
+                 margin rule only at nominal.                      taps landed at 0.642 to 0.688 ns routed.
+H9     moderate  The check floors are a two-run maximum taken at   The band's lower bound (floor plus 0.25 ns) lies  ``make record-sram-corner``, run-14
+                 the layout's own slew and load; at the capture    above 0.41 ns, and the corner record gives the
+                 check's limits (0.10 ns, 35 fF) the bank floor    reads at the limits every build (run-14: 0.230
+                 is about 0.41 ns.                                 ns or more).
+H10    moderate  The fast corner pairs the SRAMs' -55 C view with  Open: the kit has no other fast view of the       none (text)
+                 the cells' -40 C view, and no figure says which   macros. The hold check keeps 0.137 ns or more at
+                 way that errs for hold into the inputs.           the fast corner in run-14, 0.037 ns over the
+                                                                   budget.
+H11    moderate  The inputs' clock term depends on the launching   The plan says the enables met the budget without  ``make check-sram-hold``, run-14
+                 registers' clocks, which no check bounds against  a hold buffer in run-14 and that only the hold
+                 the macro's clock, so the enables' claim to meet  check bounds them, at every build.
+                 the budget by design does not follow.
+H12    moderate  The plan's clock section and its ceiling still    Both updated to the per-register lead and band.   design plan, Clocks, resets and modes;
+                 stated 0.55 ns over the registers' mean and the                                                     Ceiling
+                 0.45 to 0.70 ns band.
+H13    minor     Text and tables disagreed: the route stage's      Corrected. The plan says that the designed lead   design plan, Hold budget into the SRAM
+                 slow hold of 0.146 ns was called under the        does not cover the table's corner at the          inputs; Timing at the SRAM table's corner
+                 budget; the table-corner section implied that     tolerance's edge and that run-14 meets it by
+                 the design covers that corner.                    where its taps landed, and that the 8.333 ns
+                                                                   columns were timed and differ by the period
+                                                                   alone.
+H14    moderate  Run-16's bank read                                The plan restates the margin rule for the SRAM    wns-prediction check, run-16; fails with
+                 u_realign.g_capture[3].captured[57] was 0.062 ns  reads: their margin is the lead's excess over     every margin at zero
+                 optimistic on the global routes, over the route   the floor that the clock-tree check holds (0.25   (tests/cases/setup_margins_none.tcl)
+                 margin of 0.05 ns, on a path with no cell that    ns), and the prediction check judges the SRAM
+                 repair cannot act on.                             reads and the logic paths each against their own
+                                                                   margin.
 =====  ========  ================================================  ================================================  ==========================================
 
-Row G11 stays open, and G4 and G6 stay open in part. The clock-tree check holds only the mean lead, the SRAM inputs rest on hold repair without
-a budget of their own, and the setup margins depart from the plan's margin rule. The timing run at the
-Liberty table's corner (G2) was not made. G4 needs new base layers and waits for the next release that
-lays the block out again, since run-13's smallest routed lead is 9 ps above the floor.
+Release 2.1 lays the block out again and closes the open parts of G2, G4, G6 and G11. The clock-tree check
+holds every capture register's own clock against its macro's floor and band, and the tree designs the lead
+over the earliest capture register (G4). Hold into every SRAM input group has a budget at both corners and
+an own check (G6). The run at the Liberty table's corner is a record (``make record-sram-corner``), and
+run-16, release 2.1's layout, meets it by 0.007 ns (G2). The margin rule counts optimism on the paths that
+the stage built, with the SRAM reads held to the lead's margin, and the flow's margins cover it in run-12 to
+run-16 (G11). Rows H4, H5, H8 and H10 stay open in part, as their fix column says.
 
 G9 was closed in release 2.0.1. A probe of the RTL outside the bench, at both periods, put the arrival on
 edge 3 and the release on edge 6 in the late case, against edge 5 without the wait, and the first FIFO

@@ -50,7 +50,8 @@ The technology set-up has no target of its own, and ``make synth`` builds it fir
   on a warning while the constraints are read (a name that matches nothing) or a finding of
   ``check_setup`` (an unconstrained endpoint).
 - The clock tree stage builds the trees without the SRAM clock pins, then takes each SRAM clock from the
-  tap that gives the designed lead of 0.5 ns, and repairs to ``setup_margin(cts)`` and ``hold_margin``.
+  tap that leads the macro's earliest capture register by the designed 0.65 ns (``sram_clock_lead``), and
+  repairs to ``setup_margin(cts)`` and ``hold_margin``.
 - The route stage stops when the global-route overflow exceeds 200 tracks, repairs to
   ``setup_margin(route)`` and ``hold_margin``, and routes in detail up to Metal5.
 - The ECO stage runs in func, then in shift, on the extracted layout, and its last step turns the
@@ -123,8 +124,9 @@ check                        reads                holds
                                                   inverters only, within 300 um
 ``check-clock-tree``         cts DEF              insertion delay and skew (shown); each of the 7 SRAM clock
                                                   pins ahead of every one of its capture registers by at
-                                                  least the macro's floor and at most 0.90 ns at the slow
-                                                  corner, the fast corner and the mean lead shown
+                                                  least the macro's floor plus 0.25 ns, and 0.55 ns, and at
+                                                  most 0.90 ns at the slow corner, the fast corner and the
+                                                  mean lead shown
 ``check-clock-tree-routed``  route, extracted     the same
 ``check-sram-hold``          final and route,     hold slack of every SRAM input group at the fast and slow
                              extracted            corners, at least 0.10 ns on the final layout, the routed
@@ -208,14 +210,19 @@ clock wires                         4.46e-4       1.18e-4      fitted to the clo
 ================  =======  ========================  ===================================================
 margin            value    repair at                 fitted on
 ================  =======  ========================  ===================================================
-setup, place      0.40 ns  placement                 largest optimism 0.351 ns over three routed builds
-setup, cts        0.25 ns  clock tree                largest optimism 0.229 ns over the same builds
-setup, route      0.05 ns  route, ECO                largest optimism 0.046 ns over the same builds
+setup, place      0.40 ns  placement                 logic paths; no unchanged one in the 200 worst of run-12 to run-16
+setup, cts        0.25 ns  clock tree                logic paths; the same
+setup, route      0.05 ns  route, ECO                logic paths; -0.013 ns on 13 in run-14
+SRAM reads        0.25 ns  none (the tree's lead)    0.173, 0.115, 0.109, 0.111 ns at placement, 0.062 ns at most after
 hold              0.10 ns  clock tree, route, ECO    set with the first flow, the ECO's bar after run-2
 ================  =======  ========================  ===================================================
 
-The RC values and setup margins were fitted at commit 6c4690c on two and three routed builds of the
-frozen RTL, which have no record of their own in runs/. Run-3 is the first recorded run with them. Its
+The setup margins follow the rule of the design plan (Technology set-up and margins; Setup margins at
+7.143 ns): each covers the largest optimism, rounded up to 0.05 ns, on the routed worst paths already
+present at the stage, in run-12 (from its record, bank capture paths only), run-13, run-14 and run-16
+(measured by ``make check-wns-prediction``). The SRAM reads, which have no cell that repair could act on,
+are held to the clock-tree band's 0.25 ns over their floor instead. The RC values and the first setup margins were fitted at commit 6c4690c on
+two and three routed builds of the frozen RTL, which have no record of their own in runs/. Run-3 is the first recorded run with them. Its
 worst layer came within 0.1 % in R and 1.6 % in C, against 17.6 % and 18.8 % with the first values from
 the LEF, and the prediction check gave place -0.046, cts -0.129 and global route -0.228 ns. Run-5 gave
 +0.066, -0.047 and -0.101 ns, with the signal nets at +1.7 % in R and +0.7 % in C. Hold after the tree

@@ -135,17 +135,18 @@ each way.
 - Scan runs in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core flops. Chain 7
   begins with the ``clk_egr`` flops and passes a lockup latch into core flops, which is why ``scan_in[7]``
   is on ``clk_egr``.
-- Chain lengths lie within 10 % of each other. Run-13 gave 979 to 981 flops a chain (7,845 flops), with
+- Chain lengths lie within 10 % of each other. Run-14 gave 979 to 981 flops a chain (7,845 flops), with
   the lockup latch on chain 7.
 - The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
 - The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.
-- In functional mode each ``scan_out`` pin follows the last flop of its chain. Chains 4 to 7 end on flops
-  without a reset, so ``scan_out[7:4]`` is unknown after reset until traffic loads those flops (1,128
-  core cycles in the four-state run of the final netlist, verification notes, section Four-state start).
-  The chip must not use ``scan_out`` in functional mode.
+- In functional mode each ``scan_out`` pin follows the last flop of its chain. From release 2.1 every
+  chain ends on a flop with its own reset, so every ``scan_out`` bit is known as soon as the resets are
+  applied (verification notes, Four-state start). In releases 2.0 and 2.0.1 chains 4 to 7 ended on flops
+  without a reset and ``scan_out[7:4]`` stayed unknown for 1,128 core cycles after reset. ``scan_out``
+  carries no function outside test mode, and the chip should not use it there.
 - The SRAMs are not scanned, and their BIST ports are tied off inside the block.
-- Release 2.0 has new base layers and chains of its own, so test patterns of release 1.x do not apply to
-  it.
+- Releases 2.0 and 2.1 each have new base layers and chains of their own, so test patterns of an
+  earlier release do not apply to them.
 
 Hand-off views
 --------------
@@ -190,6 +191,11 @@ scan chain order                         ``build/place/scan_chains.txt``        
 - The models' clock-to-output arcs carry no derate, so the chip applies its own 5 % cell derate to them.
   The setup and hold arcs include the block's derates. The models leave out the block's internal
   exceptions (the lockup latch and the FIFO words), which do not reach a port.
+- The SRAMs' clock slews and read data loads lie inside the block and are not the chip's to set. The 140
+  MHz grade's SRAM reads meet at the layout's own slews and loads, at the capture check's limits (0.10 ns,
+  35 fF) and, in release 2.1, at the Liberty table's last entry (0.595 ns, 64 fF) by 0.007 ns (design plan,
+  Timing at the SRAM table's corner). A chip-level timing run that annotates other slews or loads on the
+  block's internal SRAM pins does not describe the released layout.
 - ``make check-view-correlation`` holds every port's setup and hold (inputs) and clock-to-output
   (outputs) in each model to the netlist with the SPEF of the same corner, within 10 ps. It is among the
   checks of ``make signoff``. Nothing else of the views' use at the chip was checked.
@@ -216,8 +222,9 @@ cell has a cluster within 150 um and every register a spare flop of its own cloc
 a fix can be planned without the database. The spare flops are clocked from the tree and are on their
 clock's reset and on ``scan_en``, and stay outside the scan chains.
 
-``REVISION`` (interface specification, section Registers) reads 0x00002000 on release 2.0: base release
-0x20 and metal revision 0. Releases 1.1 and 1.2 read 0x00001100 and 0x00001101. The metal revision field
+``REVISION`` (interface specification, section Registers) reads 0x00002100 on release 2.1: base release
+0x21 and metal revision 0. Releases 2.0 and 2.0.1 read 0x00002000, and releases 1.1 and 1.2 read
+0x00001100 and 0x00001101. The metal revision field
 is a thermometer code, and each metal revision sets one more bit by a change to any one of Metal1 to
 Metal5 or Via1 to Via4. A metal revision is made as the flow notes, section Metal-only ECO,
 describe, and ``views/rxe_base_layers.txt`` ties a rebuild of the base to the released layout: the

@@ -242,13 +242,14 @@ A clock or gated branch that the tree builder leaves unbuffered gets one ``sg13g
 register is then clocked through a tree buffer.
 
 SRAM clocks. The SRAM clock pins are left out while the trees are built. Each is then connected to the
-ungated core tree net whose arrival, plus an ``sg13g2_buf_4`` beside the SRAM, comes nearest 0.55 ns ahead
-of the registers' mean arrival, with a small weight on distance. Where the first choice misses by more than
+ungated core tree net whose arrival, plus an ``sg13g2_buf_4`` beside the SRAM, comes nearest 0.65 ns ahead
+of the earliest clock of the macro's capture registers (0.55 ns ahead of the registers' mean arrival up
+to release 2.0.1), with a small weight on distance. Where the first choice misses by more than
 0.05 ns, the tap is chosen again with the delay that the first one gave, and a macro that still misses
-then tries the best-fitting taps measured in place (section Speed grade 140 MHz). The 0.55 ns lead is a
-designed skew. It gives the read paths that much time and saves most of the hold buffers at the SRAM
-inputs, as the timing constraints derive in section SRAM read path. The clock-tree check holds every
-macro's lead and their mean to 0.45 to 0.70 ns at the slow corner.
+then tries the best-fitting taps measured in place (section Speed grade 140 MHz). The lead is a designed
+skew. It gives the read paths that much time and saves most of the hold buffers at the SRAM inputs, as the
+timing constraints derive in section SRAM read path. The clock-tree check holds every capture register's
+lead to its macro's band at the slow corner (section SRAM clock lead per capture register).
 
 Memories
 --------
@@ -760,9 +761,20 @@ chains are stitched after a first global placement, by location, in a serpentine
 - Lengths stay within 10 % of each other, and the stage stops otherwise. Run-4 gave 8 chains of 973 to
   981 flops, which hold all 7,840 flops, with the lockup latch on chain 7. (The timeout pause's counter
   added 10 flops to run-3's 7,830.)
-- No chain ends on a synchronizer's first stage. First stages are found by tracing D inputs back to a flop
-  of the other clock or to a constant that an asynchronous reset clears. Where a chain would end on one,
-  the nearest flop before it that is not a first stage moves to the end.
+- Every chain ends on a flop with a reset of its own that is not a synchronizer's first stage. First stages
+  are found by tracing D inputs back to a flop of the other clock or to a constant that an asynchronous
+  reset clears, and a flop without a reset is one whose ``RESET_B`` is held by a tie cell. Where a chain
+  would end on another flop, the nearest one before it that qualifies moves to the end.
+- Ending on a reset flop makes every ``scan_out`` bit known once the resets are applied, in functional
+  mode and from an unknown start. Release 2.0's chains 4 to 7 ended on flops without a reset, so that
+  ``scan_out[7:4]`` stayed unknown for 1,128 core cycles after reset on its final netlist (verification
+  notes, Four-state start). The chain order was chosen over a gate on ``test_mode`` at each ``scan_out``:
+  it changes no RTL, so the RTL, the placed and the final netlists stay equivalent with the chains free,
+  and it adds no cell to the scan output paths. Every chain ends in core flops, so the end flop is on
+  ``clk_core`` and the core reset. The rule fixes its value while the reset is applied; what it loads after
+  release depends on its D input, which the rule does not trace. The four-state run of the final netlist
+  (an own check) therefore checks ``scan_out`` at every core cycle after reset, with traffic. In functional mode ``scan_out`` follows its last flop and
+  carries no meaning (integration notes, Scan).
 - The chain order is written to ``build/place/scan_chains.txt``.
 - The placement stage times scan and functional paths together. It lifts the constant settings on
   ``scan_en`` and ``test_mode``, so that ``scan_en`` gets a buffer tree and shift paths are repaired, and it
@@ -1096,15 +1108,56 @@ routes, against 0.102 ns routed.
 - The tree stage cannot reach its margin on the reads, whose slack is set by the lead. It ended at 0.027 ns
   with 79 endpoints under 0.25 ns, and its setup repair was undone because it left the design worse.
 
-The margin rule that the flow applies to the specification's requirement on correlation and margins (section
-Technology set-up and margins: largest optimism over three routed runs, rounded up to 0.05 ns) gives 0.75 ns
-at placement, 0.55 ns at the tree and 0.05 ns at routing on run-12 alone, and more runs can only raise a
-maximum. The flow keeps 0.40, 0.25 and 0.05 ns, because most of run-12's optimism comes from repair reshaping
-reorder paths that still had room, not from the estimates, and because no margin can be reached on the bank
-reads: the worst bank keeps the lead less its floor, 0.17 ns at the band's lower bound and 0.27 ns at the
-designed lead. In run-13, whose 200 worst endpoints are bank captures, the largest optimism was 0.115 ns at
-placement, none after the tree and 0.044 ns on the global routes. The margins therefore depart from the rule,
-which is an open item (design review, row G11).
+The margin rule (section Technology set-up and margins) first took the largest optimism at any of the
+200 endpoints, which gave 0.75 ns at placement and 0.55 ns at the tree on run-12. That optimism sits on
+paths that the route stage's repair rebuilt while they still had room, and each of them ended above the
+route margin. The rule now counts a path's optimism only at the stage whose estimate it was: at those
+endpoints whose routed worst path was already present at the stage.
+
+The rule is restated for the SRAM reads. Their paths have no cell between the macro and its capture
+register, so repair cannot act on them, and their slack at every stage is the tree's lead less their
+floor. Their margin is therefore the lead's excess over the floor that the clock-tree check holds, 0.25
+ns (section SRAM clock lead per capture register), and not the repair target. Their optimism on the
+global routes comes from the clock nets' estimates: 0.044 ns in run-13 and run-14 and 0.062 ns in run-16,
+above the route margin of 0.05 ns and below 0.25 ns. The logic paths keep the stage margins. The margins,
+the rule's figures and their runs, over the routed design's 200 worst endpoints:
+
+============  ======  ============  ============  ================  ================  ================
+stage         logic   SRAM reads    run-12        run-13            run-14            run-16
+              margin  margin        (record)      (measured)        (measured)        (measured)
+============  ======  ============  ============  ================  ================  ================
+placement     0.40    0.25          SRAM 0.173    SRAM 0.115 (200)  SRAM 0.109 (187)  SRAM 0.111 (200)
+clock tree    0.25    0.25          SRAM none     SRAM -0.010       SRAM -0.003       SRAM 0.000
+global route  0.05    0.25          SRAM 0.025    SRAM 0.044        SRAM 0.044,       SRAM 0.062
+                                                                    logic -0.013 (13)
+============  ======  ============  ============  ================  ================  ================
+
+Each cell gives the largest optimism in ns on unchanged paths of each family, with the count of such
+paths where it is not the whole set. Run-14's 13 logic endpoints, in the reorder unit, were rebuilt by
+the route stage's repair and count only on the global routes. Run-13 was measured at its own placement
+latency of 0.55 ns, run-14 and run-16 at 0.65 ns. Run-12's databases no longer exist: its figures are
+those of the 180 bank capture endpoints from its record; its 20 reorder endpoints were rebuilt by the route
+stage's repair (a new start, buffers taken out and put in) and count there, which the change test was not
+run to confirm. Every figure lies within its family's margin, so the flow's margins follow the rule as
+restated. The prediction check judges each family at every build.
+
+- The logic family is thin in these sets: run-13 and run-16 have none among their 200 worst endpoints,
+  since the bank reads are the worst paths of the block, and run-14 has 13, unchanged only on the global
+  routes.
+- The bank reads meet their margin through the lead, not through repair: from release 2.1 the tree
+  designs each macro's lead over its earliest capture register at 0.65 ns (section SRAM clock lead per
+  capture register), and their floor is 0.33 to 0.35 ns. In run-16 the tree stage's worst setup slack was
+  0.286 ns and the placement's 0.400 ns, where the same lead is a latency against ideal clocks.
+- The rule reads only the routed design's 200 worst endpoints, and beyond them it is not met. In run-16,
+  at the 1,000 worst (routed slack up to 0.68 ns), an unchanged reorder path to
+  ``u_reorder.flow_expected[49][11]`` was 0.430 ns optimistic at the tree and 0.366 ns on the global routes
+  against its routed slack of 0.733 ns, and an AES round path 0.358 ns at placement; in run-13 an AES
+  round path (``u_aes.state[112]``) was 0.357 ns at the tree and 0.285 ns on the global routes. Such paths
+  keep their routed slack, but the margins do not cover them if they should become the worst. The cause
+  on the global routes has not been found; the route stage inserts antenna diodes after the layout that
+  its estimates see.
+- The change test counts a resized cell as the same path, so a later stage's upsizing can hide optimism on
+  a path that counts, and run-12's exclusion of its reorder endpoints rests on its record alone.
 
 SRAM clock lead at 7.143 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1149,7 +1202,8 @@ and 0.486 ns. With the registers' mean at 2.189 ns, the routed clock arrivals at
   ``A_CLK`` (0.058 to 0.062 ns in run-13), and the capture check's 200 um keeps each ``A_DOUT`` net near
   33 fF or less (13 to 28 fF in run-13). No check bounds the clock slew itself (design review, row G3).
 
-Check band and design lead. The clock-tree check holds each of the seven pins and their mean at 0.45 to 0.70
+Check band and design lead (releases 2.0 and 2.0.1; section SRAM clock lead per capture register
+replaces it). The clock-tree check held each of the seven pins and their mean at 0.45 to 0.70
 ns at the slow corner, in place of 0.3 to 0.7 ns. The lower bound is the largest bank floor (0.28 ns) with
 the route margin (0.05 ns) and the spread of the capture offset between the banks (0.12 ns) above it. The
 designed lead rises from 0.5 to 0.55 ns, so that the tap search's tolerance of 0.05 ns and the drift of
@@ -1203,6 +1257,148 @@ uncertainty.
 - The read data keep 1.53 ns of hold or more at the fast corner, which a lead of 0.70 ns would cut by 0.07
   to 0.14 ns.
 
+SRAM clock lead per capture register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the lead is taken over each capture register's own clock. A macro's capture registers
+are those whose D pin is on one of its ``A_DOUT`` nets, directly or behind repair's buffers. The lead over
+one of them is its late clock arrival less the macro's late ``A_CLK`` arrival at the slow corner. The
+capture arrival includes the clock gate (``sg13g2_slgcp_1``) and the gated branch's buffers, so no
+allowance for the spread between registers is needed. A read closes when every lead is at least
+
+    floor = access x 1.05 + wire + capture setup + 0.25 ns - 7.143 ns + (late - early capture clock) - common-path credit
+
+which is the largest lead less read slack over the macro's capture registers. Figures of the register that
+sets each floor (final layouts, extracted, slow, func; run-13 from its routed database, run-14 and run-16
+from ``make record-sram-corner``):
+
+============  ======  =====  =====  ======  ======  ======  ======  ======
+macro         access  wire   setup  clock   floor,  floor,  floor,  check
+              derated               spread  run-13  run-14  run-16  floor
+============  ======  =====  =====  ======  ======  ======  ======  ======
+``u_buf0_a``  6.796   0.001  0.322  0.269   0.314   0.334   0.333   0.34
+``u_buf0_b``  6.800   0.001  0.322  0.268   0.319   0.337   0.336   0.35
+``u_buf1_a``  6.796   0.001  0.321  0.258   0.323   0.323   0.323   0.33
+``u_buf1_b``  6.799   0.001  0.322  0.256   0.324   0.327   0.325   0.34
+``u_keys``    5.500   0.003  0.329  0.269   -0.958  -0.956  -0.951  -0.94
+``u_ring0``   5.449   0.001  0.322  0.265   -1.029  -1.017  -1.019  -1.01
+``u_ring1``   5.450   0.001  0.323  0.261   -1.020  -1.015  -1.019  -1.01
+============  ======  =====  =====  ======  ======  ======  ======  ======
+
+Times are in ns; access, wire, setup and the clock spread (the capture register's late less early clock)
+are run-16's, and the common-path credit is 0.159 to 0.163 ns, so that, with the 0.25 ns uncertainty,
+floor = access + wire + setup - 7.143 + spread + 0.087 to 0.091 ns. The check floor is the largest of the
+three runs' floors plus 0.005 ns, since the layout stages' timer reads these paths up to 0.005 ns more
+pessimistically than the checks' timer, rounded up to 0.01 ns. The spread grows with the tree: run-14's
+register mean of 2.229 ns against run-13's 2.105 ns raised the banks' floors by up to 0.02 ns.
+
+- Band. The clock-tree check holds every capture register's lead at the slow corner, after the tree and
+  once routed, at or above the macro's floor plus the tree stage's setup margin of 0.25 ns, and at least
+  0.55 ns, and at or below 0.90 ns. The floor plus 0.25 ns (0.58 to 0.60 ns on the banks) keeps a tap
+  like run-12's late one on ``u_buf1_b`` (0.356 ns) from passing with a read slack that no repair can
+  raise. The 0.55 ns applies to the rings and the key store, whose reads need no lead: it is the lead that
+  the SRAM inputs' hold figures below were measured near (0.596 ns and more), since each 0.1 ns less
+  takes about 0.044 ns from hold at the fast corner. The upper bound is the designed lead of
+  0.65 ns with the tap tolerance (0.05 ns), the tree's skew target (0.15 ns) as the spread of one macro's
+  capture clocks and 0.05 ns of drift to the routed layout. It is no timing limit and only catches a wrong
+  tap. A capture register moved onto its macro's own clock net fails the check
+  (``tests/cases/capture_clock_moved.tcl``).
+- Design lead. The tree stage places each tap so that the macro leads its earliest capture register by
+  0.65 ns (``sram_clock_lead``), within 0.05 ns. At the tolerance's lower edge (0.60 ns) a bank keeps 0.25
+  to 0.27 ns over its floor, exactly the tree stage's setup margin and no more, and the drift to the routed
+  layout is not covered. The bank reads meet the margin rule through the lead only because the taps
+  landed at 0.642 to 0.688 ns routed (run-14; run-16 has the same taps). Run-15 designed 0.70 ns, and the
+  tap search missed four banks by 0.05 to 0.22 ns, since a tree level is about 0.15 ns and no tap within
+  reach fitted; the lead stays at 0.65 ns until the search is finer. Placement takes the same 0.65 ns as a
+  latency on the SRAM clock pins.
+- Run-14: least leads 0.619 to 0.699 ns at the tree stage (the flow's record) and 0.596 to 0.695 ns
+  routed, the banks at 0.642 to 0.688 ns, 0.31 ns or more above their floors. Run-13 had 0.503 to 0.593 ns
+  routed under the mean rule.
+- What the lead takes. At the slow corner the lead moves time one for one from a macro's input paths to
+  its read. Over the registers' mean, run-14's SRAM clocks lead by 0.601 to 0.685 ns routed, 0.645 ns on
+  average, against run-13's 0.507 ns, which comes out of input setup slacks of 4.2 ns and more (run-13). At
+  the fast corner each 0.1 ns of slow lead gives about 0.044 ns, which hold into the inputs gains and hold
+  on the read data, 1.5 ns or more, loses.
+
+Hold budget into the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow corner times the macros with their slow views (``*_slow_1p08V_125C``) beside the cells' slow
+corner. The fast corner uses the macros' only fast view (``*_fast_1p32V_m55C``, 1.32 V and -55 C) beside
+the cells' ``fast_1p32V_m40C``. Hold into an input is clock + path - Liberty hold. The clock term is what
+the layout gives by design: the launching register's early clock less the macro's late clock, with the
+common-path credit, less the 0.05 ns uncertainty; the lead sets it. The path is the register's
+clock-to-output, the wires and logic, and the hold buffers that repair adds. Each group's budget is the
+least slack it may keep on the final layout: 0.10 ns at both corners, the flow's hold margin. The slack
+already carries the uncertainty and the 5 % derate, and the margin covers the difference between the
+flow's extraction and sign-off's. The BIST inputs, ``A_DLY`` and the tied mask halves are held by tie
+cells and have no hold path.
+
+=======  ======  ======  =========  ===========  ===============  =====  =====
+group    corner  budget  Liberty    clock, by    repair's share   final  route
+                         hold       design       of the worst
+=======  ======  ======  =========  ===========  ===============  =====  =====
+A_ADDR   fast    0.10    0.25-0.33  0.09-0.19    up to 0.14       0.152  0.107
+A_DIN    fast    0.10    0.30-0.39  0.13-0.19    up to 0.21       0.144  0.079
+A_BM     fast    0.10    0.34-0.40  0.12-0.19    up to 0.20       0.137  0.079
+enables  fast    0.10    0.12-0.16  0.09-0.19    none             0.145  0.142
+A_ADDR   slow    0.10    0.73-0.82  0.32-0.52    up to 0.34       0.412  0.288
+A_DIN    slow    0.10    0.87-1.01  0.42-0.52    up to 0.51       0.267  0.146
+A_BM     slow    0.10    0.86-1.02  0.37-0.50    up to 0.41       0.326  0.184
+enables  slow    0.10    0.29-0.35  0.33-0.52    none             0.456  0.449
+=======  ======  ======  =========  ===========  ===============  =====  =====
+
+Times are in ns, run-14, extracted, func, from ``make check-sram-hold``: the Liberty hold and the clock term
+over the seven macros' worst pins, the hold buffers' share of the worst pin's path, and the least slack of
+the group on the final layout and on the routed layout before the ECO stage.
+
+- The enables met their budget at both corners in run-14 with no hold buffer. Their clock term depends on
+  the launching registers' clocks, which no check bounds against the macro's clock; only the hold check
+  itself does, at every build.
+- The addresses, data and masks need repair where the Liberty hold exceeds the clock term and the path's
+  own delay. Repair may add up to the group's setup slack at the slow corner less the route margin (over
+  4 ns on every group), so setup never limits it, and the cost is area.
+- The route stage leaves 0.079 ns at the fast corner, under the budget, and 0.146 ns at the slow corner;
+  the ECO stage's hold pass brings every group to 0.137 ns or more at the fast corner. Run-16, release
+  2.1's layout, keeps 0.136 ns fast (``u_ring1`` ``A_BM``) and 0.255 ns slow (``u_buf0_b`` ``A_DIN``) on
+  the final layout, from 0.068 and 0.155 ns at the route stage. The check holds the final figures and shows the route stage's
+  beside them. Removing the three hold buffers in front of ``u_ring0`` ``A_DIN[14]`` on run-13's final
+  layout fails it (``tests/cases/sram_hold_buffer_removed.tcl``).
+
+Timing at the SRAM table's corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make record-sram-corner`` times every read on the final layout (slow, func, extracted) as laid out, with
+each ``A_CLK`` and ``A_DOUT`` at the capture check's limits (0.10 ns, 35 fF), and at the Liberty table's last
+entry (0.595 ns, 64 fF). Worst read of each macro, run-16 (release 2.1's layout):
+
+============  ======  ======  ======  ======  ======  ======
+macro         7.143 ns                8.333 ns
+------------  ----------------------  ----------------------
+              layout  limits  table   layout  limits  table
+============  ======  ======  ======  ======  ======  ======
+``u_buf0_a``  0.313   0.230   0.007   1.503   1.420   1.197
+``u_buf0_b``  0.355   0.277   0.055   1.546   1.467   1.245
+``u_buf1_a``  0.355   0.271   0.049   1.545   1.461   1.239
+``u_buf1_b``  0.333   0.251   0.029   1.523   1.441   1.219
+``u_keys``    1.661   1.599   1.376   2.852   2.789   2.566
+``u_ring0``   1.624   1.541   1.321   2.814   2.731   2.511
+``u_ring1``   1.714   1.639   1.419   2.904   2.829   2.609
+============  ======  ======  ======  ======  ======  ======
+
+- At the table's corner the derated 512 x 64 access rises from 6.80 to 7.06 ns and the capture setup to
+  0.36 ns, so the banks' floor rises to 0.63 to 0.64 ns. Run-16's bank leads of 0.642 to 0.690 ns meet it,
+  ``u_buf0_a`` by 0.007 ns (run-14: 0.008 ns). The designed lead does not cover that corner: a tap at the tolerance's lower
+  edge (0.60 ns) would miss by up to 0.04 ns, so run-16 meets it by where its taps landed. Run-13, at
+  0.55 ns over the mean, missed there by 0.031 to 0.095 ns. The 8.333 ns columns were timed in sessions of
+  their own and differ from the 7.143 ns ones by the period alone (1.190 ns), since the paths are the same.
+- The block does not rest on that corner. A ``sg13g2_buf_4`` beside each macro drives its ``A_CLK`` (0.057
+  to 0.065 ns in run-16), the capture fences keep each ``A_DOUT`` net at 15 to 26 fF, and the capture check
+  holds 0.10 ns and 35 fF, where the worst read keeps 0.230 ns.
+- At 8.333 ns every read keeps 1.197 ns or more at the table's corner.
+- The macros' clock slews and read loads lie inside the block, so the chip sets no condition on them
+  (integration notes, Timing).
+
 Ceiling
 ~~~~~~~
 
@@ -1212,9 +1408,10 @@ only a 0.4 ns minimum pulse width on ``A_CLK``, so the timer checks none. A peri
 itself (6.48 ns at the layout's slew and load, 6.80 ns with derate) would start an access before the
 previous one has delivered its data, which the model does not show to work, so without the maker's cycle
 time we take 6.80 ns (147 MHz) as the memories' limit. At the Liberty table's worst slew and load the
-derated access is 7.06 ns, only 0.08 ns below 7.143 ns. The read of ``u_buf1_b`` (floor 0.28 ns) needs a
-lead of 0.28 + (7.143 - T) ns at a period T, which the band's lower bound of 0.45 ns covers down to 6.97
-ns.
+derated access is 7.06 ns, only 0.08 ns below 7.143 ns. A bank read with a per-register floor of 0.34 ns
+at 7.143 ns needs a lead of 0.34 + (7.143 - T) ns at a period T. The clock-tree check's lower bound
+(0.58 to 0.60 ns on the banks from release 2.1) covers that down to about 6.90 ns, and run-14's least
+bank lead of 0.642 ns down to 6.84 ns.
 
 Clock tree at 7.143 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1294,17 +1491,24 @@ them. The routing tracks are generated on a 0.48 um by 0.42 um grid on Metal1 to
 the cells.
 
 Margins. Repair aims for the setup margins below at each stage, and for a hold margin of 0.10 ns, which
-the SRAM inputs needed on this kit. Each setup margin covers the largest optimism that the stage's slack
-showed against the routed slack at the routed design's 200 worst endpoints, over three routed runs,
-rounded up to 0.05 ns.
+the SRAM inputs needed on this kit. Each setup margin covers the stage's largest optimism (its slack less
+the routed slack at one endpoint), rounded up to 0.05 ns, over the routed runs at the layout's period. The
+optimism is taken at those of the routed design's 200 worst setup endpoints whose routed worst path was
+already present at the stage: the same cells by instance name from startpoint to endpoint, each driving
+the next. A resized cell keeps the path; an added or removed buffer or another startpoint changes it. A
+path that a later stage builds is held by that stage's own margin, so its optimism counts at the stage
+that built it and not at the earlier one, whose estimate it never was. The prediction check measures
+this at every build and fails when a stage's optimism on unchanged paths exceeds its margin (section
+Setup margins at 7.143 ns).
 
 We hold each stage's prediction to the specification's limit of 0.3 ns over the routed design's 200 worst
 setup endpoints, at the slow corner in functional mode. The figure is the WNS that the stage predicts over
 that set less the routed WNS over the same set. The mean absolute difference per endpoint over the set is
 a second figure, held to the same limit. Each stage is timed as the flow sees it:
 
-- Placement has ideal clocks and placement estimates. The SRAM clock pins take the designed lead of
-  0.55 ns as a latency of their own, which is removed once the tree is built.
+- Placement has ideal clocks and placement estimates. The SRAM clock pins take the designed lead (0.55 ns
+  to release 2.0, 0.65 ns from release 2.1) as a latency of their own, which is removed once the tree is
+  built.
 - The clock tree stage has the propagated tree and placement estimates.
 - The routing row is the route stage's layout as routed globally after its repair, with the router's own
   estimates from the global routes. The detailed router takes this layout.

@@ -133,7 +133,7 @@ reorder           channel 1 running 150 cycles ahead of channel 0; alternating c
                   channel 0 first for reference. Both first FIFO write edges are printed
                   (``late release:``), apart from the latency figure.
 loss              a lost frame with no traffic after it, a register read behind it (answered  R9, R14, C9,
-                  at once, LOST 0) and the timeout within TIMEOUT to TIMEOUT + 150 cycles; a  case 2
+                  at once, LOST 0) and the timeout within TIMEOUT to TIMEOUT + 150 cycles; a  case 2, H1
                   gap of four numbers; both buffers full of frames behind a lost one;
                   channel 0 full of short frames behind a loss while a congested egress
                   holds channel 1 off (the run checks that both channels were held off).
@@ -145,7 +145,12 @@ loss              a lost frame with no traffic after it, a register read behind 
                   point (16 to 19 with the default seed, so the sign-off run checks the
                   bound with 4 to 7 cycles of slack) and must be late (flush within 11
                   cycles), the flushed frames must not leave early, and a channel must be
-                  held off by full space before the stream ends.
+                  held off by full space before the stream ends. Management wait case:
+                  channel 0 full of flow F's frames behind a lost number, a data header D
+                  of another flow waiting there for room with a LOST read M0 behind it,
+                  then a LOST read M1 on channel 1. M1 is answered at once with LOST
+                  unchanged while M0 waits, F times out, M0 then reads LOST one higher,
+                  and D and F's frames leave in order, with the counters checked.
 late              a duplicate after delivery; duplicates held on both channels behind a       R8
                   loss; a frame after its number was skipped; the missing frame arriving
                   at 13 offsets around the timeout.
@@ -315,6 +320,12 @@ with seed 1 in the sign-off of run-9 and run-10 (bench 16 of 16, ``cycles_per_bl
 ``latency_cycles`` 20), and on the final netlist (gatesim 24 of 24). The four-state run passes
 (``make fourstate`` in both runs). Seeds 2 to 7 were not repeated on that RTL.
 
+Release 2.1's RTL and bench (commit ffa2efe: ``REVISION`` at 0x00002100 and the loss run's management
+wait case) pass all 480 runs of ``make bench-seeds`` at seeds 1 to 20 at both core periods. The
+management wait case answered M1 2,064 to 2,066 cycles after F's first held header, F's first frame left
+4,041 to 4,043 cycles after its header (TIMEOUT 4,000), and M0 was answered at 4,382 to 4,384 cycles in
+all 40 runs of the loss run.
+
 Release 2.0.1's bench (commit 6d559f8, RTL unchanged since release 2.0) was run at seeds 1 to 20 at both
 core periods with ``make bench-seeds`` (the simulator's own build, outside CI and sign-off): all 480 runs
 pass. Before the scoreboard correction of commit 346dfb6 the backpressure run failed at 7.143 ns with
@@ -338,9 +349,10 @@ beats ahead of the aborted beat, filled FIFO       3 in all 80 resets     3 in a
 142 at 7.143 ns and seed 175 at 8.333 ns among them, and every one of the 1,600 resets with a filled FIFO
 gave 3 beats ahead of the aborted beat.
 
-``make bench-fail`` builds the bench on copies of the RTL with five patches in ``tests/cases`` and runs
+``make bench-fail`` builds the bench on copies of the RTL with six patches in ``tests/cases`` and runs
 the named run at seed 1 at both periods. Each must fail at both, and the late FIFO write must read 21 at
-all 30 headers. At commit 6d559f8 every copy failed at both periods with these first errors:
+all 30 headers. At commit ffa2efe (release 2.1's RTL and bench) every copy failed at both periods with
+these first errors:
 
 ====================================  ==========  =============================================================
 patch                                 run         first error (both periods)
@@ -354,6 +366,10 @@ patch                                 run         first error (both periods)
                                                   after the core reset's assertion``
 ``bench_latency_late_write``          latency     ``first FIFO write at core edge 21``; 21 at all 30 headers and
                                                   ``FIGURE latency_cycles 21``
+``bench_management_wait``             loss        ``management wait case: M1 on channel 1 not answered by TIMEOUT
+                                                  (4000 cycles) after F's first held header, with M0 waiting
+                                                  behind D on channel 0`` (channel 1's management header waits
+                                                  for channel 0's)
 ====================================  ==========  =============================================================
 
 Mutants
@@ -529,8 +545,8 @@ Not checked
   bound under the padded stream of the loss run, which is checked against the idle flush point with a
   slack of up to 8 cycles. Flows that reach their limit together are not checked. The pause rules are
   checked through their outcome, no loss.
-- ``test_mode`` high, scan shift and ``scan_out`` beyond being known after reset in the RTL. On the final
-  netlist ``scan_out`` is not known after reset (see Four-state start).
+- ``test_mode`` high, scan shift and ``scan_out`` beyond being known after reset in the RTL and, from
+  release 2.1, on the final netlist (see Four-state start).
 - The absolute value of ``MGMT`` (only its step of one). The specification does not fix it.
 - Which of two arrivals in one cycle the reorder unit takes first, and so which of two new flows keeps
   the last free context. The specification leaves the choice free (see Mutants).
@@ -638,7 +654,11 @@ which stays 0.
 
 ``make fourstate-final`` runs the bench's xcheck case with ``+frames`` on the final netlist with the kit's
 cell models, every flop and SRAM word unknown at the start, both resets and a data frame on each
-channel. It is a record, not part of the sign-off or the own checks. On release 2.0's final netlist:
+channel. From release 2.1 it is one of the own checks of ``make signoff``: it fails on any unknown
+control output or ``scan_out`` bit at any core cycle after reset. It was seen to fail on release 2.0.1's
+final netlist with the bench of commit b68dc38 (``scan_out unknown from 0 to 1128 cycles after reset``, ``BENCH FAIL``),
+and it passes on the final netlists of run-14 and run-16, whose chains end on flops with a reset
+(design plan, Scan and clock gating). On release 2.0's final netlist:
 
 - ``ing0_ready``, ``ing1_ready``, ``egr_valid``, ``egr_start``, ``egr_end``, ``egr_bytes`` and
   ``egr_status`` were known in every cycle, and both frames left whole and in order.
@@ -654,7 +674,6 @@ channel. It is a record, not part of the sign-off or the own checks. On release 
 The same case on the RTL ends with ``BENCH PASS`` from the bench's own checks, but the reclaim assertion
 fails 2,068 times, so the simulator exits 1. The RTL's unknowns therefore come from the simulator's shift
 by an unknown amount, and do not reach a control output or the reclaim logic of the final netlist. The
-unknown ``scan_out`` is a finding against releases 2.0 and 2.0.1 for the next layout: ending each chain
-on a flop with a reset, or holding ``scan_out`` at 0 in functional mode, would make it known after
-reset. ``tools/fourstate_netlist.sh`` was seen to fail on a netlist with the reset of the ``egr_valid``
+unknown ``scan_out`` was a finding against releases 2.0 and 2.0.1, which release 2.1 closes by ending
+each chain on a flop with a reset. ``tools/fourstate_netlist.sh`` was seen to fail on a netlist with the reset of the ``egr_valid``
 flop tied off (``egr_valid`` unknown), on a netlist cut in half, on a missing file and on a time-out.

@@ -56,4 +56,15 @@ release  1f7c730  release run:     0.206   0    0.033   52 / 2    0    976,289  
 2.0.1             rxe PASS,                                                     configurations PASS with
                   rxe_140 PASS                                                  --release on run-13's layout,
                                                                                 corrected bench; equal to run-13
+run-14   b68dc38  sign-off at      0.299   0    0.084   3 / 2     0    978,979  SRAM lead over each capture
+                  both periods;                                                 register, chains end on reset
+                  spare reach                                                   flops: 140 MHz slack 0.337;
+                  FAIL                                                          a tree buffer 165.7 um from
+                                                                                every spare cluster
+run-15   b7be782  stopped at the   --      --   --      --        --   --       designed lead 0.70 ns: the tap
+                  tree stage                                                    search missed four banks by
+                                                                                0.05 to 0.22 ns; back to 0.65
+run-16   5d25059  sign-off at      0.315   0    0.074   4 / 1     0    977,263  release 2.1's layout: run-14
+                  both periods                                                  with the tree buffer moved
+                  (--record)                                                    within the spares' reach
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

@@ -1,36 +1,36 @@
 name,figure,value
 rxe,bench_cycles_per_block,11
 rxe,bench_latency_cycles,20
-rxe,cell_area_um2,992747
+rxe,cell_area_um2,994075
 rxe,core_area_um2,3.24257e+06
 rxe,die_area_um2,3.32702e+06
 rxe,die_aspect,1.49996
 rxe,excepted_endpoints,358
 rxe,exceptions,20
-rxe,hold_slack_ns,0.126146
+rxe,hold_slack_ns,0.134814
 rxe,max_delays_ns,15.5
 rxe,period_ns,8.333
-rxe,power_mw,49.9444
-rxe,setup_slack_ns,1.41901
-rxe,synth_cells,45180
+rxe,power_mw,50.2264
+rxe,setup_slack_ns,1.52556
+rxe,synth_cells,45138
 rxe,timed_endpoints,41940
-rxe,wire_length_um,3.45687e+06
+rxe,wire_length_um,3.54398e+06
 rxe_140,bench_cycles_per_block,11
 rxe_140,bench_latency_cycles,20
-rxe_140,cell_area_um2,992747
+rxe_140,cell_area_um2,994075
 rxe_140,core_area_um2,3.24257e+06
 rxe_140,die_area_um2,3.32702e+06
 rxe_140,die_aspect,1.49996
 rxe_140,excepted_endpoints,358
 rxe_140,exceptions,20
-rxe_140,hold_slack_ns,0.126146
+rxe_140,hold_slack_ns,0.134814
 rxe_140,max_delays_ns,15.5
 rxe_140,period_ns,7.143
-rxe_140,power_mw,57.9937
-rxe_140,setup_slack_ns,0.22901
-rxe_140,synth_cells,45180
+rxe_140,power_mw,58.3216
+rxe_140,setup_slack_ns,0.335563
+rxe_140,synth_cells,45138
 rxe_140,timed_endpoints,41940
-rxe_140,wire_length_um,3.45687e+06
+rxe_140,wire_length_um,3.54398e+06
 rxe_eco_rev1,bench_cycles_per_block,11
 rxe_eco_rev1,bench_latency_cycles,20
 rxe_eco_rev1,cell_area_um2,996528

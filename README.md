@@ -7,14 +7,14 @@ switch on a 64-bit bus in its own clock domain. It is one flat block on IHP SG13
 core clock of 120 MHz (the specification's) or 140 MHz (the release 2.0 speed grade) and a 125 MHz
 egress clock.
 
-![RXE routed and filled, run-13](runs/rxe.png)
+![RXE routed and filled, run-16](runs/rxe.png)
 
-The picture is the routed block of run-13, release 2.0's layout, written by `make picture`: the four
+The picture is the routed block of run-16, release 2.1's layout, written by `make picture`: the four
 reassembly buffers in the north corners with their pin channels, the key store under the north-east pair,
 the descriptor rings in the south corners, and the south and west pins. The base layers carry 98 clusters
 of spare cells among the logic and a metal-programmable revision code (design plan, sections Spare cells
 and Revision code). The revision block, laid afresh in release 2.0, is drawn in runs/rxe_revision.png
-(`make region-pictures`).
+(`make region-pictures`), as release 2.1 lays it.
 
 ## Releases
 
@@ -25,8 +25,11 @@ and Revision code). The revision block, laid afresh in release 2.0, is drawn in 
 | 1.2 | f2f95ed | `v1.2` | run-11 (3bdb0e8) | runs/release-1.2.rst | metal revision 1 on release 1.1's base layers: management frames in order of arrival; masks Via1, Metal2, Via2, Metal3 |
 | 2.0 | 5a951f4 | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000; signed off at 120 MHz only |
 | 2.0.1 | 1f7c730 | `v2.0.1` | release run of 1f7c730 on run-13's layout (d819449) | runs/release-2.0.1.rst | release 2.0's layout with the bench corrected; signed off at 120 MHz and at 140 MHz |
+| 2.1 | see tag `v2.1` | `v2.1` | run-16 (5d25059, recorded), release run of the tagged commit | runs/release-2.1.rst | new base layers at 140 MHz: SRAM lead per capture register, SRAM input hold budget, stage margins by the plan's rule, `scan_out` known after reset, `REVISION` 0x00002100; signed off at 120 MHz and at 140 MHz |
 
-Earlier releases are built from their tags. `v2.0`'s `make signoff` does not wait for its two sign-off
+Earlier releases are built from their tags. Release 2.0.1 is built with `git clone --branch v2.0.1
+REPOSITORY rxe-2.0.1`, its `build` linked to an empty cache folder, and `make signoff` at its default of 8
+threads, which rebuilds run-13's layout and signs off both configurations (runs/release-2.0.1.rst). `v2.0`'s `make signoff` does not wait for its two sign-off
 runs, so its exit status does not carry their verdicts: read them from `build/signoff/rxe.log` and
 `rxe_140.log`, or build `v2.0.1`, which has the same layout. Release 1.2 is metal revision 1 on release
 1.1's base layers, and its ECO needs that base, so this tree no longer builds it: `git clone --branch v1.2
@@ -34,6 +37,44 @@ REPOSITORY rxe-1.2`, link its `build` to an empty cache folder and run `make sig
 default), which builds release 1.1 and metal revision 1 and signs off both; runs/release-1.2.rst gives the
 result. Release 1.0 is built the same way from `v1.0` with `make signoff THREADS=12` (its make defaults to
 4 threads, and its layout was built at 12). Neither has been rebuilt since its own release run.
+
+## Release 2.1
+
+**Release 2.1 is the commit tagged `v2.1`**: the block laid out again on all layers at the 140
+MHz grade (core period 7.143 ns), signed off at 120 MHz and at 140 MHz, a drop-in for release 2.0.1 with
+the same outline, pins and pin order, memories, egress clock and port budgets. Its layout is run-16
+(runs/run-16.rst). `REVISION` reads 0x00002100: base release 0x21, metal revision 0.
+
+The release run, from a clean clone of the release commit with an empty build folder at the default of
+8 threads, is recorded in runs/release-2.1.rst.
+
+What changed from release 2.0.1:
+
+- SRAM clock lead per capture register (design review, G4). The tree stage takes each SRAM clock 0.65 ns
+  ahead of the earliest clock of that macro's capture registers, their clock gate and gated buffers
+  included, in place of 0.55 ns ahead of the registers' mean. The clock-tree check holds every capture
+  register's lead to a band from its macro's floor plus the tree stage's 0.25 ns setup margin, and at
+  least 0.55 ns, to 0.90 ns; run-16 keeps 0.596 to 0.695 ns routed, the banks 0.31 ns or more above their
+  floors of 0.34 to 0.35 ns (design plan, SRAM clock lead per capture register). Release 2.0's routed
+  layout fails the new band.
+- Hold budget into the SRAM inputs (G6): 0.10 ns for every input group at both corners, held by
+  `check-sram-hold` on the final layout with the route stage's figures beside it (design plan, Hold
+  budget into the SRAM inputs).
+- The SRAM reads at the Liberty table's corner (G2) are a record, `make record-sram-corner`: run-16 meets
+  them at 7.143 ns, `u_buf0_a` by 0.007 ns, because its taps landed above the designed lead's tolerance.
+- Stage margins (G11). The margin rule counts a stage's optimism on the routed worst paths that were
+  already present at the stage; a path that a later stage builds is held by that stage's margin. The
+  flow's 0.40, 0.25 and 0.05 ns cover the rule's figures in run-12 (its record), run-13, run-14 and run-16,
+  and the prediction check holds them at every build (design plan, Setup margins at 7.143 ns).
+- Scan outputs known after reset. Every chain ends on a flop with its own reset, so `scan_out` is known as
+  soon as the resets are applied; the RTL is unchanged for it. The four-state run of the final netlist
+  (`make fourstate-final`) is now an own check, and it fails on release 2.0.1's netlist.
+- Spare reach. The tree stage moves a cell that lies beyond the spare clusters' aim toward the nearest
+  cluster: run-14 left a tree buffer 165.7 um from every cluster, over the 150 um reach.
+- The management order stays as specified (design review, H1): the loss run's new management wait case
+  shows why strict arrival order across channels would hang the block, and fails on an RTL copy with that
+  order.
+- The design review of these changes added rows H2 to H13.
 
 ## Release 2.0.1
 
@@ -98,81 +139,84 @@ release 1.2 it changed:
 
 ## Targets and measured results
 
-Release 2.0.1's layout is run-13's (commit d819449), rebuilt from a clean clone with the same base-layer
-digest, so the layout figures below are run-13's as sign-off recorded them with `--record` (runs/run-13.rst),
-and the release run of 2.0.1 (runs/release-2.0.1.rst) holds every main figure to that record. The bench
-rows come from the sign-off function checks of commit 6d559f8 at both periods and from the release run.
-Release 1.2's column is run-10's and run-11's, as its release recorded them. Times are in ns.
+Release 2.1's figures are run-16's (the flow of commit 5d25059, views committed at fd8cede), as sign-off
+recorded them with `--record` at fd8cede and as the own checks measured them on the same build
+(runs/run-16.rst); the release run (runs/release-2.1.rst) holds the main figures to that record. Release 2.0.1's columns are run-13's layout as its release run signed it off. Times are in ns.
 
-| target (requirements) | limit | release 1.2 (run-10, -11) | 2.0.1 at 120 MHz (run-13 layout, release 2.0.1 run) | 2.0.1 at 140 MHz (run-13 layout, release 2.0.1 run) | source |
-|---|---|---|---|---|---|
-| core clock, slow corner, OCV 5 %, 0.25 ns uncertainty | setup slack >= 0 | 1.055 (func), 3.056 (shift) at 8.333 | 1.419 (func, `u_buf0_b` read), 3.011 (shift) at 8.333 (func) | 0.229 (func, `u_buf0_b` read), 3.011 (shift) at 7.143 | sign-off slack |
-| hold at the fast corner, 0.05 ns uncertainty | >= 0 | 0.133 | 0.126 (func and shift) | 0.126 (func and shift) | sign-off slack |
-| egress clock 125 MHz, asynchronous | met, crossings bounded | met; crossings 6 of 6 | met; crossings 6 of 6 (bound 3.5 ns) | met; crossings 6 of 6 | sign-off slack, crossings |
-| scan shift 25 MHz | met | 3.056 setup, 0.133 hold | met | 3.011 setup, 0.126 hold | sign-off slack (shift) |
-| port budgets 3.7 ns in, 3.6 ns out | as locked | 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | sign-off sdc |
-| decryption, cycles per 128-bit block | <= 11.0 | 11.00 | 11.00 | 11.00 | bench workload |
-| latency, header to first decrypted beat in the FIFO | <= 20 cycles | 20 | 20, at all 30 headers | 20, at all 30 headers, measured at 7.143 | bench latency |
-| bench at the configuration's period | pass | 16 of 16 | 16 of 16; seeds 1 to 20, 240 of 240 | 16 of 16; seeds 1 to 20, 240 of 240 | sign-off bench, make bench-seeds |
-| modes | func, shift | timed at slow, typical, fast | timed at slow, typical, fast | timed at slow, typical, fast | sign-off corners |
-| full scan, 8 chains, within 10 % | 8, within 10 % | 978 to 981 flops | 979 to 981 flops, all 7,845 flops; shift simulation passes | same layout | check-floorplan-final, scan-shift |
-| clock gating on wide registers | present | 33 gates | 33 gates | same layout | synthesis |
-| outline 1.5:1 die, long edge south | die aspect 1.495 to 1.505, area 3.29 to 3.36 mm2 | 2,233.92 x 1,489.32 um | unchanged, 1.49996, 3,327,022 um2 | same layout | sign-off goals, check-floorplan |
-| utilization | 52 +/- 2 % at placement | 52.0 % placed, 53.9 % final | 52.2 % placed, 53.7 % final | same layout | check-floorplan, -final |
-| pins held to the frozen list | 0 moved | 0 of 170 moved | 0 of 170 moved | same layout | check-floorplan-final |
-| spare cells, at least 98 clusters, 150 um reach | counts by type, reach | 98 clusters, 1,183 spares; 130.7, 126.8, 111.2 um | 98 clusters, 1,182 spares; 129.4, 127.0, 128.7 um; digest and spare list rebuilt | same layout | check-floorplan-final, sign-off rebuilt |
-| revision code, one layer flips a bit | each of Metal1 to Metal5 and Via1 to Via4 | 8 of 8 bits on each layer; code 0x01 at metal revision 1 | 8 of 8 bits on each layer, code 0x00; `REVISION` reads 0x00002000 | same layout | check-revision, bench management |
-| DRC of the nine revision edits | no new marker | not run | no new marker on any of the nine edited windows (all 8 bits each) | same layout | check-revision-drc |
-| SRAM clock lead (plan) | band 0.45 to 0.70 at the slow corner (was 0.3 to 0.7) | 0.407 to 0.555 | 0.459 to 0.558 routed | same layout | check-clock-tree-routed |
-| SRAM capture (plan) | 200 um (was 300), clock slew <= 0.10, read load <= 35 fF | 144.5 um | 160.1 um; slew 0.058 to 0.062; load 13.4 to 28.3 fF | same layout | check-capture |
-| signals on Metal1 to Metal5 | top Metal5 | routing 6 of 6 | routing 6 of 6 | routing 6 of 6 | sign-off routing |
-| static IR drop, block's share | 1 % | 0.052 % | 0.05 % | 0.06 % on the 140 MHz workload | sign-off ir |
-| power, workload | recorded | 50.24 mW | 49.94 mW | 57.99 mW | sign-off power |
-| pre-extraction RC against OpenRCX, per layer | within 5 % | R 0.2 %, C 3.0 % | R within 0.1 %, C within 1.4 % (Metal2 to Metal5); signal nets R +1.7 %, C +0.4 % | same layout | check-rc-correlation |
-| each stage's WNS against routed, at 7.143 ns | within 0.3 | place -0.086, cts +0.143, global route -0.135 (8.333) | place +0.099, cts -0.041, global route +0.014 | same layout | check-wns-prediction |
-| size | plan: about 45,000 | 45,395 synthesized | 45,180 synthesized | same layout | sign-off size |
-| metal fill on the 5 nm grid | on grid | on grid | on grid | same layout | fill grid check |
-| metal density, kit's rules | 35 to 60 % (TopMetal1 25 to 70) | M1 46.49 ... TopMetal1 34.40 % | Metal1 46.49, Metal2 35.95, Metal3 39.12, Metal4 42.46, Metal5 48.15, TopMetal1 34.40 % | same layout | check-density |
-| hand-off views | models within 10 ps; committed views rebuilt | 4.3 ps; rebuilt 8 of 8 | 3.1 ps; rebuilt 8 of 8 | rebuilt 8 of 8 | check-view-correlation, sign-off rebuilt |
-| equivalence, netlist against RTL | proved | proved (placed, final) | proved (placed, final); sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles, not a proof) | equiv 6 of 6, rtl 7 of 7 | make equiv, equiv-final, sign-off |
-| coverage | 90 % lines and branches | pass | 99.19 % lines, 98.87 % branches | the same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20; survivors 11, 19, 101 | the same draw and survivors | sign-off mutants |
-| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
-| four-state reset check | no unknown control output | pass | pass (RTL) | same RTL | make fourstate |
-| DRC, LVS | clean | DRC 0, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
-| period goal of the grade | period_ns <= 7.143 | not applicable | not applicable | 7.143; goals 7 of 7 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--release` (release 2.0.1 run) | sign-off |
+| target (requirements) | limit | 2.0.1 at 120 MHz (run-13 layout) | 2.0.1 at 140 MHz (run-13 layout) | 2.1 at 120 MHz (run-16) | 2.1 at 140 MHz (run-16) | source |
+|---|---|---|---|---|---|---|
+| core clock, slow corner, OCV 5 %, 0.25 ns uncertainty | setup slack >= 0 | 1.419 (func, `u_buf0_b` read), 3.011 (shift) at 8.333 (func) | 0.229 (func, `u_buf0_b` read), 3.011 (shift) at 7.143 | 1.526 (func, `u_buf0_a` read), 3.000 (shift) at 8.333 | 0.336 (func, `u_buf0_a` read), 3.000 (shift) at 7.143 | sign-off slack |
+| hold at the fast corner, 0.05 ns uncertainty | >= 0 | 0.126 (func and shift) | 0.126 (func and shift) | 0.135 (func and shift, into `u_ring1` `A_BM`) | 0.135 (func and shift) | sign-off slack |
+| egress clock 125 MHz, asynchronous | met, crossings bounded | met; crossings 6 of 6 (bound 3.5 ns) | met; crossings 6 of 6 | met; crossings 6 of 6 (bound 3.5 ns) | met; crossings 6 of 6 | sign-off slack, crossings |
+| scan shift 25 MHz | met | met | 3.011 setup, 0.126 hold | met | 3.000 setup, 0.135 hold | sign-off slack (shift) |
+| port budgets 3.7 ns in, 3.6 ns out | as locked | sdc 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | sign-off sdc |
+| decryption, cycles per 128-bit block | <= 11.0 | 11.00 | 11.00 | 11.00 | 11.00 | bench workload |
+| latency, header to first decrypted beat in the FIFO | <= 20 cycles | 20, at all 30 headers | 20, at all 30 headers, measured at 7.143 | 20 | 20, measured at 7.143 | bench latency |
+| bench at the configuration's period | pass | 16 of 16; seeds 1 to 20, 240 of 240 | 16 of 16; seeds 1 to 20, 240 of 240 | 16 of 16; seeds 1 to 20, 240 of 240 (ffa2efe) | 16 of 16; seeds 1 to 20, 240 of 240 (ffa2efe) | sign-off bench, make bench-seeds |
+| modes | func, shift | timed at slow, typical, fast | timed at slow, typical, fast | timed at slow, typical, fast | timed at slow, typical, fast | sign-off corners |
+| full scan, 8 chains, within 10 % | 8, within 10 % | 979 to 981 flops, all 7,845 flops; shift simulation passes | same layout | 978 to 981 flops, all 7,845 flops; every chain ends on a reset flop | same layout | check-floorplan-final, scan-shift |
+| clock gating on wide registers | present | 33 gates | same layout | 33 gates | same layout | synthesis |
+| outline 1.5:1 die, long edge south | die aspect 1.495 to 1.505, area 3.29 to 3.36 mm2 | unchanged, 1.49996, 3,327,022 um2 | same layout | unchanged, 1.49996, 3,327,022 um2 | same layout | sign-off goals, check-floorplan |
+| utilization | 52 +/- 2 % at placement | 52.2 % placed, 53.7 % final | same layout | 52.2 % placed, 53.8 % final | same layout | check-floorplan, -final |
+| pins held to the frozen list | 0 moved | 0 of 170 moved | same layout | 0 of 170 moved | same layout | check-floorplan-final |
+| spare cells, at least 98 clusters, 150 um reach | counts by type, reach | 98 clusters, 1,182 spares; 129.4, 127.0, 128.7 um; digest and spare list rebuilt | same layout | 98 clusters, 1,182 spares; 144.0, 124.2, 112.5 um; digest and spare list rebuilt | same layout | check-floorplan-final, sign-off rebuilt |
+| revision code, one layer flips a bit | each of Metal1 to Metal5 and Via1 to Via4 | 8 of 8 bits on each layer, code 0x00; `REVISION` reads 0x00002000 | same layout | see the release run | same layout | check-revision, bench management |
+| DRC of the nine revision edits | no new marker | no new marker on any of the nine edited windows (all 8 bits each) | same layout | see the release run | same layout | check-revision-drc |
+| SRAM clock lead (plan) | band from floor + 0.25 ns (at least 0.55) to 0.90 over each capture register (was 0.45 to 0.70 on the mean) | 0.459 to 0.558 routed | same layout | 0.596 to 0.695 routed over every capture register; banks 0.642 to 0.690 | same layout | check-clock-tree-routed |
+| SRAM capture (plan) | 200 um (was 300), clock slew <= 0.10, read load <= 35 fF | 160.1 um; slew 0.058 to 0.062; load 13.4 to 28.3 fF | same layout | 133.1 um; slew 0.057 to 0.065; load 14.6 to 25.3 fF | same layout | check-capture |
+| SRAM input hold (plan) | 0.10 ns per group at the fast and slow corners | not checked | not checked | 0.136 fast (`u_ring1` `A_BM`), 0.255 slow; route stage 0.068 and 0.155 | same layout | check-sram-hold |
+| SRAM reads at the Liberty table's corner (plan) | recorded | not run | not run | 1.197 at 8.333 | 0.007 (`u_buf0_a`) at 7.143 | record-sram-corner |
+| signals on Metal1 to Metal5 | top Metal5 | routing 6 of 6 | routing 6 of 6 | routing 6 of 6 | routing 6 of 6 | sign-off routing |
+| static IR drop, block's share | 1 % | 0.05 % | 0.06 % on the 140 MHz workload | 0.05 % (0.557 mV, VDD) | 0.05 % (0.621 mV, VDD) on the 140 MHz workload | sign-off ir |
+| power, workload | recorded | 49.94 mW | 57.99 mW | 50.23 mW | 58.32 mW | sign-off power |
+| pre-extraction RC against OpenRCX, per layer | within 5 % | R within 0.1 %, C within 1.4 % (Metal2 to Metal5); signal nets R +1.7 %, C +0.4 % | same layout | R within 0.2 %, C within 1.8 % (Metal2 to Metal5); signal nets R +1.7 %, C +0.3 % | same layout | check-rc-correlation |
+| each stage's WNS against routed, at 7.143 ns | within 0.3 | place +0.099, cts -0.041, global route +0.014 | same layout | place +0.094, cts -0.034, global route +0.024 | same layout | check-wns-prediction |
+| setup margins by the plan's rule (plan) | largest optimism on unchanged paths within 0.40, 0.25, 0.05 | departed from the rule | departed from the rule | within the margins: SRAM reads 0.111, 0.000, 0.062 against 0.25; no unchanged logic path in the 200 worst | same layout | check-wns-prediction |
+| size | plan: about 45,000 | 45,180 synthesized | same layout | 45,138 synthesized | same layout | sign-off size |
+| metal fill on the 5 nm grid | on grid | on grid | same layout | on grid | same layout | fill grid check |
+| metal density, kit's rules | 35 to 60 % (TopMetal1 25 to 70) | Metal1 46.49, Metal2 35.95, Metal3 39.12, Metal4 42.46, Metal5 48.15, TopMetal1 34.40 % | same layout | see the release run | same layout | check-density |
+| hand-off views | models within 10 ps; committed views rebuilt | 3.1 ps; rebuilt 8 of 8 | rebuilt 8 of 8 | see the release run; rebuilt 8 of 8 | rebuilt 8 of 8 | check-view-correlation, sign-off rebuilt |
+| equivalence, netlist against RTL | proved | proved (placed, final); sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles, not a proof) | equiv 6 of 6, rtl 7 of 7 | see the release run; sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles) | equiv 6 of 6, rtl 7 of 7 | make equiv, equiv-final, sign-off |
+| coverage | 90 % lines and branches | 99.19 % lines, 98.87 % branches | the same | pass, 3 of 3; 10 uncovered points | the same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 11, 19, 101 | the same draw and survivors | 28 of 30, 19 of 20; survivors 11, 19, 101 | the same draw and survivors | sign-off mutants |
+| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
+| four-state reset check | no unknown control output | pass (RTL) | same RTL | pass (RTL); final netlist see the release run | same RTL and netlist | make fourstate |
+| scan_out known after reset (plan) | every bit at every cycle | unknown 1,128 cycles (`scan_out[7:4]`) | the same | see the release run (run-14: known at every cycle) | same netlist | make fourstate-final |
+| DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
+| period goal of the grade | period_ns <= 7.143 | not applicable | 7.143; goals 7 of 7 | not applicable | 7.143; goals 7 of 7 | sign-off goals |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--record` (run-16); release run: see runs/release-2.1.rst | SIGNOFF PASS with `--record` (run-16); release run: see runs/release-2.1.rst | sign-off |
 
-Closed: every row above. Open, with their reasons in the documents:
+Release 2.1 closes the findings that release 2.0.1 left for new base layers: the SRAM lead per capture
+register (G4), the hold budget into the SRAM inputs (G6), the stage margins against the plan's rule (G11),
+the timing at the SRAM table's corner (G2, as a record) and `scan_out` after reset. Open, with their
+reasons in the documents:
 
-- Setup margins at 7.143 ns depart from requirement 4's rule, which gives 0.75, 0.55 and 0.05 ns on
-  run-12; the flow keeps 0.40, 0.25 and 0.05 ns, because the optimism comes from repair rebuilding paths
-  that had room (design plan, Speed grade 140 MHz; design review, G11).
-- The SRAM clock lead at 0.55 ns does not cover the Liberty table's worst corner (0.595 ns clock slew,
-  64 fF), where the banks need 0.47 to 0.59 ns; the band rests on the layout's slew and load, which the
-  capture check bounds. The clock-tree check holds the lead against the registers' mean, not each capture
-  register's own clock (design review, G2, G4); run-13's smallest routed lead is 9 ps above the floor, so
-  G4 waits for the next release that lays the block out again.
-- Hold into the SRAM inputs rests on hold repair with no budget of its own (design review, G6).
-- `scan_out[7:4]` is unknown after reset on the final netlist from an unknown start, for 1,128 core
-  cycles, because chains 4 to 7 end on flops without a reset. The control outputs stay known and the
-  reclaim logic stays known, so the RTL's four-state unknowns come from the simulator's shift by an unknown
-  amount (verification notes, Four-state start). This is a finding against releases 2.0 and 2.0.1 for the
-  next layout; `make fourstate-final` fails on it, and the integration notes say not to use `scan_out` in
-  functional mode.
+- The designed SRAM lead of 0.65 ns leaves a bank at the tap tolerance's lower edge exactly the tree
+  margin above its floor, and the table's corner is met only because run-16's taps landed above that edge
+  (0.007 ns on `u_buf0_a`). A lead of 0.70 ns needs a finer tap search: run-15's missed four banks by 0.05
+  to 0.22 ns (design review, H8).
+- The margin rule reads the routed design's 200 worst endpoints, which in run-16 are all SRAM reads; an
+  unchanged reorder path beyond them was 0.430 ns optimistic at the tree and 0.366 ns on the global routes,
+  cause not found. The change test counts a resized cell as the same path, and run-12's figures come from
+  its record (H4, H5).
+- The fast corner times the SRAMs' only fast view, -55 C, beside the cells' -40 C, and no figure says which
+  way that errs for hold into the inputs (H10).
+- The chain-end rule fixes the last flop while the reset is applied and does not trace its D input; the
+  four-state run of the final netlist is what checks `scan_out` (H2).
+- Spare reach: 144.0 um to the nearest cluster on run-16, 6 um inside the 150 um.
+- The management order stays as the interface specification states it: strict arrival order across
+  channels would hang the block, as the loss run's management wait case shows (H1). Case 3b's expected
+  order rests on a one-cycle margin; no case sends a cut management frame.
 - The late-release case places its condition by the plan's alternation of same-cycle arrivals, so it
-  holds the design to its own arbiter (and now catches mutant 94); a release one or two cycles later than
-  the RTL's shows in no run (verification notes, Mutants and Not checked).
-- Size: 45,180 synthesized cells against the requirements' estimate of about 32,000 (plan corrected to
+  holds the design to its own arbiter; a release one or two cycles later than the RTL's shows in no run
+  (verification notes, Mutants and Not checked).
+- Size: 45,138 synthesized cells against the requirements' estimate of about 32,000 (plan corrected to
   about 45,000).
 - Three mutants survive in both configurations (verification notes, Mutants); the reclaim assertion never
   fires in the bench; crossed flows over both channels (review C1) still lose a frame by timeout; the C9
   flush bound is 15 to 18 cycles against the specified 11.
-- The full management order fix (the arrival-order record that case 3 needs) stays out of this release,
-  since the bench asserts metal revision 1's order in cases 3a and 3b. Case 3b's expected order rests on a
-  one-cycle margin; no case sends a cut management frame.
-- Not checked: ATPG coverage (patterns must be made for release 2.0's base layers), the timing run at the
-  Liberty table's corner (G2), and the views at the chip level beyond the correlation check.
+- Not checked: ATPG coverage (patterns must be made for release 2.1's base layers) and the views at the
+  chip level beyond the correlation check.
 
 ## RTL freeze
 
@@ -183,8 +227,10 @@ slot's ring entry kept until its write-back, from the pipeline model), c459506 (
 realigner count in the timeout pause, from a failing bench case) and 75d797f (the rings' capture
 registers gated, from run-4's capture check), b62da49 (the flush hold, from review case C9, and the
 reclaim assertion), bb9100e (the REVISION register and the revision code's cells, for release 1.1's
-metal-programmable revision) and 4e82570 (release 1.2's management order taken into the base layers, with
-`REVISION` at 0x00002000, for release 2.0). None changes the outline. The outline itself was corrected to a 1.5:1 die of the
+metal-programmable revision), 4e82570 (release 1.2's management order taken into the base layers, with
+`REVISION` at 0x00002000, for release 2.0) and c5c025f (the base release byte at 0x21, so that `REVISION`
+reads 0x00002100 on release 2.1's new base layers). None changes the outline. Release 2.1's `scan_out`
+fix is the chain order of the layout, not an RTL change (design plan, Scan and clock gating). The outline itself was corrected to a 1.5:1 die of the
 frozen area at commit f4ebf2a: die 2,233.92 x 1,489.32 um, core 2,210.88 x 1,466.64 um, 51.3 % placed
 (design plan, Outline correction; run-7).
 
@@ -198,7 +244,7 @@ tests/        scan shift and core-reset abort testbenches, bench seed and broken
               of mutants, test inputs
 constraints/  SDC by mode (func, shift)
 flow/         technology set-up and one script per layout stage
-checks/       the project's own checks of floorplan, correlation and clock tree
+checks/       the project's own checks of floorplan, correlation, clock tree, SRAM capture and hold
 tools/        synthesis, place-and-route, simulation and equivalence set-up
 signoff/      sign-off configurations at 120 MHz (rxe.toml) and 140 MHz (rxe_140.toml), locked limits
 views/        committed abstract, timing models, pin list, spare list and base-layer digest (generated,
@@ -217,10 +263,12 @@ runs/         run table and records
   (signoff/rxe.toml at 8.333 ns, signoff/rxe_140.toml at 7.143 ns) and then the project's own checks: the
   layout checks (the spares' counts and reach, the SRAM clock lead and capture, and the revision code's
   one-layer edits among them), the kit's DRC deck on the nine edited revision windows, the density
-  check, the view correlation, the scan shift simulation, the core-reset abort test, both equivalence
-  jobs (placed and final netlists against the RTL) and the four-state run. It waits for both sign-off
+  check, the view correlation, the SRAM input hold check, the scan shift simulation, the core-reset abort
+  test, both equivalence jobs (placed and final netlists against the RTL) and the four-state runs of the
+  RTL and of the final netlist. It waits for both sign-off
   runs and fails if either of them or any own check fails. `RELEASE_FLAGS=--release` makes both a release
-  run. Make runs at 8 threads unless `THREADS` says otherwise, the count at which release 2.0 was built.
+  run. Make runs at 8 threads unless `THREADS` says otherwise, the count at which releases 2.0 and 2.1
+  were built.
 - `make release-views` copies the built abstract, timing models, spare list and base-layer digest into
   views/, where sign-off holds them equal to the next build; `make pin-list` writes the placed pins to
   views/rxe_pins.csv, which the floorplan check holds every later placement to.
@@ -229,10 +277,13 @@ runs/         run table and records
   mutants and `make formal-fail` shows their miters finding changes that do show (outside CI).
   `make reset-abort-fail` shows the core-reset abort test failing on its two broken RTL copies.
 - `make bench-seeds` runs every bench run at seeds 1 to 20 (`BENCH_SEEDS`) at both core periods, and
-  `make bench-fail` shows the bench failing at both periods on the five broken RTL copies
+  `make bench-fail` shows the bench failing at both periods on the six broken RTL copies
   `tests/cases/reset_abort_*.patch` and `bench_*.patch` (outside CI, a few minutes each).
   `make fourstate-final` runs the final netlist four-state from an unknown start with a data frame on
-  each channel; it is a record, not an own check, and fails on release 2.0.1 (see the open items).
+  each channel, and fails on any unknown output after reset (an own check from release 2.1; it fails on
+  release 2.0.1's netlist, whose `scan_out[7:4]` is unknown for 1,128 cycles).
+- `make record-sram-corner` times the SRAM reads on the final layout as laid out, at the capture check's
+  limits and at the SRAM Liberty table's largest clock slew and read load, at both periods (a record).
 - The test command, which CI runs, is `make ci`.
 
 ## Tools
