@@ -67,5 +67,9 @@ Own checks on this build:
   and +0.024 ns, mean absolute difference 0.067, 0.021 and 0.030 ns.
 - SRAM corner record: at the Liberty table's corner every read meets at 7.143 ns, ``u_buf0_a`` by 0.007
   ns; at 8.333 ns by 1.197 ns or more.
-- The view correlation, density, revision, revision DRC, shift, abort, equivalence and four-state checks
-  are judged in the release run (runs/release-2.1.rst).
+- Passed after it: view correlation (largest difference 4.8 ps), revision (every one of Metal1 to Metal5
+  and Via1 to Via4 flips 8 of 8 bits), density (Metal1 46.50, Metal2 35.91, Metal3 38.50, Metal4 42.69,
+  Metal5 47.47, TopMetal1 34.40 %), the kit's DRC deck on the nine revision windows, the scan shift
+  simulation (978 to 981 flops a chain, each shifted through exactly), the core-reset abort test at both
+  periods, equivalence of the placed and final netlists to the RTL, and the four-state runs of the RTL and
+  of the final netlist (every output known at every core cycle after reset, ``scan_out`` included).

@@ -67,4 +67,7 @@ run-15   b7be782  stopped at the   --      --   --      --        --   --       
 run-16   5d25059  sign-off at      0.315   0    0.074   4 / 1     0    977,263  release 2.1's layout: run-14
                   both periods                                                  with the tree buffer moved
                   (--record)                                                    within the spares' reach
+release  0156750  release run:     0.315   0    0.074   4 / 1     0    977,263  release 2.1 (tag v2.1): both
+2.1               rxe PASS,                                                     configurations PASS with
+                  rxe_140 PASS                                                  --release; equal to run-16
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

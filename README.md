@@ -25,7 +25,7 @@ and Revision code). The revision block, laid afresh in release 2.0, is drawn in 
 | 1.2 | f2f95ed | `v1.2` | run-11 (3bdb0e8) | runs/release-1.2.rst | metal revision 1 on release 1.1's base layers: management frames in order of arrival; masks Via1, Metal2, Via2, Metal3 |
 | 2.0 | 5a951f4 | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000; signed off at 120 MHz only |
 | 2.0.1 | 1f7c730 | `v2.0.1` | release run of 1f7c730 on run-13's layout (d819449) | runs/release-2.0.1.rst | release 2.0's layout with the bench corrected; signed off at 120 MHz and at 140 MHz |
-| 2.1 | see tag `v2.1` | `v2.1` | run-16 (5d25059, recorded), release run of the tagged commit | runs/release-2.1.rst | new base layers at 140 MHz: SRAM lead per capture register, SRAM input hold budget, stage margins by the plan's rule, `scan_out` known after reset, `REVISION` 0x00002100; signed off at 120 MHz and at 140 MHz |
+| 2.1 | 0156750 | `v2.1` | run-16 (5d25059, recorded), release run of 0156750 | runs/release-2.1.rst | new base layers at 140 MHz: SRAM lead per capture register, SRAM input hold budget, stage margins by the plan's rule, `scan_out` known after reset, `REVISION` 0x00002100; signed off at 120 MHz and at 140 MHz |
 
 Earlier releases are built from their tags. Release 2.0.1 is built with `git clone --branch v2.0.1
 REPOSITORY rxe-2.0.1`, its `build` linked to an empty cache folder, and `make signoff` at its default of 8
@@ -40,13 +40,21 @@ result. Release 1.0 is built the same way from `v1.0` with `make signoff THREADS
 
 ## Release 2.1
 
-**Release 2.1 is the commit tagged `v2.1`**: the block laid out again on all layers at the 140
+**Release 2.1 is commit 0156750, tagged `v2.1`**: the block laid out again on all layers at the 140
 MHz grade (core period 7.143 ns), signed off at 120 MHz and at 140 MHz, a drop-in for release 2.0.1 with
 the same outline, pins and pin order, memories, egress clock and port budgets. Its layout is run-16
 (runs/run-16.rst). `REVISION` reads 0x00002100: base release 0x21, metal revision 0.
 
-The release run, from a clean clone of the release commit with an empty build folder at the default of
-8 threads, is recorded in runs/release-2.1.rst.
+The release run rebuilt the block from a clean clone with an empty build folder at the default of 8
+threads, with a base-layer digest (0e4f44f4...), spare list, abstract and timing models equal to run-16's
+committed views, and ran `make signoff RELEASE_FLAGS=--release`: `SIGNOFF PASS rxe: 30 passed` and
+`SIGNOFF PASS rxe_140: 30 passed` (not applicable: lock, frozen, levels, faults), the record checks holding
+all 18 figures of each to run-16's, and every own check passed, the four-state run of the final netlist,
+the per-register SRAM lead and the SRAM input hold among them (runs/release-2.1.rst). The lock check,
+which needs the locked copy of the limits beside the checkout, passed in run-16's sign-off in the main
+checkout. CI (`make ci`, 7 steps) passed at 0156750 in a clean clone with an empty HOME. `make
+bench-seeds` passed all 480 runs and `make bench-fail` failed all six broken copies at both periods, at
+ffa2efe (release 2.1's RTL and bench).
 
 What changed from release 2.0.1:
 
@@ -160,8 +168,8 @@ recorded them with `--record` at fd8cede and as the own checks measured them on 
 | utilization | 52 +/- 2 % at placement | 52.2 % placed, 53.7 % final | same layout | 52.2 % placed, 53.8 % final | same layout | check-floorplan, -final |
 | pins held to the frozen list | 0 moved | 0 of 170 moved | same layout | 0 of 170 moved | same layout | check-floorplan-final |
 | spare cells, at least 98 clusters, 150 um reach | counts by type, reach | 98 clusters, 1,182 spares; 129.4, 127.0, 128.7 um; digest and spare list rebuilt | same layout | 98 clusters, 1,182 spares; 144.0, 124.2, 112.5 um; digest and spare list rebuilt | same layout | check-floorplan-final, sign-off rebuilt |
-| revision code, one layer flips a bit | each of Metal1 to Metal5 and Via1 to Via4 | 8 of 8 bits on each layer, code 0x00; `REVISION` reads 0x00002000 | same layout | see the release run | same layout | check-revision, bench management |
-| DRC of the nine revision edits | no new marker | no new marker on any of the nine edited windows (all 8 bits each) | same layout | see the release run | same layout | check-revision-drc |
+| revision code, one layer flips a bit | each of Metal1 to Metal5 and Via1 to Via4 | 8 of 8 bits on each layer, code 0x00; `REVISION` reads 0x00002000 | same layout | 8 of 8 bits on each layer, code 0x00; `REVISION` reads 0x00002100 | same layout | check-revision, bench management |
+| DRC of the nine revision edits | no new marker | no new marker on any of the nine edited windows (all 8 bits each) | same layout | no new marker on any of the nine edited windows | same layout | check-revision-drc |
 | SRAM clock lead (plan) | band from floor + 0.25 ns (at least 0.55) to 0.90 over each capture register (was 0.45 to 0.70 on the mean) | 0.459 to 0.558 routed | same layout | 0.596 to 0.695 routed over every capture register; banks 0.642 to 0.690 | same layout | check-clock-tree-routed |
 | SRAM capture (plan) | 200 um (was 300), clock slew <= 0.10, read load <= 35 fF | 160.1 um; slew 0.058 to 0.062; load 13.4 to 28.3 fF | same layout | 133.1 um; slew 0.057 to 0.065; load 14.6 to 25.3 fF | same layout | check-capture |
 | SRAM input hold (plan) | 0.10 ns per group at the fast and slow corners | not checked | not checked | 0.136 fast (`u_ring1` `A_BM`), 0.255 slow; route stage 0.068 and 0.155 | same layout | check-sram-hold |
@@ -174,17 +182,17 @@ recorded them with `--record` at fd8cede and as the own checks measured them on 
 | setup margins by the plan's rule (plan) | largest optimism on unchanged paths within 0.40, 0.25, 0.05 | departed from the rule | departed from the rule | within the margins: SRAM reads 0.111, 0.000, 0.062 against 0.25; no unchanged logic path in the 200 worst | same layout | check-wns-prediction |
 | size | plan: about 45,000 | 45,180 synthesized | same layout | 45,138 synthesized | same layout | sign-off size |
 | metal fill on the 5 nm grid | on grid | on grid | same layout | on grid | same layout | fill grid check |
-| metal density, kit's rules | 35 to 60 % (TopMetal1 25 to 70) | Metal1 46.49, Metal2 35.95, Metal3 39.12, Metal4 42.46, Metal5 48.15, TopMetal1 34.40 % | same layout | see the release run | same layout | check-density |
-| hand-off views | models within 10 ps; committed views rebuilt | 3.1 ps; rebuilt 8 of 8 | rebuilt 8 of 8 | see the release run; rebuilt 8 of 8 | rebuilt 8 of 8 | check-view-correlation, sign-off rebuilt |
-| equivalence, netlist against RTL | proved | proved (placed, final); sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles, not a proof) | equiv 6 of 6, rtl 7 of 7 | see the release run; sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles) | equiv 6 of 6, rtl 7 of 7 | make equiv, equiv-final, sign-off |
+| metal density, kit's rules | 35 to 60 % (TopMetal1 25 to 70) | Metal1 46.49, Metal2 35.95, Metal3 39.12, Metal4 42.46, Metal5 48.15, TopMetal1 34.40 % | same layout | Metal1 46.50, Metal2 35.91, Metal3 38.50, Metal4 42.69, Metal5 47.47, TopMetal1 34.40 % | same layout | check-density |
+| hand-off views | models within 10 ps; committed views rebuilt | 3.1 ps; rebuilt 8 of 8 | rebuilt 8 of 8 | 4.8 ps; rebuilt 8 of 8 | rebuilt 8 of 8 | check-view-correlation, sign-off rebuilt |
+| equivalence, netlist against RTL | proved | proved (placed, final); sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles, not a proof) | equiv 6 of 6, rtl 7 of 7 | proved (placed, final); sign-off equiv 6 of 6, rtl 7 of 7 (31 CRC points on random cycles) | equiv 6 of 6, rtl 7 of 7 | make equiv, equiv-final, sign-off |
 | coverage | 90 % lines and branches | 99.19 % lines, 98.87 % branches | the same | pass, 3 of 3; 10 uncovered points | the same | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 11, 19, 101 | the same draw and survivors | 28 of 30, 19 of 20; survivors 11, 19, 101 | the same draw and survivors | sign-off mutants |
 | gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
-| four-state reset check | no unknown control output | pass (RTL) | same RTL | pass (RTL); final netlist see the release run | same RTL and netlist | make fourstate |
-| scan_out known after reset (plan) | every bit at every cycle | unknown 1,128 cycles (`scan_out[7:4]`) | the same | see the release run (run-14: known at every cycle) | same netlist | make fourstate-final |
+| four-state reset check | no unknown control output | pass (RTL) | same RTL | pass (RTL); final netlist pass | same RTL and netlist | make fourstate |
+| scan_out known after reset (plan) | every bit at every cycle | unknown 1,128 cycles (`scan_out[7:4]`) | the same | known at every core cycle (run-14, run-16) | same netlist | make fourstate-final |
 | DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
 | period goal of the grade | period_ns <= 7.143 | not applicable | 7.143; goals 7 of 7 | not applicable | 7.143; goals 7 of 7 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--record` (run-16); release run: see runs/release-2.1.rst | SIGNOFF PASS with `--record` (run-16); release run: see runs/release-2.1.rst | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--release` (release 2.0.1 run) | SIGNOFF PASS with `--record` (run-16) and with `--release` (release 2.1 run) | SIGNOFF PASS with `--record` (run-16) and with `--release` (release 2.1 run) | sign-off |
 
 Release 2.1 closes the findings that release 2.0.1 left for new base layers: the SRAM lead per capture
 register (G4), the hold budget into the SRAM inputs (G6), the stage margins against the plan's rule (G11),
