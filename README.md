@@ -69,11 +69,14 @@ What changed from release 2.0.1:
   `check-sram-hold` on the final layout with the route stage's figures beside it (design plan, Hold
   budget into the SRAM inputs).
 - The SRAM reads at the Liberty table's corner (G2) are a record, `make record-sram-corner`: run-16 meets
-  them at 7.143 ns, `u_buf0_a` by 0.007 ns, because its taps landed above the designed lead's tolerance.
+  them at 7.143 ns, `u_buf0_a` by 0.007 ns, because its bank taps landed at 0.642 ns and more, above the
+  tolerance's lower edge of 0.60 ns.
 - Stage margins (G11). The margin rule counts a stage's optimism on the routed worst paths that were
-  already present at the stage; a path that a later stage builds is held by that stage's margin. The
-  flow's 0.40, 0.25 and 0.05 ns cover the rule's figures in run-12 (its record), run-13, run-14 and run-16,
-  and the prediction check holds them at every build (design plan, Setup margins at 7.143 ns).
+  already present at the stage; a path that a later stage builds is held by that stage's margin. It is
+  restated for the SRAM reads, which have no cell that repair could act on: their margin is the lead's
+  0.25 ns over the floor (H14). The flow's 0.40, 0.25 and 0.05 ns for logic paths and the 0.25 ns for the
+  SRAM reads cover the rule's figures in run-12 (its record), run-13, run-14 and run-16, and the prediction
+  check holds both at every build (design plan, Setup margins at 7.143 ns).
 - Scan outputs known after reset. Every chain ends on a flop with its own reset, so `scan_out` is known as
   soon as the resets are applied; the RTL is unchanged for it. The four-state run of the final netlist
   (`make fourstate-final`) is now an own check, and it fails on release 2.0.1's netlist.
@@ -82,7 +85,7 @@ What changed from release 2.0.1:
 - The management order stays as specified (design review, H1): the loss run's new management wait case
   shows why strict arrival order across channels would hang the block, and fails on an RTL copy with that
   order.
-- The design review of these changes added rows H2 to H13.
+- The design review of these changes added rows H2 to H13, and run-16 row H14.
 
 ## Release 2.0.1
 
