@@ -67,9 +67,9 @@ set egress_registers [all_registers -clock clk_egr]
 # While scan_en is high the flops shift and ignore these functional
 # crossings, which keep the functional mode's bound. Hold has no meaning on
 # them.
-set_max_delay 4.0 -ignore_clock_latency -from $core_registers -to $first_stages
+set_max_delay 3.5 -ignore_clock_latency -from $core_registers -to $first_stages
 set_false_path -hold -from $core_registers -to $first_stages
-set_max_delay 4.0 -ignore_clock_latency -from $egress_registers -to $first_stages
+set_max_delay 3.5 -ignore_clock_latency -from $egress_registers -to $first_stages
 set_false_path -hold -from $egress_registers -to $first_stages
 
 # FIFO words cross to the egress side only in functional mode, and keep

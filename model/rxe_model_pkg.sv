@@ -39,7 +39,7 @@ package rxe_model_pkg;
   localparam logic [31:0] ID_VALUE       = 32'h52584531;
   localparam logic [31:0] TIMEOUT_RESET  = 32'h00004000;
   localparam logic [31:0] SETTLE_RESET   = 32'h00000400;
-  localparam logic [31:0] REVISION_VALUE = 32'h00002100;   // base layers 0x21, metal revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h00002200;   // base layers 0x22, metal revision 0
 
   localparam int OPCODE_WRITE     = 1;
   localparam int OPCODE_READ      = 2;

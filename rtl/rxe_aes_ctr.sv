@@ -193,36 +193,52 @@ module rxe_aes_ctr (
 
   // A key write goes ahead of a fetch that has not started, so it waits for one fetch at
   // most, and no fetch starts between its two cycles.
-  logic       fetch_event;
-  logic [4:0] fetch_event_slot;
-  logic       fetch_pending;
-  logic       fetch_start;
-  logic       fetch_half0;        // half 0 read on the macro pins
-  logic       fetch_half1;        // half 1 read on the pins, half 0 on read data
-  logic       fetch_last;         // half 1 on read data
-  logic       key_ready;
-  logic       write_start;
-  logic       write_half0;
-  logic       write_half1;
-  logic       port_free;
+  //
+  // The key store keeps its content through a core reset, so the registers on its input
+  // pins, and those that decide and hold a key write, have no reset: they change only at
+  // clock edges, and a write that has started writes both halves. The reset's assertion
+  // reaches them only through write_armed and write_go, each a single register sampled
+  // once per decision: the key and slot are held at the edge that arms the write, from
+  // which write_hold keeps them, and the write is started by write_go an edge or more
+  // later, so that a reset that disturbs the held key also withdraws the request before
+  // it can start. A fetch port register that a reset catches can only read. From power-up
+  // under reset the enables are known within four edges; the address and data registers are
+  // unknown until first loaded, with the macro deselected.
+  logic         fetch_event;
+  logic [4:0]   fetch_event_slot;
+  logic         fetch_pending;
+  logic         fetch_start;
+  logic         fetch_half0;        // half 0 read on the macro pins
+  logic         fetch_half1;        // half 1 read on the pins, half 0 on read data
+  logic         fetch_last;         // half 1 on read data
+  logic         key_ready;
+  logic         write_armed;        // the request is seen and the key and slot are held
+  logic         write_start;
+  logic         write_go;           // half 0 goes to the port registers at this edge
+  logic         write_half0;        // half 1 goes to the port registers at this edge
+  logic         write_half1;
+  logic         write_busy;
+  logic         write_hold;
+  logic         port_write;
+  logic [4:0]   write_slot;
+  logic [127:0] write_key;
 
   assign fetch_event      = (frame_accept && !same_key) || early_start;
   assign fetch_event_slot = frame_accept ? {frame_link, frame_parity} : {early_link, early_parity};
 
-  assign port_free   = !fetch_half0 && !write_half0;
-  assign write_start = key_update_valid && port_free && !write_half1 && !key_update_done;
-  assign fetch_start = (fetch_event || fetch_pending) && port_free && !write_start;
+  assign write_busy  = write_go || write_half0 || write_half1 || key_update_done;
+  assign write_start = write_armed && key_update_valid && !write_busy;
+  assign write_hold  = write_armed || write_go || write_half0;
+  assign port_write  = write_go || write_half0;
+  assign fetch_start = (fetch_event || fetch_pending) && !fetch_half0 && !write_start && !port_write;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      fetch_pending   <= 1'b0;
-      fetch_half0     <= 1'b0;
-      fetch_half1     <= 1'b0;
-      fetch_last      <= 1'b0;
-      key_ready       <= 1'b0;
-      write_half0     <= 1'b0;
-      write_half1     <= 1'b0;
-      key_update_done <= 1'b0;
+      fetch_pending <= 1'b0;
+      fetch_half0   <= 1'b0;
+      fetch_half1   <= 1'b0;
+      fetch_last    <= 1'b0;
+      key_ready     <= 1'b0;
     end else begin
       fetch_pending <= (fetch_event || fetch_pending) && !fetch_start;
       fetch_half0   <= fetch_start;
@@ -235,38 +251,36 @@ module rxe_aes_ctr (
       end else if (fetch_last && !fetch_half0 && !fetch_pending) begin
         key_ready <= 1'b1;
       end
-
-      write_half0     <= write_start;
-      write_half1     <= write_half0;
-      key_update_done <= write_half1;
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      keys_select  <= 1'b0;
-      keys_write   <= 1'b0;
-      keys_read    <= 1'b0;
-      keys_address <= 6'd0;
-    end else begin
-      keys_select <= fetch_start || fetch_half0 || write_start || write_half0;
-      keys_write  <= write_start || write_half0;
-      keys_read   <= fetch_start || fetch_half0;
-
-      if (write_start) begin
-        keys_address <= {key_update_slot, 1'b0};
-      end else if (fetch_start && fetch_event) begin
-        keys_address <= {fetch_event_slot, 1'b0};
-      end else if (fetch_start) begin
-        keys_address <= {next_link, next_parity, 1'b0};
-      end else if (fetch_half0 || write_half0) begin
-        keys_address <= {keys_address[5:1], 1'b1};
-      end
     end
   end
 
   always_ff @(posedge clock) begin
-    keys_write_data <= write_half0 ? key_update_key[127:64] : key_update_key[63:0];
+    write_armed     <= key_update_valid && !write_start && !write_busy;
+    write_go        <= write_start;
+    write_half0     <= write_go;
+    write_half1     <= write_half0;
+    key_update_done <= write_half1;
+
+    if (!write_hold) begin
+      write_slot <= key_update_slot;
+      write_key  <= key_update_key;
+    end
+
+    keys_select <= port_write || fetch_start || fetch_half0;
+    keys_write  <= port_write;
+    keys_read   <= !port_write && (fetch_start || fetch_half0);
+
+    if (port_write) begin
+      keys_address <= {write_slot, write_half0};
+    end else if (fetch_start && fetch_event) begin
+      keys_address <= {fetch_event_slot, 1'b0};
+    end else if (fetch_start) begin
+      keys_address <= {next_link, next_parity, 1'b0};
+    end else if (fetch_half0) begin
+      keys_address <= {keys_address[5:1], 1'b1};
+    end
+
+    keys_write_data <= write_half0 ? write_key[127:64] : write_key[63:0];
   end
 
   // read data capture, the next key

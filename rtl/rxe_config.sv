@@ -43,7 +43,7 @@ module rxe_config (
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h52584531;
-  localparam logic [7:0]  BASE_RELEASE = 8'h21;  // release of the base layers
+  localparam logic [7:0]  BASE_RELEASE = 8'h22;  // release of the base layers
 
   localparam logic [7:0] ADDRESS_ID         = 8'h00;
   localparam logic [7:0] ADDRESS_TIMEOUT    = 8'h01;
