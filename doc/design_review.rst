@@ -152,9 +152,11 @@ D5     minor     At the pins a channel takes at most a frame in    The reason is
                  6 cycles, so the case of C9 cannot last until     buffered words after a wait and last a few tens   stream); the hold itself is reached
                  the rings fill, and the hold is rarely reached    of cycles, but with no stated bound. The hold     only in the narrow case, not shown by a
                  from the ports.                                   stays, for the stated 11-cycle bound.             bench run
-D6     minor     In C1, F's context is freed once it has           The crossed-flows outcome names DROPPED for a     interface specification, Crossed flows
-                 delivered; with all contexts taken, F#5 is then   skipped frame whose flow has no context left.
-                 counted in DROPPED, not LATE.
+D6     minor     In C1, F's context is freed once it has           No change to the design. The outcome is LATE,     interface specification, Crossed flows
+                 delivered; with all contexts taken, F#5 is then   not DROPPED: an arrival is checked against the
+                 counted in DROPPED, not LATE.                     flow table, which keeps every flow's expected
+                                                                   number, before a context is sought. The
+                                                                   crossed-flows outcome says LATE alone.
 =====  ========  ================================================  ================================================  ==========================================
 
 Review of the spares and the revision code

@@ -39,6 +39,10 @@ scan_in           in   8                scan chain inputs
 scan_out          out  8                scan chain outputs
 ================  ===  =====  ========  ====================================================
 
+The block holds ``egr_valid`` high with the beat unchanged until the beat is taken, except through an egress
+reset. It takes an ingress word only at an edge where ``valid`` and ``ready`` are both high, so a PHY may
+lower its ``valid`` without a transfer.
+
 ``egr_status`` bits on the end beat:
 
 ===  ============  ==========================================================================
@@ -151,6 +155,10 @@ A management response is one beat with ``egr_start``, ``egr_end``, ``egr_bytes``
 Responses are inserted only between packets; where a response and a data packet are both waiting at a
 packet boundary, the response goes first.
 
+For a data frame of a seeded flow with no other traffic and ``egr_ready`` high, the first packet beat is
+written into the egress FIFO at the 20th ``clk_core`` edge after the edge that takes the header, and is
+transferred on the egress port one core period and four to five egress periods after that write.
+
 Reorder
 -------
 
@@ -168,9 +176,12 @@ sequence number. Frames of different flows may leave in any order relative to ea
   sequence number it holds as its expected number and is seeded. Of two held numbers, the lower is the
   one behind the other in the modulo-4096 sense above.
 - Release. A seeded flow's frame whose sequence number equals the expected number is delivered, and the
-  expected number becomes the next one.
+  expected number becomes the next one. A frame is delivered when the realigner takes it, which under a
+  decryption backlog can be long after its arrival.
 - Late and duplicate frames. A frame that is behind its seeded flow's expected number on arrival, or that
-  finds itself behind it at the head of its channel's queue, is discarded and counted in ``LATE``.
+  finds itself behind it at the head of its channel's queue, is discarded and counted in ``LATE``. The
+  second kind is discarded when the release stage next picks its flow, which waits while a released frame
+  waits for the realigner, so under an egress stall it can keep its space for thousands of cycles.
 - Timeout. A seeded flow that holds frames, none of them with the expected number, counts the core cycles
   that it waits. When the count reaches ``TIMEOUT``, the flow's expected number jumps to the lowest
   sequence number it holds, the skipped numbers are added to ``LOST``, and that frame is delivered. The
@@ -185,17 +196,23 @@ sequence number. Frames of different flows may leave in any order relative to ea
 - Pausing the count. The count does not advance in a cycle in which some ingress channel that holds none
   of the flow's frames is held off either by a waiting management frame, or by a full buffer or
   descriptor ring while another frame is waiting to be delivered. A frame that the realigner has taken
-  and not yet read out of its buffer is still waiting to be delivered. A channel that holds a later
+  and not yet read out of its buffer still counts as waiting here. A channel that holds a later
   frame of the flow cannot carry the missing one, so it never pauses the count.
-- Capacity. The block holds frames of up to ``NUM_CONTEXTS`` flows at once (8 in this build). A frame of
-  a further flow is discarded and counted in ``DROPPED``; the channel is never held off for it.
+- Capacity. The block holds frames of up to ``NUM_CONTEXTS`` flows at once (8 in this build). A flow reset
+  while it holds frames counts as a further flow until those frames have left. A frame of a further flow
+  is discarded at its arrival and counted in ``DROPPED``. The channel never waits for a context, but the
+  dropped frame has taken its buffer room and a ring entry, and that space returns in arrival order like
+  any other frame's. Behind a frame that waits for a missing number, frames of further flows can therefore
+  fill the ring (after about 250 six-word frames) and hold the channel off until the waiting frame leaves
+  or times out.
 - Space. A channel lets a data frame into its buffer only when the buffer has room for the whole frame and
   its descriptor ring has a free entry. The header and up to two more words may still be taken at the pins
   into the port register and skid buffer; ``ready`` then stays low until the space is there. The buffer
   holds 1,024 buffer words of 64 bits per channel, and a frame of ``L`` words takes ``ceil(L/2)`` of them;
   the ring holds 256 frames. Space returns in arrival order as frames leave, so a frame that waits for an
   earlier sequence number also holds back the space of frames that arrived after it on its channel, until
-  it leaves or times out. Management frames and frames discarded at ingress take no space.
+  it leaves or times out. How soon the space returns after a frame leaves is not specified (it can lag
+  by tens of cycles). Management frames and frames discarded at ingress take no space.
 - Crossed flows. When each channel holds off, for want of buffer room or a ring entry, a data frame with
   the expected number of a flow whose frames wait in the other channel's buffer, neither frame can be let
   in, and no frame waits to be delivered, so the two flows' counts run. The flow that reaches ``TIMEOUT``
@@ -203,7 +220,7 @@ sequence number. Frames of different flows may leave in any order relative to ea
   returns, and the other flow's held frame can then be let in. That flow loses its frame as well only if
   its own count reaches ``TIMEOUT`` within the first flow's flush wait or before its held frame is let in.
   A skipped frame that is let in later is behind its flow's expected number, and is discarded and counted
-  in ``LATE``, or in ``DROPPED`` if its flow has no context left and none is free. Neither channel needs to
+  in ``LATE``. Neither channel needs to
   be full: a channel holding 513 buffer words refuses a frame of 1,024 words. No frame is lost this way
   while on each channel the frames that wait for the other channel take at most 512 buffer words (the
   buffer less the longest frame) and 255 ring entries.
@@ -227,7 +244,8 @@ bits     field       meaning
 - Key write: length 6, words 2 to 5 are key bytes 0 to 15 (byte 0 in word 2 bits 7:0). The key slot is
   address bits 4:1 for the link and bit 0 for the parity; bits 7:5 must be 0.
 
-Each management frame gets one response beat: bits 31:0 repeat the command word; bits 63:32 hold the
+Each management frame gets one response beat: bits 31:0 repeat the command word, or are 0 whenever the
+frame ended before its command word; bits 63:32 hold the
 register's value after the command (register read and write) or 0 (key write or a malformed command).
 The response has the
 frame-error status when the opcode is not 1 to 3, the length does not suit the opcode, the register
@@ -255,8 +273,7 @@ only once its next word had arrived, so a management frame whose second word cam
 of a frame on the other channel was executed after that frame.
 
 A start word that closes an open management frame makes that frame malformed. It gets exactly one
-response, with the frame-error status, bits 63:32 zero and bits 31:0 zero if only the header had come,
-and counts once in ``FRAME_ERRS`` and in ``MGMT``. The start word then begins a frame of its own.
+response, with the frame-error status and bits 63:32 zero, and counts once in ``FRAME_ERRS`` and in ``MGMT``. The start word then begins a frame of its own.
 
 Registers
 ---------
@@ -298,7 +315,11 @@ its bit. Software takes the number of set bits as the metal revision. A ninth me
 base layers.
 
 A ``FLOW_RESET`` of a flow that holds frames takes effect for frames that arrive afterwards; the frames
-it holds are delivered or timed out under the old expected number.
+it holds are delivered or timed out under the old expected number. They keep their context and its rules,
+so a flow that was still settling settles and seeds from its lowest held number. A later reset of the flow
+detaches its new frames again. The order between the held frames and the flow's later frames is not
+specified. A frame arrives at its first buffer write, so a frame whose header waited for space across the
+reset is handled after the reset.
 
 Resets
 ------
@@ -307,7 +328,8 @@ Resets
 clock by a two-stage synchronizer. With ``test_mode`` high the synchronizers are bypassed.
 
 - No port accepts a transfer while the logic behind it is in reset. ``ing0_ready`` and ``ing1_ready``
-  are low from the assertion of ``rst_core_n`` until the third ``clk_core`` edge after its release. ``egr_valid``
+  are low from the assertion of ``rst_core_n`` and rise at the third ``clk_core`` edge after its release
+  unless a hold-off applies, or at the first edge after it with ``test_mode`` high. ``egr_valid``
   is low from the assertion of ``rst_egr_n`` until its synchronized release.
 - Core reset alone. The egress domain keeps running. Buffers, contexts, flow table, registers, counters
   and the egress FIFO are emptied. The egress domain sees the reset through a two-stage synchronizer. If

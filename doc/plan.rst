@@ -367,7 +367,8 @@ Egress (``u_egr``). The core side merges packets and responses at packet boundar
 the FIFO at the edge that takes it. The FIFO has 8 entries of 72 bits (data, start, end, byte count, frame
 error, response) and an FCS flag per entry.
 
-- A beat crosses in 40 to 48 ns from its write edge to its transfer on the egress port.
+- A beat crosses in one core period and four to five egress periods from its write edge to its transfer
+  on the egress port (40 to 48 ns at 8.333 ns, 39 to 47 ns at 7.143 ns).
 - The FIFO moves 0.8 to 0.9 beats a core cycle, because a pointer round trip takes about 10 cycles against
   8 entries. The stream needs about 0.2.
 - ``egr_ready`` drives only the load enable of about 80 output and read-pointer flops, one gate in the
@@ -401,7 +402,8 @@ section Reorder. Its structure:
 - Contexts. ``NUM_CONTEXTS`` entries in flops, each with its flow tag, its age, and for each channel the
   head and tail ring index and the cached sequence number of the head. A context is allocated to a frame
   whose flow has none and freed when both its queues are empty. When none is free the frame is dropped and
-  counted, and ingress is never held off for it.
+  counted at its arrival. Ingress never waits for a context, but the dropped frame has taken its buffer
+  room and a ring entry, and that space returns in arrival order like any other frame's.
 - Table update. The unit takes one arrival a cycle. Lookup, allocation, release write-back and free are
   computed from the same state and written in one cycle. An arrival writes its own channel's tail, and
   also its head and cached head sequence number when that queue is empty, even while the context is busy.
