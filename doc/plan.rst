@@ -592,9 +592,9 @@ Sizing.
   so the block is built with 8. Even at 8 the count is about 40 % above the estimate; the reorder unit's
   flow table, contexts and done bitmaps hold about 3,000 registers and the AES unit's twenty S-boxes about
   8,000 cells.
-- Planned size. The requirements estimate about 32,000 cells. We correct the plan from the first full
-  synthesis to about 45,000 cells at ``NUM_CONTEXTS = 8``, which the sign-off size bar (at most 1.5 times
-  the specification's 64,000 planned cells) leaves well inside.
+- Planned size. The requirements estimate about 32,000 cells, which is also the specification's planned
+  size, so the sign-off size bar is 48,000 synthesized cells (1.5 times). We correct the plan from the first
+  full synthesis to about 45,000 cells at ``NUM_CONTEXTS = 8``, which is inside that bar by about 6 %.
 
 ==========================  ======================
 unit                        cells, synthesized
