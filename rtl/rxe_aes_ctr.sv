@@ -191,19 +191,15 @@ module rxe_aes_ctr (
 
   // KEY STORE PORT
 
-  // A key write goes ahead of a fetch that has not started, so it waits for one fetch at
-  // most, and no fetch starts between its two cycles.
+  // A key write goes ahead of a fetch that has not started, and no fetch starts between its
+  // two cycles.
   //
-  // The key store keeps its content through a core reset, so the registers on its input
-  // pins, and those that decide and hold a key write, have no reset: they change only at
-  // clock edges, and a write that has started writes both halves. The reset's assertion
-  // reaches them only through write_armed and write_go, each a single register sampled
-  // once per decision: the key and slot are held at the edge that arms the write, from
-  // which write_hold keeps them, and the write is started by write_go an edge or more
-  // later, so that a reset that disturbs the held key also withdraws the request before
-  // it can start. A fetch port register that a reset catches can only read. From power-up
-  // under reset the enables are known within four edges; the address and data registers are
-  // unknown until first loaded, with the macro deselected.
+  // The key store keeps its content through a core reset, whose assertion may come at any
+  // time, so the registers that decide, hold and write a key have no reset. A register that
+  // samples reset logic in the cycle of an assertion may take either value, so each decision
+  // is one register: the edge that sets write_armed copies the key and slot, and write_go
+  // starts the write at the next edge only if the request is still there. Both halves follow.
+  // A fetch port register caught by a reset can only read.
   logic         fetch_event;
   logic [4:0]   fetch_event_slot;
   logic         fetch_pending;
@@ -254,17 +250,27 @@ module rxe_aes_ctr (
     end
   end
 
+  // the held write, clocked while no write holds it
+  logic write_key_clock;
+
+  rxe_clock_gate u_gate_write_key (
+    .clock       (clock),
+    .enable      (!write_hold),
+    .test_enable (scan_en),
+    .gated_clock (write_key_clock)
+  );
+
+  always_ff @(posedge write_key_clock) begin
+    write_slot <= key_update_slot;
+    write_key  <= key_update_key;
+  end
+
   always_ff @(posedge clock) begin
     write_armed     <= key_update_valid && !write_start && !write_busy;
     write_go        <= write_start;
     write_half0     <= write_go;
     write_half1     <= write_half0;
     key_update_done <= write_half1;
-
-    if (!write_hold) begin
-      write_slot <= key_update_slot;
-      write_key  <= key_update_key;
-    end
 
     keys_select <= port_write || fetch_start || fetch_half0;
     keys_write  <= port_write;
