@@ -206,7 +206,10 @@ reset_core        core reset in mid-traffic; a management frame and a data heade
                   it and ``egr_ready`` high, where a fourth beat ahead of the aborted beat
                   would show; core reset with a frame held, after which two formerly seeded
                   flows settle afresh, one with its old expected number, one with numbers
-                  behind it.
+                  behind it. A key write cut by a core reset at every eighth of a cycle
+                  from 3 to 14 cycles after its last word, held for a quarter of a cycle to
+                  3 cycles; a frame of each key on two fresh flows of the link must show
+                  the old key or the new key whole, and never a mix.
 reset_egr         egress reset with the FIFO full and the core side stalled on it, asserted   case 1
                   50 ps before a core edge; egress reset in mid-traffic; the first beat
                   after each reset taken at once; counters kept; eight egress resets of 3 to

@@ -28,6 +28,10 @@ module rxe_tb;
   localparam int  CROSSED_RELEASE  = 150;     // cycles from a timeout to the first beat, as in the loss run
   localparam int  CROSSED_TIMEOUT_OWN    = 5000;
   localparam int  CROSSED_TIMEOUT_OTHERS = 16000;
+  localparam int  KEY_CUT_FIRST    = 24;      // eighths of a core cycle from the key write's last word
+  localparam int  KEY_CUT_LAST     = 112;
+  localparam int  KEY_CUT_SETTLE   = 16;
+  localparam int  KEY_CUT_WAIT     = 200;     // core cycles from the later header for both frames to leave
 
   // crossing allowance of the latency estimate, in stages after the FIFO write
   localparam int  PUBLISH_CORE_CYCLES    = 1;
@@ -384,6 +388,8 @@ module rxe_tb;
     int            aborted_packets;
     int            delivered_packets;
     int            delivered_fcs_errors;
+    bit            strays_counted;       // unexpected packets are counted, not failed
+    int            stray_packets;
 
     function new();
       foreach (flows[f]) begin
@@ -397,6 +403,8 @@ module rxe_tb;
       aborted_packets = 0;
       delivered_packets = 0;
       delivered_fcs_errors = 0;
+      strays_counted = 1'b0;
+      stray_packets = 0;
     endfunction
 
     function void expect_frame(expected_frame frame);
@@ -583,6 +591,10 @@ module rxe_tb;
         foreach (flushed_packets[i])
           if (packet_matches(flushed_packets[i], got))
             return;
+      if (strays_counted) begin
+        stray_packets++;
+        return;
+      end
       bench_log::fail({"unexpected packet on egress: ", packet_text(got), where(got)});
       dump_pending();
     endfunction
@@ -706,6 +718,17 @@ module rxe_tb;
           if (!may_be_empty(frame))
             bench_log::fail({"frame still expected: ", frame.name});
           resolve_empty(frame);
+          flows[frame.flow].frames.delete(i);
+          return;
+        end
+    endfunction
+
+    // a frame given up after the test has reported its failure
+    function void forget(expected_frame frame);
+      /*verilator no_inline_task*/
+      foreach (flows[frame.flow].frames[i])
+        if (flows[frame.flow].frames[i] == frame) begin
+          resolve(frame, -1);
           flows[frame.flow].frames.delete(i);
           return;
         end
@@ -1342,11 +1365,8 @@ module rxe_tb;
       core_cycles(8);
     endtask
 
-    // asserted just after a core edge, so that no transfer edge sees half of it
-    static task core_reset_pulse(int cycles);
+    static task core_reset_assert();
       /*verilator no_inline_task*/
-      @(posedge clk_core);
-      #(1.3);
       rst_core_n = 1'b0;
       core_reset_time = $realtime;
       core_reset_epoch++;
@@ -1357,8 +1377,26 @@ module rxe_tb;
       #(0.1);
       if (ing_ready != 2'b00)
         fail("ingress ready does not fall at core reset assertion");
+    endtask
+
+    // asserted just after a core edge, so that no transfer edge sees half of it
+    static task core_reset_pulse(int cycles);
+      /*verilator no_inline_task*/
+      @(posedge clk_core);
+      #(1.3);
+      core_reset_assert();
       core_cycles(cycles);
       #(2.7);
+      rst_core_n = 1'b1;
+      core_edges_since_release = 0;
+    endtask
+
+    // asserted at a time and held for a width, both without regard to the clock
+    static task core_reset_window(realtime at, realtime width);
+      /*verilator no_inline_task*/
+      #(at - $realtime);
+      core_reset_assert();
+      #(width - 0.1);
       rst_core_n = 1'b1;
       core_edges_since_release = 0;
     endtask
@@ -3950,6 +3988,156 @@ module rxe_tb;
       // numbers behind the old expected number and ahead of 0, second frame first
       factory.next_sequence[flow_of(3, 0)] = sequence_add(old_expected, -12);
       settle_pair(3, 0, 1, 40, settle_cycles);
+      expect_counters(0, 0, 0);
+
+      key_write_cut(9, 1);
+    endtask
+
+    // CORE RESET ACROSS A KEY WRITE
+
+    // a frame of the slot's link encrypted with key, which may also leave decrypted with other
+    static function expected_frame keyed_frame(int link, int priority_level, int parity, logic [127:0] key,
+                                               logic [127:0] other);
+      /*verilator no_inline_task*/
+      expected_frame frame;
+      logic [127:0] stored;
+      int lengths[$];
+      int flow;
+      int slot;
+      slot = key_slot(link, parity);
+      flow = flow_of(link, priority_level);
+      stored = factory.key_table[slot];
+      factory.key_table[slot] = key;
+      lengths.push_back(rng.range(20, 60));
+      lengths.push_back(rng.range(20, 60));
+      frame = factory.packets_frame(link, priority_level, factory.next_sequence[flow], lengths, parity);
+      factory.next_sequence[flow] = sequence_add(factory.next_sequence[flow], 1);
+      factory.key_table[slot] = stored;
+      factory.add_outcome(frame, other);
+      return frame;
+    endfunction
+
+    // A core reset at every eighth of a cycle from 3 to 14 cycles after the last word of a key write
+    // must leave the slot with the old key or the new key whole. A frame encrypted with each key, on
+    // two flows of the link that settle on their own, shows which one it holds.
+    static task key_write_cut(int link, int parity);
+      /*verilator no_inline_task*/
+      logic [127:0] old_key;
+      logic [127:0] new_key;
+      wire_request request;
+      expected_frame with_new;
+      expected_frame with_old;
+      realtime last_word;
+      realtime period;
+      longint deadline;
+      string trial;
+      bit new_whole;
+      bit old_whole;
+      int channel;
+      int width;
+      int new_count;
+      int old_count;
+      int mixed_count;
+      int last_old;
+      int first_new;
+
+      wait_quiet(20000);
+      set_egress(0, 1);
+      egress_hold = 1'b0;
+      gap_percent = 0;
+      configure(2000, KEY_CUT_SETTLE);
+
+      // Every bit of the new key differs from the old one, so any mix of the two is neither.
+      old_key = rng.wide128();
+      new_key = ~old_key;
+      key_write(0, link, parity, old_key);
+      new_count = 0;
+      old_count = 0;
+      mixed_count = 0;
+      last_old = -1;
+      first_new = -1;
+
+      for (int offset = KEY_CUT_FIRST; offset <= KEY_CUT_LAST; offset++) begin
+        channel = offset % 2;
+        width = rng.range(2, 24);
+        trial = $sformatf("core period %0.3f ns, reset %0d/8 cycles after the last word, %0d/8 cycles wide",
+                          core_period_ns, offset, width);
+
+        // new key, and the reset timed from the edge that takes its last word
+        request = queue_words(channel, key_write_frame(key_slot(link, parity), new_key));
+        deadline = core_cycle + 1000;
+        while (request.taken.size() < 6) begin
+          @(posedge clk_core);
+          if (core_cycle > deadline) begin
+            fail({"reset_core key write: the key write is not taken, ", trial});
+            return;
+          end
+        end
+        last_word = core_edge_history[request.taken[5] % 1024];
+        period = last_word - core_edge_history[(request.taken[5] - 1) % 1024];
+
+        // Each time lies 10 ps past its eighth so that no assertion or release shares a time step with
+        // a core edge, which would leave the bench's edge count to the order of events.
+        core_reset_window(last_word + offset * period / 8.0 + 0.01, width * period / 8.0);
+        core_cycles(12);
+        board.flush();
+        responses.delete();
+        configure(2000, KEY_CUT_SETTLE);
+
+        // one frame of each key
+        with_new = keyed_frame(link, 0, parity, new_key, old_key);
+        with_old = keyed_frame(link, 1, parity, old_key, new_key);
+        board.expect_frame(with_new);
+        board.expect_frame(with_old);
+        board.stray_packets = 0;
+        board.strays_counted = 1'b1;
+        fork
+          send_frame(channel, with_new);
+          send_frame(1 - channel, with_old);
+        join
+        deadline = core_cycle + KEY_CUT_SETTLE + KEY_CUT_WAIT;
+        while (!(with_new.done && with_old.done) && core_cycle < deadline)
+          @(posedge clk_core);
+        board.strays_counted = 1'b0;
+        if (!with_new.done && board.may_be_empty(with_new))
+          board.settle_frame(with_new);
+        if (!with_old.done && board.may_be_empty(with_old))
+          board.settle_frame(with_old);
+
+        // whole means every packet of the frame's own key, with status 0
+        new_whole = with_new.done && with_new.resolved == 0;
+        old_whole = with_old.done && with_old.resolved == 0;
+        if (!new_whole && !old_whole) begin
+          mixed_count++;
+          fail($sformatf("reset_core key write: mixed key in slot %0d, %s (%0d stray packets)",
+                         key_slot(link, parity), trial, board.stray_packets));
+        end else if (new_whole && old_whole) begin
+          fail({"reset_core key write: frames of both keys whole, ", trial});
+        end else begin
+          if (new_whole) begin
+            new_count++;
+            if (first_new < 0)
+              first_new = offset;
+          end else begin
+            old_count++;
+            last_old = offset;
+          end
+          if (!with_new.done || !with_old.done)
+            fail({"reset_core key write: the frame of the other key is still expected, ", trial});
+          if (board.stray_packets > 0)
+            fail($sformatf("reset_core key write: %0d stray packets, %s", board.stray_packets, trial));
+        end
+        if (!with_new.done)
+          board.forget(with_new);
+        if (!with_old.done)
+          board.forget(with_old);
+
+        // back to the old key
+        if (!old_whole)
+          key_write(0, link, parity, old_key);
+      end
+      $display("reset_core key write: %0d trials, K1 in %0d, K0 in %0d, mixed %0d (last K0 at %0d/8, first K1 at %0d/8 cycles after the last word)",
+               KEY_CUT_LAST - KEY_CUT_FIRST + 1, new_count, old_count, mixed_count, last_old, first_new);
       expect_counters(0, 0, 0);
     endtask
 

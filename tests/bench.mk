@@ -9,7 +9,7 @@ BENCH_SEEDS ?= $(shell seq 1 20)
 BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(run.split()[0].split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FAIL_CASES = reset_abort_no_abort:reset_core reset_abort_fourth_beat:reset_core \
 	bench_abort_no_reset:reset_core bench_abort_after_reset:reset_core bench_latency_late_write:latency \
-	bench_management_wait:loss
+	bench_management_wait:loss key_write_cut_reset:reset_core
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS = \
 	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
