@@ -7,10 +7,10 @@ ROUTED_STAGE ?= route
 
 .PHONY: checks check-floorplan check-floorplan-final check-rc-correlation check-wns-prediction \
 	check-clock-tree check-clock-tree-routed check-capture check-sram-hold check-density check-view-correlation \
-	check-revision record-sram-corner
+	check-revision record-sram-corner check-key-store-clear check-key-store-clear-synth check-key-store-clear-final
 
 checks: check-floorplan check-clock-tree check-rc-correlation check-wns-prediction check-clock-tree-routed \
-	check-floorplan-final check-capture check-sram-hold check-view-correlation check-revision
+	check-floorplan-final check-capture check-sram-hold check-view-correlation check-revision check-key-store-clear
 
 # $(call check,SCRIPT,NAME,STAGE): a check that ends without its verdict
 # line fails with the end of its log.
@@ -44,6 +44,16 @@ check-capture: $(BUILD)/final/rxe.gds
 # with the routed layout's figures beside them
 check-sram-hold: $(BUILD)/final/rxe.gds $(BUILD)/route/rxe.odb
 	$(call check,checks/sram_hold.tcl,sram_hold_final,final)
+
+# No set or clear reaches an input of the key store through logic, in the
+# synthesized and the final netlist. CHECK_NETLIST=FILE judges FILE instead.
+check-key-store-clear: check-key-store-clear-synth check-key-store-clear-final
+
+check-key-store-clear-synth: $(or $(CHECK_NETLIST),$(BUILD)/synth/rxe.v)
+	$(call check,checks/key_store_clear.tcl,key_store_clear_synth,synth)
+
+check-key-store-clear-final: $(or $(CHECK_NETLIST),$(BUILD)/final/rxe.gds)
+	$(call check,checks/key_store_clear.tcl,key_store_clear_final,final)
 
 # $(call record,SCRIPT,NAME,STAGE): a record judges nothing, but one that ends
 # without its last line fails as a check does.
