@@ -104,8 +104,10 @@ Each ``set_max_delay`` comes with a ``set_false_path -hold`` on the same paths. 
   pointer. The pointer then passes two synchronizer stages and one more register before the egress side reads
   the word, which is at least 24 ns later. A bound of one egress period leaves two thirds of that unused.
 - Resets, 4.0 ns. The reset synchronizer releases on its own clock, so removal has no meaning at its clear
-  pins. The bound only keeps the pin-to-synchronizer wire short. The two reset ports carry a zero input delay
-  so that the timer has a start for them. The bound replaces the clocked check.
+  pins. The bound only keeps the pin-to-synchronizer wire short. The two reset ports carry a zero input
+  delay so that the timer has a start for them. The bound replaces the clocked check. The assertion reaches
+  the registers at any time and is not timed. The key store's port registers, which it must not disturb,
+  have no reset and take it through one register per decision (design plan, Key store port).
 - Lockup latch, 8.0 ns. The path exists only in ``func``, where ``scan_en`` deselects the scan input it ends on.
   It keeps a bound because it joins the two clocks. The constraint applies once the chains are stitched.
 

@@ -86,8 +86,10 @@ other, and without regard to either clock. Inside the block each goes only to a 
 asserts at once and releases on its own clock. The path from the pin to the synchronizer is bounded at
 4.0 ns in func.
 
-The FIFO between the domains needs no minimum reset width of its own. What each reset does at the ports,
-and when the ports accept transfers again, is specified in the interface specification, section Resets.
+The FIFO between the domains needs no minimum reset width of its own. A core reset at any time keeps the
+key store's content, with a key write that it cuts left whole under the old or the new key (design plan,
+Key store port). What each reset does at the ports, and when the ports accept transfers again, is
+specified in the interface specification, section Resets.
 
 With ``test_mode`` high the synchronizers are bypassed and the tester drives both resets straight from the
 pins. They are then timed as shift inputs.
@@ -222,9 +224,9 @@ cell has a cluster within 150 um and every register a spare flop of its own cloc
 a fix can be planned without the database. The spare flops are clocked from the tree and are on their
 clock's reset and on ``scan_en``, and stay outside the scan chains.
 
-``REVISION`` (interface specification, section Registers) reads 0x00002100 on release 2.1: base release
-0x21 and metal revision 0. Releases 2.0 and 2.0.1 read 0x00002000, and releases 1.1 and 1.2 read
-0x00001100 and 0x00001101. The metal revision field
+``REVISION`` (interface specification, section Registers) reads 0x00002200 on release 2.2: base release
+0x22 and metal revision 0. Release 2.1 reads 0x00002100, releases 2.0 and 2.0.1 read 0x00002000, and
+releases 1.1 and 1.2 read 0x00001100 and 0x00001101. The metal revision field
 is a thermometer code, and each metal revision sets one more bit by a change to any one of Metal1 to
 Metal5 or Via1 to Via4. A metal revision is made as the flow notes, section Metal-only ECO,
 describe, and ``views/rxe_base_layers.txt`` ties a rebuild of the base to the released layout: the

@@ -290,8 +290,9 @@ address  name         access  reset       meaning
 0x02     SETTLE       RW      0x00000400  bits 23:0, settle time of an unseeded flow in core cycles
 0x03     FLOW_RESET   WO      0           a write makes flow bits 5:0 unseeded and discards its
                                           expected number; reads 0
-0x04     REVISION     RO      0x00002100  bits 15:8, release of the base layers (0x21 for release
-                                          2.1; 0x20 for 2.0 and 2.0.1; 0x11 for 1.1 and 1.2);
+0x04     REVISION     RO      0x00002200  bits 15:8, release of the base layers (0x22 for release
+                                          2.2; 0x21 for 2.1; 0x20 for 2.0 and 2.0.1; 0x11 for 1.1
+                                          and 1.2);
                                           bits 7:0, metal revision (0x00); bits 31:16 read 0
 0x10     FRAMES0      RO      0           data frames accepted on channel 0 (not those discarded
                                           for their length)
@@ -307,7 +308,7 @@ address  name         access  reset       meaning
 
 ``REVISION`` tells software which masks the chip was made with. Its base release field is part of the
 RTL and changes only with new base layers. The metal revision field counts the metal revisions on these
-base layers in a thermometer code: it is 0x00 on new base layers (release 2.1 reads 0x00002100), and metal revision ``n``
+base layers in a thermometer code: it is 0x00 on new base layers (release 2.2 reads 0x00002200), and metal revision ``n``
 sets bits 0 to ``n-1`` (0x01 for the first, 0x03 for the second, up to 0xFF for the eighth). Each
 revision so sets one bit more and clears none. Each bit can be set by a change to any one of Metal1 to
 Metal5 or of the vias between them, so a metal revision that changes only some of the masks still sets
@@ -336,7 +337,8 @@ clock by a two-stage synchronizer. With ``test_mode`` high the synchronizers are
   the egress port is inside a packet, it ends that packet with one beat that has ``egr_end``,
   ``egr_start`` = 0, ``egr_bytes`` = 8, data 0 and the aborted status, and then sends nothing until
   the core side writes again. Beats that the egress side took from the FIFO before it saw the reset,
-  at most three ``clk_egr`` cycles' worth, still leave ahead of the aborted beat. The keys are kept (they are in memory), but the block needs ``TIMEOUT`` and ``SETTLE``
+  at most three ``clk_egr`` cycles' worth, still leave ahead of the aborted beat. The keys are kept (they are in memory). A key write cut by the reset is not answered and
+  leaves its slot with the old or the new key, and every other slot keeps its key. The block needs ``TIMEOUT`` and ``SETTLE``
   written again if they are not to be the reset values.
 - Egress reset alone. The core domain keeps running. The egress FIFO is emptied. The core side sees the
   reset through a two-stage synchronizer, drops the rest of the packet that it was writing, including

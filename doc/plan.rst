@@ -170,8 +170,9 @@ while busy, and treats a frame whose word count differs from its header length a
 Response (``u_cfg`` to ``u_egr``). One beat, ``response_data[63:0]`` and ``response_error``.
 
 Key update (``u_cfg`` to ``u_aes``). ``key_update_valid`` holds ``key_update_slot[4:0]`` and
-``key_update_key[127:0]`` until ``key_update_done`` pulses, after both halves are written. Done comes 3
-cycles after valid is first seen with the key port free, and valid falls at the edge that samples done.
+``key_update_key[127:0]`` until ``key_update_done`` pulses, after both halves are written. Done comes 5
+cycles after valid rises, and valid falls at the edge that samples done. The AES unit copies the slot and
+key at the first edge that samples valid, and holds them until done.
 
 Configuration (``u_cfg`` to ``u_reorder``). ``timeout_cycles[23:0]``, ``settle_cycles[23:0]``, and a
 ``flow_reset_valid`` pulse with ``flow_reset_flow``.
@@ -200,6 +201,41 @@ Resets. ``rst_core_n`` and ``rst_egr_n`` each drive one reset synchronizer (``rx
 releases it on the second edge of its own clock. With ``test_mode`` high its output follows the pin, so the
 tester drives the reset straight from the pin. What a reset of one domain alone does at the ports is
 specified in the interface specification, section Resets.
+
+Key store port. The key store is the one memory whose content a core reset keeps, so its port must not
+be disturbed by the reset's assertion, which comes at any time against ``clk_core``. The registers on the
+macro's input pins, and those that decide and hold a key write, have no reset and change only at clock
+edges. The other registers of the write's path are cleared at once, and a register sampling them in the
+cycle of the assertion can take either value, so each decision is taken by one register. With
+``key_update_valid`` rising at edge E0, a write runs as follows.
+
+=====  ==========================================================================================
+edge   event
+=====  ==========================================================================================
+E1     ``write_armed`` rises; ``write_slot`` and ``write_key`` (clock-gated) copy the slot and key
+E2     ``write_go`` rises if ``key_update_valid`` is still high; ``write_armed`` falls and stays low
+       until the write is done
+E3     port registers take half 0 from ``write_go`` alone; ``write_half0`` rises
+E4     the macro stores half 0; port registers take half 1 from ``write_half0`` alone
+E5     the macro stores half 1; ``key_update_done`` pulses
+E6     the configuration unit samples done, ``key_update_valid`` falls
+=====  ==========================================================================================
+
+- A reset near E1 may disturb the copy, but it has cleared ``key_update_valid`` before E2, since the
+  synchronizer holds the reset for at least one whole cycle, so the write never starts.
+- A reset near E2 leaves ``write_go`` 0 or 1, and either way the held copy is whole. Once ``write_go`` is
+  set, both halves follow with one address.
+- No fetch starts at E2, E3 or E4, so a fetch that has started puts its second half on the port first.
+- A fetch port register caught by a reset can only read, since ``keys_write`` is taken from the write's
+  registers alone.
+- A done from a write that a reset cut comes while the configuration unit is idle, which ignores it. The
+  next key write waits for done at least seven edges after the reset is released.
+- From power-up under reset the enables are known within four edges, with the macro deselected. The
+  address and data registers stay unknown until first loaded.
+
+A core reset thus leaves every key slot with its old key, except the one being written, which holds its old
+or its new key, and that write is not answered. The buffers and rings are emptied by a core reset, so their
+port registers keep their reset.
 
 FIFO reset handshake. Neither side of the egress FIFO is cleared by the other domain's reset. Each side
 has a down flag and an isolated flag, and each flag reaches the other side through a two-stage
@@ -297,9 +333,11 @@ Counter blocks follow the interface specification, section Decryption.
   two flows can share a channel and a sequence number. When link and parity match but block 0 has not
   started or the nonce differs, the fetched key is kept and block 0 is computed again. Otherwise the key
   is fetched again.
-- The key store has one port. A key write goes ahead of a fetch that has not started and waits for one
-  fetch at most. No fetch starts between its two cycles. Frames whose header is accepted after the write
-  completes use the new key, earlier ones either key, and no frame gets a mix of the two.
+- The key store has one port. A key write goes ahead of a fetch that has not started, and a fetch that has
+  started puts its second half on the port before the write's first. No fetch starts between the write's
+  two cycles. Frames whose header is accepted after the write completes use the new key, earlier ones
+  either key, and no frame gets a mix of the two. The port under a core reset is described in section
+  Clocks, resets and modes.
 - The next-key register is the key store's capture register pair itself, gated per half. The wide data
   registers have no reset.
 - A frame of length ``L`` gets ``L div 4`` blocks. The even beat of a block waits in a hold register, and
@@ -383,7 +421,7 @@ Configuration (``u_cfg``). One management frame at a time, both channels served 
   start word.
 - The next header is accepted only after the previous response is taken.
 - A counter read samples the counter in the cycle after the frame's last word.
-- The response comes 2 edges after the last word.
+- The response comes 2 edges after the last word, and for a key write at the edge that samples done.
 
 The units synthesize to about 1,060 cells (deaggregator), 760 (CRC), 1,700 (egress) and 1,830
 (configuration).
@@ -789,8 +827,8 @@ Clock gating. The wide registers are clocked through ``rxe_clock_gate`` (``sg13g
 ============  ==========================================================================================
 unit          gated registers
 ============  ==========================================================================================
-AES unit      next nonce, the two next-key halves, first key and nonce of a frame, round state and round
-              key, both keystream entries, hold register, plain register
+AES unit      next nonce, the two next-key halves, held key write, first key and nonce of a frame, round
+              state and round key, both keystream entries, hold register, plain register
 realigner     four capture registers, two bank select registers, four payload buffer entries
 ingress       pending low word, write data register
 egress FIFO   eight entries
