@@ -7,8 +7,8 @@ of the plan added cases S1 to S5. After the design had changed the plan (its dev
 with no part in the design and only the requirements and the changed plan worked cases through it again:
 rows C1 to C9. A review of the later changes added rows D1 to D6, one of the spares and the revision code
 for release 1.1 rows E1 to E13, one of metal revision 1 rows M1 to M16, one of the 140 MHz grade rows G1 to
-G13, and one of release 2.1's changes rows H2 to H13. Row H14 comes from run-16, and row H1 is the
-management case that release 2.1 adds to the bench. The table keeps each finding, the change it made or the reason for none,
+G13, one of release 2.1's changes rows H2 to H13, and one of release 2.2's key store port rows J1 to J6.
+Row H14 comes from run-16, and row H1 is the management case that release 2.1 adds to the bench. The table keeps each finding, the change it made or the reason for none,
 and the bench run, model or run record that covers it. Bench runs are named by their ``+test`` argument.
 
 =====  ========  ================================================  ================================================  ==========================================
@@ -499,3 +499,48 @@ offset waits a cycle while the ingress writes the same bank.
 Not taken up: launching SRAM inputs on the falling edge (R12), because half-cycle paths and mixed-edge scan
 chains cost more than a designed skew, and split frames with a completeness bitmap (R1), because that still
 deadlocks on a finite buffer.
+
+Review of the key store port under a core reset
+-----------------------------------------------
+
+Release 2.2 takes the reset off the key store's port registers and the write's decision and hold
+registers, so that a core reset at any time leaves every key whole (design plan, Key store port). A
+reviewer with no part in the change, given only the requirements, the interface specification and the
+changed plan, worked a core reset through every edge of a key write with short and long pulses, a reset
+during a fetch, a write racing a fetch in both orders, power-up under reset and back-to-back management
+frames: rows J1 to J6. The cases that did not fail were a reset before or at the copy edge, between copy
+and start, at the start (with J2's loading edge), between the halves, after them and at done; a fetch
+caught by a reset; fetches asked for at E1 to E4 and headers at or after done; power-up; and the buffer
+and ring port registers, which keep their reset because a core reset empties them.
+
+=====  ========  ================================================  ================================================  ==========================================
+id     severity  failing case                                      fix, or reason for none                           covered by
+=====  ========  ================================================  ================================================  ==========================================
+J1     moderate  The start rule as first written (armed and        Fixed in the plan: write_armed falls at the       design plan, Key store port (edge table);
+                 valid) holds from E2 to E6, so the write would    start and stays low until done, so the write      reset_core key write case
+                 start again at every edge and store half 1 after  starts exactly at E2. The RTL already cleared it
+                 done.                                             there.
+J2     moderate  The plan did not say which edge loads half 0.     The plan states that the port registers take      design plan, Key store port; check-key-
+                 Loaded at write_go's own edge from the start      half 0 at E3 from write_go alone and half 1 at    store-clear
+                 condition, a reset in its setup window could      E4 from write_half0 alone.
+                 leave the write enable at 1 and the address
+                 split between the slot and a fetch address.
+J3     moderate  The interface specification said only that the    The interface specification, Resets, says that a  ``reset_core`` (key write cut at every
+                 keys are kept; a key write cut by a core reset,   cut key write is not answered and leaves its      eighth of a cycle from 3 to 14 cycles
+                 its outcome and its response were not specified,  slot with the old or the new key, every other     after its last word)
+                 so a bench written from it would expect the old   slot keeping its key.
+                 key.
+J4     minor     A write started at E2 and cut by a reset from E2  No change. The configuration unit takes done      design plan, Key store port
+                 + 1 ns for 2 ns still pulses done at E5, after    only while its own write waits, which is at
+                 the configuration unit has left reset.            least seven edges after the release; the plan
+                                                                   says so.
+J5     minor     The plan's configuration section still gave the   The plan gives the key write's response at the    design plan, Configuration
+                 response 2 edges after the last word, which a     edge that samples done.
+                 key write, answered at the edge that samples
+                 done, does not meet.
+J6     minor     The held key (133 flops) was missing from the     write_key and write_slot load through a clock     synthesis (34 gates); runs/run-18.rst
+                 clock-gating table, and the plan's cell, flop     gate whose enable comes from the write's own
+                 and chain figures predate it.                     registers, and the table lists them. The plan's
+                                                                   flop and chain figures are run-18's; the
+                                                                   per-unit cell estimates were not run again.
+=====  ========  ================================================  ================================================  ==========================================

@@ -137,7 +137,7 @@ each way.
 - Scan runs in 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold core flops. Chain 7
   begins with the ``clk_egr`` flops and passes a lockup latch into core flops, which is why ``scan_in[7]``
   is on ``clk_egr``.
-- Chain lengths lie within 10 % of each other. Run-14 gave 979 to 981 flops a chain (7,845 flops), with
+- Chain lengths lie within 10 % of each other. Run-18 gave 994 to 998 flops a chain (7,980 flops), with
   the lockup latch on chain 7.
 - The placement stage (``make place``) writes the chain order to ``build/place/scan_chains.txt``.
 - The chains exist only from the placed netlist on. In the RTL the scan outputs are tied to 0.

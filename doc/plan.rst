@@ -798,9 +798,8 @@ chains are stitched after a first global placement, by location, in a serpentine
   from the southern rows, nearest the egress flops.
 - ``scan_in[7]`` is therefore on ``clk_egr``, and the other scan inputs and every scan output on
   ``clk_core``.
-- Lengths stay within 10 % of each other, and the stage stops otherwise. Run-4 gave 8 chains of 973 to
-  981 flops, which hold all 7,840 flops, with the lockup latch on chain 7. (The timeout pause's counter
-  added 10 flops to run-3's 7,830.)
+- Lengths stay within 10 % of each other, and the stage stops otherwise. Run-18 gave 8 chains of 994 to
+  998 flops, which hold all 7,980 flops, with the lockup latch on chain 7.
 - Every chain ends on a flop with a reset of its own that is not a synchronizer's first stage. First stages
   are found by tracing D inputs back to a flop of the other clock or to a constant that an asynchronous
   reset clears, and a flop without a reset is one whose ``RESET_B`` is held by a tie cell. Where a chain
