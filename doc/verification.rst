@@ -329,6 +329,10 @@ management wait case answered M1 2,064 to 2,066 cycles after F's first held head
 4,041 to 4,043 cycles after its header (TIMEOUT 4,000), and M0 was answered at 4,382 to 4,384 cycles in
 all 40 runs of the loss run.
 
+Release 2.2's RTL and bench (commit f9c9e5e: ``REVISION`` at 0x00002200 and the reset_core run's key
+write case) pass all 480 runs of ``make bench-seeds`` at seeds 1 to 20 at both core periods, and ``make
+bench-fail`` fails all seven broken copies at both periods (run at 959788a).
+
 Release 2.0.1's bench (commit 6d559f8, RTL unchanged since release 2.0) was run at seeds 1 to 20 at both
 core periods with ``make bench-seeds`` (the simulator's own build, outside CI and sign-off): all 480 runs
 pass. Before the scoreboard correction of commit 346dfb6 the backpressure run failed at 7.143 ns with
@@ -484,6 +488,16 @@ the case without breaking the specification, and the case would then need a new 
 condition. Coverage in both configurations is 1,722 of 1,736 lines (99.19 %) and 873 of 883 branches
 (98.87 %).
 
+Release 2.2's RTL and bench (run-18's sign-off at 959788a) catch 28 of 30 and 18 of 20 in both
+configurations, with the same draw at both periods. Survivors 11, 19 and 101 stand as above. Number 102 is
+new in this draw: bit 1 of the deaggregator's ``packets_left`` inverted in the branch where the last listed
+packet ends and the frame goes on. In that branch the unit leaves the packet phase for the discard or the
+header phase, ``packets_left`` is read only in the packet phase, and the header phase loads it before it
+enters the packet phase again, so no test at the ports can catch the change. A bounded proof with the
+miter of the other two was tried and stopped at 9 of 24 cycles, because the 64-bit data path made each
+step slower than the last, so the mutant stays listed on that argument. Coverage is 1,717 of 1,731 lines
+(99.19 %) and 871 of 881 branches (98.87 %).
+
 Each new check was seen to fail. The latency limit failed on the three early path mutants above, and each
 other new case failed on the mutant that it answers. The reclaim check failed on a copy of the run
 that sent six frames instead of seven, after which the eighth frame fits. The settle checks of the
@@ -539,6 +553,32 @@ Two checks of release 1.1 judge the layout, not the bench, and each was seen to 
 
 ``make equiv-final`` proves the final netlist equal to the RTL with the same job as ``make equiv``. It
 covers the 31 compare points of the CRC register that sign-off's ``rtl`` check leaves to random runs.
+
+Key store under a core reset
+----------------------------
+
+The key store keeps its content through a core reset, and a key write that a reset cuts must leave its
+slot with the old or the new key (interface specification, Resets). Two checks hold this, and each was
+seen to fail:
+
+- The reset_core run cuts a key write of K1 = ~K0 with a core reset asserted at every eighth of a cycle
+  from 3 to 14 cycles after its last word (89 trials, held 1/4 to 3 cycles as the seed draws), and then
+  sends a frame of each key on two fresh flows of the slot's link. One of them must leave whole; if
+  neither does, the slot holds a mixed key. Release 2.1's RTL fails 8 offsets, 56/8 to 63/8, between its
+  two write edges, at both periods and seeds 1 to 5. ``tests/cases/key_write_cut_reset.patch``, which puts
+  the second write half under the reset again, fails 16 offsets in ``make bench-fail``. Release 2.2's RTL
+  leaves K0 up to 55/8 and K1 from 56/8 on, with no mixed key, at every seed.
+- A mixed address, from a clear that reaches the macro's inputs inside a write edge's hold window, cannot
+  show in a zero-delay simulation. ``check-key-store-clear`` traces every input pin of the key store but
+  ``A_CLK`` back through logic on the synthesized and the final netlist, and fails on a register whose set
+  or clear is not held inactive by a constant, or on a reset port reached through logic. Release 2.1's
+  synthesized netlist fails it on ``keys_select``, ``keys_write``, ``keys_read`` and ``keys_address[5:0]``;
+  it was also seen to fail on hand-made netlists with a reset gating ``A_MEN``, a latch on a reset, a clear
+  tied active or left open, and an undriven pin.
+
+Neither check covers a reset whose clear disturbs the copy of the key at the edge that arms the write. The
+plan's argument (design plan, Key store port) rests on the reset synchronizer holding the reset for a whole
+cycle, and no simulation with delays was run.
 
 Not checked
 -----------

@@ -70,4 +70,11 @@ run-16   5d25059  sign-off at      0.315   0    0.074   4 / 1     0    977,263  
 release  0156750  release run:     0.315   0    0.074   4 / 1     0    977,263  release 2.1 (tag v2.1): both
 2.1               rxe PASS,                                                     configurations PASS with
                   rxe_140 PASS                                                  --release; equal to run-16
+run-17   953bef5  own checks       0.247   0    0.055   18 / 11   0    989,191  key store port without reset;
+                  (stopped)                                                     tree-stage lead 0.566 on
+                                                                                u_buf0_b; superseded by the
+                                                                                clock-gated key
+run-18   8cb8208  sign-off at      0.262   0    0.066   5 / 2     0    980,839  release 2.2's layout: the key
+                  both periods                                                  store port of run-17 with the
+                  (--record)                                                    held key clock-gated
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

@@ -1,36 +1,36 @@
 name,figure,value
 rxe,bench_cycles_per_block,11
 rxe,bench_latency_cycles,20
-rxe,cell_area_um2,994075
+rxe,cell_area_um2,996438
 rxe,core_area_um2,3.24257e+06
 rxe,die_area_um2,3.32702e+06
 rxe,die_aspect,1.49996
 rxe,excepted_endpoints,358
 rxe,exceptions,20
-rxe,hold_slack_ns,0.134814
+rxe,hold_slack_ns,0.133434
 rxe,max_delays_ns,15.5
 rxe,period_ns,8.333
-rxe,power_mw,50.2264
-rxe,setup_slack_ns,1.52556
-rxe,synth_cells,45138
-rxe,timed_endpoints,41940
-rxe,wire_length_um,3.54398e+06
+rxe,power_mw,50.1802
+rxe,setup_slack_ns,1.48013
+rxe,synth_cells,45273
+rxe,timed_endpoints,42458
+rxe,wire_length_um,3.49641e+06
 rxe_140,bench_cycles_per_block,11
 rxe_140,bench_latency_cycles,20
-rxe_140,cell_area_um2,994075
+rxe_140,cell_area_um2,996438
 rxe_140,core_area_um2,3.24257e+06
 rxe_140,die_area_um2,3.32702e+06
 rxe_140,die_aspect,1.49996
 rxe_140,excepted_endpoints,358
 rxe_140,exceptions,20
-rxe_140,hold_slack_ns,0.134814
+rxe_140,hold_slack_ns,0.133434
 rxe_140,max_delays_ns,15.5
 rxe_140,period_ns,7.143
-rxe_140,power_mw,58.3216
-rxe_140,setup_slack_ns,0.335563
-rxe_140,synth_cells,45138
-rxe_140,timed_endpoints,41940
-rxe_140,wire_length_um,3.54398e+06
+rxe_140,power_mw,58.4141
+rxe_140,setup_slack_ns,0.29013
+rxe_140,synth_cells,45273
+rxe_140,timed_endpoints,42458
+rxe_140,wire_length_um,3.49641e+06
 rxe_eco_rev1,bench_cycles_per_block,11
 rxe_eco_rev1,bench_latency_cycles,20
 rxe_eco_rev1,cell_area_um2,996528
