@@ -77,4 +77,7 @@ run-17   953bef5  own checks       0.247   0    0.055   18 / 11   0    989,191  
 run-18   8cb8208  sign-off at      0.262   0    0.066   5 / 2     0    980,839  release 2.2's layout: the key
                   both periods                                                  store port of run-17 with the
                   (--record)                                                    held key clock-gated
+release  7a72f9e  release run:     0.262   0    0.066   5 / 2     0    980,839  release 2.2 (tag v2.2): both
+2.2               rxe PASS,                                                     configurations PASS with
+                  rxe_140 PASS                                                  --release; equal to run-18
 =======  =======  ===============  ======  ===  ======  ========  ===  =======  ==============================

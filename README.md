@@ -26,7 +26,7 @@ and Revision code). The revision block, laid afresh in release 2.0, is drawn in 
 | 2.0 | 5a951f4 | `v2.0` | run-13 (d819449) | runs/release-2.0.rst | 140 MHz speed grade on new base layers; release 1.2's management order in the RTL; REVISION 0x00002000; signed off at 120 MHz only |
 | 2.0.1 | 1f7c730 | `v2.0.1` | release run of 1f7c730 on run-13's layout (d819449) | runs/release-2.0.1.rst | release 2.0's layout with the bench corrected; signed off at 120 MHz and at 140 MHz |
 | 2.1 | 0156750 | `v2.1` | run-16 (5d25059, recorded), release run of 0156750 | runs/release-2.1.rst | new base layers at 140 MHz: SRAM lead per capture register, SRAM input hold budget, stage margins by the plan's rule, `scan_out` known after reset, `REVISION` 0x00002100; signed off at 120 MHz and at 140 MHz |
-| 2.2 | the commit tagged `v2.2` | `v2.2` | run-18 (959788a, recorded) | runs/run-18.rst | new base layers: key store port without reset, so a core reset leaves every key whole; shift-mode synchronizer bound 3.5 ns; size bar 48,000 cells; `REVISION` 0x00002200; signed off at 120 MHz and at 140 MHz |
+| 2.2 | 7a72f9e | `v2.2` | run-18 (959788a, recorded), release run of 7a72f9e | runs/release-2.2.rst | new base layers: key store port without reset, so a core reset leaves every key whole; shift-mode synchronizer bound 3.5 ns; size bar 48,000 cells; `REVISION` 0x00002200; signed off at 120 MHz and at 140 MHz |
 
 Earlier releases are built from their tags. Release 2.1 is built with `git clone --branch v2.1
 REPOSITORY rxe-2.1`, its `build` linked to an empty cache folder, and `make signoff` at its default of 8
@@ -43,17 +43,20 @@ result. Release 1.0 is built the same way from `v1.0` with `make signoff THREADS
 
 ## Release 2.2
 
-**Release 2.2 is the commit tagged `v2.2`**: the block laid out again on all layers at the
+**Release 2.2 is commit 7a72f9e, tagged `v2.2`**: the block laid out again on all layers at the
 140 MHz grade, signed off at 120 MHz and at 140 MHz, a drop-in for release 2.1 with the same outline,
 pins and pin order (0 of 170 moved), memories, egress clock and port budgets. Its layout is run-18
 (runs/run-18.rst). `REVISION` reads 0x00002200: base release 0x22, metal revision 0.
 
-Run-18 was signed off at 959788a with `--record`: `SIGNOFF PASS rxe: 30 passed` and `SIGNOFF PASS
-rxe_140: 30 passed` (not applicable: frozen, levels, faults, record), with the lock check passing against
-the locked limits, and every own check passed on the same build, the new key store check among them
-(runs/run-18.rst). `make bench-seeds` passed all 480 runs and `make bench-fail` failed all seven broken
-copies at both periods, and CI (`make ci`, 7 steps) passed in a clean clone with an empty HOME at
-94d9581, whose RTL, bench and flow are release 2.2's.
+The release run rebuilt the block from a clean clone with an empty build folder at the default of 8
+threads, with a base-layer digest (906b7ef2...), spare list, abstract and timing models equal to run-18's
+committed views, and ran `make signoff RELEASE_FLAGS=--release`, which ended with status 0: `SIGNOFF PASS
+rxe: 30 passed` and `SIGNOFF PASS rxe_140: 30 passed` (not applicable: lock, frozen, levels, faults), the
+record checks holding all 18 figures of each to run-18's, and every own check passed, the new key store
+check among them (runs/release-2.2.rst). The lock check, which needs the locked copy of the limits beside
+the checkout, passed in run-18's sign-off in the main checkout. CI (`make ci`, 7 steps) passed at 7a72f9e
+in a clean clone with an empty HOME. `make bench-seeds` passed all 480 runs and `make bench-fail` failed
+all seven broken copies at both periods, at 959788a (release 2.2's RTL and bench).
 
 What changed from release 2.1:
 
@@ -199,7 +202,8 @@ release 1.2 it changed:
 
 Release 2.2's figures are run-18's (RTL and flow of commit 8cb8208, views committed at 959788a), as
 sign-off recorded them with `--record` at 959788a and as the own checks measured them on the same build
-(runs/run-18.rst). Release 2.1's columns are run-16's, as its release run signed them off
+(runs/run-18.rst); the release run (runs/release-2.2.rst) holds the main figures to that record.
+Release 2.1's columns are run-16's, as its release run signed them off
 (runs/release-2.1.rst). Times are in ns.
 
 | target (requirements) | limit | 2.1 at 120 MHz (run-16) | 2.1 at 140 MHz (run-16) | 2.2 at 120 MHz (run-18) | 2.2 at 140 MHz (run-18) | source |
@@ -244,7 +248,7 @@ sign-off recorded them with `--record` at 959788a and as the own checks measured
 | key store through a core reset (interface specification, Resets) | a cut key write leaves its slot old or new, every other slot kept | not met: mixed key at 8 reset offsets; port registers cleared at the assertion | same RTL | met: old key up to 55/8 cycles after the last word, new key from 56/8, mixed 0 (89 trials, both periods, seeds 1 to 20); no clear reaches the macro's inputs | the same | bench reset_core, check-key-store-clear |
 | DRC, LVS | clean | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | DRC 0 markers, LVS 12 of 12 | sign-off drc, lvs |
 | period goal of the grade | period_ns <= 7.143 | not applicable | 7.143; goals 7 of 7 | not applicable | 7.143; goals 7 of 7 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (run-16) and with `--release` (release 2.1 run) | SIGNOFF PASS with `--record` (run-16) and with `--release` (release 2.1 run) | SIGNOFF PASS with `--record` (run-18) | SIGNOFF PASS with `--record` (run-18) | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (run-16) and with `--release` (release 2.1 run) | SIGNOFF PASS with `--record` (run-16) and with `--release` (release 2.1 run) | SIGNOFF PASS with `--record` (run-18) and with `--release` (release 2.2 run) | SIGNOFF PASS with `--record` (run-18) and with `--release` (release 2.2 run) | sign-off |
 
 Release 2.2 closes the key store's faults under a core reset and the shift mode's synchronizer bound, and
 meets the size bar of 48,000 cells. Open, with their reasons in the documents:
