@@ -156,7 +156,7 @@ Responses are inserted only between packets; where a response and a data packet 
 packet boundary, the response goes first.
 
 For a data frame of a seeded flow with no other traffic and ``egr_ready`` high, the first packet beat is
-written into the egress FIFO at the 20th ``clk_core`` edge after the edge that takes the header, and is
+written into the egress FIFO at the 19th ``clk_core`` edge after the edge that takes the header, and is
 transferred on the egress port one core period and four to five egress periods after that write.
 
 Reorder
